@@ -1,0 +1,951 @@
+Jadeite-TC specification
+========================
+
+Jadeite-TC is the texel cache of one GPU texture processor. It takes one quad a cycle from
+the texture address unit, looks up the quad's lines in four address-interleaved slices, fetches
+misses from L2 and returns each wave's texels to the filter unit once the whole wave is present.
+Waves leave in the order in which they complete, not in the order in which they arrived. The
+block is built in ASAP7 as two levels: the partition ``tc_slice``, hardened once and placed four
+times, and the top ``tc_top``, which holds the shared logic, the slot arrays and the four slices.
+Everything runs on the core clock ``clk`` (909 ps) except the AHB-Lite register port, which runs
+on the fabric clock ``fab_clk``.
+
+The ports, registers and the outcome of every conflict seen at them are given in the interface
+specification (Jadeite-TC interface). This document gives the design behind them.
+
+Operation
+---------
+
+A quad carries up to four texel addresses (lanes), each a line address and a word select. The
+request port registers the quad. The distributor merges lanes that name the same line, so each
+distinct line becomes one lookup, and sends each lookup to the slice that owns the line. It also
+takes a quad slot from the free list for the quad and, for the first quad of a wave, an entry of
+the wave table.
+
+In the slice the lookup reads both tag arrays, compares the four ways against the live valid
+and reserved bits and, on a hit, reads the words that its lanes need from the data banks. The
+words go back to the top in beats of up to two lanes. The return crossbar writes every lane into
+the slot arrays at the quad's slot. When the last lane of the last quad of a wave has been
+written, the scoreboard queues the wave for return, and the return port sends its quads in order.
+
+A lookup that misses joins a pending miss to the same line, or allocates a new entry in the
+slice's miss status table and requests the line from L2. The fill is written into a way chosen
+as victim once no read of the old line is outstanding, and the lookups waiting on the line are
+then replayed as bank reads. Hitting lookups pass the waiting ones, so a miss holds up only the
+waves that need its line.
+
+Addresses and memories
+----------------------
+
+A texel's byte address is 46 bits: a 40-bit line address, a 2-bit word select and a 4-bit byte
+offset (64-byte lines of four 16-byte words). The line address is split as follows.
+
+============ ===========================================================
+bits         use
+============ ===========================================================
+line[1:0]    slice
+line[7:2]    set, 64 sets of four ways in each slice
+line[39:8]   tag, exactly one 32-bit tag-array field
+============ ===========================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 26 7 45
+
+   * - level
+     - instance
+     - kit macro (um)
+     - count
+     - organization
+   * - slice
+     - u_bank0 to u_bank3
+     - fakeram_256x128 (16.72 x 84.0)
+     - 4
+     - row = {set, way}; bank b holds word b of every line
+   * - slice
+     - u_tag0, u_tag1
+     - fakeregfile_64x64 (8.36 x 28.0)
+     - 2
+     - row = set; array t holds way 2t in bits 31:0 and way 2t+1 in bits 63:32, written by mask
+   * - top
+     - u_slot0 to u_slot7
+     - fakeregfile_128x64 (8.36 x 33.6)
+     - 8
+     - row = quad slot; quad lane k is held in arrays 2k (texel bits 63:0) and 2k+1 (bits 127:64)
+
+Each macro sits behind its wrapper (``tc_data_ram``, ``tc_tag_ram``, ``tc_slot_ram``) with the
+kit macro inside as ``u_macro``. Logic drives the macro pins directly. An access presents address
+and enables in cycle N, the macro captures them at the end of N, and the read data is valid
+during N+1 only. A read and a write of one 1R1W row in the same cycle return the old data. Every
+macro clock pin is gated by its own port's enable through ``tc_clock_gate``, because the kit's
+Liberty charges 2.69 pJ for every cycle of every clock pin that toggles.
+
+Valid bits, reserved bits and line counters are flip-flops, so reset and invalidate clear the
+cache in one cycle. The BIST multiplexers sit on the macro input pins, and the BIST compare reads
+functional registers only, so BIST adds no stage to a functional path.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - unit
+     - level
+     - function
+   * - tc_req_port
+     - top
+     - request port register and two-entry skid buffer, so ``req_ready`` is a flop
+   * - tc_distributor
+     - top
+     - line merge, slice steering, slot and wave allocation, a four-entry issue FIFO per slice and
+       a launch register per slice that sends one lookup a cycle against the slice's lookup credits
+   * - tc_return_xbar
+     - top
+     - six return buffer entries per slice; every entry competes for the slot-array lanes that it
+       needs, round-robin between slices on each lane, partial grants allowed
+   * - tc_scoreboard
+     - top
+     - slot free list (128), wave table (32), lane-pending masks, wave completion, return queue and
+       the in-order read of a complete wave's quads
+   * - tc_ret_port
+     - top
+     - return port register and skid buffer
+   * - tc_l2_port
+     - top
+     - round-robin of the four slices' miss buffers, L2 request credits, four-entry fill buffer,
+       fill dispatch against slice fill credits, fill credits to L2
+   * - tc_ahb_regs
+     - top, fab_clk
+     - AHB-Lite slave, registers, fab side of the command crossing and of the core-in-reset flag
+   * - tc_bist_ctrl
+     - top
+     - quiesce before a command, invalidate and BIST sequencing, gathering of the 32 fail bits
+   * - tc_lookup_queue
+     - slice
+     - lookup queue (``LOOKUP_CREDITS`` entries), replay queue (4 entries) and the issue rule
+   * - tc_tag_pipe
+     - slice
+     - tag read, live valid and reserved bits, 4-way compare
+   * - tc_miss_table
+     - slice
+     - ``MSHR_ENTRIES`` entries, compare, merge and allocate in one cycle, waiter store (32
+       entries), miss requests
+   * - tc_line_counters
+     - slice
+     - one 4-bit outstanding-read counter for each of the 256 lines
+   * - tc_fill_arbiter
+     - slice
+     - one-entry fill register, victim choice, read queue (4 entries), fill-versus-read
+       arbitration, tag write and valid set
+   * - tc_data_path
+     - slice
+     - bank reads and writes, lane multiplexer, return register of up to two lanes a beat
+   * - tc_bist_engine
+     - both
+     - March C- sequencer for one group of macros
+   * - tc_clock_gate, tc_sync, tc_reset_sync
+     - both
+     - clock gate, two-flop synchronizer and reset synchronizer wrappers
+
+``MSHR_ENTRIES`` is 16. It may be set between 8 and 24 after the first synthesis, to the value
+whose slice cell count comes nearest 26,000. Throughput under misses scales with it.
+
+Hit pipeline
+------------
+
+Cycle 0 is the cycle in which a quad is accepted (``req_valid`` and ``req_ready`` both high).
+The work of each row is registered at the end of its cycle, and a macro access is captured at the
+end of the row that drives its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - cycle
+     - place
+     - work
+   * - 0
+     - top, north
+     - quad taken into the request port register
+   * - 1
+     - top, center
+     - line merge (six 40-bit compares), slice steering, slot and wave allocation, issue FIFO write
+       or bypass into the launch register
+   * - 2
+     - wire
+     - lookup crosses to the slice and is registered at its port
+   * - 3
+     - slice
+     - issue from the replay or lookup queue, tag read captured by both tag arrays
+   * - 4
+     - slice
+     - 4-way compare against the live valid and reserved bits, MSHR compare, merge or allocate,
+       counter increment
+   * - 5
+     - slice
+     - fill-versus-read arbitration, bank read captured by the banks
+   * - 6
+     - slice
+     - lane multiplexer, return register loaded with the first beat
+   * - 7
+     - wire
+     - beat crosses to the top and is written into a return buffer entry
+   * - 8
+     - top
+     - lane arbitration, slot write captured by the slot arrays
+   * - 9
+     - top
+     - lane-pending mask cleared, wave completion detected
+   * - 10
+     - top
+     - return scheduler, slot read captured by the slot arrays
+   * - 11
+     - top, south
+     - slot data loaded into the return port register
+   * - 12
+     - port
+     - ``ret_valid`` high
+
+A line that serves three or four lanes of a quad takes two beats. The first beat carries the two
+lowest-numbered of those lanes. The second reads the banks again in cycle 6, enters the return
+register at the end of cycle 7 and reaches the slot arrays in cycle 9.
+
+The figure ``hit_latency_cycles`` counts the cycles from the acceptance of a wave's last quad
+(cycle 0) to the wave's first ``ret_valid``, on an idle block with every lane hitting. It is 12
+when every line of the last quad serves at most two lanes and 13 when one line serves three or
+four. The limit is 16. The earlier quads of a wave wait for the last one because a wave is
+returned whole, so they are not counted. The crossings of cycles 2 and 7 are planned without an
+extra register. One more register on each would leave the two-beat case at 15, within the limit,
+but it lengthens the return credit loop (see Return credit loop).
+
+Miss handling
+-------------
+
+Outcomes in cycle 4
+~~~~~~~~~~~~~~~~~~~
+
+Every lookup leaves cycle 4 in the cycle in which it arrives, so cycle 4 never stalls. The compare
+uses the valid and reserved bits as they stand in cycle 4, not as they stood at the tag read. A tag
+hit takes precedence over an MSHR match. The outcomes are checked in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - condition in cycle 4
+     - outcome
+   * - tag hit, line counter below 15, read queue not full
+     - counter incremented, lookup enters the read queue (or goes straight to cycle 5)
+   * - tag hit, counter at 15 or read queue full
+     - replay queue, counter unchanged
+   * - miss, matching MSHR entry, its waiter count below 15, waiter store not full
+     - joins the entry as a waiter, no L2 request
+   * - miss, matching entry, count at 15 or waiter store full
+     - replay queue
+   * - miss, no matching entry, free entry and free waiter
+     - allocates the entry with the lookup as its first waiter, raises a miss request
+   * - miss, no matching entry, table or waiter store full
+     - replay queue
+
+The MSHR compare covers every allocated entry, including one allocated in cycle 4 of the lookup
+just before, so two back-to-back misses to one line make one L2 request. Two lanes of one quad on
+one line never meet here, because the distributor has already merged them into one lookup.
+
+Replay queue and issue rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The replay queue holds 4 lookups in order. A lookup is issued into cycle 3, from the replay queue
+or the lookup queue, only while the replay queue has a free entry for it and for every lookup
+already in cycles 3 and 4. A replayed lookup leaves the replay queue when it is issued, so its
+own entry counts as free. Every lookup in cycles 3 and 4 therefore has a place to go, so nothing
+waits in cycle 4, and the events that free table entries (fills, valid sets, bank reads) never
+wait behind a stalled lookup.
+
+A retry flag is set whenever an MSHR entry, a waiter entry or a read-queue entry is freed or a
+line counter is decremented, and cleared when the replay head is issued. While the flag is set,
+the replay head is issued ahead of the lookup queue. Otherwise the lookup queue goes first, so
+hitting lookups pass the stalled ones. The order of two lookups to one line can change through the
+replay queue. This is harmless because each lookup writes its own slot and lanes.
+
+Fills
+~~~~~
+
+A fill enters the slice's one-entry fill register in cycle F. The cycles below are counted from F
+and are the earliest possible.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - action
+   * - F
+     - Victim chosen in the fill's set: the lowest-numbered invalid way, else the way named by the
+       set's 2-bit round-robin pointer, which then advances. A reserved way is never chosen. The
+       victim's valid bit is cleared and its reserved bit set at the end of F.
+   * - W >= F+1
+     - The victim's counter is tested no earlier than F+1, because a hit compared in F against the
+       still-valid way increments it at the end of F. Once it reads zero and the banks are free,
+       the fill writes all four banks in one cycle W, ahead of any waiting read.
+   * - T = W+1
+     - Tag write of the new line into the victim's field.
+   * - V = T+1
+     - Valid bit set and reserved bit cleared at the end of V. At the same edge the line counter
+       is loaded with the entry's waiter count, including a lookup that joins the entry in V. The
+       fill register is freed and ``fl_credit`` is sent.
+   * - V+1 on
+     - The waiters are read from the waiter store, one a cycle, and issued as bank reads on the
+       victim way. Each decrements the counter.
+   * - T+2 = V+1
+     - The MSHR entry is released at the end of T+2 and may be allocated again from T+3.
+
+A lookup whose tag read is in T gets the old tag (the write and the read of one row meet), and
+its compare in V sees the way invalid, so it joins the entry. That join is the one added to the
+loaded count. A lookup whose tag read is in T+1 gets the new tag, and its compare in T+2 sees the
+way valid and hits. No lookup can join the entry after V, because from T+2 the line hits. A
+lookup to the victim's old line hits if it is compared in F or earlier, and is counted before the
+test; compared in F+1 or later it misses and requests the old line again.
+
+The bank arbiter (cycle 5 of the pipeline) grants the banks each cycle in this order: the second
+beat of a two-beat read, a fill whose counter reads zero, then waiter reads and the read queue in
+turn. It never holds reads while a fill waits on its counter. A read is granted only while the
+slice holds a return credit for each of its beats. Because only one fill register exists, at most
+one way of a slice is reserved at a time.
+
+Line counters
+~~~~~~~~~~~~~
+
+A line's counter is incremented by a hit in cycle 4 and decremented when the read's last beat is
+loaded into the return register (end of cycle 6, or end of cycle 7 for a two-beat read). A hit
+and a decrement on one line in one cycle cancel. A lookup that would take a line's counter or an
+entry's waiter count past 15 goes to the replay queue, so neither wraps, and the value loaded at
+V never exceeds 15.
+
+Two-beat reads
+~~~~~~~~~~~~~~
+
+A two-beat read holds the banks for cycles 5 and 6. No fill and no other read is given the banks
+in cycle 6, and the line's counter is decremented only when the second beat is loaded into the
+return register at the end of cycle 7. A fill waiting on that line tests zero in cycle 8 at the
+earliest. A fill or a read of another line may take the banks in cycle 7, because the banks
+capture it on the same edge that loads the second beat.
+
+Fills with an unknown id
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An MSHR entry is waiting from the cycle in which its miss request leaves on ``ms_valid`` until its
+fill enters the fill register. A fill whose entry number is not waiting, or is not below
+``MSHR_ENTRIES``, is dropped in the fill register without touching the banks, tags or counters. Its
+slice fill credit is returned, the top has already returned its L2 fill credit, and the slice's
+sticky ``ctl_fill_error`` is set. ``rst_n`` alone clears it.
+
+Completion and throughput
+-------------------------
+
+A wave is 1 to 8 quads, sent back to back with ``req_quad`` counting from 0 and ``req_last`` on
+the last. The distributor takes a slot for every quad, including one with no valid lane. A quad is
+complete when its lane-pending mask is empty, and a wave is complete when its last quad has been
+accepted and all its quads are complete. Complete waves enter the return queue in the order of
+completion, and the scheduler reads a wave's quads in ``req_quad`` order, one slot read a cycle,
+while the return port register and skid buffer have room. A slot is freed when its data is loaded
+into the return port register, and a wave entry when its last quad is read.
+
+The stated workload offers one quad a cycle with four valid lanes, 1 to 4 distinct lines a quad
+(2.0 on average), lines spread evenly over the slices, 10% of line lookups missing (half of those
+to lines already pending) and 120 cycles from ``l2_req_valid`` to the matching fill. At the
+required 0.85 quads a cycle the block carries these rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - quantity
+     - derivation
+     - rate a cycle
+   * - lookups per slice
+     - 0.85 x 2.0 / 4
+     - 0.43
+   * - L2 requests (block)
+     - 0.85 x 2.0 x 0.10 x 0.5
+     - 0.085
+   * - fills per slice
+     - 0.085 / 4
+     - 0.021
+   * - return beats per slice (2.4 beats a quad)
+     - 0.85 x 2.4 / 4
+     - 0.51
+   * - writes per slot-array lane, and slot reads
+     - 0.85 x 1
+     - 0.85
+
+The issue FIFOs absorb quads whose lines share a slice, so the distributor takes a quad every
+cycle while no target FIFO is full. An L2 request credit returns when L2 takes the request, so
+the 8 credits are held only for L2's queueing delay and never limit the 0.085 requests a cycle.
+
+A hit wave of 8 quads holds each slot for about 18 cycles (allocation in cycle 1 to the read of
+its quad, averaged over the wave). A missing line returns about 145 cycles after its quad's
+acceptance: 9 cycles to ``l2_req_valid``, 120 in L2, 5 through the fill buffer to the fill
+register, 3 to the valid set and 8 for the replayed read to reach ``ret_valid``. That is 133
+cycles more than a hit. A lookup that joins a pending line waits on average half that. An 8-quad
+wave makes 16 lookups, so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 18 20
+
+   * - wave
+     - share
+     - slot hold
+     - contribution
+   * - no miss (0.9^16)
+     - 0.185
+     - 18
+     - 3
+   * - at least one allocating miss (1 - 0.95^16)
+     - 0.560
+     - 151
+     - 85
+   * - only misses that join pending lines
+     - 0.255
+     - 85
+     - 22
+   * - mean
+     -
+     -
+     - 110
+
+By Little's law 0.85 x 110 = 94 of the 128 slots are in use. Each slice holds about 0.021 x 135 =
+3 of its 16 MSHR entries and about 4 of its 32 waiters. The slots therefore bind first under
+misses. With four lines a quad the same count gives 0.85 x 136 = 116 slots, and the workload4 run
+reports the rate reached there (no limit applies).
+
+Return credit loop
+~~~~~~~~~~~~~~~~~~
+
+A slice spends a return credit when the arbiter grants a bank read and gets it back when the top
+has written every lane of the beat.
+
+=========== =================================================================
+cycle       event
+=========== =================================================================
+5           read granted, credit taken
+6           beat in the return register (slice port register)
+7           beat written into a return buffer entry in the top
+8           lanes granted, slot write, entry freed, ``rt_credit`` flop set
+9           pulse crosses and is registered at the slice port
+10          slice credit counter incremented
+11          the credit can be taken again
+=========== =================================================================
+
+The loop is 6 cycles without lane contention. Each slot-array lane is written 0.85 times a cycle by
+four slices, so a beat waits about 3 cycles for its lanes, and an entry is held about 9 cycles. At
+0.51 beats a cycle a slice then has 0.51 x 9 = 4.6 entries in use on average, and 6 entries cover
+that with room for a two-beat read. Two entries would limit a slice to 2 beats every 6 cycles (0.33
+a cycle) without any contention, which caps the block at 0.85 x 0.33 / 0.51 = 0.56 quads a cycle.
+An extra register on each slice crossing would add 2 cycles to the loop and bring the mean use to
+0.51 x 11 = 5.6 entries, which leaves no room for bursts.
+
+The lookup link has the same shape: the credit taken at the launch in cycle 1 is usable again
+in cycle 6, so the 6 lookup credits carry one lookup a cycle.
+
+Control
+-------
+
+The registers are given in the interface specification (section AHB-Lite). They hold an ID, a
+control register (invalidate, BIST start), a status register (busy, BIST done, BIST aborted, core
+in reset, fill error) and the BIST result, one fail bit per macro.
+
+Command crossing
+~~~~~~~~~~~~~~~~
+
+A command crosses from ``fab_clk`` to ``clk`` by a four-phase handshake. ``tc_ahb_regs`` raises
+``cmd_req`` with ``cmd_code`` held stable. ``tc_bist_ctrl`` synchronizes the request in two
+``clk`` flops, runs the command and, when it ends, raises ``cmd_ack`` only if the synchronized
+request is still high. The fab side sees the acknowledge through two ``fab_clk`` flops and lowers
+the request, and the core lowers the acknowledge once it sees the request low. The command is
+complete on the fab side when the synchronized acknowledge reads low again. ``core_busy``,
+``bist_done`` and ``fill_error`` cross through two ``fab_clk`` flops each. ``bist_result`` is
+stable while ``bist_done`` is high and is sampled without a synchronizer one fab cycle after the
+synchronized ``bist_done`` rises.
+
+The fab-side synchronizers of ``cmd_ack`` and ``core_busy`` reset to 1, so after ``fab_rst_n`` no
+command is accepted until the core's real state has crossed.
+
+Core-in-reset flag
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` also drives a reset synchronizer on ``fab_clk`` whose output asserts the fab-side
+core-in-reset flag at once, asynchronously. The flag then passes through two ``fab_clk`` flops
+before any AHB logic uses it, so the logic never samples a signal that changes asynchronously.
+These two flops reset to 1 on ``fab_rst_n``. A captured BIST result is held in a private register
+and published in ``BIST_RESULT`` (with STATUS BIST done) only if the synchronized flag is still
+clear three fab cycles after the capture. If the flag is set by then, or while a command is
+outstanding, the command is abandoned, ``cmd_req`` falls and, for a BIST, STATUS BIST aborted is
+set.
+
+Invalidate
+~~~~~~~~~~
+
+``tc_bist_ctrl`` asserts ``hold_requests``, so ``req_ready`` falls at once, even inside a wave.
+It waits for ``requests_held``, ``lookups_empty``, ``fills_empty`` and every ``slice_idle``, then
+pulses ``slice_invalidate``, which clears every valid bit of every slice in one cycle. The hold
+is released in the next cycle and the command is acknowledged. Returns continue throughout,
+because invalidate does not wait for the slots. A lookup issued after the invalidate misses.
+
+BIST
+~~~~
+
+A BIST first asserts ``hold_after_last``: the request port takes quads until it has taken one
+with ``req_last`` (at once if no wave is open) and then holds ``req_ready`` low. The controller
+waits until requests are held, every lookup and fill has drained, every slot is free and the
+return port register and skid buffer are empty, however long ``ret_ready`` stays low. It then
+raises ``bist_active``, which holds ``ret_valid`` low and switches the top's BIST multiplexers,
+and pulses ``slice_bist_start`` and ``top_bist_start`` in the same cycle.
+
+Every engine runs March C- with a solid and a checkerboard background, 20N operations, one per
+macro a cycle, with ``LATENCY`` = 2 (address in cycle N, compare register loaded at the end of
+N+1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - macros
+     - engine per
+     - compared in
+     - rows (N)
+     - cycles (20N)
+   * - banks 0 and 1, then banks 2 and 3
+     - slice, MACROS = 2
+     - the two return-register lanes
+     - 256
+     - 2 x 5,120
+   * - tag arrays 0 and 1
+     - slice, MACROS = 2
+     - capture registers on the tag outputs
+     - 64
+     - 1,280
+   * - slot arrays 0 to 7
+     - top, MACROS = 8
+     - return port data register
+     - 128
+     - 2,560
+
+During the first pass the lane multiplexer steers bank 0 to return-register lane 0 and bank 1 to
+lane 1, and during the second pass banks 2 and 3. Every bank under test is compared in every read
+cycle. The tag and slot arrays run in parallel with the first pass. When both passes end the slice
+clears every valid bit and raises ``ctl_bist_done`` with its six fail bits. ``tc_bist_ctrl``
+gathers the 32 fail bits once every slice and the top engine are done, raises ``bist_done`` and
+acknowledges the command.
+
+The figure ``bist_cycles`` counts core cycles from the cycle in which ``tc_bist_ctrl`` sees the
+synchronized BIST request to the cycle in which ``bist_done`` rises. On an idle block it is
+2 x (5,120 + 2) = 10,244 plus the quiesce, start, pass change and gathering, which take fewer
+than 20 cycles. The limit is 20,000. Under traffic the quiesce adds the time to finish the open
+wave and return every complete one.
+
+Macro numbering in ``BIST_RESULT``: slice s data bank b is bit 6s+b, slice s tag array t is bit
+6s+4+t, top slot array m is bit 24+m.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - clock
+     - period
+     - domain
+   * - clk
+     - 909 ps (func, bist), 10 ns (shift)
+     - everything except the AHB registers
+   * - fab_clk
+     - 2.5 ns (func, bist), 10 ns (shift)
+     - ``tc_ahb_regs`` and the fab side of the crossings
+
+The two clocks are asynchronous. In shift mode the tester drives both clock ports at 100 MHz, so
+no clock multiplexer sits in either tree.
+
+``rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously at the port and released
+through ``tc_reset_sync`` (two flops). Every other flop resets synchronously from the synchronized
+reset of its domain, so every flop can be a scan flop. The slice's ``rst_n`` is the top's
+synchronized core reset registered once more in the top, so a slice enters and leaves reset one
+cycle after the top. ``test_mode`` bypasses the reset synchronizers and enables every clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - mode
+     - case analysis
+     - paths timed
+   * - func
+     - scan_en = 0, test_mode = 0, bist_active = 0
+     - functional paths
+   * - bist
+     - scan_en = 0, test_mode = 0, bist_active = 1
+     - BIST paths into and out of every macro
+   * - shift
+     - scan_en = 1, test_mode = 1
+     - scan chains at 10 ns
+
+Reset of the core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone drops every quad, lookup, miss, fill, slot and wave, and clears every valid bit,
+line counter, credit count and the fill error. ``req_ready``, ``ret_valid``, ``l2_req_valid`` and
+``l2_fill_credit`` are low from the first ``clk`` edge at which the synchronized reset is seen. A
+quad offered at that edge is not taken. ``rst_n`` is shared with this cache's L2 client port: L2
+sends no fill for a request that it accepted before ``rst_n`` fell, and both sides restart their
+credit counts (8 request credits in the block, 4 fill credits in L2) when it is released.
+
+The AHB side keeps running. STATUS core in reset reads 1 from the second fab edge after ``rst_n``
+falls until the fourth fab edge after it rises. A CONTROL write in that time ends with ERROR. A
+command that was outstanding, including one written in the two fab cycles before the flag is
+seen, is abandoned, and a BIST in progress ends as aborted. BIST done and ``BIST_RESULT`` keep
+their values.
+
+Counting the first ``clk`` edge after ``rst_n`` rises as edge 1, the top leaves reset at edge 3,
+the slices at edge 4, and ``req_ready`` rises at edge 4 (edge 5 if ``rst_n`` rose inside the
+synchronizer's setup window).
+
+Reset of the fabric side alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fab_rst_n`` alone clears the AHB registers, the published result, BIST done and aborted and the
+fab side of the crossings. ``cmd_req`` falls. A command already running in the core completes
+there but is not acknowledged, because its request is low when it ends. A BIST result produced
+after the reset is not published, because no command is outstanding on the fab side. Requests,
+returns and L2 traffic are not affected.
+
+Counting the first ``fab_clk`` edge after ``fab_rst_n`` rises as edge 1, the slave leaves reset
+at edge 3. An access whose address phase ends before that completes with OKAY, reads 0 and
+changes nothing. STATUS busy and core in reset read 1 until edge 4, when the core's state has
+crossed, and a CONTROL write until then ends with ERROR.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 16 ``clk`` cycles and at least 8 ``fab_clk`` cycles.
+``fab_rst_n`` must be low for at least 8 ``fab_clk`` cycles. Both may be applied together or
+alone, in any phase. The lengths come from the longest chain that each reset must clear while it
+is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - what must be clear
+     - how long it takes after the reset falls
+     - edges
+   * - top flops, core synchronizers
+     - reset synchronizer asserts at once, synchronous reset on the next edge
+     - 1 clk
+   * - slice flops
+     - registered slice reset, then the slice's synchronous reset
+     - 2 clk
+   * - L2 client port, credit restart
+     - L2's client port, reset by the same ``rst_n``, must be silent (no fill, no request
+       credit) from the 12th clk cycle after the fall. Its last pulse needs one edge to the
+       block's L2 input register, one through the fill buffer, and two more for a fill already
+       dispatched to clear in a slice behind the registered slice reset. Both credit counts then
+       restart with nothing in flight on either side.
+     - 12 + 4 = 16 clk
+   * - core-in-reset flag seen by AHB logic
+     - asynchronous set, then the two extra flops
+     - 2 fab
+   * - outstanding command abandoned, ``cmd_req`` low
+     - one edge after the flag is seen
+     - 3 fab
+   * - stale BIST done cleared from the fab side
+     - core clears ``bist_done`` within 1 clk, the fab synchronizer can still present a rise at
+       edge 2, the private capture follows at edge 3 and its publication check at edge 6
+     - 6 fab
+   * - margin
+     - one edge for the arbitrary phase of the fall, one for a metastable first synchronizer stage
+     - 8 fab
+
+For ``fab_rst_n``, the fab flops clear at the first edge after the synchronizer asserts, and
+``cmd_req`` is low from then. The core sees the request low within 3 ``clk`` cycles and lowers a
+raised acknowledge in the next, which is under 2 fab cycles. The synchronizers that reset to busy
+hide the rest. Everything is clear within 3 fab edges, and the 8-cycle figure is kept equal to the
+core reset's fab figure, so a tester applies one length to both.
+
+Scan
+----
+
+Scan flops are inserted by the project's own script, because the kit's ``scan_replace`` fails on
+ASAP7. A chain holds at most 300 flops, stays inside one slice or inside the top, and never mixes
+``clk`` and ``fab_clk`` flops. The top's ``fab_clk`` flops (about 150) form their own chain. The
+widths come from ``tc_pkg``: ``SLICE_SCAN_CHAINS`` = 28 chains per slice, ``TOP_SCAN_CHAINS`` = 48
+in the top, ``SCAN_PORTS`` = 48 + 4 x 28 = 160 for ``scan_in`` and ``scan_out``, with the top's
+chains first. They are set from the first synthesis at about 250 flops a chain and fixed at RTL
+freeze. A slice has about 7,000 flops, 250 a chain. The top had about 11,600 flops before the
+return buffer grew to six entries per slice, and the 16 added entries of 271 bits bring it to
+about 15,900, which needs at least 54 ``clk`` chains at 300 flops. Forty-eight top chains hold at
+most 14,400 flops, so the first synthesis will raise ``TOP_SCAN_CHAINS`` (to 65 at 250 flops a
+chain, one of them the ``fab_clk`` chain).
+The RTL declares the ports at that width with the outputs tied low, and placement stitches the
+chains.
+
+Floorplan
+---------
+
+Outline and regions
+~~~~~~~~~~~~~~~~~~~
+
+The core is 614 x 128 um (4.8 to 1), between the texture address unit on the north and the filter
+unit on the south. From west to east it holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - region
+     - width (um)
+     - contents
+   * - west end
+     - 20
+     - AHB registers, crossings, reset synchronizers, BIST control, slot-array BIST engine
+   * - slice 0 (R0)
+     - 112
+     -
+   * - channel
+     - 10
+     -
+   * - slice 1 (R0)
+     - 112
+     -
+   * - center region
+     - 110
+     - distributor and issue FIFOs (north), scoreboard, return crossbar and the eight slot
+       arrays in two rows of four with their pins facing the logic (south), fill bus register
+   * - slice 2 (MY)
+     - 112
+     -
+   * - channel
+     - 10
+     -
+   * - slice 3 (MY)
+     - 112
+     -
+   * - east end
+     - 16
+     - L2 port registers, miss arbiter and fill buffer
+
+Slices 2 and 3 are mirrored, so every slice's lookup, return, miss and control pins face the
+center. The request pins sit on the north edge above the center region and the return pins on the
+south edge below it. L2 pins are on the east edge, and AHB-Lite, clocks, resets and test pins on
+the west edge. The channels are plain (no cells beyond repeaters) and within the 12 um limit.
+
+Slice
+~~~~~
+
+A slice is 112 x 128 um. The four banks stand in one row along the south edge (4 x 16.72 =
+66.9 um), with an 11 um logic column beside each bank's pin edge. The tag arrays, queues, tag
+pipeline, miss table and counters fill the 40 um north strip above the banks. The banks block M1
+to M4, so east-west traffic inside the slice runs in the north strip. The fill pins lie on the
+south edge on M5 under the top's fill bus, bank b's 128 bits beside bank b's column. Lookup,
+return, miss and control pins lie on the center-facing edge on M4.
+
+Starting utilization is the standard-cell area after synthesis (with taps and scan flops) over
+the core area left free by macros and their 1 um halos. The floorplan scripts also print the
+tools' figure, which counts the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - um2
+   * - core, 112 x 128
+     - 14,336
+   * - four banks with halos, 4 x 18.72 x 86.0
+     - 6,440
+   * - two tag arrays with halos, 2 x 10.36 x 30.0
+     - 622
+   * - free area
+     - 7,274
+   * - cells at 54%
+     - 3,928
+   * - of which 7,000 scan flops at 0.36
+     - 2,520
+   * - left for 19,000 other cells (0.074 each on average)
+     - 1,408
+   * - tools' figure, (3,928 + 6,086 of macros) / 14,336
+     - 70%
+
+Center region
+~~~~~~~~~~~~~
+
+The center region's width follows from its flop count. The region must hold the eight slot
+arrays with 1 um halos (8 x 10.36 x 35.6 = 2,950 um2) and its cells at 55% of the remaining area.
+At the former count of 8,300 flops (two return buffer entries per slice) an 80 um region holds
+0.55 x (10,240 - 2,950) = 4,010 um2 of cells, of which 8,300 x 0.36 = 2,990 um2 (74.5%) are scan
+flops. The 16 added entries of 271 bits (two 128-bit lanes, slot, lane numbers and valids) bring
+the region to 12,640 flops.
+
+============================================================ ============
+item                                                         value
+============================================================ ============
+scan flops, 12,640 x 0.36 um2                                4,550 um2
+cells at 74.5% flops                                         6,110 um2
+area for them at 55%                                         11,110 um2
+slot arrays with halos                                       2,950 um2
+width, 14,060 um2 / 128 um                                   109.8 um
+============================================================ ============
+
+The region is 110 um wide. The return crossbar's write multiplexers grow from 16 to 48 sources a
+lane with the added entries, faster than the flop count, so the floorplan script's utilization
+of the center region after global placement is the figure that confirms this width.
+
+Layers and buses
+~~~~~~~~~~~~~~~~
+
+Slices route on M1 to M5 and own no higher layer. The top routes on M1 to M7 and owns M6 and M7
+over the slices. M6 (horizontal, 64 nm pitch) has 2,000 tracks across the 128 um height. Over an
+inner slice it carries the fill bus (521), the outer slice's return (271), lookup (60) and miss
+(46) buses and the outer slice's control and scan wires, about 1,000 tracks. The fill bus runs
+from the east end along the whole length with a register stage in the center region. If global
+routing shows overflow on M6 over the inner slices, the fill bus is sent to the slices in two
+256-bit beats.
+
+Power and IR drop
+-----------------
+
+Macro power follows the kit's Liberty: 2.69 pJ (1.345 pJ rise plus 1.345 pJ fall) for each cycle
+of each clock pin that toggles, or 2.96 mW for a pin that toggles every cycle at 1.1 GHz, plus
+0.13 mW of leakage per macro. With per-port gating the macros take the following. All macro
+figures are estimates, because they rest on the kit's abstract SRAM models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - macro
+     - clock activity
+     - power (mW)
+   * - data bank
+     - 0.5 accesses a cycle
+     - 1.6
+   * - data bank
+     - one access a cycle (BIST)
+     - 3.1
+   * - tag array
+     - read 0.43, written 0.02 a cycle
+     - 1.5
+   * - slot array
+     - written and read 0.85 a cycle each
+     - 5.2
+   * - 1R1W array, ungated
+     - both pins every cycle
+     - 6.1
+
+The requirements' 1.0 mW for a 1R1W macro is therefore low for the slot arrays, and the grid is
+sized on the Liberty figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - level
+     - estimate
+     - static IR-drop share
+   * - slice
+     - 9 mW of macros and about 15 mW of logic, 24 mW
+     - 1.0% of VDD
+   * - top
+     - 42 mW of macros and about 12 mW of logic, plus four slices, about 150 mW
+     - 2.0% of VDD
+
+The two shares add to the 3% limit, because a slice's drop adds to the top's at the slice's supply
+pins. The slice grid uses M1 and M2 followpins, M4 macro rings and M5 straps, and its supply pins
+are the M5 straps. The top grid owns M6 to M9. Signal and clock nets stop at M7, but supply straps
+may use M8 and M9, which carry the current. M6 straps are sparse over the slices, where M6 carries
+the buses. M8 and M9 straps are denser over the center region, where the slot arrays put 42 mW on
+2,950 um2 with their halos (about 14 W/mm2). Via stacks reach every slice's M5 straps. During BIST a slice runs two
+banks and both tag arrays at one operation a cycle (about 13 mW of macros) and the top runs its
+eight slot arrays (about 25 mW), close to the workload's macro power, so BIST needs no separate
+grid.
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - value
+   * - levels
+     - ``tc_slice``, ``tc_top``
+   * - modes
+     - ``func``, ``bist``, ``shift``
+   * - clocks
+     - ``clk``, ``fab_clk``
+   * - routing layers
+     - ``tc_slice`` M1 to M5, ``tc_top`` M1 to M7
+   * - port budgets (func, bist)
+     - ``req_*`` and ``ret_*`` 364 ps, ``l2_*`` 500 ps, ``ahb_*`` 1.25 ns, counted from the mean
+       clock arrival, hold side 0 ps
+   * - port budgets (shift)
+     - 3.0 ns on every port
+   * - macro paths
+     - 40 ps of setup slack beyond the common target into and out of every macro
+   * - static IR drop
+     - ``tc_slice`` 1.0%, ``tc_top`` 2.0%
+   * - bench figures
+     - ``FIGURE quads_per_kcycle`` (at least 850), ``FIGURE hit_latency_cycles`` (at most 16),
+       ``FIGURE bist_cycles`` (at most 20,000)
+
+The testbench has these runs, selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - workload
+     - the stated workload, a hit-only phase of two-line quads first; prints
+       ``quads_per_kcycle`` and the cycles in which a miss waits on an L2 credit; gives the
+       activity for power
+   * - workload4
+     - the same with four lines a quad; prints its rate
+   * - latency
+     - idle block, one-quad and 8-quad all-hit waves, one-beat and two-beat lines; prints
+       ``hit_latency_cycles``
+   * - bist
+     - BIST on an idle block, every macro passing; prints ``bist_cycles``
+   * - bist_fault
+     - one forced fault in each data bank of a slice, a tag array and a slot array in turn,
+       checking the fail bit of that macro alone
+   * - resets
+     - each reset alone and both together in mid-traffic, at the minimum length, with fills in
+       flight, a miss reusing entry 0 after ``rst_n``, and a request and an AHB access in the
+       first cycle after each reset
+   * - reset_sweep
+     - ``rst_n`` and ``fab_rst_n`` at minimum length from a random state and in every fab cycle of
+       a command crossing and of the result capture and publication, with one macro failing
+   * - invalidate
+     - invalidate under traffic, CONTROL writes while busy and while the core is in reset
+   * - fills
+     - four back-to-back fills to one slice with reads in flight on every victim, fills with
+       unknown ids
+   * - races
+     - lookups to the victim and to the filled line in every cycle around F, T and V, two-beat
+       reads against a waiting fill
+   * - replay
+     - full MSHR, waiter store and replay queue, more than 15 lookups on one line, fills returned
+       in order
+   * - backpressure
+     - ``ret_ready`` held low and released at random, a BIST started over three complete waves
+       and half a wave
+
+Model checking
+--------------
+
+.. include:: model_checking.rst
