@@ -1,0 +1,140 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+BUILD := build
+export TMPDIR := /tmp
+
+LEVELS := tc_slice tc_top
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+.PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top cts-slice cts-top \
+        route-slice route-top final-slice final-top views-slice views-top bench model ci signoff early-slice \
+        early-top clean FORCE
+FORCE:
+
+all: place-slice
+
+# content stamps
+# Each stage reads a stamp that holds the hashes of its inputs and settings. The stamp is rewritten
+# only when that text changes, so a stage is redone after an edit and not after a fresh checkout.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null | tr -c 'A-Za-z0-9.+\n-' '_')
+
+# synthesis
+# ORFS runs through synthesis only, in build/synth/LEVEL, and its netlist is copied to
+# build/LEVEL/synth.v for the stages that follow. The platform sets DONT_USE_CELLS itself, so the
+# list is given on make's command line, with DFFHQx4 added because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/synth/$(1).mk \
+       WORK_HOME=$(CURDIR)/$(BUILD)/synth/$(1) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+SYNTH_INPUTS = $(call design_files,$(1)) designs/$(1).json flow/synth/asap7.mk flow/synth/$(1).mk \
+               constraints/$(1).flow.sdc
+
+$(BUILD)/%/synth.stamp: FORCE
+	$(call stamp,$(call SYNTH_INPUTS,$*),$(FLOW_HOME) "$(DONT_USE)" $(TOOLS))
+
+# An SLVT share over the limit is only reported here. The signoff target holds the final netlists to it.
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	rm -rf $(BUILD)/synth/$*
+	$(call ORFS,$*) do-yosys-canonicalize do-yosys > $(BUILD)/$*/synth.log 2>&1 || { tail -n 30 $(BUILD)/$*/synth.log; exit 1; }
+	cp $(BUILD)/synth/$*/reports/asap7/$*/base/synth_stat.txt $(BUILD)/$*/synth_stat.txt
+	tclsh scripts/netlist_cells.tcl $(BUILD)/synth/$*/results/asap7/$*/base/1_2_yosys.v > $(BUILD)/$*/synth_cells.txt \
+	  || [ $$? -eq 1 ]
+	cat $(BUILD)/$*/synth_cells.txt
+	cp $(BUILD)/synth/$*/results/asap7/$*/base/1_2_yosys.v $@
+
+synth-slice: $(BUILD)/tc_slice/synth.v
+synth-top: $(BUILD)/tc_top/synth.v
+
+# physical design
+# The project's own stages, one openroad session each: IN is the stage before, OUT its database.
+# The top reads the slice's abstract and timing view.
+SLICE_VIEWS := $(BUILD)/tc_slice/tc_slice.lef $(BUILD)/tc_slice/tc_slice_slow.lib
+
+define pnr_stage
+$(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2) FORCE
+	$$(call stamp,$$(BUILD)/$$*/$(2) flow/pnr/*.tcl constraints/$$*.flow.sdc \
+	  $$(if $$(filter tc_top,$$*),$$(SLICE_VIEWS)),$$(TOOLS))
+
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
+	@test -f flow/pnr/$(1).tcl || { echo "flow/pnr/$(1).tcl is missing"; exit 1; }
+	LEVEL=$$* IN=$$(BUILD)/$$*/$(2) OUT=$$@ SDC=constraints/$$*.flow.sdc \
+	  SLICE_LEF=$(BUILD)/tc_slice/tc_slice.lef SLICE_LIB=$(BUILD)/tc_slice/tc_slice_slow.lib \
+	  openroad -no_init -threads $$(THREADS) -exit flow/pnr/$(1).tcl > $$(BUILD)/$$*/$(1).log 2>&1 \
+	  || { tail -n 30 $$(BUILD)/$$*/$(1).log; exit 1; }
+endef
+$(eval $(call pnr_stage,floorplan,synth.v))
+$(eval $(call pnr_stage,place,floorplan.odb))
+$(eval $(call pnr_stage,cts,place.odb))
+$(eval $(call pnr_stage,route,cts.odb))
+$(eval $(call pnr_stage,final,route.odb))
+
+$(BUILD)/tc_top/floorplan.stamp: $(SLICE_VIEWS)
+
+floorplan-slice: $(BUILD)/tc_slice/floorplan.odb
+floorplan-top: $(BUILD)/tc_top/floorplan.odb
+place-slice: $(BUILD)/tc_slice/place.odb
+place-top: $(BUILD)/tc_top/place.odb
+cts-slice: $(BUILD)/tc_slice/cts.odb
+cts-top: $(BUILD)/tc_top/cts.odb
+route-slice: $(BUILD)/tc_slice/route.odb
+route-top: $(BUILD)/tc_top/route.odb
+final-slice: $(BUILD)/tc_slice/final.odb
+final-top: $(BUILD)/tc_top/final.odb
+
+# hand-off views
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, written from the final database.
+$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$(BUILD)/$*/final.odb flow/pnr/views.tcl constraints/$*.func.sdc,$(TOOLS))
+
+$(BUILD)/%/views.done: $(BUILD)/%/views.stamp
+	@test -f flow/pnr/views.tcl || { echo "flow/pnr/views.tcl is missing"; exit 1; }
+	LEVEL=$* IN=$(BUILD)/$*/final.odb OUT=$(BUILD)/$* SDC=constraints/$*.func.sdc \
+	  openroad -no_init -threads $(THREADS) -exit flow/pnr/views.tcl > $(BUILD)/$*/views.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$*/views.log; exit 1; }
+	touch $@
+
+$(SLICE_VIEWS): $(BUILD)/tc_slice/views.done
+views-slice: $(BUILD)/tc_slice/views.done
+views-top: $(BUILD)/tc_top/views.done
+
+# checks
+# The sign-off command judges; its folders for partial runs sit beside the stages.
+SIGNOFF := signoff run -j $(THREADS)
+
+bench:
+	$(SIGNOFF) signoff/tc_top.toml --only lock,design,bench --out $(BUILD)/checks/bench-tc_top
+
+early-slice: $(BUILD)/tc_slice/place.odb
+	$(SIGNOFF) signoff/tc_slice.toml --early $< --out $(BUILD)/checks/early-tc_slice
+
+early-top: $(BUILD)/tc_top/synth.v
+	$(SIGNOFF) signoff/tc_top.toml --early $< --out $(BUILD)/checks/early-tc_top
+
+model:
+	$(MAKE) -C model
+
+ci:
+	bash .ci/run
+
+# everything from the RTL, outside CI
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: $(BUILD)/tc_slice/views.done $(BUILD)/tc_top/views.done
+	status=0; \
+	tclsh scripts/netlist_cells.tcl $(BUILD)/tc_slice/final.v || status=1; \
+	tclsh scripts/netlist_cells.tcl $(BUILD)/tc_top/final.v || status=1; \
+	signoff run -j $(THREADS) signoff/tc_slice.toml || status=1; \
+	signoff run -j $(THREADS) signoff/tc_top.toml || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,synth checks $(LEVELS))

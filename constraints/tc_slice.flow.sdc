@@ -1,0 +1,67 @@
+# clock
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# every mode at once
+# scan_en, test_mode and the BIST select stay free, so placement and repair see the functional, BIST
+# and scan paths together. The sign-off modes hold them by case analysis.
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# lookup link
+set_input_delay {*}$core -max 230 [get_ports -filter "direction == input" lk_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" lk_*]
+set_output_delay {*}$core -max 190 [get_ports -filter "direction == output" lk_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" lk_*]
+
+# return link
+set_input_delay {*}$core -max 230 [get_ports -filter "direction == input" rt_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" rt_*]
+set_output_delay {*}$core -max 190 [get_ports -filter "direction == output" rt_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" rt_*]
+
+# miss link
+set_input_delay {*}$core -max 390 [get_ports -filter "direction == input" ms_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" ms_*]
+set_output_delay {*}$core -max 350 [get_ports -filter "direction == output" ms_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" ms_*]
+
+# fill link
+set_input_delay {*}$core -max 280 [get_ports -filter "direction == input" fl_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" fl_*]
+set_output_delay {*}$core -max 350 [get_ports -filter "direction == output" fl_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" fl_*]
+
+# control link and reset
+set_input_delay {*}$core -max 390 [get_ports -filter "direction == input" {ctl_* rst_n}]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" {ctl_* rst_n}]
+set_output_delay {*}$core -max 350 [get_ports -filter "direction == output" ctl_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" ctl_*]
+
+# test ports
+# They run to the west edge like the control link, and carry nothing at the functional period.
+set_input_delay {*}$core -max 390 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core -max 350 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# kit memory paths
+# Paths into and out of the banks and tag arrays close 40 ps inside the period, the specification's margin
+# for abstract SRAM models. set_max_delay drops the clock uncertainty, so the bound is 909 - 27 - 40.
+set_max_delay 842 -from [get_pins {u_bank*/u_macro/clk u_tag*/u_macro/rclk}]
+set_max_delay 842 -to [get_pins {u_bank*/u_macro/*_in* u_tag*/u_macro/*_in*}]

@@ -1,0 +1,81 @@
+# clocks
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name fab_clk -period 2500 [get_ports fab_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk fab_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk fab_clk}]
+
+# bist operation
+# scan_en and test_mode are low outside scan, as the tester drives them.
+set_case_analysis 0 [get_ports scan_en]
+# test_mode low keeps the reset synchronizers and clock gates in their functional state.
+set_case_analysis 0 [get_ports test_mode]
+# BIST runs, so the slot arrays take the engine's pins. The bist_active flop drives the select through
+# its inverting output, which is low when the select is high.
+set_case_analysis 0 [get_pins u_bist_ctrl/bist_active*/QN]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival fab_clk]
+
+# requests
+set_input_delay {*}$core -max 364 [get_ports -filter "direction == input" req_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" req_*]
+set_output_delay {*}$core -max 364 [get_ports -filter "direction == output" req_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" req_*]
+
+# returns
+set_input_delay {*}$core -max 364 [get_ports -filter "direction == input" ret_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" ret_*]
+set_output_delay {*}$core -max 364 [get_ports -filter "direction == output" ret_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" ret_*]
+
+# l2
+set_input_delay {*}$core -max 500 [get_ports -filter "direction == input" l2_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" l2_*]
+set_output_delay {*}$core -max 500 [get_ports -filter "direction == output" l2_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" l2_*]
+
+# ahb-lite
+set_input_delay {*}$fabric -max 1250 [get_ports -filter "direction == input" ahb_*]
+set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" ahb_*]
+set_output_delay {*}$fabric -max 1250 [get_ports -filter "direction == output" ahb_*]
+set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
+
+# test ports
+# They carry nothing at the functional period. A third of the cycle leaves room for the scan wires
+# that run from the west edge to the far slices without a register.
+set_input_delay {*}$core -max 300 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core -max 300 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# resets
+# rst_n and fab_rst_n assert asynchronously and are released through tc_reset_sync. They are bounded
+# by one core period to the synchronizers' clear pins, without a hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}]
+set_false_path -hold -from [get_ports {rst_n fab_rst_n}]
+
+# command crossing, fab_clk to clk
+# cmd_req is synchronized in tc_bist_ctrl and cmd_code is held while it is high, so the paths are
+# bounded by one core period, without a hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_cells {u_ahb_regs/cmd_req* u_ahb_regs/cmd_code*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_ahb_regs/cmd_req* u_ahb_regs/cmd_code*}] -to [get_clocks clk]
+
+# status crossing, clk to fab_clk
+# Acknowledge, busy, done and fill error are synchronized in tc_ahb_regs, and the result is held while
+# done is high, so the paths are bounded by one core period, without a hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_cells {u_bist_ctrl/cmd_ack* u_bist_ctrl/core_busy* u_bist_ctrl/bist_done* u_bist_ctrl/bist_result* fill_error*}] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_cells {u_bist_ctrl/cmd_ack* u_bist_ctrl/core_busy* u_bist_ctrl/bist_done* u_bist_ctrl/bist_result* fill_error*}] -to [get_clocks fab_clk]

@@ -1,0 +1,57 @@
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk fab_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk fab_clk}]
+
+# scan shift
+# The tester holds scan_en high while it shifts.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode high bypasses the reset synchronizers and opens every clock gate.
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival fab_clk]
+
+# core ports
+# The resets are plain tester inputs here, because test_mode bypasses their synchronizers.
+set core_inputs [get_ports -filter "direction == input" {rst_n scan_en test_mode scan_in* req_* ret_* l2_*}]
+set core_outputs [get_ports -filter "direction == output" {scan_out* req_* ret_* l2_*}]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# fabric ports
+set fabric_inputs [get_ports -filter "direction == input" {fab_rst_n ahb_*}]
+set fabric_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$fabric -max 3000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 3000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# command crossing, fab_clk to clk
+# cmd_req is synchronized in tc_bist_ctrl and cmd_code is held while it is high, so the paths are
+# bounded by one core period, without a hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_cells {u_ahb_regs/cmd_req* u_ahb_regs/cmd_code*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_ahb_regs/cmd_req* u_ahb_regs/cmd_code*}] -to [get_clocks clk]
+
+# status crossing, clk to fab_clk
+# Acknowledge, busy, done and fill error are synchronized in tc_ahb_regs, and the result is held while
+# done is high, so the paths are bounded by one core period, without a hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_cells {u_bist_ctrl/cmd_ack* u_bist_ctrl/core_busy* u_bist_ctrl/bist_done* u_bist_ctrl/bist_result* fill_error*}] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_cells {u_bist_ctrl/cmd_ack* u_bist_ctrl/core_busy* u_bist_ctrl/bist_done* u_bist_ctrl/bist_result* fill_error*}] -to [get_clocks fab_clk]

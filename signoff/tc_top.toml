@@ -1,0 +1,113 @@
+include = "signoff/tc_top.limits.toml"
+design = "designs/tc_top.json"
+
+# CI points odb at the placed database with -D
+[vars]
+odb = "build/tc_top/final.odb"
+
+[files]
+synth = "build/tc_top/synth.v"
+odb = "$odb"
+gds = "build/tc_top/final.gds"
+
+# test ports at the functional period, where they carry nothing; a third of the cycle leaves room
+# for the scan wires that run from the west edge to the far slices without a register
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+
+# clocks and asynchronous resets
+[[timing.port]]
+name = "*clk"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tc_top.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tc_top.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tc_top.shift.sdc"]
+
+# kit memories, simulated by the project's models because the kit's register file models have other ports
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# the hardened slice, from its own layout
+[[macro]]
+name = "tc_slice"
+lef = "build/tc_slice/tc_slice.lef"
+gds = "build/tc_slice/final.gds"
+lib = { slow = "build/tc_slice/tc_slice_slow.lib", typical = "build/tc_slice/tc_slice_typical.lib", fast = "build/tc_slice/tc_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis; scan_en and test_mode are low in functional operation"
+
+# crossings between clk and fab_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs*cmd_req*"]
+reason = "command request, synchronized by two clk flops in tc_bist_ctrl"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs*cmd_code*"]
+reason = "command code, held while the request is high and read only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl*cmd_ack*", "u_bist_ctrl*core_busy*", "u_bist_ctrl*bist_done*", "fill_error*"]
+reason = "acknowledge, busy, BIST done and fill error, each synchronized by two fab_clk flops in tc_ahb_regs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl*bist_result*"]
+reason = "BIST result, stable while BIST done is high and captured a fab cycle after the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fab_rst_n"]
+modes = ["func", "bist"]
+reason = "both resets assert asynchronously and are released through tc_reset_sync in each domain that they reach"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
+
+[power]
+mode = "func"
+workload = "test=workload"
