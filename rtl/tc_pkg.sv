@@ -28,7 +28,10 @@ package tc_pkg;
   localparam int QUADS_PER_WAVE = 8;
 
   // miss handling
-  localparam int MSHR_ENTRIES = 16;
+  localparam int MSHR_ENTRIES = 8;
+  localparam int WAITER_ENTRIES = 32;
+  localparam int REPLAY_ENTRIES = 4;
+  localparam int READ_QUEUE_ENTRIES = 4;
   localparam int MSHR_ID_BITS = 6;
   localparam int L2_ID_BITS = 8;
 

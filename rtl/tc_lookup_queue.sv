@@ -1,0 +1,137 @@
+module tc_lookup_queue
+  import tc_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       lk_valid,
+  input  logic [SLICE_LINE_BITS-1:0] lk_line,
+  input  logic [LANES-1:0]           lk_lanes,
+  input  logic [2*LANES-1:0]         lk_words,
+  input  logic [SLOT_BITS-1:0]       lk_slot,
+  output logic                       lk_credit,
+
+  input  logic                       replay_push,
+  input  logic [SLICE_LINE_BITS-1:0] replay_line,
+  input  logic [LANES-1:0]           replay_lanes,
+  input  logic [2*LANES-1:0]         replay_words,
+  input  logic [SLOT_BITS-1:0]       replay_slot,
+  input  logic                       retry_event,
+  input  logic                       compare_valid,
+
+  output logic                       issue_valid,
+  output logic [SLICE_LINE_BITS-1:0] issue_line,
+  output logic [LANES-1:0]           issue_lanes,
+  output logic [2*LANES-1:0]         issue_words,
+  output logic [SLOT_BITS-1:0]       issue_slot,
+
+  output logic                       empty
+);
+
+  localparam int LOOKUP_BITS = SLOT_BITS + 2 * LANES + LANES + SLICE_LINE_BITS;
+  localparam int QUEUE_COUNT_BITS = $clog2(LOOKUP_CREDITS + 1);
+  localparam int REPLAY_COUNT_BITS = $clog2(REPLAY_ENTRIES + 1);
+
+  // port register
+  logic                   port_valid;
+  logic [LOOKUP_BITS-1:0] port_lookup;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= lk_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lk_valid) begin
+      port_lookup <= {lk_slot, lk_words, lk_lanes, lk_line};
+    end
+  end
+
+  // lookup queue and replay queue
+  logic                         queue_push;
+  logic                         queue_pop;
+  logic [LOOKUP_BITS-1:0]       queue_head;
+  logic [QUEUE_COUNT_BITS-1:0]  queue_count;
+  logic                         replay_pop;
+  logic [LOOKUP_BITS-1:0]       replay_head;
+  logic [REPLAY_COUNT_BITS-1:0] replay_count;
+
+  tc_queue #(
+    .WIDTH(LOOKUP_BITS),
+    .DEPTH(LOOKUP_CREDITS)
+  ) u_lookup_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(queue_push),
+    .push_data(port_lookup),
+    .pop(queue_pop),
+    .head(queue_head),
+    .count(queue_count)
+  );
+
+  tc_queue #(
+    .WIDTH(LOOKUP_BITS),
+    .DEPTH(REPLAY_ENTRIES)
+  ) u_replay_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(replay_push),
+    .push_data({replay_slot, replay_words, replay_lanes, replay_line}),
+    .pop(replay_pop),
+    .head(replay_head),
+    .count(replay_count)
+  );
+
+  // issue rule
+  // the replay queue keeps a free entry for every lookup in cycles 3 and 4, so
+  // no lookup ever waits in cycle 4
+  logic retry_pending;
+  logic new_waiting;
+  logic new_allowed;
+  logic replay_allowed;
+  logic issue_new;
+
+  assign new_waiting = (queue_count != '0) || port_valid;
+  assign new_allowed = new_waiting
+                       && ({1'b0, replay_count} + {{REPLAY_COUNT_BITS{1'b0}}, compare_valid} < (REPLAY_COUNT_BITS + 1)'(REPLAY_ENTRIES));
+  assign replay_allowed = (replay_count != '0)
+                          && ({1'b0, replay_count} + {{REPLAY_COUNT_BITS{1'b0}}, compare_valid} <= (REPLAY_COUNT_BITS + 1)'(REPLAY_ENTRIES));
+  assign replay_pop = replay_allowed && (retry_pending || !new_allowed);
+  assign issue_new = new_allowed && !replay_pop;
+
+  // a lookup in the port register bypasses the queue only when the queue is empty
+  assign queue_pop = issue_new && (queue_count != '0);
+  assign queue_push = port_valid && !(issue_new && (queue_count == '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_pending <= 1'b0;
+      lk_credit <= 1'b0;
+    end else begin
+      retry_pending <= retry_event || (retry_pending && !replay_pop);
+      lk_credit <= issue_new;
+    end
+  end
+
+  // issued lookup, cycle 3
+  logic [LOOKUP_BITS-1:0] issue_lookup;
+
+  always_comb begin
+    if (replay_pop) begin
+      issue_lookup = replay_head;
+    end else if (queue_count != '0) begin
+      issue_lookup = queue_head;
+    end else begin
+      issue_lookup = port_lookup;
+    end
+  end
+
+  assign issue_valid = replay_pop || issue_new;
+  assign {issue_slot, issue_words, issue_lanes, issue_line} = issue_lookup;
+
+  assign empty = !port_valid && (queue_count == '0) && (replay_count == '0) && !lk_credit;
+
+endmodule

@@ -1,0 +1,57 @@
+module tc_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]      entries [DEPTH];
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS-1:0] write_index;
+
+  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index <= '0;
+      write_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= advance(write_index);
+      end
+      if (pop) begin
+        read_index <= advance(read_index);
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_index] <= push_data;
+    end
+  end
+
+  assign head = entries[read_index];
+
+  // checks
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && !pop && count == ($clog2(DEPTH+1))'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 0));
+
+endmodule
