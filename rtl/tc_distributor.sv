@@ -1,0 +1,252 @@
+module tc_distributor
+  import tc_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  test_mode,
+  input  logic                                  bist_active,
+
+  input  logic                                  quad_valid,
+  input  logic [LANES-1:0]                      quad_lane_valid,
+  input  logic [LANES*LINE_BITS-1:0]            quad_line,
+  input  logic [LANES*WORD_SEL_BITS-1:0]        quad_word,
+  input  logic [QUAD_BITS-1:0]                  quad_number,
+  output logic                                  quad_taken,
+  output logic                                  quad_first,
+
+  input  logic                                  slot_available,
+  input  logic [SLOT_BITS-1:0]                  slot_id,
+  input  logic                                  wave_available,
+
+  output logic [SLICES-1:0]                     lk_valid,
+  output logic [SLICES*SLICE_LINE_BITS-1:0]     lk_line,
+  output logic [SLICES*LANES-1:0]               lk_lanes,
+  output logic [SLICES*LANES*WORD_SEL_BITS-1:0] lk_words,
+  output logic [SLICES*SLOT_BITS-1:0]           lk_slot,
+  input  logic [SLICES-1:0]                     lk_credit,
+
+  output logic                                  lookups_empty
+);
+
+  localparam int FIFO_DEPTH = 4;
+  localparam int LOOKUP_WIDTH = SLICE_LINE_BITS + LANES + LANES*WORD_SEL_BITS + SLOT_BITS;
+
+  // line merge
+  logic [LINE_BITS-1:0]    line [LANES];
+  logic [LANES-1:0]        same [LANES];
+  logic [LANES-1:0]        leader;
+  logic [LANES-1:0]        served [LANES];
+  logic [SLICE_BITS-1:0]   target [LANES];
+  logic [1:0]              rank [LANES];
+  logic [LOOKUP_WIDTH-1:0] lookup [LANES];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_line
+    assign line[i] = quad_line[LINE_BITS*i +: LINE_BITS];
+    assign target[i] = line[i][SLICE_BITS-1:0];
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      same[i][i] = quad_lane_valid[i];
+      for (int k = i + 1; k < LANES; k++) begin
+        same[i][k] = quad_lane_valid[i] & quad_lane_valid[k] & (line[i] == line[k]);
+        same[k][i] = same[i][k];
+      end
+    end
+  end
+
+  // a lane leads its line when no lower lane has the same line
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANES-1:0] lower;
+      lower = '0;
+      for (int j = 0; j < i; j++) begin
+        lower[j] = 1'b1;
+      end
+      leader[i] = quad_lane_valid[i] & !(|(same[i] & lower));
+      served[i] = same[i] & ~lower;
+    end
+  end
+
+  // order of each line among the lines that go to its slice
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      rank[i] = 2'd0;
+      for (int j = 0; j < i; j++) begin
+        rank[i] = rank[i] + 2'(leader[j] & (target[j] == target[i]));
+      end
+      lookup[i] = {line[i][LINE_BITS-1:SLICE_BITS], served[i], quad_word, slot_id};
+    end
+  end
+
+  // slice steering
+  logic [LANES-1:0] hit [SLICES];
+  logic [2:0]       needed [SLICES];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      needed[s] = 3'd0;
+      for (int i = 0; i < LANES; i++) begin
+        hit[s][i] = leader[i] & (target[i] == SLICE_BITS'(s));
+        needed[s] = needed[s] + 3'(hit[s][i]);
+      end
+    end
+  end
+
+  // issue fifo state
+  logic [LOOKUP_WIDTH-1:0] fifo [SLICES][FIFO_DEPTH];
+  logic [1:0]              head [SLICES];
+  logic [1:0]              tail [SLICES];
+  logic [2:0]              count [SLICES];
+  logic [2:0]              credit [SLICES];
+  logic [SLICES-1:0]       credit_return;
+  logic [SLICES-1:0]       pop;
+  logic [SLICES-1:0]       bypass;
+  logic [SLICES-1:0]       room;
+
+  // A slice's room counts the entry that launches this cycle, and the launch register itself when the fifo is
+  // empty, so a quad whose lines all go to one slice is still taken in one cycle. A credit returned in this
+  // cycle can be spent at once.
+  logic [SLICES-1:0] credit_held;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      credit_held[s] = (credit[s] != 3'd0) | credit_return[s];
+      pop[s] = credit_held[s] & (count[s] != 3'd0);
+      bypass[s] = credit_held[s] & (count[s] == 3'd0);
+      room[s] = ({1'b0, needed[s]} + {1'b0, count[s]}) <= (4'd4 + 4'(credit_held[s]));
+    end
+  end
+
+  // quad acceptance
+  assign quad_first = quad_number == '0;
+  assign quad_taken = quad_valid & !bist_active & slot_available & (!quad_first | wave_available) & (&room);
+
+  // fifo writes
+  // Free entries are written with the candidate lookups whether or not the quad is taken; only the pointers
+  // follow quad_taken.
+  logic                    fill [SLICES][FIFO_DEPTH];
+  logic [LOOKUP_WIDTH-1:0] fill_data [SLICES][FIFO_DEPTH];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < FIFO_DEPTH; p++) begin
+        logic [1:0] offset;
+        logic [1:0] position;
+        logic [2:0] wanted_rank;
+        logic       writable;
+        logic       supplied;
+        offset = 2'(p) - tail[s];
+        position = 2'(p) - head[s];
+        wanted_rank = {1'b0, offset} + 3'(bypass[s]);
+        writable = ({1'b0, position} >= count[s]) | (pop[s] & (head[s] == 2'(p)));
+        supplied = 1'b0;
+        fill_data[s][p] = '0;
+        for (int i = 0; i < LANES; i++) begin
+          logic source;
+          source = hit[s][i] & ({1'b0, rank[i]} == wanted_rank);
+          supplied = supplied | source;
+          fill_data[s][p] = fill_data[s][p] | ({LOOKUP_WIDTH{source}} & lookup[i]);
+        end
+        fill[s][p] = writable & supplied;
+      end
+    end
+  end
+
+  // pointers, credits and launch registers
+  logic [LOOKUP_WIDTH-1:0] launch [SLICES];
+  logic [2:0]              written [SLICES];
+  logic [SLICES-1:0]       launch_next;
+  logic [2:0]              count_next [SLICES];
+  logic [2:0]              credit_next [SLICES];
+  logic [LOOKUP_WIDTH-1:0] first_lookup [SLICES];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      written[s] = 3'd0;
+      if (quad_taken) begin
+        written[s] = needed[s] - 3'(bypass[s] & (needed[s] != 3'd0));
+      end
+      launch_next[s] = pop[s] | (bypass[s] & quad_taken & (needed[s] != 3'd0));
+      count_next[s] = count[s] - 3'(pop[s]) + written[s];
+      credit_next[s] = credit[s] - 3'(launch_next[s]) + 3'(credit_return[s]);
+      first_lookup[s] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        first_lookup[s] = first_lookup[s] | ({LOOKUP_WIDTH{hit[s][i] & (rank[i] == 2'd0)}} & lookup[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLICES; s++) begin
+        head[s] <= 2'd0;
+        tail[s] <= 2'd0;
+        count[s] <= 3'd0;
+        credit[s] <= 3'(LOOKUP_CREDITS);
+      end
+      credit_return <= '0;
+      lk_valid <= '0;
+      lookups_empty <= 1'b0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        head[s] <= head[s] + 2'(pop[s]);
+        tail[s] <= tail[s] + written[s][1:0];
+        count[s] <= count_next[s];
+        credit[s] <= credit_next[s];
+      end
+      credit_return <= lk_credit;
+      lk_valid <= launch_next;
+      // empty only once every credit is back, so a lookup still in a slice's queue keeps the drain waiting
+      lookups_empty <= 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        if (count_next[s] != 3'd0 || credit_next[s] != 3'(LOOKUP_CREDITS)) begin
+          lookups_empty <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // fifo entries and launch registers, clock gated by their loads
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    for (genvar p = 0; p < FIFO_DEPTH; p++) begin : g_entry
+      logic                    entry_clock;
+      logic [LOOKUP_WIDTH-1:0] entry;
+
+      tc_clock_gate u_gate (
+        .clk(clk),
+        .enable(fill[s][p]),
+        .test_mode(test_mode),
+        .gated_clk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry <= fill_data[s][p];
+      end
+
+      assign fifo[s][p] = entry;
+    end
+
+    logic                    launch_clock;
+    logic [LOOKUP_WIDTH-1:0] launch_entry;
+
+    tc_clock_gate u_launch_gate (
+      .clk(clk),
+      .enable(pop[s] | (bypass[s] & (needed[s] != 3'd0))),
+      .test_mode(test_mode),
+      .gated_clk(launch_clock)
+    );
+
+    always_ff @(posedge launch_clock) begin
+      launch_entry <= pop[s] ? fifo[s][head[s]] : first_lookup[s];
+    end
+
+    assign launch[s] = launch_entry;
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_link
+    assign {lk_line[SLICE_LINE_BITS*s +: SLICE_LINE_BITS], lk_lanes[LANES*s +: LANES],
+            lk_words[LANES*WORD_SEL_BITS*s +: LANES*WORD_SEL_BITS], lk_slot[SLOT_BITS*s +: SLOT_BITS]} = launch[s];
+  end
+
+endmodule
