@@ -1,0 +1,133 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+set utilization 0.54
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+# kit memories by master and name
+set banks {}
+set tags {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x128" && [regexp {u_bank(\d)} [$inst getName] -> index]} {
+    dict set banks $index $inst
+  } elseif {$master eq "fakeregfile_64x64" && [regexp {u_tag(\d)} [$inst getName] -> index]} {
+    dict set tags $index $inst
+  }
+}
+if {[dict size $banks] != 4 || [dict size $tags] != 2} {
+  error "floorplan: found [dict size $banks] data banks and [dict size $tags] tag arrays, expected 4 and 2"
+}
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set tag_master [[dict get $tags 0] getMaster]
+set tag_width [expr {[$tag_master getWidth] / double($dbu)}]
+set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
+
+# keep-outs
+# A halo of four rows clears the M4/M5 macro ring and the pin escapes. Back edges meet their
+# neighbor's halo or the slice edge, so no row is left behind a macro.
+set halo 1.08
+set tag_channel 14.04
+
+# height: the block's outline, in whole rows
+# The block is 4.5 times as long as it is tall. With the synthesized areas of both levels (about
+# 5,300 um2 of cells in a slice, 12,700 um2 in the top) that gives an outline about 150 um tall.
+# The core stands a row in from the north and south edges and four sites in from the east and
+# west edges, so the rails keep their vias and stop short of the slice's boundary.
+set die_height [expr {556 * $row_height}]
+set core_bottom $row_height
+set core_side [expr {4 * $site_width}]
+set core_top [expr {$die_height - $row_height}]
+set bank_y 1.272
+set bank_top [expr {$bank_y + $bank_height + $halo}]
+set tag_y [expr {floor(($core_top - $halo - $tag_height) / 0.048) * 0.048}]
+
+# width from the starting utilization
+# Free area is the core less macros and their halos. Taps are estimated at five a row (end caps
+# of two or three segments and one tap) and counted exactly after insertion.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+}
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu) / $dbu}]
+set rows [expr {round(($core_top - $core_bottom) / $row_height)}]
+set tap_estimate [expr {$rows * 5 * $tap_area}]
+set core_height [expr {$core_top - $core_bottom}]
+set blocked [expr {4 * ($bank_width + 2 * $halo) * ($bank_top - $core_bottom) \
+                   + 2 * ($tag_width + 2 * $halo) * ($core_top - $tag_y + $halo)}]
+set free_target [expr {($cell_area + $tap_estimate) / $utilization}]
+set die_width [expr {ceil(($free_target + $blocked) / $core_height / (8 * $site_width)) * 8 * $site_width}]
+set column [expr {($die_width - 4 * $bank_width - 4 * $halo) / 2}]
+puts [format "floorplan: cells %.0f um2, taps about %.0f um2, macros and halos %.0f um2" \
+  $cell_area $tap_estimate $blocked]
+puts [format "floorplan: die %.3f x %.3f um, bank columns %.2f um between pin edges" \
+  $die_width $die_height $column]
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "$core_side $core_bottom [expr {$die_width - $core_side}] $core_top" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# data banks
+# Banks face each other in pairs across a shared logic column (0 with 1, 2 with 3), so every
+# column is wide enough for taps. Their backs meet in the middle and at the slice edges. The
+# banks stand upside down: read data then leaves at their north end, next to the lane
+# multiplexer in the north strip, and write data enters at their south end, next to the fill
+# pins. Only address and controls run the length of a column. Upside down, the pins meet the
+# M4 tracks when the bank stands 0.024 um off the track pitch.
+set bank_x [list \
+  $halo \
+  [expr {$halo + $bank_width + $column}] \
+  [expr {$die_width - $halo - 2 * $bank_width - $column}] \
+  [expr {$die_width - $halo - $bank_width}]]
+set bank_orient {R180 MX R180 MX}
+foreach index {0 1 2 3} {
+  set inst [dict get $banks $index]
+  place_macro -macro_name [$inst getName] -orientation [lindex $bank_orient $index] -exact \
+    -location "[snap [lindex $bank_x $index] 0.001] $bank_y"
+  $inst setPlacementStatus FIRM
+}
+
+# tag arrays: at the north edge, facing each other across the tag pipe
+set tag_x [list \
+  [expr {$die_width / 2 - $tag_channel / 2 - $tag_width}] \
+  [expr {$die_width / 2 + $tag_channel / 2}]]
+set tag_orient {MY R0}
+foreach index {0 1} {
+  set inst [dict get $tags $index]
+  place_macro -macro_name [$inst getName] -orientation [lindex $tag_orient $index] -exact \
+    -location "[snap [lindex $tag_x $index] $site_width] $tag_y"
+  $inst setPlacementStatus FIRM
+}
+
+# rows, end caps and taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu) / $dbu}]
+}
+set taps 0
+set tap_total 0.0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    incr taps
+    set tap_total [expr {$tap_total + $tap_area}]
+  }
+}
+puts [format "floorplan: %d taps (%.0f um2), row area %.0f um2" $taps $tap_total $row_area]
+puts [format "floorplan: utilization %.1f%% of the free area, %.1f%% as the tools count it" \
+  [expr {100 * ($cell_area + $tap_total) / $row_area}] \
+  [expr {100 * ($cell_area + $tap_total + 4 * $bank_width * $bank_height + 2 * $tag_width * $tag_height) \
+           / (($die_width - 2 * $core_side) * $core_height)}]]
