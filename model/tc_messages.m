@@ -582,8 +582,7 @@ begin
   x.link[i].fill_credits := x.link[i].fill_credits + 1;
 end;
 
--- every credit is held, in flight as a pulse, or stands for a message or
--- buffer entry
+-- every credit is held or stands for one occupied buffer entry
 function credits_conserved(var x: system_t): boolean;
 var n: 0..16;
 begin

@@ -1,19 +1,21 @@
--- cycle-level model of one slice: one set, tag read in cycle 3, compare in
--- cycle 4, bank read from cycle 5, fill register, miss table, waiter store,
--- replay queue and line counters. one rule firing is one clock cycle; the
--- ruleset parameters are that cycle's inputs from the top.
+-- cycle-level model of one slice: one rule firing is one clock cycle, and the
+-- ruleset parameters are that cycle's inputs (a lookup from the top, a fill,
+-- a return credit). every register is computed from its value at the start
+-- of the cycle.
 
 const
   WAYS: 2;
   LINES: 3;
   ENTRIES: 2;
-  WAITERS: 3;
+  WAITERS: 2;
   QUEUE_DEPTH: 2;
-  REPLAY_DEPTH: 1;
+  REPLAY_DEPTH: 2;
+  READ_QUEUE_DEPTH: 1;
   COUNT_MAX: 2;
-  LIVE_MAX: 5;
+  RETURN_CREDITS: 2;
+  LIVE_MAX: 4;
   STALL_MAX: 8;
-  FILL_WAIT_MAX: 4;
+  FILL_WAIT_MAX: 2;
 
 type
   way_t: 0..WAYS-1;
@@ -22,7 +24,9 @@ type
   entry_t: 0..ENTRIES-1;
   beats_t: 1..2;
   count_t: 0..COUNT_MAX;
-  phase_t: enum { ARRIVED, WAITING, WRITTEN, TAGGED };
+  credit_t: 0..RETURN_CREDITS;
+  phase_t: enum { ARRIVED, WAITING, WRITING, TAGGING, SETTING };
+  bank_op_t: enum { IDLE, FIRST, SECOND, WRITE };
 
   lookup_t: record
     valid: boolean;
@@ -30,18 +34,22 @@ type
     beats: beats_t;
   end;
 
-  -- waiter replays pass cycles 3 and 4 without a compare and carry their way
-  stage_t: record
+  compare_t: record
     valid: boolean;
-    waiter: boolean;
     line: line_t;
     beats: beats_t;
-    way: way_t;
     tags: array [way_t] of tag_t;
   end;
 
   read_t: record
     valid: boolean;
+    line: line_t;
+    beats: beats_t;
+    way: way_t;
+  end;
+
+  bank_t: record
+    op: bank_op_t;
     line: line_t;
     beats: beats_t;
     way: way_t;
@@ -74,20 +82,24 @@ type
   slice_t: record
     queue: array [0..QUEUE_DEPTH-1] of lookup_t;
     replay: array [0..REPLAY_DEPTH-1] of lookup_t;
-    c3: stage_t;
-    c4: stage_t;
-    c5: read_t;
-    c6: read_t;
-    c7: read_t;
+    retry: boolean;
+    c4: compare_t;
+    read_queue: array [0..READ_QUEUE_DEPTH-1] of read_t;
+    bank: bank_t;
+    loaded: read_t;
     waiters: array [0..WAITERS-1] of waiter_t;
+    waiter_turn: boolean;
     mshr: array [entry_t] of mshr_t;
+    release: record valid: boolean; entry: entry_t; end;
     fill: fill_t;
     tag: array [way_t] of tag_t;
     valid: array [way_t] of boolean;
     reserved: array [way_t] of boolean;
     counter: array [way_t] of count_t;
-    bank: array [way_t] of tag_t;
+    data: array [way_t] of tag_t;
     rr: way_t;
+    credits: credit_t;
+    beats_out: credit_t;
     stall: 0..STALL_MAX;
     fill_wait: 0..FILL_WAIT_MAX;
     occupancy: 0..LIVE_MAX;
@@ -105,19 +117,25 @@ begin
   undefine x.beats;
 end;
 
-procedure clear_stage(var x: stage_t);
+procedure clear_compare(var x: compare_t);
 begin
   x.valid := false;
-  undefine x.waiter;
   undefine x.line;
   undefine x.beats;
-  undefine x.way;
   undefine x.tags;
 end;
 
 procedure clear_read(var x: read_t);
 begin
   x.valid := false;
+  undefine x.line;
+  undefine x.beats;
+  undefine x.way;
+end;
+
+procedure clear_bank(var x: bank_t);
+begin
+  x.op := IDLE;
   undefine x.line;
   undefine x.beats;
   undefine x.way;
@@ -150,17 +168,7 @@ begin
   undefine x.way;
 end;
 
--- counts
-
-function queue_count(var x: slice_t): 0..QUEUE_DEPTH;
-var n: 0..QUEUE_DEPTH;
-begin
-  n := 0;
-  for i := 0 to QUEUE_DEPTH-1 do
-    if x.queue[i].valid then n := n + 1; end;
-  end;
-  return n;
-end;
+-- counts; every queue is kept packed from index 0
 
 function replay_count(var x: slice_t): 0..REPLAY_DEPTH;
 var n: 0..REPLAY_DEPTH;
@@ -168,6 +176,16 @@ begin
   n := 0;
   for i := 0 to REPLAY_DEPTH-1 do
     if x.replay[i].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function read_queue_count(var x: slice_t): 0..READ_QUEUE_DEPTH;
+var n: 0..READ_QUEUE_DEPTH;
+begin
+  n := 0;
+  for i := 0 to READ_QUEUE_DEPTH-1 do
+    if x.read_queue[i].valid then n := n + 1; end;
   end;
   return n;
 end;
@@ -182,41 +200,34 @@ begin
   return n;
 end;
 
--- lookups in cycles 3 and 4 that may still go to the replay queue
-function compares_in_flight(var x: slice_t): 0..2;
-var n: 0..2;
-begin
-  n := 0;
-  if x.c3.valid & !x.c3.waiter then n := n + 1; end;
-  if x.c4.valid & !x.c4.waiter then n := n + 1; end;
-  return n;
-end;
-
 function live(var x: slice_t): 0..20;
 var n: 0..20;
 begin
-  n := queue_count(x) + replay_count(x) + waiter_count(x);
-  if x.c3.valid then n := n + 1; end;
+  n := replay_count(x) + read_queue_count(x) + waiter_count(x);
+  for i := 0 to QUEUE_DEPTH-1 do
+    if x.queue[i].valid then n := n + 1; end;
+  end;
   if x.c4.valid then n := n + 1; end;
-  if x.c5.valid then n := n + 1; end;
-  if x.c6.valid then n := n + 1; end;
-  if x.c7.valid then n := n + 1; end;
+  if x.bank.op = FIRST | x.bank.op = SECOND then n := n + 1; end;
+  if x.loaded.valid then n := n + 1; end;
   return n;
 end;
 
--- reads that hold way w: counted hits and waiter replays up to the
--- decrement, and waiters made ready by a valid set
+-- reads that hold way w, from the counted hit or the valid set up to the
+-- decrement
 function holders(var x: slice_t; w: way_t): 0..20;
 var n: 0..20;
 begin
   n := 0;
-  if x.c3.valid & x.c3.waiter & x.c3.way = w then n := n + 1; end;
-  if x.c4.valid & x.c4.waiter & x.c4.way = w then n := n + 1; end;
-  if x.c5.valid & x.c5.way = w then n := n + 1; end;
-  if x.c6.valid & x.c6.way = w then n := n + 1; end;
-  if x.c7.valid & x.c7.way = w then n := n + 1; end;
+  for i := 0 to READ_QUEUE_DEPTH-1 do
+    if x.read_queue[i].valid & x.read_queue[i].way = w then n := n + 1; end;
+  end;
+  if (x.bank.op = FIRST | x.bank.op = SECOND) & x.bank.way = w then n := n + 1; end;
+  if x.loaded.valid & x.loaded.way = w then n := n + 1; end;
   for i := 0 to WAITERS-1 do
-    if x.waiters[i].valid & x.waiters[i].ready & x.waiters[i].way = w then n := n + 1; end;
+    if x.waiters[i].valid & x.waiters[i].ready then
+      if x.waiters[i].way = w then n := n + 1; end;
+    end;
   end;
   return n;
 end;
@@ -233,6 +244,13 @@ begin
   return n;
 end;
 
+function claimed_credits(var x: slice_t): 0..4;
+begin
+  if x.bank.op = FIRST then return x.bank.beats; end;
+  if x.bank.op = SECOND then return 1; end;
+  return 0;
+end;
+
 function fill_possible(var x: slice_t): boolean;
 begin
   return !x.fill.valid & exists e: entry_t do x.mshr[e].valid & !x.mshr[e].filling end;
@@ -242,8 +260,6 @@ function idle(var x: slice_t): boolean;
 begin
   return x.occupancy = 0 & !x.fill.valid & forall e: entry_t do !x.mshr[e].valid end;
 end;
-
--- waiter store, kept in arrival order
 
 procedure remove_waiter(var x: slice_t; k: 0..WAITERS-1);
 begin
@@ -270,22 +286,27 @@ startstate
 begin
   for i := 0 to QUEUE_DEPTH-1 do clear_lookup(s.queue[i]); end;
   for i := 0 to REPLAY_DEPTH-1 do clear_lookup(s.replay[i]); end;
-  clear_stage(s.c3);
-  clear_stage(s.c4);
-  clear_read(s.c5);
-  clear_read(s.c6);
-  clear_read(s.c7);
+  s.retry := false;
+  clear_compare(s.c4);
+  for i := 0 to READ_QUEUE_DEPTH-1 do clear_read(s.read_queue[i]); end;
+  clear_bank(s.bank);
+  clear_read(s.loaded);
   for i := 0 to WAITERS-1 do clear_waiter(s.waiters[i]); end;
+  s.waiter_turn := false;
   for e: entry_t do clear_mshr(s.mshr[e]); end;
+  s.release.valid := false;
+  undefine s.release.entry;
   clear_fill(s.fill);
   for w: way_t do
     s.tag[w] := LINES;
     s.valid[w] := false;
     s.reserved[w] := false;
     s.counter[w] := 0;
-    s.bank[w] := LINES;
+    s.data[w] := LINES;
   end;
   s.rr := 0;
+  s.credits := RETURN_CREDITS;
+  s.beats_out := 0;
   s.stall := 0;
   s.fill_wait := 0;
   s.occupancy := 0;
@@ -293,45 +314,89 @@ end;
 
 -- arrive: 0 none, else a lookup of line (arrive-1)/2 with (arrive-1)%2+1 beats
 -- fill: 0 none, else the fill of entry fill-1 enters the fill register
+-- credit: the top frees one return buffer entry
 ruleset arrive: 0..2*LINES do
 ruleset fill: 0..ENTRIES do
+ruleset credit: boolean do
 rule "cycle"
   (arrive = 0 | (!s.queue[QUEUE_DEPTH-1].valid & s.occupancy < LIVE_MAX)) &
-  (fill = 0 | (!s.fill.valid & s.mshr[fill-1].valid & !s.mshr[fill-1].filling))
+  (fill = 0 | (!s.fill.valid & s.mshr[fill-1].valid & !s.mshr[fill-1].filling)) &
+  (!credit | s.beats_out > 0)
 ==>
 var
   o: slice_t;
   inc: array [way_t] of 0..1;
-  dec: array [way_t] of 0..2;
+  dec: array [way_t] of 0..1;
+  retry_event: boolean;
+  progress: boolean;
   fill_ready: boolean;
-  fill_write: boolean;
   valid_set: boolean;
   victim: way_t;
   found: boolean;
   hit: boolean;
   hit_way: way_t;
+  accepted: boolean;
   match: boolean;
   match_entry: entry_t;
   to_replay: boolean;
-  replay_op: lookup_t;
-  issued: boolean;
+  new_allowed: boolean;
+  replay_allowed: boolean;
+  replay_pop: boolean;
   k: 0..WAITERS;
   n: 0..8;
-  room: 0..REPLAY_DEPTH+1;
+  in_compare: 0..1;
+  queue_present: boolean;
+  choose_waiter: boolean;
+  read: read_t;
+  granted: boolean;
   next_count: -2..8;
   w: way_t;
   e: entry_t;
-  progress: boolean;
-  eager: boolean;
 begin
   o := s;
-  progress := false;
   for v: way_t do inc[v] := 0; dec[v] := 0; end;
+  retry_event := false;
+  progress := false;
   fill_ready := false;
-  fill_write := false;
   valid_set := false;
   to_replay := false;
-  issued := false;
+  accepted := false;
+
+  -- return credit
+  if credit then
+    s.credits := s.credits + 1;
+    s.beats_out := s.beats_out - 1;
+  end;
+
+  -- last beat loaded into the return register
+  clear_read(s.loaded);
+  if o.loaded.valid then
+    dec[o.loaded.way] := 1;
+    retry_event := true;
+    progress := true;
+  end;
+
+  -- bank access granted in the cycle before
+  clear_bank(s.bank);
+  switch o.bank.op
+  case WRITE:
+    assert holders(o, o.bank.way) = 0 "line overwritten while a read holds it";
+    s.data[o.bank.way] := o.fill.line;
+    progress := true;
+  case FIRST, SECOND:
+    assert o.data[o.bank.way] = o.bank.line "wrong line returned";
+    s.beats_out := s.beats_out + 1;
+    progress := true;
+    if o.bank.op = FIRST & o.bank.beats = 2 then
+      -- the second beat, read in the next cycle, keeps the counter
+    else
+      s.loaded.valid := true;
+      s.loaded.line := o.bank.line;
+      s.loaded.beats := o.bank.beats;
+      s.loaded.way := o.bank.way;
+    end;
+  else
+  end;
 
   -- fill register
   if o.fill.valid then
@@ -361,193 +426,188 @@ begin
       s.fill.way := victim;
       s.fill.phase := WAITING;
     case WAITING:
-      w := o.fill.way;
-      if o.counter[w] = 0 then
-        fill_ready := true;
-        if !o.c5.valid & !o.c6.valid then
-          assert holders(o, w) = 0 "line overwritten while a read holds it";
-          fill_write := true;
-          progress := true;
-          s.bank[w] := o.fill.line;
-          s.fill.phase := WRITTEN;
-        end;
-      end;
-    case WRITTEN:
+      fill_ready := o.counter[o.fill.way] = 0;
+    case WRITING:
+      s.fill.phase := TAGGING;
+    case TAGGING:
       s.tag[o.fill.way] := o.fill.line;
-      s.fill.phase := TAGGED;
-    case TAGGED:
+      s.fill.phase := SETTING;
+    case SETTING:
       valid_set := true;
     end;
   end;
 
-  -- a ready fill waits only for reads already past cycle 3
-  if fill_ready & !fill_write then
-    assert o.fill_wait < FILL_WAIT_MAX "ready fill kept off the banks";
-    s.fill_wait := o.fill_wait + 1;
-  else
-    s.fill_wait := 0;
+  -- miss entry released the cycle after its valid set
+  if o.release.valid then
+    clear_mshr(s.mshr[o.release.entry]);
+    s.release.valid := false;
+    undefine s.release.entry;
+    retry_event := true;
   end;
 
-  -- last beat of a two-beat read captured in the return register
-  if o.c7.valid then
-    progress := true;
-    dec[o.c7.way] := dec[o.c7.way] + 1;
-  end;
-  clear_read(s.c7);
-
-  -- second bank read of a two-beat read
-  assert !(o.c5.valid & o.c6.valid) "two reads on the banks in one cycle";
-  clear_read(s.c6);
-  if o.c6.valid then
-    progress := true;
-    assert o.bank[o.c6.way] = o.c6.line "wrong line returned";
-    s.c7 := o.c6;
-  end;
-
-  -- bank read
-  clear_read(s.c5);
-  if o.c5.valid then
-    progress := true;
-    assert o.bank[o.c5.way] = o.c5.line "wrong line returned";
-    if o.c5.beats = 1 then
-      dec[o.c5.way] := dec[o.c5.way] + 1;
-    else
-      s.c6 := o.c5;
+  -- issue into cycle 3: the replay queue keeps an entry free for every
+  -- lookup in cycles 3 and 4, and a replayed lookup's own entry counts as free
+  in_compare := 0;
+  if o.c4.valid then in_compare := 1; end;
+  new_allowed := o.queue[0].valid & replay_count(o) + in_compare < REPLAY_DEPTH;
+  replay_allowed := o.replay[0].valid & replay_count(o) + in_compare <= REPLAY_DEPTH;
+  replay_pop := replay_allowed & (o.retry | !new_allowed);
+  clear_compare(s.c4);
+  if replay_pop then
+    s.c4.valid := true;
+    s.c4.line := o.replay[0].line;
+    s.c4.beats := o.replay[0].beats;
+    s.c4.tags := o.tag;
+    for i := 0 to REPLAY_DEPTH-1 do
+      if i < REPLAY_DEPTH-1 then s.replay[i] := s.replay[i+1]; end;
     end;
+    clear_lookup(s.replay[REPLAY_DEPTH-1]);
+  elsif new_allowed then
+    s.c4.valid := true;
+    s.c4.line := o.queue[0].line;
+    s.c4.beats := o.queue[0].beats;
+    s.c4.tags := o.tag;
+    for i := 0 to QUEUE_DEPTH-1 do
+      if i < QUEUE_DEPTH-1 then s.queue[i] := s.queue[i+1]; end;
+    end;
+    clear_lookup(s.queue[QUEUE_DEPTH-1]);
+    progress := true;
   end;
 
-  -- issue into cycle 3: ready waiters first, then the replay queue head,
-  -- then the lookup queue head
-  clear_stage(s.c3);
-  if !(fill_ready & !fill_write) & !(o.c3.valid & o.c3.beats = 2) then
-    k := WAITERS;
-    for i := 0 to WAITERS-1 do
-      if k = WAITERS & o.waiters[i].valid & o.waiters[i].ready then k := i; end;
-    end;
-    if k < WAITERS then
-      s.c3.valid := true;
-      s.c3.waiter := true;
-      s.c3.line := o.waiters[k].line;
-      s.c3.beats := o.waiters[k].beats;
-      s.c3.way := o.waiters[k].way;
-      remove_waiter(s, k);
-      issued := true;
-      progress := true;
-    end;
-
-    -- a replayed lookup gives up its own entry as it issues
-    if !issued & o.replay[0].valid then
-      s.c3.valid := true;
-      s.c3.waiter := false;
-      s.c3.line := o.replay[0].line;
-      s.c3.beats := o.replay[0].beats;
-      for i := 0 to REPLAY_DEPTH-1 do
-        if i < REPLAY_DEPTH-1 then s.replay[i] := s.replay[i+1]; end;
+  -- compare, cycle 4
+  if o.c4.valid then
+    hit := false;
+    for v: way_t do
+      if o.c4.tags[v] = o.c4.line & o.valid[v] & !o.reserved[v] then
+        assert !hit "line valid in two ways";
+        hit := true;
+        hit_way := v;
       end;
-      clear_lookup(s.replay[REPLAY_DEPTH-1]);
-      issued := true;
     end;
-
-    room := REPLAY_DEPTH - replay_count(o);
-    if !issued & o.queue[0].valid then
-      if room >= 1 + compares_in_flight(o) then
-        s.c3.valid := true;
-        s.c3.waiter := false;
-        s.c3.line := o.queue[0].line;
-        s.c3.beats := o.queue[0].beats;
-        for i := 0 to QUEUE_DEPTH-1 do
-          if i < QUEUE_DEPTH-1 then s.queue[i] := s.queue[i+1]; end;
-        end;
-        clear_lookup(s.queue[QUEUE_DEPTH-1]);
-        issued := true;
+    if hit then
+      if o.counter[hit_way] = COUNT_MAX | o.read_queue[READ_QUEUE_DEPTH-1].valid then
+        to_replay := true;
+      else
+        inc[hit_way] := 1;
+        accepted := true;
         progress := true;
       end;
-    end;
-  end;
-  if s.c3.valid & !s.c3.waiter then undefine s.c3.way; end;
-
-  -- compare
-  clear_stage(s.c4);
-  if o.c4.valid then
-    if o.c4.waiter then
-      s.c5.valid := true;
-      s.c5.line := o.c4.line;
-      s.c5.beats := o.c4.beats;
-      s.c5.way := o.c4.way;
     else
-      hit := false;
-      for v: way_t do
-        if o.c4.tags[v] = o.c4.line & o.valid[v] & !o.reserved[v] then
-          assert !hit "line valid in two ways";
-          hit := true;
-          hit_way := v;
+      match := false;
+      for x: entry_t do
+        if o.mshr[x].valid & o.mshr[x].line = o.c4.line then
+          assert !match "line in two miss entries";
+          match := true;
+          match_entry := x;
         end;
       end;
-      if hit then
-        if o.counter[hit_way] = COUNT_MAX then
+      if match then
+        if o.waiters[WAITERS-1].valid | o.mshr[match_entry].waiters = COUNT_MAX then
           to_replay := true;
         else
-          inc[hit_way] := 1;
-          s.c5.valid := true;
-          s.c5.line := o.c4.line;
-          s.c5.beats := o.c4.beats;
-          s.c5.way := hit_way;
+          add_waiter(s, match_entry, o.c4.line, o.c4.beats);
+          s.mshr[match_entry].waiters := s.mshr[match_entry].waiters + 1;
+          progress := true;
         end;
       else
-        match := false;
+        found := false;
         for x: entry_t do
-          if o.mshr[x].valid & o.mshr[x].line = o.c4.line then
-            assert !match "line in two miss entries";
-            match := true;
-            match_entry := x;
+          if !found & !o.mshr[x].valid then
+            e := x;
+            found := true;
           end;
         end;
-        if match then
-          if o.waiters[WAITERS-1].valid | o.mshr[match_entry].waiters = COUNT_MAX then
-            to_replay := true;
-          else
-            add_waiter(s, match_entry, o.c4.line, o.c4.beats);
-            progress := true;
-            s.mshr[match_entry].waiters := s.mshr[match_entry].waiters + 1;
-          end;
+        if found & !o.waiters[WAITERS-1].valid then
+          s.mshr[e].valid := true;
+          s.mshr[e].filling := false;
+          s.mshr[e].line := o.c4.line;
+          s.mshr[e].waiters := 1;
+          add_waiter(s, e, o.c4.line, o.c4.beats);
+          progress := true;
         else
-          found := false;
-          for x: entry_t do
-            if !found & !o.mshr[x].valid then
-              e := x;
-              found := true;
-            end;
-          end;
-          if found & !o.waiters[WAITERS-1].valid then
-            s.mshr[e].valid := true;
-            s.mshr[e].filling := false;
-            s.mshr[e].line := o.c4.line;
-            s.mshr[e].waiters := 1;
-            add_waiter(s, e, o.c4.line, o.c4.beats);
-            progress := true;
-          else
-            to_replay := true;
-          end;
+          to_replay := true;
         end;
-      end;
-      if to_replay then
-        replay_op.valid := true;
-        replay_op.line := o.c4.line;
-        replay_op.beats := o.c4.beats;
       end;
     end;
   end;
 
-  -- tag read
-  if o.c3.valid then
-    s.c4 := o.c3;
-    if !o.c3.waiter then
-      s.c4.tags := o.tag;
+  -- bank arbitration for the next cycle: the second beat, then a fill whose
+  -- counter reads zero, then waiter reads and the read queue in turn, each
+  -- read only with a return credit for every beat
+  granted := false;
+  choose_waiter := false;
+  k := WAITERS;
+  for i := 0 to WAITERS-1 do
+    if k = WAITERS & o.waiters[i].valid & o.waiters[i].ready then k := i; end;
+  end;
+  if o.bank.op = FIRST & o.bank.beats = 2 then
+    s.bank.op := SECOND;
+    s.bank.line := o.bank.line;
+    s.bank.beats := 2;
+    s.bank.way := o.bank.way;
+  elsif fill_ready then
+    s.bank.op := WRITE;
+    s.bank.way := o.fill.way;
+    undefine s.bank.line;
+    undefine s.bank.beats;
+    s.fill.phase := WRITING;
+  else
+    queue_present := o.read_queue[0].valid | o.c4.valid;
+    choose_waiter := k < WAITERS & (o.waiter_turn | !queue_present);
+    clear_read(read);
+    if choose_waiter then
+      read.valid := true;
+      read.line := o.waiters[k].line;
+      read.beats := o.waiters[k].beats;
+      read.way := o.waiters[k].way;
+    elsif o.read_queue[0].valid then
+      read := o.read_queue[0];
+    elsif accepted then
+      read.valid := true;
+      read.line := o.c4.line;
+      read.beats := o.c4.beats;
+      read.way := hit_way;
     end;
+    if read.valid & o.credits >= read.beats then
+      granted := true;
+      s.bank.op := FIRST;
+      s.bank.line := read.line;
+      s.bank.beats := read.beats;
+      s.bank.way := read.way;
+      s.credits := s.credits - read.beats;
+      if choose_waiter then
+        remove_waiter(s, k);
+        retry_event := true;
+        progress := true;
+      elsif o.read_queue[0].valid then
+        for i := 0 to READ_QUEUE_DEPTH-1 do
+          if i < READ_QUEUE_DEPTH-1 then s.read_queue[i] := s.read_queue[i+1]; end;
+        end;
+        clear_read(s.read_queue[READ_QUEUE_DEPTH-1]);
+        retry_event := true;
+      end;
+    end;
+  end;
+
+  -- a waiter passed over for any reason goes first next time
+  if granted & choose_waiter then
+    s.waiter_turn := false;
+  elsif k < WAITERS then
+    s.waiter_turn := true;
+  end;
+
+  -- a hit not granted at once waits in the read queue
+  if accepted & !(granted & !choose_waiter & !o.read_queue[0].valid) then
+    n := read_queue_count(s);
+    assert n < READ_QUEUE_DEPTH "read queue overflow";
+    s.read_queue[n].valid := true;
+    s.read_queue[n].line := o.c4.line;
+    s.read_queue[n].beats := o.c4.beats;
+    s.read_queue[n].way := hit_way;
   end;
 
   -- valid set: the counter is loaded with every waiter, including one that
-  -- joined in this cycle, and the miss entry is freed
+  -- joined in this cycle, and those waiters are given the way
   if valid_set then
     e := o.fill.entry;
     w := o.fill.way;
@@ -564,7 +624,8 @@ begin
         end;
       end;
     end;
-    clear_mshr(s.mshr[e]);
+    s.release.valid := true;
+    s.release.entry := e;
     clear_fill(s.fill);
   end;
 
@@ -578,25 +639,36 @@ begin
     end;
   end;
 
-  -- replay queue
+  -- replay queue and retry flag
   if to_replay then
     n := replay_count(s);
     assert n < REPLAY_DEPTH "replay queue overflow";
-    s.replay[n] := replay_op;
+    s.replay[n].valid := true;
+    s.replay[n].line := o.c4.line;
+    s.replay[n].beats := o.c4.beats;
   end;
+  s.retry := retry_event | (o.retry & !replay_pop);
 
   -- lookup from the top
   if arrive > 0 then
-    n := queue_count(s);
+    n := 0;
+    while n < QUEUE_DEPTH & s.queue[n].valid do n := n + 1; end;
     s.queue[n].valid := true;
     s.queue[n].line := (arrive - 1) / 2;
     s.queue[n].beats := (arrive - 1) % 2 + 1;
   end;
 
+  -- a ready fill gets the banks at once unless a second beat holds them
+  if fill_ready & o.fill.phase = WAITING & s.fill.phase = WAITING then
+    assert o.fill_wait + 1 < FILL_WAIT_MAX "ready fill kept off the banks";
+    s.fill_wait := o.fill_wait + 1;
+  else
+    s.fill_wait := 0;
+  end;
+
   -- bounded progress: count cycles in which the slice holds work, the top
   -- and L2 deliver whatever they can, and nothing moves forward
-  eager := fill > 0 | !fill_possible(o);
-  if !idle(o) & !progress & eager then
+  if !idle(o) & !progress & (fill > 0 | !fill_possible(o)) & (credit | o.beats_out = 0) then
     assert o.stall + 1 < STALL_MAX "no progress";
     s.stall := o.stall + 1;
   else
@@ -617,21 +689,27 @@ begin
 end;
 end;
 end;
+end;
 
 invariant "line counter equals the reads that hold the line"
   forall w: way_t do s.counter[w] = holders(s, w) end;
 
-invariant "replay queue covers every lookup in cycles 3 and 4"
-  replay_count(s) + compares_in_flight(s) <= REPLAY_DEPTH;
+invariant "return credits conserved"
+  s.credits + claimed_credits(s) + s.beats_out = RETURN_CREDITS;
+
+invariant "replay queue covers every lookup in cycle 4"
+  replay_count(s) + (s.c4.valid ? 1 : 0) <= REPLAY_DEPTH;
 
 invariant "line valid and pending at once"
   forall w: way_t do
     s.valid[w] ->
-      forall e: entry_t do !(s.mshr[e].valid & s.mshr[e].line = s.tag[w]) end
+      forall e: entry_t do
+        !(s.mshr[e].valid & s.mshr[e].line = s.tag[w] & !(s.release.valid & s.release.entry = e))
+      end
   end;
 
 invariant "waiter count matches the waiter store"
   forall e: entry_t do
-    s.mshr[e].valid ->
+    (s.mshr[e].valid & !(s.release.valid & s.release.entry = e)) ->
       s.mshr[e].waiters = entry_waiters(s, e)
   end;

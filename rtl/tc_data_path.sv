@@ -62,13 +62,12 @@ module tc_data_path
     end
   end
 
+  // loaded every cycle, because only the enables follow the grant
   always_ff @(posedge clk) begin
-    if (next_read || next_write) begin
-      bank_address <= next_row;
-      bank_slot <= next_slot;
-      bank_beat <= next_beat;
-      bank_last <= next_last;
-    end
+    bank_address <= next_row;
+    bank_slot <= next_slot;
+    bank_beat <= next_beat;
+    bank_last <= next_last;
   end
 
   always_comb begin

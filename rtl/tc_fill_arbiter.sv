@@ -10,6 +10,9 @@ module tc_fill_arbiter
   output logic                       fl_credit,
   output logic                       fill_error,
   output logic [LINE_DATA_BITS-1:0]  fill_data,
+  input  logic [SET_BITS-1:0]        arriving_set,
+  input  logic [7:0]                 arriving_set_upper,
+  input  logic [7:0]                 arriving_set_lower,
 
   output logic [MSHR_ID_BITS-1:0]    fill_entry,
   input  logic                       fill_waiting,
@@ -20,12 +23,14 @@ module tc_fill_arbiter
   output logic                       release_valid,
   output logic [$clog2(MSHR_ENTRIES)-1:0] release_entry,
 
+  output logic [(1 << SET_BITS)-1:0] victim_set_lines,
   output logic [SET_BITS-1:0]        victim_set,
   input  logic [WAYS-1:0]            victim_set_valid,
   output logic                       reserve,
-  output logic [7:0]                 reserve_row,
+  output logic [WAYS-1:0]            pointer_ways,
   output logic                       tag_write,
   output logic [TAG_BITS-1:0]        tag_write_tag,
+  output logic [1:0]                 held_way,
   input  logic                       victim_zero,
 
   input  logic                       compare_valid,
@@ -73,22 +78,53 @@ module tc_fill_arbiter
   fill_state_t fill_state;
 
   // fill register, loaded straight from the port
+  // the entry's set is read in the port cycle, so the victim choice in F starts from a flop
+  logic [SET_BITS-1:0] fill_set;
+  logic [7:0]          fill_set_upper;
+  logic [7:0]          fill_set_lower;
+  logic [SETS-1:0]     fill_set_lines;
+
   always_ff @(posedge clk) begin
     if (fl_valid) begin
       fill_entry <= fl_entry;
       fill_data <= fl_data;
+      fill_set <= arriving_set;
+      fill_set_upper <= arriving_set_upper;
+      fill_set_lower <= arriving_set_lower;
+    end
+  end
+
+  always_comb begin
+    for (int set = 0; set < SETS; set++) begin
+      fill_set_lines[set] = fill_set_upper[set / 8] && fill_set_lower[set % 8];
     end
   end
 
   // victim: lowest invalid way, else the set's round-robin way
+  // The valid bit is cleared only when every way is valid, so the reserve needs the
+  // round-robin way alone and never waits on the choice. The pointer advances one
+  // cycle later, which no fill can see, because only one fill is held.
   logic [1:0] round_robin [SETS];
+  logic [1:0] pointer;
   logic [1:0] victim_way;
   logic       victim_invalid;
+  logic       advance;
+  logic [1:0] advanced_pointer;
 
-  assign victim_set = fill_line[SET_BITS-1:0];
+  assign victim_set = fill_set;
+  assign victim_set_lines = fill_set_lines;
 
   always_comb begin
-    victim_way = round_robin[victim_set];
+    pointer = '0;
+    for (int set = 0; set < SETS; set++) begin
+      pointer = pointer | (fill_set_lines[set] ? round_robin[set] : 2'd0);
+    end
+  end
+
+  always_comb begin
+    pointer_ways = '0;
+    pointer_ways[pointer] = 1'b1;
+    victim_way = pointer;
     victim_invalid = 1'b0;
     for (int way = WAYS - 1; way >= 0; way--) begin
       if (!victim_set_valid[way]) begin
@@ -100,21 +136,38 @@ module tc_fill_arbiter
 
   assign fill_accept = (fill_state == FILL_ARRIVED) && fill_waiting;
   assign reserve = fill_accept;
-  assign reserve_row = {victim_set, victim_way};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= fill_accept && !victim_invalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    advanced_pointer <= pointer + 2'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int set = 0; set < SETS; set++) begin
         round_robin[set] <= 2'd0;
       end
-    end else if (fill_accept && !victim_invalid) begin
-      round_robin[victim_set] <= victim_way + 2'd1;
+    end else if (advance) begin
+      for (int set = 0; set < SETS; set++) begin
+        if (fill_set_lines[set]) begin
+          round_robin[set] <= advanced_pointer;
+        end
+      end
     end
   end
 
+  // the victim's way is also held apart from the row, for the counter test alone
   always_ff @(posedge clk) begin
     if (fill_accept) begin
-      fill_row <= reserve_row;
+      fill_row <= {victim_set, victim_way};
+      held_way <= victim_way;
       tag_write_tag <= fill_line[SLICE_LINE_BITS-1:SET_BITS];
     end
   end
@@ -127,6 +180,7 @@ module tc_fill_arbiter
   logic [SLOT_BITS-1:0]        second_slot;
   logic [9:0]                  second_beat;
   logic [CREDIT_BITS-1:0]      credits;
+  logic [CREDIT_BITS-1:0]      credit_base;
   logic                        credit_returned;
   logic                        waiter_turn;
   logic                        queue_push;
@@ -138,45 +192,67 @@ module tc_fill_arbiter
   logic [9:0]                  head_first_beat;
   logic [9:0]                  head_second_beat;
 
-  logic fill_ready;
-  logic reads_open;
-  logic queue_present;
-  logic choose_waiter;
-  logic two_beats;
-  logic credit_ok;
-  logic grant_fill;
-  logic grant_waiter;
-  logic grant_head;
-  logic grant_direct;
-  logic grant_read;
+  logic                 fill_ready;
+  logic                 reads_open;
+  logic                 queue_present;
+  logic                 choose_waiter;
+  logic                 choose_head;
+  logic [7:0]           read_row;
+  logic [SLOT_BITS-1:0] read_slot;
+  logic [9:0]           read_first_beat;
+  logic [9:0]           read_second_beat;
+  logic                 two_beats;
+  logic                 credit_ok;
+  logic                 read_open;
+  logic                 direct_open;
+  logic                 grant_fill;
+  logic                 grant_waiter;
+  logic                 grant_head;
+  logic                 grant_direct;
+  logic                 grant_read;
 
   assign {head_row, head_slot, head_first_beat, head_second_beat} = queue_head;
 
+  // every choice is made from flops except the direct read, which the hit of this
+  // cycle's compare only gates at the end
   assign fill_ready = (fill_state == FILL_WAITING) && victim_zero;
   assign reads_open = !second_pending && !fill_ready;
   assign queue_present = (queue_count != '0) || compare_valid;
   assign choose_waiter = waiter_valid && (waiter_turn || !queue_present);
+  assign choose_head = !choose_waiter && (queue_count != '0);
 
   always_comb begin
     if (choose_waiter) begin
-      two_beats = waiter_second_beat[0];
-    end else if (queue_count != '0) begin
-      two_beats = head_second_beat[0];
+      read_row = waiter_row;
+      read_slot = waiter_slot;
+      read_first_beat = waiter_first_beat;
+      read_second_beat = waiter_second_beat;
+    end else if (choose_head) begin
+      read_row = head_row;
+      read_slot = head_slot;
+      read_first_beat = head_first_beat;
+      read_second_beat = head_second_beat;
     end else begin
-      two_beats = compare_second_beat[0];
+      read_row = hit_row;
+      read_slot = compare_slot;
+      read_first_beat = compare_first_beat;
+      read_second_beat = compare_second_beat;
     end
   end
 
+  assign two_beats = read_second_beat[0];
   assign credit_ok = two_beats ? (credits >= CREDIT_BITS'(2)) : (credits != '0);
+  assign read_open = reads_open && credit_ok;
+  assign direct_open = read_open && !choose_waiter && (queue_count == '0);
   assign grant_fill = !second_pending && fill_ready;
-  assign grant_waiter = reads_open && choose_waiter && credit_ok;
-  assign grant_head = reads_open && !choose_waiter && (queue_count != '0) && credit_ok;
-  assign grant_direct = reads_open && !choose_waiter && (queue_count == '0) && hit_accept && credit_ok;
+  assign grant_waiter = read_open && choose_waiter;
+  assign grant_head = read_open && choose_head;
+  assign grant_direct = direct_open && hit_accept;
   assign grant_read = grant_waiter || grant_head || grant_direct;
 
   assign waiter_take = grant_waiter;
   assign queue_pop = grant_head;
-  assign queue_push = hit_accept && !grant_direct;
+  assign queue_push = hit_accept && !direct_open;
   assign read_queue_full = queue_count == QUEUE_COUNT_BITS'(READ_QUEUE_ENTRIES);
   assign read_queue_freed = queue_pop;
 
@@ -194,37 +270,28 @@ module tc_fill_arbiter
   );
 
   always_comb begin
-    next_read = 1'b0;
-    next_write = 1'b0;
-    next_row = hit_row;
-    next_slot = compare_slot;
-    next_beat = compare_first_beat;
-    next_last = !compare_second_beat[0];
+    next_write = grant_fill;
+    next_read = second_pending || grant_waiter || grant_head || grant_direct;
     if (second_pending) begin
-      next_read = 1'b1;
       next_row = second_row;
       next_slot = second_slot;
       next_beat = second_beat;
       next_last = 1'b1;
-    end else if (grant_fill) begin
-      next_write = 1'b1;
+    end else if (fill_ready) begin
       next_row = fill_row;
-    end else if (grant_waiter) begin
-      next_read = 1'b1;
-      next_row = waiter_row;
-      next_slot = waiter_slot;
-      next_beat = waiter_first_beat;
-      next_last = !waiter_second_beat[0];
-    end else if (grant_head) begin
-      next_read = 1'b1;
-      next_row = head_row;
-      next_slot = head_slot;
-      next_beat = head_first_beat;
-      next_last = !head_second_beat[0];
-    end else if (grant_direct) begin
-      next_read = 1'b1;
+      next_slot = read_slot;
+      next_beat = read_first_beat;
+      next_last = 1'b1;
+    end else begin
+      next_row = read_row;
+      next_slot = read_slot;
+      next_beat = read_first_beat;
+      next_last = !read_second_beat[0];
     end
   end
+
+  // credit count, with the three outcomes prepared ahead of the grant
+  assign credit_base = credits + (credit_returned ? CREDIT_BITS'(1) : CREDIT_BITS'(0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,26 +308,22 @@ module tc_fill_arbiter
         waiter_turn <= 1'b1;
       end
       credit_returned <= rt_credit;
-      credits <= credits
-                 - (grant_read ? (two_beats ? CREDIT_BITS'(2) : CREDIT_BITS'(1)) : CREDIT_BITS'(0))
-                 + (credit_returned ? CREDIT_BITS'(1) : CREDIT_BITS'(0));
+      if (!grant_read) begin
+        credits <= credit_base;
+      end else if (two_beats) begin
+        credits <= credit_base - CREDIT_BITS'(2);
+      end else begin
+        credits <= credit_base - CREDIT_BITS'(1);
+      end
     end
   end
 
+  // the second beat is taken from the candidate read every cycle and used only after
+  // a two-beat grant
   always_ff @(posedge clk) begin
-    if (grant_waiter) begin
-      second_row <= waiter_row;
-      second_slot <= waiter_slot;
-      second_beat <= waiter_second_beat;
-    end else if (grant_head) begin
-      second_row <= head_row;
-      second_slot <= head_slot;
-      second_beat <= head_second_beat;
-    end else if (grant_direct) begin
-      second_row <= hit_row;
-      second_slot <= compare_slot;
-      second_beat <= compare_second_beat;
-    end
+    second_row <= read_row;
+    second_slot <= read_slot;
+    second_beat <= read_second_beat;
   end
 
   // fill sequence from F to T+2

@@ -20,6 +20,10 @@ module tc_lookup_queue
   input  logic                       compare_valid,
 
   output logic                       issue_valid,
+  output logic                       issue_replay,
+  output logic [SLICE_LINE_BITS-1:0] replay_head_line,
+  output logic [SLICE_LINE_BITS-1:0] lookup_head_line,
+  output logic [(1 << SET_BITS)-1:0] issue_set_lines,
   output logic [SLICE_LINE_BITS-1:0] issue_line,
   output logic [LANES-1:0]           issue_lanes,
   output logic [2*LANES-1:0]         issue_words,
@@ -117,20 +121,31 @@ module tc_lookup_queue
   end
 
   // issued lookup, cycle 3
+  logic [LOOKUP_BITS-1:0] lookup_head;
   logic [LOOKUP_BITS-1:0] issue_lookup;
 
-  always_comb begin
-    if (replay_pop) begin
-      issue_lookup = replay_head;
-    end else if (queue_count != '0) begin
-      issue_lookup = queue_head;
-    end else begin
-      issue_lookup = port_lookup;
-    end
-  end
+  assign lookup_head = (queue_count != '0) ? queue_head : port_lookup;
+  assign issue_lookup = replay_pop ? replay_head : lookup_head;
+  assign replay_head_line = replay_head[SLICE_LINE_BITS-1:0];
+  assign lookup_head_line = lookup_head[SLICE_LINE_BITS-1:0];
 
   assign issue_valid = replay_pop || issue_new;
+  assign issue_replay = replay_pop;
   assign {issue_slot, issue_words, issue_lanes, issue_line} = issue_lookup;
+
+  // issued set, one-hot
+  // both heads are decoded, so the issue choice only selects
+  logic [(1 << SET_BITS)-1:0] replay_set_lines;
+  logic [(1 << SET_BITS)-1:0] lookup_set_lines;
+
+  always_comb begin
+    replay_set_lines = '0;
+    lookup_set_lines = '0;
+    replay_set_lines[replay_head_line[SET_BITS-1:0]] = 1'b1;
+    lookup_set_lines[lookup_head_line[SET_BITS-1:0]] = 1'b1;
+  end
+
+  assign issue_set_lines = replay_pop ? replay_set_lines : lookup_set_lines;
 
   assign empty = !port_valid && (queue_count == '0) && (replay_count == '0) && !lk_credit;
 

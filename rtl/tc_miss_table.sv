@@ -5,18 +5,21 @@ module tc_miss_table
   input  logic                       rst_n,
 
   input  logic                       issue_valid,
-  input  logic [SLICE_LINE_BITS-1:0] issue_line,
+  input  logic                       issue_replay,
+  input  logic [SLICE_LINE_BITS-1:0] replay_head_line,
+  input  logic [SLICE_LINE_BITS-1:0] lookup_head_line,
 
   input  logic                       compare_valid,
   input  logic [SLICE_LINE_BITS-1:0] compare_line,
   input  logic [SLOT_BITS-1:0]       compare_slot,
   input  logic [LANES-1:0]           compare_lanes,
-  input  logic [2*LANES-1:0]         compare_words,
-  input  logic                       hit,
+  input  logic [9:0]                 compare_first_beat,
+  input  logic [9:0]                 compare_second_beat,
   input  logic [WAYS-1:0]            hit_ways,
   input  logic [WAYS-1:0]            set_full,
   input  logic                       read_queue_full,
   output logic                       hit_accept,
+  output logic [WAYS-1:0]            accept_ways,
   output logic                       replay,
   output logic                       join_fill,
 
@@ -25,6 +28,10 @@ module tc_miss_table
   output logic [SLICE_LINE_BITS-1:0] ms_line,
   input  logic                       ms_credit,
 
+  input  logic [MSHR_ID_BITS-1:0]    arriving_entry,
+  output logic [SET_BITS-1:0]        arriving_set,
+  output logic [7:0]                 arriving_set_upper,
+  output logic [7:0]                 arriving_set_lower,
   input  logic [MSHR_ID_BITS-1:0]    fill_entry,
   output logic                       fill_waiting,
   output logic [SLICE_LINE_BITS-1:0] fill_line,
@@ -48,7 +55,6 @@ module tc_miss_table
 );
 
   localparam int ENTRY_BITS = $clog2(MSHR_ENTRIES);
-  localparam int WAITER_BITS = $clog2(WAITER_ENTRIES);
   localparam int CREDIT_BITS = $clog2(MISS_CREDITS + 1);
 
   // entries
@@ -59,31 +65,38 @@ module tc_miss_table
   logic [MSHR_ENTRIES-1:0][3:0] entry_count;
 
   // compare against the table in cycle 3, registered for cycle 4
+  // both queue heads are compared, so the issue choice only selects the result
+  logic [MSHR_ENTRIES-1:0] replay_head_match;
+  logic [MSHR_ENTRIES-1:0] lookup_head_match;
   logic [MSHR_ENTRIES-1:0] early_match;
   logic                    same_as_previous;
   logic [MSHR_ENTRIES-1:0] allocated_last;
 
+  always_comb begin
+    for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+      replay_head_match[entry] = entry_valid[entry] && entry_line[entry] == replay_head_line;
+      lookup_head_match[entry] = entry_valid[entry] && entry_line[entry] == lookup_head_line;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
-        early_match[entry] <= entry_valid[entry] && entry_line[entry] == issue_line;
-      end
-      same_as_previous <= compare_valid && issue_line == compare_line;
+      early_match <= issue_replay ? replay_head_match : lookup_head_match;
+      same_as_previous <= compare_valid
+                          && (issue_replay ? replay_head_line == compare_line : lookup_head_line == compare_line);
     end
   end
 
   // match in cycle 4, including the entry allocated by the lookup just before
-  logic [MSHR_ENTRIES-1:0] match;
-  logic [ENTRY_BITS-1:0]   match_index;
-  logic                    any_match;
-  logic                    match_full;
-  logic [ENTRY_BITS-1:0]   free_index;
-  logic                    entry_free;
-  logic [WAITER_BITS-1:0]  waiter_free_index;
-  logic                    waiter_free;
-  logic                    miss;
-  logic                    join_entry;
-  logic                    allocate;
+  logic [MSHR_ENTRIES-1:0]   match;
+  logic [ENTRY_BITS-1:0]     match_index;
+  logic                      any_match;
+  logic                      match_full;
+  logic [MSHR_ENTRIES-1:0]   free_lines;
+  logic [ENTRY_BITS-1:0]     free_index;
+  logic                      entry_free;
+  logic [WAITER_ENTRIES-1:0] waiter_free_lines;
+  logic                      waiter_free;
   logic [WAITER_ENTRIES-1:0] waiter_used;
   logic [WAITER_ENTRIES-1:0] waiter_ready;
 
@@ -101,32 +114,57 @@ module tc_miss_table
 
     free_index = '0;
     entry_free = 1'b0;
+    free_lines = '0;
     for (int entry = MSHR_ENTRIES - 1; entry >= 0; entry--) begin
       if (!entry_valid[entry]) begin
         free_index = ENTRY_BITS'(entry);
         entry_free = 1'b1;
       end
     end
+    if (entry_free) begin
+      free_lines[free_index] = 1'b1;
+    end
 
-    waiter_free_index = '0;
+    // lowest free waiter, one-hot
     waiter_free = 1'b0;
-    for (int waiter = WAITER_ENTRIES - 1; waiter >= 0; waiter--) begin
-      if (!waiter_used[waiter]) begin
-        waiter_free_index = WAITER_BITS'(waiter);
-        waiter_free = 1'b1;
-      end
+    for (int waiter = 0; waiter < WAITER_ENTRIES; waiter++) begin
+      waiter_free_lines[waiter] = !waiter_used[waiter] && !waiter_free;
+      waiter_free = waiter_free || !waiter_used[waiter];
     end
   end
 
   // outcome of cycle 4
-  assign hit_accept = hit && ((hit_ways & set_full) == '0) && !read_queue_full;
-  assign miss = compare_valid && !hit;
-  assign join_entry = miss && any_match && !match_full && waiter_free;
-  assign allocate = miss && !any_match && entry_free && waiter_free;
-  assign replay = compare_valid && !hit_accept && !join_entry && !allocate;
+  // the conditions that come from flops are gathered first, so the tag compare
+  // meets them in the last gates
+  logic [WAYS-1:0] hit_ready;
+  logic [WAYS-1:0] hit_blocked;
+  logic            join_ready;
+  logic            allocate_ready;
+  logic            miss_blocked;
+  logic            hit_any;
+  logic            miss;
+  logic            join_entry;
+  logic            allocate;
+  logic            join_fill_ready;
+
+  assign hit_ready = {WAYS{compare_valid && !read_queue_full}} & ~set_full;
+  assign hit_blocked = {WAYS{compare_valid}} & ~hit_ready;
+  assign join_ready = compare_valid && any_match && !match_full && waiter_free;
+  assign allocate_ready = compare_valid && !any_match && entry_free && waiter_free;
+  assign miss_blocked = compare_valid && !join_ready && !allocate_ready;
+  assign join_fill_ready = fill_validate && any_match && (MSHR_ID_BITS'(match_index) == fill_entry);
+
+  // at most one way hits
+  assign hit_any = hit_ways != '0;
+  assign accept_ways = hit_ways & hit_ready;
+  assign hit_accept = accept_ways != '0;
+  assign miss = compare_valid && !hit_any;
+  assign join_entry = !hit_any && join_ready;
+  assign allocate = !hit_any && allocate_ready;
+  assign replay = ((hit_ways & hit_blocked) != '0) || (!hit_any && miss_blocked);
 
   // a join in the valid-set cycle is ready at once and counts into the loaded counter
-  assign join_fill = join_entry && fill_validate && (MSHR_ID_BITS'(match_index) == fill_entry);
+  assign join_fill = join_entry && join_fill_ready;
 
   // miss requests
   logic [CREDIT_BITS-1:0] miss_credits;
@@ -187,13 +225,11 @@ module tc_miss_table
       entry_filling <= '0;
       allocated_last <= '0;
     end else begin
-      allocated_last <= '0;
-      if (allocate) begin
-        entry_valid[free_index] <= 1'b1;
-        entry_sent[free_index] <= 1'b0;
-        entry_filling[free_index] <= 1'b0;
-        allocated_last[free_index] <= 1'b1;
-      end
+      // the free entry's flags are cleared whether or not it is allocated
+      entry_sent <= entry_sent & ~free_lines;
+      entry_filling <= entry_filling & ~free_lines;
+      entry_valid <= entry_valid | (allocate ? free_lines : '0);
+      allocated_last <= allocate ? free_lines : '0;
       if (send) begin
         entry_sent[send_index] <= 1'b1;
       end
@@ -206,43 +242,72 @@ module tc_miss_table
     end
   end
 
+  // the free entry takes the lookup's line and a count of one in every cycle, so
+  // only the valid bit waits for the outcome
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      entry_line[free_index] <= compare_line;
-      entry_count[free_index] <= 4'd1;
-    end
-    if (join_entry) begin
-      entry_count[match_index] <= entry_count[match_index] + 4'd1;
+    for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+      if (free_lines[entry]) begin
+        entry_line[entry] <= compare_line;
+        entry_count[entry] <= 4'd1;
+      end else if (join_entry && match[entry]) begin
+        entry_count[entry] <= entry_count[entry] + 4'd1;
+      end
     end
   end
 
+  // set of an arriving fill, read in the port cycle
+  // it is also given as two decoded halves, taken from decodes of every entry, so the
+  // port path ends at a multiplexer
+  logic [MSHR_ENTRIES-1:0][7:0] entry_set_upper;
+  logic [MSHR_ENTRIES-1:0][7:0] entry_set_lower;
+  logic [ENTRY_BITS-1:0]        arriving_index;
+
+  always_comb begin
+    for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+      entry_set_upper[entry] = '0;
+      entry_set_lower[entry] = '0;
+      entry_set_upper[entry][entry_line[entry][5:3]] = 1'b1;
+      entry_set_lower[entry][entry_line[entry][2:0]] = 1'b1;
+    end
+  end
+
+  assign arriving_index = arriving_entry[ENTRY_BITS-1:0];
+  assign arriving_set = entry_line[arriving_index][SET_BITS-1:0];
+  assign arriving_set_upper = entry_set_upper[arriving_index];
+  assign arriving_set_lower = entry_set_lower[arriving_index];
   assign fill_waiting = fill_in_range && entry_valid[fill_index] && entry_sent[fill_index] && !entry_filling[fill_index];
   assign fill_line = entry_line[fill_index];
   assign fill_waiters = entry_count[fill_index];
   assign entry_freed = release_valid;
+
+  // the outcomes against their definitions
+  one_outcome: assert property (@(posedge clk) disable iff (!rst_n)
+    !compare_valid || $countones({hit_accept, join_entry, allocate, replay}) == 1);
 
   // waiter store
   logic [ENTRY_BITS-1:0]      waiter_entry [WAITER_ENTRIES];
   logic [7:0]                 waiter_rows [WAITER_ENTRIES];
   logic [SLOT_BITS-1:0]       waiter_slots [WAITER_ENTRIES];
   logic [LANES-1:0]           waiter_lanes [WAITER_ENTRIES];
-  logic [2*LANES-1:0]         waiter_words [WAITER_ENTRIES];
+  logic [7:0]                 waiter_banks [WAITER_ENTRIES];
   logic                       waiter_load;
-  logic [WAITER_BITS-1:0]     ready_index;
+  logic                       waiter_open;
+  logic [WAITER_ENTRIES-1:0]  ready_lines;
   logic                       ready_found;
 
+  // lowest ready waiter, one-hot, so the read is an and-or select
   always_comb begin
-    ready_index = '0;
-    ready_found = 1'b0;
-    for (int waiter = WAITER_ENTRIES - 1; waiter >= 0; waiter--) begin
-      if (waiter_used[waiter] && waiter_ready[waiter]) begin
-        ready_index = WAITER_BITS'(waiter);
-        ready_found = 1'b1;
-      end
+    logic lower;
+    lower = 1'b0;
+    for (int waiter = 0; waiter < WAITER_ENTRIES; waiter++) begin
+      ready_lines[waiter] = waiter_used[waiter] && waiter_ready[waiter] && !lower;
+      lower = lower || (waiter_used[waiter] && waiter_ready[waiter]);
     end
+    ready_found = lower;
   end
 
-  assign waiter_load = ready_found && (!waiter_valid || waiter_take);
+  assign waiter_open = !waiter_valid || waiter_take;
+  assign waiter_load = ready_found && waiter_open;
   assign waiter_freed = waiter_load;
 
   always_ff @(posedge clk) begin
@@ -255,12 +320,13 @@ module tc_miss_table
           waiter_ready[waiter] <= 1'b1;
         end
       end
-      if (waiter_load) begin
-        waiter_used[ready_index] <= 1'b0;
-      end
-      if (join_entry || allocate) begin
-        waiter_used[waiter_free_index] <= 1'b1;
-        waiter_ready[waiter_free_index] <= join_fill;
+      waiter_used <= (waiter_used & ~(waiter_load ? ready_lines : '0))
+                     | ((join_entry || allocate) ? waiter_free_lines : '0);
+      // the free waiter's ready bit is written whether or not it is taken
+      for (int waiter = 0; waiter < WAITER_ENTRIES; waiter++) begin
+        if (waiter_free_lines[waiter]) begin
+          waiter_ready[waiter] <= join_fill_ready;
+        end
       end
     end
   end
@@ -271,25 +337,57 @@ module tc_miss_table
         waiter_rows[waiter] <= fill_row;
       end
     end
-    if (join_entry || allocate) begin
-      waiter_entry[waiter_free_index] <= allocate ? free_index : match_index;
-      waiter_rows[waiter_free_index] <= fill_row;
-      waiter_slots[waiter_free_index] <= compare_slot;
-      waiter_lanes[waiter_free_index] <= compare_lanes;
-      waiter_words[waiter_free_index] <= compare_words;
+    // the free waiter is written whether or not it is taken
+    for (int waiter = 0; waiter < WAITER_ENTRIES; waiter++) begin
+      if (waiter_free_lines[waiter]) begin
+        waiter_entry[waiter] <= any_match ? match_index : free_index;
+        waiter_rows[waiter] <= fill_row;
+        waiter_slots[waiter] <= compare_slot;
+        waiter_lanes[waiter] <= compare_lanes;
+        waiter_banks[waiter] <= {compare_second_beat[9:6], compare_first_beat[9:6]};
+      end
     end
   end
 
   // waiter read register, one ready waiter a cycle towards the arbiter
-  logic [9:0] first_beat;
-  logic [9:0] second_beat;
+  // the banks are stored in beat order, so only the lane numbers follow from the lanes
+  logic [7:0]           ready_row;
+  logic [SLOT_BITS-1:0] ready_slot;
+  logic [LANES-1:0]     ready_lanes;
+  logic [7:0]           ready_banks;
+  logic [9:0]           first_beat;
+  logic [9:0]           second_beat;
 
-  tc_beat_split u_beat_split (
-    .lanes(waiter_lanes[ready_index]),
-    .words(waiter_words[ready_index]),
-    .first_beat(first_beat),
-    .second_beat(second_beat)
-  );
+  always_comb begin
+    ready_row = '0;
+    ready_slot = '0;
+    ready_lanes = '0;
+    ready_banks = '0;
+    for (int waiter = 0; waiter < WAITER_ENTRIES; waiter++) begin
+      if (ready_lines[waiter]) begin
+        ready_row = ready_row | waiter_rows[waiter];
+        ready_slot = ready_slot | waiter_slots[waiter];
+        ready_lanes = ready_lanes | waiter_lanes[waiter];
+        ready_banks = ready_banks | waiter_banks[waiter];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [1:0]  position;
+    logic [11:0] lane_fields;
+    position = 2'd0;
+    lane_fields = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (ready_lanes[lane]) begin
+        lane_fields[6 * position[1] + position[0]] = 1'b1;
+        lane_fields[6 * position[1] + 2 + 2 * position[0] +: 2] = 2'(lane);
+        position = position + 2'd1;
+      end
+    end
+    first_beat = {ready_banks[3:0], lane_fields[5:0]};
+    second_beat = {ready_banks[7:4], lane_fields[11:6]};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -302,9 +400,9 @@ module tc_miss_table
   end
 
   always_ff @(posedge clk) begin
-    if (waiter_load) begin
-      waiter_row <= waiter_rows[ready_index];
-      waiter_slot <= waiter_slots[ready_index];
+    if (waiter_open) begin
+      waiter_row <= ready_row;
+      waiter_slot <= ready_slot;
       waiter_first_beat <= first_beat;
       waiter_second_beat <= second_beat;
     end

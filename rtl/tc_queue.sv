@@ -21,6 +21,13 @@ module tc_queue #(
     return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
+  // both counts are prepared, so a late push only selects
+  logic [$clog2(DEPTH+1)-1:0] count_pushed;
+  logic [$clog2(DEPTH+1)-1:0] count_kept;
+
+  assign count_pushed = pop ? count : count + 1'b1;
+  assign count_kept = pop ? count - 1'b1 : count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_index <= '0;
@@ -33,16 +40,14 @@ module tc_queue #(
       if (pop) begin
         read_index <= advance(read_index);
       end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+      count <= push ? count_pushed : count_kept;
     end
   end
 
+  // the free entry at the write index is written whether or not the push comes, so
+  // the push enables only the index and the count
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (count != ($clog2(DEPTH+1))'(DEPTH)) begin
       entries[write_index] <= push_data;
     end
   end
@@ -51,7 +56,7 @@ module tc_queue #(
 
   // checks
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && !pop && count == ($clog2(DEPTH+1))'(DEPTH)));
+    !(push && count == ($clog2(DEPTH+1))'(DEPTH)));
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 0));
 
 endmodule

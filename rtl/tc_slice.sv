@@ -61,6 +61,10 @@ module tc_slice
   logic                       replay;
   logic                       retry_event;
   logic                       issue_valid;
+  logic                       issue_replay;
+  logic [SLICE_LINE_BITS-1:0] replay_head_line;
+  logic [SLICE_LINE_BITS-1:0] lookup_head_line;
+  logic [(1 << SET_BITS)-1:0] issue_set_lines;
   logic [SLICE_LINE_BITS-1:0] issue_line;
   logic [LANES-1:0]           issue_lanes;
   logic [2*LANES-1:0]         issue_words;
@@ -92,6 +96,10 @@ module tc_slice
     .retry_event(retry_event),
     .compare_valid(compare_valid),
     .issue_valid(issue_valid),
+    .issue_replay(issue_replay),
+    .replay_head_line(replay_head_line),
+    .lookup_head_line(lookup_head_line),
+    .issue_set_lines(issue_set_lines),
     .issue_line(issue_line),
     .issue_lanes(issue_lanes),
     .issue_words(issue_words),
@@ -148,19 +156,20 @@ module tc_slice
   );
 
   // tag pipeline, cycles 3 and 4
-  logic                 hit;
-  logic [WAYS-1:0]      hit_ways;
-  logic [1:0]           hit_way;
-  logic                 clear_all;
-  logic                 bist_finish;
-  logic                 reserve;
-  logic [7:0]           reserve_row;
-  logic                 fill_validate;
-  logic [7:0]           fill_row;
-  logic [SET_BITS-1:0]  victim_set;
-  logic [WAYS-1:0]      victim_set_valid;
-  logic                 tag_write;
-  logic [TAG_BITS-1:0]  tag_write_tag;
+  logic [WAYS-1:0]            hit_ways;
+  logic [1:0]                 hit_way;
+  logic                       clear_all;
+  logic                       bist_finish;
+  logic                       reserve;
+  logic [WAYS-1:0]            pointer_ways;
+  logic [1:0]                 held_way;
+  logic                       fill_validate;
+  logic [7:0]                 fill_row;
+  logic [SET_BITS-1:0]        victim_set;
+  logic [(1 << SET_BITS)-1:0] victim_set_lines;
+  logic [WAYS-1:0]            victim_set_valid;
+  logic                       tag_write;
+  logic [TAG_BITS-1:0]        tag_write_tag;
 
   assign clear_all = invalidate || bist_finish;
 
@@ -172,6 +181,7 @@ module tc_slice
     .issue_lanes(issue_lanes),
     .issue_words(issue_words),
     .issue_slot(issue_slot),
+    .issue_set_lines(issue_set_lines),
     .tag_read_enable(tag_read_enable),
     .tag_read_address(tag_read_address),
     .tag_read_data(tag_read_data),
@@ -186,15 +196,14 @@ module tc_slice
     .compare_words(compare_words),
     .compare_first_beat(compare_first_beat),
     .compare_second_beat(compare_second_beat),
-    .hit(hit),
     .hit_ways(hit_ways),
     .hit_way(hit_way),
     .clear_all(clear_all),
     .reserve(reserve),
-    .reserve_row(reserve_row),
+    .pointer_ways(pointer_ways),
     .validate(fill_validate),
     .validate_row(fill_row),
-    .victim_set(victim_set),
+    .victim_set_lines(victim_set_lines),
     .victim_set_valid(victim_set_valid),
     .tag_write(tag_write),
     .tag_write_row(fill_row),
@@ -205,7 +214,11 @@ module tc_slice
   logic [WAYS-1:0]            set_full;
   logic                       read_queue_full;
   logic                       hit_accept;
+  logic [WAYS-1:0]            accept_ways;
   logic                       join_fill;
+  logic [SET_BITS-1:0]        arriving_set;
+  logic [7:0]                 arriving_set_upper;
+  logic [7:0]                 arriving_set_lower;
   logic [MSHR_ID_BITS-1:0]    fill_entry;
   logic                       fill_waiting;
   logic [SLICE_LINE_BITS-1:0] fill_line;
@@ -227,23 +240,30 @@ module tc_slice
     .clk(clk),
     .rst_n(rst_n),
     .issue_valid(issue_valid),
-    .issue_line(issue_line),
+    .issue_replay(issue_replay),
+    .replay_head_line(replay_head_line),
+    .lookup_head_line(lookup_head_line),
     .compare_valid(compare_valid),
     .compare_line(compare_line),
     .compare_slot(compare_slot),
     .compare_lanes(compare_lanes),
-    .compare_words(compare_words),
-    .hit(hit),
+    .compare_first_beat(compare_first_beat),
+    .compare_second_beat(compare_second_beat),
     .hit_ways(hit_ways),
     .set_full(set_full),
     .read_queue_full(read_queue_full),
     .hit_accept(hit_accept),
+    .accept_ways(accept_ways),
     .replay(replay),
     .join_fill(join_fill),
     .ms_valid(ms_valid),
     .ms_entry(ms_entry),
     .ms_line(ms_line),
     .ms_credit(ms_credit),
+    .arriving_entry(fl_entry),
+    .arriving_set(arriving_set),
+    .arriving_set_upper(arriving_set_upper),
+    .arriving_set_lower(arriving_set_lower),
     .fill_entry(fill_entry),
     .fill_waiting(fill_waiting),
     .fill_line(fill_line),
@@ -276,15 +296,25 @@ module tc_slice
   tc_line_counters u_line_counters (
     .clk(clk),
     .rst_n(rst_n),
+    .issue_valid(issue_valid),
+    .issue_replay(issue_replay),
+    .replay_head_set(replay_head_line[SET_BITS-1:0]),
+    .lookup_head_set(lookup_head_line[SET_BITS-1:0]),
+    .issue_set_lines(issue_set_lines),
+    .compare_valid(compare_valid),
     .compare_set(compare_line[SET_BITS-1:0]),
     .set_full(set_full),
-    .increment(hit_accept || join_fill),
-    .increment_row(join_fill ? fill_row : hit_row),
+    .hit_increments(accept_ways),
+    .join_increment(join_fill),
+    .join_row(fill_row),
     .decrement(decrement),
     .decrement_row(decrement_row),
     .load(fill_validate),
     .load_row(fill_row),
     .load_value(fill_waiters),
+    .test_set_lines(victim_set_lines),
+    .test_set(victim_set),
+    .victim_way(held_way),
     .victim_row(fill_row),
     .victim_zero(victim_zero),
     .fill_write(bank_write)
@@ -310,6 +340,9 @@ module tc_slice
     .fl_credit(fl_credit),
     .fill_error(ctl_fill_error),
     .fill_data(fill_data),
+    .arriving_set(arriving_set),
+    .arriving_set_upper(arriving_set_upper),
+    .arriving_set_lower(arriving_set_lower),
     .fill_entry(fill_entry),
     .fill_waiting(fill_waiting),
     .fill_line(fill_line),
@@ -318,12 +351,14 @@ module tc_slice
     .fill_row(fill_row),
     .release_valid(release_valid),
     .release_entry(release_entry),
+    .victim_set_lines(victim_set_lines),
     .victim_set(victim_set),
     .victim_set_valid(victim_set_valid),
     .reserve(reserve),
-    .reserve_row(reserve_row),
+    .pointer_ways(pointer_ways),
     .tag_write(tag_write),
     .tag_write_tag(tag_write_tag),
+    .held_way(held_way),
     .victim_zero(victim_zero),
     .compare_valid(compare_valid),
     .hit_accept(hit_accept),

@@ -9,6 +9,7 @@ module tc_tag_pipe
   input  logic [LANES-1:0]           issue_lanes,
   input  logic [2*LANES-1:0]         issue_words,
   input  logic [SLOT_BITS-1:0]       issue_slot,
+  input  logic [(1 << SET_BITS)-1:0] issue_set_lines,
 
   output logic                       tag_read_enable,
   output logic [SET_BITS-1:0]        tag_read_address,
@@ -25,16 +26,15 @@ module tc_tag_pipe
   output logic [2*LANES-1:0]         compare_words,
   output logic [9:0]                 compare_first_beat,
   output logic [9:0]                 compare_second_beat,
-  output logic                       hit,
   output logic [WAYS-1:0]            hit_ways,
   output logic [1:0]                 hit_way,
 
   input  logic                       clear_all,
   input  logic                       reserve,
-  input  logic [7:0]                 reserve_row,
+  input  logic [WAYS-1:0]            pointer_ways,
   input  logic                       validate,
   input  logic [7:0]                 validate_row,
-  input  logic [SET_BITS-1:0]        victim_set,
+  input  logic [(1 << SET_BITS)-1:0] victim_set_lines,
   output logic [WAYS-1:0]            victim_set_valid,
 
   input  logic                       tag_write,
@@ -66,8 +66,10 @@ module tc_tag_pipe
     end
   end
 
+  // the set is also held one-hot, so the valid-bit select of cycle 4 is an and-or tree
   always_ff @(posedge clk) begin
     if (issue_valid) begin
+      compare_set_lines <= issue_set_lines;
       compare_line <= issue_line;
       compare_slot <= issue_slot;
       compare_lanes <= issue_lanes;
@@ -80,15 +82,18 @@ module tc_tag_pipe
   // valid bits by {set, way}
   // a reserved way is always invalid, so the reserved state is the fill
   // register's victim and needs no flop of its own
+  logic [SETS-1:0]      compare_set_lines;
   logic [SETS*WAYS-1:0] valid_bits;
   logic [SETS*WAYS-1:0] reserve_lines;
   logic [SETS*WAYS-1:0] validate_lines;
 
-  tc_row_decoder u_reserve_decoder (
-    .enable(reserve),
-    .row(reserve_row),
-    .lines(reserve_lines)
-  );
+  // only a full set's round-robin way is cleared, because an invalid victim is clear already
+  always_comb begin
+    for (int set = 0; set < SETS; set++) begin
+      reserve_lines[set * WAYS +: WAYS] = (reserve && victim_set_lines[set] && valid_bits[set * WAYS +: WAYS] == '1)
+                                          ? pointer_ways : '0;
+    end
+  end
 
   tc_row_decoder u_validate_decoder (
     .enable(validate),
@@ -104,24 +109,33 @@ module tc_tag_pipe
     end
   end
 
-  assign victim_set_valid = valid_bits[victim_set * WAYS +: WAYS];
+  always_comb begin
+    victim_set_valid = '0;
+    for (int set = 0; set < SETS; set++) begin
+      victim_set_valid = victim_set_valid | (victim_set_lines[set] ? valid_bits[set * WAYS +: WAYS] : '0);
+    end
+  end
 
   // 4-way compare, cycle 4
-  logic [SET_BITS-1:0] compare_set;
-  logic [TAG_BITS-1:0] compare_tag;
-  logic [WAYS-1:0]     set_valid;
+  logic [TAG_BITS-1:0]      compare_tag;
+  logic [WAYS-1:0]          set_valid;
   logic [WAYS*TAG_BITS-1:0] way_tags;
 
-  assign compare_set = compare_line[SET_BITS-1:0];
   assign compare_tag = compare_line[SLICE_LINE_BITS-1:SET_BITS];
-  assign set_valid = valid_bits[compare_set * WAYS +: WAYS];
+
+  always_comb begin
+    set_valid = '0;
+    for (int set = 0; set < SETS; set++) begin
+      set_valid = set_valid | (compare_set_lines[set] ? valid_bits[set * WAYS +: WAYS] : '0);
+    end
+  end
+
   assign way_tags = {tag_read_data[1], tag_read_data[0]};
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       hit_ways[way] = set_valid[way] && (way_tags[TAG_BITS * way +: TAG_BITS] == compare_tag);
     end
-    hit = compare_valid && (hit_ways != '0);
     hit_way = {hit_ways[3] | hit_ways[2], hit_ways[3] | hit_ways[1]};
   end
 

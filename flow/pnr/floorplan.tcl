@@ -8,6 +8,11 @@ source $platform/setRC.tcl
 source [file dirname [info script]]/scan_insert.tcl
 source [file dirname [info script]]/${level}_floorplan.tcl
 source [file dirname [info script]]/${level}_grid.tcl
+check_power_grid -net VDD
+check_power_grid -net VSS
 source [file dirname [info script]]/${level}_pins.tcl
+if {[file exists [file dirname [info script]]/${level}_fences.tcl]} {
+  source [file dirname [info script]]/${level}_fences.tcl
+}
 
 write_db $::env(OUT)

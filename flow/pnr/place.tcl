@@ -42,11 +42,13 @@ proc cell_area {} {
 }
 
 # global placement
-# The target density sits ten points over the starting utilization, so cells spread into the
-# columns beside the memories instead of piling up at their pins.
+# A slice packs its logic 25 points over its utilization. Spread thinner, unrelated logic fills
+# the bank columns and stretches the north strip's paths (-224 against -199 ps, no overflow
+# either way). The top, whose buses crowd M6 and M7 over the slices, keeps 10 points.
 remove_buffers
 buffer_ports
-set density [expr {min(0.90, [cell_area] / [free_area] + 0.10)}]
+set spread [expr {$level eq "tc_slice" ? 0.25 : 0.10}]
+set density [expr {min(0.90, [cell_area] / [free_area] + $spread)}]
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
 source [file dirname [info script]]/scan_stitch.tcl
@@ -106,17 +108,21 @@ set worst [sta::worst_slack -max]
 set total_negative [sta::total_negative_slack -max]
 
 # congestion from a global route estimate, and slack on its wires
+file delete $reports/place_congestion.rpt
 global_route -allow_congestion -verbose -congestion_iterations 30 -congestion_report_file $reports/place_congestion.rpt
 set overflow 0
 set congested 0
-set report [open $reports/place_congestion.rpt]
-foreach line [split [read $report] \n] {
-  if {[regexp {overflow:(\d+)} $line -> amount]} {
-    incr overflow $amount
-    incr congested
+# the router writes the report only when some gcell edge overflows
+if {[file exists $reports/place_congestion.rpt]} {
+  set report [open $reports/place_congestion.rpt]
+  foreach line [split [read $report] \n] {
+    if {[regexp {overflow:(\d+)} $line -> amount]} {
+      incr overflow $amount
+      incr congested
+    }
   }
+  close $report
 }
-close $report
 estimate_parasitics -global_routing
 set worst_routed [sta::worst_slack -max]
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/place_setup_global_route.rpt

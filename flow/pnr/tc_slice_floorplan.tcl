@@ -30,10 +30,9 @@ set tag_width [expr {[$tag_master getWidth] / double($dbu)}]
 set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
 
 # keep-outs
-# A halo of four rows clears the M4/M5 macro ring and the pin escapes. Back edges meet their
-# neighbor's halo or the slice edge, so no row is left behind a macro.
+# A halo of four rows keeps cells clear of the pin escapes. Back edges meet their neighbor's
+# halo or the slice edge, so no row is left behind a macro.
 set halo 1.08
-set tag_channel 14.04
 
 # height: the block's outline, in whole rows
 # The block is 4.5 times as long as it is tall. With the synthesized areas of both levels (about
@@ -46,7 +45,6 @@ set core_side [expr {4 * $site_width}]
 set core_top [expr {$die_height - $row_height}]
 set bank_y 1.272
 set bank_top [expr {$bank_y + $bank_height + $halo}]
-set tag_y [expr {floor(($core_top - $halo - $tag_height) / 0.048) * 0.048}]
 
 # width from the starting utilization
 # Free area is the core less macros and their halos. Taps are estimated at five a row (end caps
@@ -64,7 +62,7 @@ set rows [expr {round(($core_top - $core_bottom) / $row_height)}]
 set tap_estimate [expr {$rows * 5 * $tap_area}]
 set core_height [expr {$core_top - $core_bottom}]
 set blocked [expr {4 * ($bank_width + 2 * $halo) * ($bank_top - $core_bottom) \
-                   + 2 * ($tag_width + 2 * $halo) * ($core_top - $tag_y + $halo)}]
+                   + 2 * ($tag_width + 2 * $halo) * ($tag_height + 2 * $halo)}]
 set free_target [expr {($cell_area + $tap_estimate) / $utilization}]
 set die_width [expr {ceil(($free_target + $blocked) / $core_height / (8 * $site_width)) * 8 * $site_width}]
 set column [expr {($die_width - 4 * $bank_width - 4 * $halo) / 2}]
@@ -97,15 +95,68 @@ foreach index {0 1 2 3} {
   $inst setPlacementStatus FIRM
 }
 
-# tag arrays: at the north edge, facing each other across the tag pipe
-set tag_x [list \
-  [expr {$die_width / 2 - $tag_channel / 2 - $tag_width}] \
-  [expr {$die_width / 2 + $tag_channel / 2}]]
-set tag_orient {MY R0}
+# read band
+# Nothing routes east-west over the banks, which take M1 to M4, so a lane multiplexer placed in
+# one column with inputs from the other pair's bank detours through the north strip and
+# overflows the router. Every gate between a bank's read data and the next flop is therefore
+# fenced into a band along the bottom of the north strip, where the four banks' words meet. The
+# band holds those gates at 40% (each is padded by a site on both sides) and nothing else. The
+# fence itself is drawn after the grid (tc_slice_fences.tcl).
+set members {}
+set frontier {}
+dict for {index bank} $banks {
+  foreach iterm [$bank getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock] || [dict exists $members $inst]} {
+        continue
+      }
+      dict set members $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set read_area 0.0
+dict for {inst flag} $members {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    set read_area [expr {$read_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+}
+set band_low [expr {ceil(($bank_top - $core_bottom) / $row_height) * $row_height + $core_bottom}]
+set band_rows [expr {max(4, int(ceil($read_area / 0.40 / ($die_width - 2 * $core_side) / $row_height)))}]
+set band_high [expr {$band_low + $band_rows * $row_height}]
+puts [format "floorplan: %d read-path gates (%.0f um2) for %d rows from %.2f um" \
+  [dict size $members] $read_area $band_rows $band_low]
+
+# tag arrays: stacked at the west end of the north strip, above the read band, pins east
+# Nothing lies west of them, so no wire has to cross a tag array, and the tag pipeline, miss
+# table and counters spread east of them toward the lookup pins.
+set tag_x $halo
+set tag_y [list \
+  [expr {ceil(($band_high + 3 * $halo + $tag_height) / 0.048) * 0.048}] \
+  [expr {ceil(($band_high + $halo) / 0.048) * 0.048}]]
+if {[lindex $tag_y 0] + $tag_height + $halo > $core_top} {
+  error "floorplan: the tag arrays do not fit above the read band"
+}
 foreach index {0 1} {
   set inst [dict get $tags $index]
-  place_macro -macro_name [$inst getName] -orientation [lindex $tag_orient $index] -exact \
-    -location "[snap [lindex $tag_x $index] $site_width] $tag_y"
+  place_macro -macro_name [$inst getName] -orientation MY -exact \
+    -location "[snap $tag_x $site_width] [lindex $tag_y $index]"
   $inst setPlacementStatus FIRM
 }
 

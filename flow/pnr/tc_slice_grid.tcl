@@ -13,10 +13,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# memories: M4 rings, pins to the M5 straps
+# memories: the M5 straps run on over them and land on their M4 supply pins
+# The banks' and tag arrays' supply pins cross their full width on M4, so the straps reach
+# them every 5.4 um. A ring in a macro grid would cut the core straps at the memories instead.
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_64x64} \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_ring -grid memories -layers {M4 M5} -widths 0.12 -spacings 0.072 -core_offsets 0.12
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen

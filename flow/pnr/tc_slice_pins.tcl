@@ -6,9 +6,8 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
-# memories by master, with their pin edges
+# data banks and their pin edges
 set bank_boxes {}
-set tag_boxes {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
@@ -17,8 +16,6 @@ foreach inst [$block getInsts] {
                   [$inst getOrient]]
   if {$master eq "fakeram_256x128" && [regexp {u_bank(\d)} [$inst getName] -> index]} {
     dict set bank_boxes $index $edges
-  } elseif {$master eq "fakeregfile_64x64"} {
-    lappend tag_boxes $edges
   }
 }
 
@@ -62,11 +59,11 @@ foreach index [lsort [dict keys $bank_boxes]] {
   place_pins_on_slots $word M5 south [edge_slots M5 south $low $high 1]
 }
 
-# clock, reset and test on M5 at the middle of the north edge, between the tag arrays
-set channel_low [tcl::mathfunc::min {*}[lmap box $tag_boxes {lindex $box 1}]]
-set channel_high [tcl::mathfunc::max {*}[lmap box $tag_boxes {lindex $box 0}]]
+# clock, reset and test on M5 at the middle of the north edge
 set north_pins [concat [port_bits scan_in] [port_bits {clk rst_n test_mode scan_en}] [port_bits scan_out]]
-place_pins_on_slots $north_pins M5 north [edge_slots M5 north $channel_low $channel_high 2]
+set half_span [expr {[llength $north_pins] * 0.096 * 0.6 + 1.0}]
+place_pins_on_slots $north_pins M5 north \
+  [edge_slots M5 north [expr {$die_width / 2 - $half_span}] [expr {$die_width / 2 + $half_span}] 2]
 
 # every port placed
 foreach bterm [$block getBTerms] {
