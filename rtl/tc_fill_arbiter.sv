@@ -241,7 +241,7 @@ module tc_fill_arbiter
   end
 
   assign two_beats = read_second_beat[0];
-  assign credit_ok = two_beats ? (credits >= CREDIT_BITS'(2)) : (credits != '0);
+  assign credit_ok = two_beats ? (credit_base >= CREDIT_BITS'(2)) : (credit_base != '0);
   assign read_open = reads_open && credit_ok;
   assign direct_open = read_open && !choose_waiter && (queue_count == '0);
   assign grant_fill = !second_pending && fill_ready;

@@ -139,11 +139,14 @@ module tc_tb;
   bit reset_timing_checked = 1'b1;
   string phase = "";
 
-  logic [63:0] rng_gen;
-  logic [63:0] rng_l2;
-  logic [63:0] rng_ret;
-  logic [63:0] rng_ahb;
-  logic [63:0] rng_test;
+  // random states shared by several processes through inout task arguments
+  // The simulator (5.046) turned rng_l2 and rng_ret into zeroed process-local copies, so no fill was ever
+  // sent; marking the states public keeps them one variable.
+  logic [63:0] rng_gen /*verilator public_flat_rw*/;
+  logic [63:0] rng_l2 /*verilator public_flat_rw*/;
+  logic [63:0] rng_ret /*verilator public_flat_rw*/;
+  logic [63:0] rng_ahb /*verilator public_flat_rw*/;
+  logic [63:0] rng_test /*verilator public_flat_rw*/;
 
   function automatic int unsigned roll(inout logic [63:0] state, input int unsigned range);
     logic [31:0] value;
