@@ -29,7 +29,9 @@ module tc_distributor
 );
 
   localparam int FIFO_DEPTH = 4;
-  localparam int LOOKUP_WIDTH = SLICE_LINE_BITS + LANES + LANES*WORD_SEL_BITS + SLOT_BITS;
+  localparam int LINE_WIDTH = SLICE_LINE_BITS + LANES;
+  localparam int LOOKUP_WIDTH = LINE_WIDTH + LANES*WORD_SEL_BITS + SLOT_BITS;
+  localparam int CREDIT_BITS = $clog2(LOOKUP_CREDITS + 1);
 
   // line merge
   logic [LINE_BITS-1:0]    line [LANES];
@@ -38,7 +40,7 @@ module tc_distributor
   logic [LANES-1:0]        served [LANES];
   logic [SLICE_BITS-1:0]   target [LANES];
   logic [1:0]              rank [LANES];
-  logic [LOOKUP_WIDTH-1:0] lookup [LANES];
+  logic [LINE_WIDTH-1:0]   lookup [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : g_line
     assign line[i] = quad_line[LINE_BITS*i +: LINE_BITS];
@@ -75,7 +77,7 @@ module tc_distributor
       for (int j = 0; j < i; j++) begin
         rank[i] = rank[i] + 2'(leader[j] & (target[j] == target[i]));
       end
-      lookup[i] = {line[i][LINE_BITS-1:SLICE_BITS], served[i], quad_word, slot_id};
+      lookup[i] = {line[i][LINE_BITS-1:SLICE_BITS], served[i]};
     end
   end
 
@@ -98,7 +100,7 @@ module tc_distributor
   logic [1:0]              head [SLICES];
   logic [1:0]              tail [SLICES];
   logic [2:0]              count [SLICES];
-  logic [2:0]              credit [SLICES];
+  logic [CREDIT_BITS-1:0]  credit [SLICES];
   logic [SLICES-1:0]       credit_return;
   logic [SLICES-1:0]       pop;
   logic [SLICES-1:0]       bypass;
@@ -111,7 +113,7 @@ module tc_distributor
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      credit_held[s] = (credit[s] != 3'd0) | credit_return[s];
+      credit_held[s] = (credit[s] != '0) | credit_return[s];
       pop[s] = credit_held[s] & (count[s] != 3'd0);
       bypass[s] = credit_held[s] & (count[s] == 3'd0);
       room[s] = ({1'b0, needed[s]} + {1'b0, count[s]}) <= (4'd4 + 4'(credit_held[s]));
@@ -126,7 +128,7 @@ module tc_distributor
   // Free entries are written with the candidate lookups whether or not the quad is taken; only the pointers
   // follow quad_taken.
   logic                    fill [SLICES][FIFO_DEPTH];
-  logic [LOOKUP_WIDTH-1:0] fill_data [SLICES][FIFO_DEPTH];
+  logic [LINE_WIDTH-1:0]   fill_data [SLICES][FIFO_DEPTH];
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -146,7 +148,7 @@ module tc_distributor
           logic source;
           source = hit[s][i] & ({1'b0, rank[i]} == wanted_rank);
           supplied = supplied | source;
-          fill_data[s][p] = fill_data[s][p] | ({LOOKUP_WIDTH{source}} & lookup[i]);
+          fill_data[s][p] = fill_data[s][p] | ({LINE_WIDTH{source}} & lookup[i]);
         end
         fill[s][p] = writable & supplied;
       end
@@ -158,8 +160,8 @@ module tc_distributor
   logic [2:0]              written [SLICES];
   logic [SLICES-1:0]       launch_next;
   logic [2:0]              count_next [SLICES];
-  logic [2:0]              credit_next [SLICES];
-  logic [LOOKUP_WIDTH-1:0] first_lookup [SLICES];
+  logic [CREDIT_BITS-1:0]  credit_next [SLICES];
+  logic [LINE_WIDTH-1:0]   first_lookup [SLICES];
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -169,10 +171,10 @@ module tc_distributor
       end
       launch_next[s] = pop[s] | (bypass[s] & quad_taken & (needed[s] != 3'd0));
       count_next[s] = count[s] - 3'(pop[s]) + written[s];
-      credit_next[s] = credit[s] - 3'(launch_next[s]) + 3'(credit_return[s]);
+      credit_next[s] = credit[s] - CREDIT_BITS'(launch_next[s]) + CREDIT_BITS'(credit_return[s]);
       first_lookup[s] = '0;
       for (int i = 0; i < LANES; i++) begin
-        first_lookup[s] = first_lookup[s] | ({LOOKUP_WIDTH{hit[s][i] & (rank[i] == 2'd0)}} & lookup[i]);
+        first_lookup[s] = first_lookup[s] | ({LINE_WIDTH{hit[s][i] & (rank[i] == 2'd0)}} & lookup[i]);
       end
     end
   end
@@ -183,7 +185,7 @@ module tc_distributor
         head[s] <= 2'd0;
         tail[s] <= 2'd0;
         count[s] <= 3'd0;
-        credit[s] <= 3'(LOOKUP_CREDITS);
+        credit[s] <= CREDIT_BITS'(LOOKUP_CREDITS);
       end
       credit_return <= '0;
       lk_valid <= '0;
@@ -200,7 +202,7 @@ module tc_distributor
       // empty only once every credit is back, so a lookup still in a slice's queue keeps the drain waiting
       lookups_empty <= 1'b1;
       for (int s = 0; s < SLICES; s++) begin
-        if (count_next[s] != 3'd0 || credit_next[s] != 3'(LOOKUP_CREDITS)) begin
+        if (count_next[s] != 3'd0 || credit_next[s] != CREDIT_BITS'(LOOKUP_CREDITS)) begin
           lookups_empty <= 1'b0;
         end
       end
@@ -221,13 +223,14 @@ module tc_distributor
       );
 
       always_ff @(posedge entry_clock) begin
-        entry <= fill_data[s][p];
+        entry <= {fill_data[s][p], quad_word, slot_id};
       end
 
       assign fifo[s][p] = entry;
     end
 
     logic                    launch_clock;
+    logic [LOOKUP_WIDTH-1:0] launch_data;
     logic [LOOKUP_WIDTH-1:0] launch_entry;
 
     tc_clock_gate u_launch_gate (
@@ -237,8 +240,16 @@ module tc_distributor
       .gated_clk(launch_clock)
     );
 
+    // the oldest fifo entry, or the quad's first lookup for this slice when the fifo is empty
+    always_comb begin
+      launch_data = {LOOKUP_WIDTH{!pop[s]}} & {first_lookup[s], quad_word, slot_id};
+      for (int p = 0; p < FIFO_DEPTH; p++) begin
+        launch_data = launch_data | ({LOOKUP_WIDTH{pop[s] & (head[s] == 2'(p))}} & fifo[s][p]);
+      end
+    end
+
     always_ff @(posedge launch_clock) begin
-      launch_entry <= pop[s] ? fifo[s][head[s]] : first_lookup[s];
+      launch_entry <= launch_data;
     end
 
     assign launch[s] = launch_entry;

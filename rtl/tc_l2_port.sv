@@ -124,9 +124,18 @@ module tc_l2_port
     .gated_clk(request_clock)
   );
 
+  logic [MISS_WIDTH-1:0] chosen;
+
+  always_comb begin
+    chosen = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int e = 0; e < MISS_CREDITS; e++) begin
+        chosen = chosen | ({MISS_WIDTH{grant[s] & (miss_head[s] == 1'(e))}} & miss[s][e]);
+      end
+    end
+  end
+
   always_ff @(posedge request_clock) begin
-    logic [MISS_WIDTH-1:0] chosen;
-    chosen = miss[granted_slice][miss_head[granted_slice]];
     l2_req_data <= {granted_slice, chosen[MISS_WIDTH-1 -: MSHR_ID_BITS], chosen[SLICE_LINE_BITS-1:0], granted_slice};
   end
 

@@ -69,8 +69,18 @@ module tc_req_port
     assign entry[i] = quad;
   end
 
-  assign {quad_lane_valid, quad_line, quad_word, quad_wave, quad_number, quad_last, quad_info} = entry[head];
-  assign quad_valid = count != 2'd0;
+  logic [QUAD_WIDTH-1:0] head_quad;
+
+  always_comb begin
+    head_quad = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_quad = head_quad | ({QUAD_WIDTH{head == 2'(i)}} & entry[i]);
+    end
+  end
+
+  // an invalidate holds every quad still in the port, so none reaches the distributor until it ends
+  assign {quad_lane_valid, quad_line, quad_word, quad_wave, quad_number, quad_last, quad_info} = head_quad;
+  assign quad_valid = (count != 2'd0) & !hold_requests;
 
   // occupancy and holds
   // req_ready for the next cycle ignores this cycle's dequeue, which keeps the distributor's decision off the
@@ -97,7 +107,7 @@ module tc_req_port
       count <= count_next;
       in_wave <= in_wave_next;
       req_ready <= block_ready & !stop & ((count + 2'(accept)) != 2'(DEPTH));
-      requests_held <= stop & (count_next == 2'd0);
+      requests_held <= hold_requests | (stop & (count_next == 2'd0));
     end
   end
 

@@ -20,134 +20,64 @@ module tc_return_xbar
   output logic [LANES*SLOT_BITS-1:0]              event_slot
 );
 
-  localparam int ENTRIES = RETURN_CREDITS;
-  localparam int ENTRY_BITS = 3;
-  localparam logic [RETURN_LANES*LANES-1:0] POSITION_LANES = 8'b1110_0111;
+  localparam int FRONT = 2;
+  localparam int BACK = RETURN_CREDITS - FRONT;
+  localparam int BACK_BITS = $clog2(BACK);
+  localparam int DATA_BITS = RETURN_LANES * WORD_BITS;
+  localparam int CREDIT_BITS = $clog2(RETURN_CREDITS + 2);
 
-  // return buffer: pending[s][e][j][k] is set while beat lane j of the entry still has to be written to quad lane k
-  logic [LANES-1:0]     pending [SLICES][ENTRIES][RETURN_LANES];
-  logic [SLOT_BITS-1:0] slot [SLICES][ENTRIES];
-  logic [WORD_BITS-1:0] data [SLICES][ENTRIES][RETURN_LANES];
-  logic [ENTRIES-1:0]   older [SLICES][ENTRIES];
+  // Six entries per slice: the two oldest sit in fixed front registers and compete for the slot-array lanes,
+  // the other four wait in order behind them. A front is refilled from the oldest waiting entry, or from the
+  // arriving beat when none waits, so the lane multiplexers see eight beats instead of twenty-four.
+  logic [LANES-1:0]     pending [SLICES][FRONT][RETURN_LANES];
+  logic [SLOT_BITS-1:0] front_slot [SLICES][FRONT];
+  logic [WORD_BITS-1:0] front_data [SLICES][FRONT][RETURN_LANES];
+  logic [SLICES-1:0]    second_older;
   logic [1:0]           last_slice [LANES];
-  logic [2:0]           credit_count [SLICES];
 
-  logic [ENTRIES-1:0]   occupied [SLICES];
-  logic [SLICES-1:0]    target_found;
-  logic [ENTRY_BITS-1:0] target [SLICES];
-  logic [LANES-1:0]     arrival [SLICES][RETURN_LANES];
+  // arrival
+  logic [SLICES-1:0]    arrival;
   logic [SLICES-1:0]    empty_beat;
+  logic [LANES-1:0]     arrival_lanes [SLICES][RETURN_LANES];
+  logic [DATA_BITS-1:0] arrival_data [SLICES];
 
-  // arrival into the first free entry
   for (genvar s = 0; s < SLICES; s++) begin : g_arrival
-    always_comb begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        occupied[s][e] = |{pending[s][e][0], pending[s][e][1]};
-      end
-    end
+    logic valid0;
+    logic valid1;
 
-    tc_first_set #(
-      .WIDTH(8),
-      .INDEX_BITS(ENTRY_BITS)
-    ) u_free_entry (
-      .vector({2'b00, ~occupied[s]}),
-      .found(target_found[s]),
-      .index(target[s])
-    );
-
-    // Beat lanes are stored in order of quad lane, so quad lane 0 is only ever in position 0 and quad lane 3
-    // only in position 1, which halves their write multiplexers.
-    logic                 valid0;
-    logic                 valid1;
-    logic [1:0]           number0;
-    logic [1:0]           number1;
-    logic                 swap;
-
-    assign valid0 = rt_valid[s] & rt_lane_valid[RETURN_LANES*s];
-    assign valid1 = rt_valid[s] & rt_lane_valid[RETURN_LANES*s + 1];
-    assign number0 = rt_lane_num[2*RETURN_LANES*s +: 2];
-    assign number1 = rt_lane_num[2*RETURN_LANES*s + 2 +: 2];
-    assign swap = valid0 ? (valid1 ? (number0 > number1) : (number0 == 2'd3)) : (valid1 & (number1 != 2'd3));
+    assign valid0 = rt_lane_valid[RETURN_LANES*s];
+    assign valid1 = rt_lane_valid[RETURN_LANES*s + 1];
+    assign arrival[s] = rt_valid[s] & (valid0 | valid1);
     assign empty_beat[s] = rt_valid[s] & !valid0 & !valid1;
+    assign arrival_data[s] = rt_data[DATA_BITS*s +: DATA_BITS];
 
     always_comb begin
-      arrival[s][0] = '0;
-      arrival[s][1] = '0;
-      if (swap) begin
-        arrival[s][0][number1] = valid1;
-        arrival[s][1][number0] = valid0;
-      end else begin
-        arrival[s][0][number0] = valid0;
-        arrival[s][1][number1] = valid1;
+      for (int j = 0; j < RETURN_LANES; j++) begin
+        arrival_lanes[s][j] = '0;
+        arrival_lanes[s][j][rt_lane_num[2*(RETURN_LANES*s + j) +: 2]] = rt_lane_valid[RETURN_LANES*s + j];
       end
-    end
-
-    // entry registers, clocked only while the entry is the free target
-    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      logic                 load;
-      logic                 entry_clock;
-      logic [SLOT_BITS-1:0] entry_slot;
-      logic [WORD_BITS-1:0] entry_data [RETURN_LANES];
-
-      assign load = target_found[s] & (target[s] == ENTRY_BITS'(e));
-
-      tc_clock_gate u_gate (
-        .clk(clk),
-        .enable(load),
-        .test_mode(test_mode),
-        .gated_clk(entry_clock)
-      );
-
-      always_ff @(posedge entry_clock) begin
-        entry_slot <= rt_slot[SLOT_BITS*s +: SLOT_BITS];
-        if (swap) begin
-          entry_data[0] <= rt_data[WORD_BITS*(RETURN_LANES*s + 1) +: WORD_BITS];
-          entry_data[1] <= rt_data[WORD_BITS*(RETURN_LANES*s) +: WORD_BITS];
-        end else begin
-          entry_data[0] <= rt_data[WORD_BITS*(RETURN_LANES*s) +: WORD_BITS];
-          entry_data[1] <= rt_data[WORD_BITS*(RETURN_LANES*s + 1) +: WORD_BITS];
-        end
-      end
-
-      assign slot[s][e] = entry_slot;
-      assign data[s][e][0] = entry_data[0];
-      assign data[s][e][1] = entry_data[1];
     end
   end
 
-  // lane arbitration: oldest entry of each slice, then round robin between slices
-  logic [LANES-1:0]   want [SLICES][ENTRIES];
-  logic [LANES-1:0]   best [SLICES][ENTRIES];
-  logic [SLICES-1:0]  slice_request [LANES];
-  logic [SLICES-1:0]  slice_grant [LANES];
-  logic [1:0]         granted_slice [LANES];
-  logic [LANES-1:0]   pick [SLICES][ENTRIES][RETURN_LANES];
+  // lane arbitration: the older front of each slice, then round robin between slices
+  logic [LANES-1:0]  want [SLICES][FRONT];
+  logic [SLICES-1:0] choice [LANES];
+  logic [SLICES-1:0] slice_request [LANES];
+  logic [SLICES-1:0] slice_grant [LANES];
+  logic [1:0]        granted_slice [LANES];
+  logic [LANES-1:0]  pick [SLICES][FRONT][RETURN_LANES];
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        want[s][e] = pending[s][e][0] | pending[s][e][1];
-      end
-      for (int e = 0; e < ENTRIES; e++) begin
-        for (int k = 0; k < LANES; k++) begin
-          logic beaten;
-          beaten = 1'b0;
-          for (int f = 0; f < ENTRIES; f++) begin
-            beaten = beaten | (want[s][f][k] & older[s][f][e]);
-          end
-          best[s][e][k] = want[s][e][k] & !beaten;
-        end
+      for (int f = 0; f < FRONT; f++) begin
+        want[s][f] = pending[s][f][0] | pending[s][f][1];
       end
     end
 
     for (int k = 0; k < LANES; k++) begin
       for (int s = 0; s < SLICES; s++) begin
-        logic requested;
-        requested = 1'b0;
-        for (int e = 0; e < ENTRIES; e++) begin
-          requested = requested | want[s][e][k];
-        end
-        slice_request[k][s] = requested;
+        slice_request[k][s] = want[s][0][k] | want[s][1][k];
+        choice[k][s] = want[s][1][k] & (second_older[s] | !want[s][0][k]);
       end
       slice_grant[k] = '0;
       granted_slice[k] = last_slice[k];
@@ -163,10 +93,10 @@ module tc_return_xbar
     end
 
     for (int s = 0; s < SLICES; s++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
+      for (int f = 0; f < FRONT; f++) begin
         for (int j = 0; j < RETURN_LANES; j++) begin
           for (int k = 0; k < LANES; k++) begin
-            pick[s][e][j][k] = best[s][e][k] & slice_grant[k][s] & pending[s][e][j][k];
+            pick[s][f][j][k] = slice_grant[k][s] & (choice[k][s] == 1'(f)) & pending[s][f][j][k];
           end
         end
       end
@@ -181,12 +111,10 @@ module tc_return_xbar
       word = '0;
       row = '0;
       for (int s = 0; s < SLICES; s++) begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          row = row | ({SLOT_BITS{best[s][e][k] & slice_grant[k][s]}} & slot[s][e]);
+        for (int f = 0; f < FRONT; f++) begin
+          row = row | ({SLOT_BITS{slice_grant[k][s] & (choice[k][s] == 1'(f))}} & front_slot[s][f]);
           for (int j = 0; j < RETURN_LANES; j++) begin
-            if (POSITION_LANES[LANES*j + k]) begin
-              word = word | ({WORD_BITS{pick[s][e][j][k]}} & data[s][e][j]);
-            end
+            word = word | ({WORD_BITS{pick[s][f][j][k]}} & front_data[s][f][j]);
           end
         end
       end
@@ -196,31 +124,60 @@ module tc_return_xbar
     end
   end
 
-  // entry updates
-  logic [ENTRIES-1:0] freed [SLICES];
-  logic [3:0]         credit_total [SLICES];
+  // front and back updates
+  logic [FRONT-1:0]     freed [SLICES];
+  logic [FRONT-1:0]     vacant [SLICES];
+  logic [SLICES-1:0]    back_waiting;
+  logic [SLICES-1:0]    load;
+  logic [SLICES-1:0]    load_second;
+  logic [SLICES-1:0]    pop;
+  logic [SLICES-1:0]    push;
+  logic [LANES-1:0]     load_lanes [SLICES][RETURN_LANES];
+  logic [SLOT_BITS-1:0] load_slot [SLICES];
+  logic [DATA_BITS-1:0] load_data [SLICES];
+  logic [BACK_BITS-1:0] back_head [SLICES];
+  logic [BACK_BITS-1:0] back_tail [SLICES];
+  logic [BACK_BITS:0]   back_count [SLICES];
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      credit_total[s] = {1'b0, credit_count[s]} + 4'(empty_beat[s]);
-      for (int e = 0; e < ENTRIES; e++) begin
-        freed[s][e] = occupied[s][e] & ((pending[s][e][0] & ~pick[s][e][0]) == '0)
-                      & ((pending[s][e][1] & ~pick[s][e][1]) == '0);
-        credit_total[s] = credit_total[s] + 4'(freed[s][e]);
+      for (int f = 0; f < FRONT; f++) begin
+        freed[s][f] = (want[s][f] != '0) & ((pending[s][f][0] & ~pick[s][f][0]) == '0)
+                      & ((pending[s][f][1] & ~pick[s][f][1]) == '0);
+        vacant[s][f] = (want[s][f] == '0) | freed[s][f];
       end
+      back_waiting[s] = back_count[s] != '0;
+      load[s] = (back_waiting[s] | arrival[s]) & (vacant[s] != '0);
+      load_second[s] = !vacant[s][0];
+      pop[s] = load[s] & back_waiting[s];
+      push[s] = arrival[s] & !(load[s] & !back_waiting[s]);
+    end
+  end
+
+  // credits: every freed front and every beat without lanes returns one
+  logic [CREDIT_BITS-1:0] credit_count [SLICES];
+  logic [CREDIT_BITS-1:0] credit_total [SLICES];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      credit_total[s] = credit_count[s] + CREDIT_BITS'(empty_beat[s]) + CREDIT_BITS'(freed[s][0])
+                        + CREDIT_BITS'(freed[s][1]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < SLICES; s++) begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          pending[s][e][0] <= '0;
-          pending[s][e][1] <= '0;
-          older[s][e] <= '0;
+        for (int f = 0; f < FRONT; f++) begin
+          pending[s][f][0] <= '0;
+          pending[s][f][1] <= '0;
         end
-        credit_count[s] <= 3'd0;
+        back_head[s] <= '0;
+        back_tail[s] <= '0;
+        back_count[s] <= '0;
+        credit_count[s] <= '0;
       end
+      second_older <= '0;
       for (int k = 0; k < LANES; k++) begin
         last_slice[k] <= 2'(SLICES - 1);
       end
@@ -228,27 +185,28 @@ module tc_return_xbar
       event_valid <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          if (target_found[s] && target[s] == ENTRY_BITS'(e)) begin
-            pending[s][e][0] <= arrival[s][0] & POSITION_LANES[LANES-1:0];
-            pending[s][e][1] <= arrival[s][1] & POSITION_LANES[2*LANES-1:LANES];
+        for (int f = 0; f < FRONT; f++) begin
+          if (load[s] && load_second[s] == 1'(f)) begin
+            pending[s][f][0] <= load_lanes[s][0];
+            pending[s][f][1] <= load_lanes[s][1];
           end else begin
-            pending[s][e][0] <= pending[s][e][0] & ~pick[s][e][0];
-            pending[s][e][1] <= pending[s][e][1] & ~pick[s][e][1];
+            pending[s][f][0] <= pending[s][f][0] & ~pick[s][f][0];
+            pending[s][f][1] <= pending[s][f][1] & ~pick[s][f][1];
           end
         end
-        // entries already held are older than the arriving beat
-        if (rt_valid[s] && target_found[s]) begin
-          for (int e = 0; e < ENTRIES; e++) begin
-            if (target[s] == ENTRY_BITS'(e)) begin
-              older[s][e] <= '0;
-            end else begin
-              older[s][e][target[s]] <= 1'b1;
-            end
-          end
+        // a loaded front is younger than the one that stays
+        if (load[s]) begin
+          second_older[s] <= !load_second[s];
+        end else if (vacant[s][0]) begin
+          second_older[s] <= 1'b1;
+        end else if (vacant[s][1]) begin
+          second_older[s] <= 1'b0;
         end
-        rt_credit[s] <= credit_total[s] != 4'd0;
-        credit_count[s] <= 3'(credit_total[s] - 4'(credit_total[s] != 4'd0));
+        back_head[s] <= back_head[s] + BACK_BITS'(pop[s]);
+        back_tail[s] <= back_tail[s] + BACK_BITS'(push[s]);
+        back_count[s] <= back_count[s] + (BACK_BITS+1)'(push[s]) - (BACK_BITS+1)'(pop[s]);
+        rt_credit[s] <= credit_total[s] != '0;
+        credit_count[s] <= credit_total[s] - CREDIT_BITS'(credit_total[s] != '0);
       end
       for (int k = 0; k < LANES; k++) begin
         if (write_enable[k]) begin
@@ -261,6 +219,79 @@ module tc_return_xbar
 
   always_ff @(posedge clk) begin
     event_slot <= write_address;
+  end
+
+  // entry registers, each clocked only when it is loaded
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic [SLOT_BITS-1:0] back_slot [BACK];
+    logic [DATA_BITS-1:0] back_data [BACK];
+    logic [LANES-1:0]     back_lanes [BACK][RETURN_LANES];
+
+    for (genvar e = 0; e < BACK; e++) begin : g_back
+      logic                 entry_clock;
+      logic [SLOT_BITS-1:0] entry_slot;
+      logic [DATA_BITS-1:0] entry_data;
+      logic [LANES-1:0]     entry_lanes [RETURN_LANES];
+
+      tc_clock_gate u_gate (
+        .clk(clk),
+        .enable(push[s] & (back_tail[s] == BACK_BITS'(e))),
+        .test_mode(test_mode),
+        .gated_clk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_slot <= rt_slot[SLOT_BITS*s +: SLOT_BITS];
+        entry_data <= arrival_data[s];
+        entry_lanes[0] <= arrival_lanes[s][0];
+        entry_lanes[1] <= arrival_lanes[s][1];
+      end
+
+      assign back_slot[e] = entry_slot;
+      assign back_data[e] = entry_data;
+      assign back_lanes[e][0] = entry_lanes[0];
+      assign back_lanes[e][1] = entry_lanes[1];
+    end
+
+    // the oldest waiting entry, or the arriving beat when none waits
+    always_comb begin
+      logic [BACK-1:0] select;
+      for (int e = 0; e < BACK; e++) begin
+        select[e] = back_waiting[s] & (back_head[s] == BACK_BITS'(e));
+      end
+      load_slot[s] = {SLOT_BITS{!back_waiting[s]}} & rt_slot[SLOT_BITS*s +: SLOT_BITS];
+      load_data[s] = {DATA_BITS{!back_waiting[s]}} & arrival_data[s];
+      load_lanes[s][0] = {LANES{!back_waiting[s]}} & arrival_lanes[s][0];
+      load_lanes[s][1] = {LANES{!back_waiting[s]}} & arrival_lanes[s][1];
+      for (int e = 0; e < BACK; e++) begin
+        load_slot[s] = load_slot[s] | ({SLOT_BITS{select[e]}} & back_slot[e]);
+        load_data[s] = load_data[s] | ({DATA_BITS{select[e]}} & back_data[e]);
+        load_lanes[s][0] = load_lanes[s][0] | ({LANES{select[e]}} & back_lanes[e][0]);
+        load_lanes[s][1] = load_lanes[s][1] | ({LANES{select[e]}} & back_lanes[e][1]);
+      end
+    end
+
+    for (genvar f = 0; f < FRONT; f++) begin : g_front
+      logic                 front_clock;
+      logic [SLOT_BITS-1:0] entry_slot;
+      logic [DATA_BITS-1:0] entry_data;
+
+      tc_clock_gate u_gate (
+        .clk(clk),
+        .enable(load[s] & (load_second[s] == 1'(f))),
+        .test_mode(test_mode),
+        .gated_clk(front_clock)
+      );
+
+      always_ff @(posedge front_clock) begin
+        entry_slot <= load_slot[s];
+        entry_data <= load_data[s];
+      end
+
+      assign front_slot[s][f] = entry_slot;
+      assign front_data[s][f][0] = entry_data[WORD_BITS-1:0];
+      assign front_data[s][f][1] = entry_data[DATA_BITS-1:WORD_BITS];
+    end
   end
 
 endmodule

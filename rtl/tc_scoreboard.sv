@@ -22,7 +22,6 @@ module tc_scoreboard
 
   output logic                       read_enable,
   output logic [SLOT_BITS-1:0]       read_address,
-  input  logic                       read_allowed,
 
   output logic                       quad_valid,
   output logic [LANES-1:0]           quad_lanes,
@@ -31,13 +30,15 @@ module tc_scoreboard
   output logic [WAVE_TAG_BITS-1:0]   quad_wave,
   output logic [INFO_BITS-1:0]       quad_info,
 
+  input  logic                       port_free,
   input  logic                       port_empty,
   output logic                       slots_empty
 );
 
-  localparam int WAVE_BITS = 5;
-  localparam int SOURCES = LANES + 1;
-  localparam int SWEEP = LANES;
+  localparam int WAVE_BITS = $clog2(WAVE_ENTRIES);
+  localparam int SOURCES = LANES;
+  localparam int OPEN_BITS = $clog2(QUADS_PER_WAVE * LANES + 1);
+  localparam int QUEUE_BITS = $clog2(WAVE_ENTRIES);
 
   // slot decoder, predecoded in two groups
   function automatic logic [SLOTS-1:0] decode_slot(input logic enable, input logic [SLOT_BITS-1:0] slot);
@@ -52,52 +53,47 @@ module tc_scoreboard
     return result;
   endfunction
 
-  function automatic logic [WAVE_ENTRIES-1:0] decode_wave(input logic [WAVE_BITS-1:0] wave);
-    return WAVE_ENTRIES'(1) << wave;
+  function automatic logic [WAVE_ENTRIES-1:0] decode_wave(input logic enable, input logic [WAVE_BITS-1:0] wave);
+    return enable ? WAVE_ENTRIES'(1) << wave : '0;
   endfunction
 
   // slot table
   logic [SLOTS-1:0]     slot_free;
-  logic [LANES-1:0]     pending [SLOTS];
   logic [LANES-1:0]     lanes [SLOTS];
   logic [WAVE_BITS-1:0] wave_of [SLOTS];
   logic [SLOTS-1:0]     last_of;
   logic [SLOT_BITS-1:0] next_of [SLOTS];
 
   // wave table
+  // open counts the lanes of the wave's quads that are still to be written
   logic [WAVE_ENTRIES-1:0] wave_free;
   logic [WAVE_ENTRIES-1:0] active;
   logic [WAVE_ENTRIES-1:0] closed;
   logic [WAVE_ENTRIES-1:0] done;
-  logic [3:0]              count [WAVE_ENTRIES];
+  logic [OPEN_BITS-1:0]    open [WAVE_ENTRIES];
   logic [SLOT_BITS-1:0]    first_slot [WAVE_ENTRIES];
   logic [WAVE_TAG_BITS-1:0] tag [WAVE_ENTRIES];
   logic [INFO_BITS-1:0]    info [WAVE_ENTRIES];
 
   // slot and wave candidates
-  logic                 slot_found;
-  logic [SLOT_BITS-1:0] next_candidate;
-  logic                 wave_found;
-  logic [WAVE_BITS-1:0] wave_next;
-  logic [WAVE_BITS-1:0] wave_id;
-  logic [WAVE_BITS-1:0] current_alloc_wave;
-  logic [SLOT_BITS-1:0] previous_slot;
-  logic [SLOTS-1:0]     slot_mask;
-  logic [WAVE_ENTRIES-1:0] wave_mask;
+  logic                    slot_found;
+  logic [SLOT_BITS-1:0]    next_candidate;
+  logic                    wave_found;
+  logic [WAVE_BITS-1:0]    wave_next;
+  logic [WAVE_BITS-1:0]    wave_id;
+  logic [WAVE_BITS-1:0]    current_alloc_wave;
+  logic [SLOT_BITS-1:0]    previous_slot;
 
-  // The candidate already offered is masked out, so the next one is ready whether or not this cycle takes it.
-  always_comb begin
-    slot_mask = '0;
-    slot_mask[slot_id] = slot_available;
-    wave_mask = '0;
-    wave_mask[wave_id] = wave_available;
-  end
+  // A slot or wave entry leaves its free set when it is offered, so the next candidate is ready whether or not
+  // this cycle takes the offered one, and an offer that is not taken simply stays.
+  logic                    slot_offer;
+  logic                    wave_offer;
 
   tc_first_set #(
     .WIDTH(SLOTS),
     .INDEX_BITS(SLOT_BITS)
   ) u_slot_candidate (
-    .vector(slot_free & ~slot_mask),
+    .vector(slot_free),
     .found(slot_found),
     .index(next_candidate)
   );
@@ -106,10 +102,13 @@ module tc_scoreboard
     .WIDTH(WAVE_ENTRIES),
     .INDEX_BITS(WAVE_BITS)
   ) u_wave_candidate (
-    .vector(wave_free & ~wave_mask),
+    .vector(wave_free),
     .found(wave_found),
     .index(wave_next)
   );
+
+  assign slot_offer = (alloc_valid | !slot_available) & slot_found;
+  assign wave_offer = ((alloc_valid & alloc_first) | !wave_available) & wave_found;
 
   // allocation stage
   logic                     stage_valid;
@@ -119,6 +118,7 @@ module tc_scoreboard
   logic [SLOT_BITS-1:0]     stage_slot;
   logic [SLOT_BITS-1:0]     stage_previous;
   logic [WAVE_BITS-1:0]     stage_wave;
+  logic [WAVE_ENTRIES-1:0]  stage_wave_select;
   logic [WAVE_TAG_BITS-1:0] stage_tag;
   logic [INFO_BITS-1:0]     stage_info;
 
@@ -158,6 +158,7 @@ module tc_scoreboard
     stage_slot <= slot_id;
     stage_previous <= previous_slot;
     stage_wave <= alloc_first ? wave_id : current_alloc_wave;
+    stage_wave_select <= decode_wave(1'b1, alloc_first ? wave_id : current_alloc_wave);
     stage_tag <= alloc_tag;
     stage_info <= alloc_info;
   end
@@ -171,68 +172,71 @@ module tc_scoreboard
     end
   end
 
+  logic [WAVE_ENTRIES-1:0] stage_select;
+  logic [2:0]              stage_count;
+
+  // the wave is also kept decoded, because the wave table and the shared adder need it early
+  assign stage_select = {WAVE_ENTRIES{stage_valid}} & stage_wave_select;
+  assign stage_count = 3'($countones(stage_lanes));
+
   // lane writes
-  logic [SLOTS-1:0]     written [LANES];
-  logic [SLOTS-1:0]     slot_done;
-  logic [LANES-1:0]     quad_done;
-  logic [WAVE_BITS-1:0] event_wave [LANES];
+  // Each written lane is charged to its slot's wave. A wave completes when its last quad has been staged and
+  // the lanes written in this cycle are all that it still had open.
+  logic [SLOTS-1:0]        written [LANES];
+  logic [WAVE_BITS-1:0]    event_wave [LANES];
+  logic [WAVE_ENTRIES-1:0] event_select [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       written[k] = decode_slot(event_valid[k], event_slot[SLOT_BITS*k +: SLOT_BITS]);
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      logic [LANES-1:0] cleared;
-      for (int k = 0; k < LANES; k++) begin
-        cleared[k] = written[k][i];
-      end
-      slot_done[i] = (|(pending[i] & cleared)) & ((pending[i] & ~cleared) == '0);
-    end
-  end
-
-  // A slot written on several lanes in one cycle is reported once, by its lowest lane.
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      logic duplicate;
-      logic finished;
-      logic [WAVE_BITS-1:0] wave;
-      duplicate = 1'b0;
-      for (int m = 0; m < k; m++) begin
-        duplicate = duplicate | (event_valid[m]
-                                 & (event_slot[SLOT_BITS*m +: SLOT_BITS] == event_slot[SLOT_BITS*k +: SLOT_BITS]));
-      end
-      finished = 1'b0;
-      wave = '0;
+      event_wave[k] = '0;
       for (int i = 0; i < SLOTS; i++) begin
-        finished = finished | (written[k][i] & slot_done[i]);
-        wave = wave | ({WAVE_BITS{written[k][i]}} & wave_of[i]);
+        event_wave[k] = event_wave[k] | ({WAVE_BITS{written[k][i]}} & wave_of[i]);
       end
-      quad_done[k] = finished & !duplicate;
-      event_wave[k] = wave;
+      event_select[k] = decode_wave(event_valid[k], event_wave[k]);
     end
   end
 
   // wave completion
-  logic [2:0]              finished_quads [WAVE_ENTRIES];
+  logic [2:0]              finished [WAVE_ENTRIES];
   logic [WAVE_ENTRIES-1:0] complete_now;
   logic [WAVE_ENTRIES-1:0] ready;
   logic                    sweep_found;
   logic [WAVE_BITS-1:0]    sweep_wave;
+  logic [WAVE_ENTRIES-1:0] sweep_select;
 
   always_comb begin
     for (int w = 0; w < WAVE_ENTRIES; w++) begin
-      finished_quads[w] = 3'd0;
+      finished[w] = 3'd0;
       for (int k = 0; k < LANES; k++) begin
-        finished_quads[w] = finished_quads[w] + 3'(quad_done[k] & (event_wave[k] == WAVE_BITS'(w)));
+        finished[w] = finished[w] + 3'(event_select[k][w]);
       end
-      complete_now[w] = active[w] & closed[w] & !done[w] & (count[w] != 4'd0)
-                        & (count[w] == {1'b0, finished_quads[w]});
-      ready[w] = active[w] & closed[w] & !done[w] & (count[w] == 4'd0);
+      complete_now[w] = active[w] & closed[w] & !done[w] & (finished[w] != 3'd0)
+                        & (open[w] == OPEN_BITS'(finished[w]));
+      ready[w] = active[w] & closed[w] & !done[w] & (open[w] == '0);
     end
   end
 
-  // Waves closed by a quad without lanes, or whose count ran out before they closed, are caught a cycle later
-  // by the sweep.
+  // The staged quad's wave adds the quad's lanes through one shared adder, which reads the wave's count directly
+  // and compares the written lanes' waves with the staged one, so it waits on nothing but the lane lookups.
+  logic [OPEN_BITS-1:0] stage_open;
+
+  always_comb begin
+    logic [OPEN_BITS-1:0] selected;
+    logic [2:0]           written_here;
+    selected = '0;
+    for (int w = 0; w < WAVE_ENTRIES; w++) begin
+      selected = selected | ({OPEN_BITS{stage_select[w]}} & open[w]);
+    end
+    written_here = 3'd0;
+    for (int k = 0; k < LANES; k++) begin
+      written_here = written_here + 3'(event_valid[k] & (event_wave[k] == stage_wave));
+    end
+    stage_open = selected + OPEN_BITS'(stage_count) - OPEN_BITS'(written_here);
+  end
+
+  // Waves closed by a quad without lanes, or whose lanes were all written before they closed, are caught a cycle
+  // later by the sweep, which takes the first source when lane 0 completes nothing.
   tc_first_set #(
     .WIDTH(WAVE_ENTRIES),
     .INDEX_BITS(WAVE_BITS)
@@ -242,125 +246,135 @@ module tc_scoreboard
     .index(sweep_wave)
   );
 
-  // completion sources: one per lane and the sweep
+  // completion sources, one per lane
+  // A wave completed on several lanes in one cycle is reported by its lowest lane.
+  logic [SOURCES-1:0]   complete_lane;
+  logic                 sweep_taken;
   logic [SOURCES-1:0]   source_valid;
   logic [WAVE_BITS-1:0] source_wave [SOURCES];
-  logic [SLOT_BITS-1:0] source_first [SOURCES];
-
-  // table reads use one-hot selects, which map to and-or trees
-  logic [WAVE_ENTRIES-1:0] event_select [LANES];
-  logic [SLOT_BITS-1:0]    event_first [LANES];
-  logic [WAVE_ENTRIES-1:0] sweep_select;
-  logic [SLOT_BITS-1:0]    sweep_first;
 
   always_comb begin
-    sweep_select = decode_wave(sweep_wave);
-    sweep_first = '0;
     for (int k = 0; k < LANES; k++) begin
-      event_select[k] = decode_wave(event_wave[k]);
-      event_first[k] = '0;
-    end
-    for (int w = 0; w < WAVE_ENTRIES; w++) begin
-      for (int k = 0; k < LANES; k++) begin
-        event_first[k] = event_first[k] | ({SLOT_BITS{event_select[k][w]}} & first_slot[w]);
+      logic repeated;
+      repeated = 1'b0;
+      for (int m = 0; m < k; m++) begin
+        repeated = repeated | (event_valid[m] & (event_wave[m] == event_wave[k]));
       end
-      sweep_first = sweep_first | ({SLOT_BITS{sweep_select[w]}} & first_slot[w]);
+      complete_lane[k] = !repeated & (|(complete_now & event_select[k]));
     end
+    sweep_taken = sweep_found & !complete_lane[0];
+    sweep_select = decode_wave(sweep_taken, sweep_wave);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       source_valid <= '0;
     end else begin
-      for (int k = 0; k < LANES; k++) begin
-        logic later;
-        later = 1'b0;
-        for (int m = k + 1; m < LANES; m++) begin
-          later = later | (quad_done[m] & (event_wave[m] == event_wave[k]));
-        end
-        source_valid[k] <= quad_done[k] & !later & (|(complete_now & event_select[k]));
-      end
-      source_valid[SWEEP] <= sweep_found;
+      source_valid <= complete_lane | {{(SOURCES-1){1'b0}}, sweep_taken};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
+    source_wave[0] <= complete_lane[0] ? event_wave[0] : sweep_wave;
+    for (int k = 1; k < LANES; k++) begin
       source_wave[k] <= event_wave[k];
-      source_first[k] <= event_first[k];
     end
-    source_wave[SWEEP] <= sweep_wave;
-    source_first[SWEEP] <= sweep_first;
   end
 
-  // read engine
-  logic                 staged;
-  logic [SLOT_BITS-1:0] staged_slot;
-  logic [WAVE_BITS-1:0] staged_wave;
-  logic [QUAD_BITS-1:0] staged_quad;
-
-  logic [WAVE_BITS-1:0] queue [WAVE_ENTRIES];
-  logic [WAVE_BITS-1:0] queue_head;
-  logic [WAVE_BITS-1:0] queue_tail;
-  logic [WAVE_BITS:0]   queue_count;
-  logic                 queue_empty;
-  logic [WAVE_BITS-1:0] head_wave;
-
-  logic                 pick_found;
-  logic [2:0]           pick;
-  logic                 issue;
-  logic [SLOT_BITS-1:0] current_slot;
-  logic [WAVE_BITS-1:0] current_wave;
-  logic [QUAD_BITS-1:0] current_quad;
-  logic                 current_last;
-  logic [SLOTS-1:0]     current_select;
-  logic [WAVE_ENTRIES-1:0] current_wave_select;
-  logic [LANES-1:0]     current_lanes;
-  logic [SLOT_BITS-1:0] current_next;
-  logic [WAVE_TAG_BITS-1:0] current_tag;
-  logic [INFO_BITS-1:0] current_info;
-  logic                 refill;
-  logic                 stage_from_queue;
-  logic                 stage_from_source;
-  logic                 consumed;
-  logic [SOURCES-1:0]   push;
-
-  tc_first_set #(
-    .WIDTH(8),
-    .INDEX_BITS(3)
-  ) u_source_pick (
-    .vector({3'b000, source_valid}),
-    .found(pick_found),
-    .index(pick)
-  );
+  // return queue, in completion order
+  logic [WAVE_BITS-1:0]  queue [WAVE_ENTRIES];
+  logic [QUEUE_BITS-1:0] queue_head;
+  logic [QUEUE_BITS-1:0] queue_tail;
+  logic [QUEUE_BITS:0]   queue_count;
+  logic                  queue_empty;
+  logic [WAVE_BITS-1:0]  head_wave;
 
   assign queue_empty = queue_count == '0;
-  logic [WAVE_ENTRIES-1:0] head_select;
-  logic [WAVE_ENTRIES-1:0] head_wave_select;
-  logic [SLOT_BITS-1:0]    head_first;
 
   always_comb begin
-    head_select = decode_wave(queue_head);
+    logic [WAVE_ENTRIES-1:0] head_select;
+    head_select = decode_wave(1'b1, queue_head);
     head_wave = '0;
     for (int q = 0; q < WAVE_ENTRIES; q++) begin
       head_wave = head_wave | ({WAVE_BITS{head_select[q]}} & queue[q]);
     end
-    head_wave_select = decode_wave(head_wave);
-    head_first = '0;
-    for (int w = 0; w < WAVE_ENTRIES; w++) begin
-      head_first = head_first | ({SLOT_BITS{head_wave_select[w]}} & first_slot[w]);
-    end
   end
 
+  // read engine
   // The read address comes from the staging register, or straight from a completion source when nothing is
-  // staged or queued, which keeps the slot arrays' read pins close to flops.
+  // staged or queued, which keeps the slot arrays' read pins close to flops. A read is issued whether or not the
+  // return port register will be free when its data arrives. Data that finds the register held is dropped, and the
+  // quad is staged again and read once more: its slot is freed only when the register takes it. The read issued in
+  // the cycle of a drop is dropped as well, so quads still leave in order, and the quad that it read is kept as the
+  // one to follow, because it may be the first of a wave already taken from the queue.
+  logic                    staged;
+  logic [SLOT_BITS-1:0]    staged_slot;
+  logic [WAVE_BITS-1:0]    staged_wave;
+  logic [QUAD_BITS-1:0]    staged_quad;
+  logic                    after_valid;
+  logic [SLOT_BITS-1:0]    after_slot;
+  logic [WAVE_BITS-1:0]    after_wave;
+  logic [QUAD_BITS-1:0]    after_quad;
+
+  logic                    in_flight;
+  logic                    in_flight_stale;
+  logic [SLOT_BITS-1:0]    in_flight_slot;
+  logic [WAVE_BITS-1:0]    in_flight_wave;
+  logic                    accepted;
+  logic                    dropped;
+
+  logic [SOURCES-1:0]      pick;
+  logic                    pick_found;
+  logic                    issue;
+  logic [WAVE_BITS-1:0]    pick_wave;
+  logic [SLOT_BITS-1:0]    pick_first;
+  logic [SLOT_BITS-1:0]    head_first;
+  logic [SLOT_BITS-1:0]    current_slot;
+  logic [WAVE_BITS-1:0]    current_wave;
+  logic [QUAD_BITS-1:0]    current_quad;
+  logic [SLOTS-1:0]        current_select;
+  logic                    current_last;
+  logic [LANES-1:0]        current_lanes;
+  logic [SLOT_BITS-1:0]    current_next;
+  logic                    refill;
+  logic                    stage_from_after;
+  logic                    stage_from_queue;
+  logic                    stage_from_source;
+  logic                    consumed;
+  logic [SOURCES-1:0]      push;
+
+  assign quad_valid = in_flight & !in_flight_stale;
+  assign accepted = quad_valid & port_free;
+  assign dropped = quad_valid & !port_free;
+
   always_comb begin
-    issue = read_allowed & !bist_active & (staged | (queue_empty & pick_found));
-    current_slot = staged ? staged_slot : source_first[pick];
-    current_wave = staged ? staged_wave : source_wave[pick];
+    pick = '0;
+    for (int m = SOURCES - 1; m >= 0; m--) begin
+      if (source_valid[m]) begin
+        pick = '0;
+        pick[m] = 1'b1;
+      end
+    end
+    pick_found = |source_valid;
+    pick_wave = '0;
+    for (int m = 0; m < SOURCES; m++) begin
+      pick_wave = pick_wave | ({WAVE_BITS{pick[m]}} & source_wave[m]);
+    end
+
+    // The first slot of a wave that completed in the last cycle can go straight to the read pins, so it has a
+    // lookup of its own. The queue head's first slot only ever goes to the staging register.
+    pick_first = '0;
+    head_first = '0;
+    for (int w = 0; w < WAVE_ENTRIES; w++) begin
+      pick_first = pick_first | ({SLOT_BITS{pick_wave == WAVE_BITS'(w)}} & first_slot[w]);
+      head_first = head_first | ({SLOT_BITS{head_wave == WAVE_BITS'(w)}} & first_slot[w]);
+    end
+
+    issue = !bist_active & (staged | (queue_empty & pick_found));
+    current_slot = staged ? staged_slot : pick_first;
+    current_wave = staged ? staged_wave : pick_wave;
     current_quad = staged ? staged_quad : '0;
     current_select = decode_slot(1'b1, current_slot);
-    current_wave_select = decode_wave(current_wave);
     current_last = |(current_select & last_of);
     current_lanes = '0;
     current_next = '0;
@@ -368,68 +382,95 @@ module tc_scoreboard
       current_lanes = current_lanes | ({LANES{current_select[i]}} & lanes[i]);
       current_next = current_next | ({SLOT_BITS{current_select[i]}} & next_of[i]);
     end
-    current_tag = '0;
-    current_info = '0;
-    for (int w = 0; w < WAVE_ENTRIES; w++) begin
-      current_tag = current_tag | ({WAVE_TAG_BITS{current_wave_select[w]}} & tag[w]);
-      current_info = current_info | ({INFO_BITS{current_wave_select[w]}} & info[w]);
-    end
+
+    // nothing is taken from the sources or the queue in the cycle of a drop
     refill = (issue & current_last) | !staged;
-    stage_from_queue = refill & !queue_empty;
-    stage_from_source = refill & queue_empty & pick_found & !(issue & !staged);
-    consumed = stage_from_source | (issue & !staged);
-    push = source_valid;
-    if (consumed) begin
-      push[pick] = 1'b0;
-    end
+    stage_from_after = refill & after_valid & !dropped;
+    stage_from_queue = refill & !after_valid & !queue_empty & !dropped;
+    stage_from_source = refill & !after_valid & queue_empty & pick_found & !(issue & !staged) & !dropped;
+    consumed = (stage_from_source | (issue & !staged)) & !dropped;
+    push = source_valid & ~({SOURCES{consumed}} & pick);
   end
 
   assign read_enable = issue;
   assign read_address = current_slot;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      staged <= 1'b0;
-      quad_valid <= 1'b0;
-    end else begin
-      if (issue && !current_last) begin
-        staged <= 1'b1;
-      end else if (refill) begin
-        staged <= stage_from_queue | stage_from_source;
-      end
-      quad_valid <= issue;
+  // the wave's tag and info join the quad when its data arrives
+  always_comb begin
+    logic [WAVE_ENTRIES-1:0] in_flight_select;
+    in_flight_select = decode_wave(1'b1, in_flight_wave);
+    quad_wave = '0;
+    quad_info = '0;
+    for (int w = 0; w < WAVE_ENTRIES; w++) begin
+      quad_wave = quad_wave | ({WAVE_TAG_BITS{in_flight_select[w]}} & tag[w]);
+      quad_info = quad_info | ({INFO_BITS{in_flight_select[w]}} & info[w]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue && !current_last) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+      after_valid <= 1'b0;
+      in_flight <= 1'b0;
+      in_flight_stale <= 1'b0;
+    end else begin
+      if (dropped || (issue && !current_last)) begin
+        staged <= 1'b1;
+      end else if (refill) begin
+        staged <= stage_from_after | stage_from_queue | stage_from_source;
+      end
+      if (dropped) begin
+        after_valid <= staged;
+      end else if (issue) begin
+        after_valid <= 1'b0;
+      end
+      in_flight <= issue;
+      in_flight_stale <= dropped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dropped) begin
+      staged_slot <= in_flight_slot;
+      staged_wave <= in_flight_wave;
+      staged_quad <= quad_number;
+    end else if (issue && !current_last) begin
       staged_slot <= current_next;
       staged_wave <= current_wave;
       staged_quad <= current_quad + 3'd1;
+    end else if (stage_from_after) begin
+      staged_slot <= after_slot;
+      staged_wave <= after_wave;
+      staged_quad <= after_quad;
     end else if (stage_from_queue) begin
       staged_slot <= head_first;
       staged_wave <= head_wave;
       staged_quad <= '0;
     end else if (stage_from_source) begin
-      staged_slot <= source_first[pick];
-      staged_wave <= source_wave[pick];
+      staged_slot <= pick_first;
+      staged_wave <= pick_wave;
       staged_quad <= '0;
     end
+    if (dropped) begin
+      after_slot <= staged_slot;
+      after_wave <= staged_wave;
+      after_quad <= staged_quad;
+    end
+    in_flight_slot <= current_slot;
+    in_flight_wave <= current_wave;
     quad_lanes <= current_lanes;
     quad_number <= current_quad;
     quad_last <= current_last;
-    quad_wave <= current_tag;
-    quad_info <= current_info;
   end
 
-  // return queue, in completion order
-  logic [2:0] push_rank [SOURCES];
-  logic [2:0] push_count;
+  // queue writes
+  logic [2:0]            push_count;
+  logic [QUEUE_BITS-1:0] push_position [SOURCES];
 
   always_comb begin
     push_count = 3'd0;
     for (int m = 0; m < SOURCES; m++) begin
-      push_rank[m] = push_count;
+      push_position[m] = queue_tail + QUEUE_BITS'(push_count);
       push_count = push_count + 3'(push[m]);
     end
   end
@@ -440,9 +481,9 @@ module tc_scoreboard
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      queue_head <= queue_head + WAVE_BITS'(stage_from_queue);
-      queue_tail <= queue_tail + WAVE_BITS'(push_count);
-      queue_count <= queue_count + (WAVE_BITS+1)'(push_count) - (WAVE_BITS+1)'(stage_from_queue);
+      queue_head <= queue_head + QUEUE_BITS'(stage_from_queue);
+      queue_tail <= queue_tail + QUEUE_BITS'(push_count);
+      queue_count <= queue_count + (QUEUE_BITS+1)'(push_count) - (QUEUE_BITS+1)'(stage_from_queue);
     end
   end
 
@@ -457,7 +498,7 @@ module tc_scoreboard
       wave = '0;
       for (int m = 0; m < SOURCES; m++) begin
         logic source;
-        source = push[m] & (queue_tail + WAVE_BITS'(push_rank[m]) == WAVE_BITS'(q));
+        source = push[m] & (push_position[m] == QUEUE_BITS'(q));
         load = load | source;
         wave = wave | ({WAVE_BITS{source}} & source_wave[m]);
       end
@@ -478,13 +519,11 @@ module tc_scoreboard
   end
 
   // slot table updates
-  logic [SLOTS-1:0] taken;
   logic [SLOTS-1:0] returned;
   logic [SLOTS-1:0] filled;
   logic [SLOTS-1:0] linked;
 
-  assign taken = decode_slot(alloc_valid, slot_id);
-  assign returned = {SLOTS{issue}} & current_select;
+  assign returned = decode_slot(accepted, in_flight_slot);
   assign filled = decode_slot(stage_valid, stage_slot);
   assign linked = decode_slot(stage_valid & !stage_first, stage_previous);
 
@@ -492,21 +531,7 @@ module tc_scoreboard
     if (!rst_n) begin
       slot_free <= '1;
     end else begin
-      slot_free <= (slot_free & ~taken) | returned;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (filled[i]) begin
-        pending[i] <= stage_lanes;
-      end else begin
-        for (int k = 0; k < LANES; k++) begin
-          if (written[k][i]) begin
-            pending[i][k] <= 1'b0;
-          end
-        end
-      end
+      slot_free <= (slot_free & ~decode_slot(slot_offer, next_candidate)) | returned;
     end
   end
 
@@ -550,6 +575,12 @@ module tc_scoreboard
   end
 
   // wave table updates
+  logic [WAVE_ENTRIES-1:0] released;
+  logic [WAVE_ENTRIES-1:0] opened;
+
+  assign released = decode_wave(accepted & quad_last, in_flight_wave);
+  assign opened = stage_select & {WAVE_ENTRIES{stage_first}};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wave_free <= '1;
@@ -557,37 +588,15 @@ module tc_scoreboard
       closed <= '0;
       done <= '0;
       for (int w = 0; w < WAVE_ENTRIES; w++) begin
-        count[w] <= 4'd0;
+        open[w] <= '0;
       end
     end else begin
+      wave_free <= (wave_free & ~decode_wave(wave_offer, wave_next)) | released;
+      active <= (active & ~released) | opened;
+      closed <= (closed & ~released) | (stage_select & {WAVE_ENTRIES{stage_last}});
+      done <= (done | complete_now | sweep_select) & ~opened & ~released;
       for (int w = 0; w < WAVE_ENTRIES; w++) begin
-        logic opened;
-        logic released;
-        logic increment;
-        opened = stage_valid & stage_first & (stage_wave == WAVE_BITS'(w));
-        released = issue & current_last & current_wave_select[w];
-        increment = stage_valid & (stage_wave == WAVE_BITS'(w)) & (stage_lanes != '0);
-        if (alloc_valid && alloc_first && wave_id == WAVE_BITS'(w)) begin
-          wave_free[w] <= 1'b0;
-        end else if (released) begin
-          wave_free[w] <= 1'b1;
-        end
-        if (opened) begin
-          active[w] <= 1'b1;
-        end else if (released) begin
-          active[w] <= 1'b0;
-        end
-        if (stage_valid && stage_last && stage_wave == WAVE_BITS'(w)) begin
-          closed[w] <= 1'b1;
-        end else if (released) begin
-          closed[w] <= 1'b0;
-        end
-        if (opened || released) begin
-          done[w] <= 1'b0;
-        end else if (complete_now[w] || (sweep_found && sweep_wave == WAVE_BITS'(w))) begin
-          done[w] <= 1'b1;
-        end
-        count[w] <= count[w] + 4'(increment) - {1'b0, finished_quads[w]};
+        open[w] <= stage_select[w] ? stage_open : open[w] - OPEN_BITS'(finished[w]);
       end
     end
   end
@@ -601,7 +610,7 @@ module tc_scoreboard
 
     tc_clock_gate u_gate (
       .clk(clk),
-      .enable(stage_valid & stage_first & (stage_wave == WAVE_BITS'(w))),
+      .enable(opened[w]),
       .test_mode(test_mode),
       .gated_clk(wave_clock)
     );
@@ -618,11 +627,17 @@ module tc_scoreboard
   end
 
   // quiesce status
+  // slots in use are counted from the stage, which keeps the distributor's decision off the counter
+  logic [SLOT_BITS:0] slots_used;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slots_used <= '0;
       slots_empty <= 1'b0;
     end else begin
-      slots_empty <= (&slot_free) & !staged & !issue & !quad_valid & queue_empty & !(|source_valid) & port_empty;
+      slots_used <= slots_used + (SLOT_BITS+1)'(stage_valid) - (SLOT_BITS+1)'(accepted);
+      slots_empty <= (slots_used == '0) & !stage_valid & !staged & !after_valid & !issue & !in_flight & queue_empty & !(|source_valid)
+                     & port_empty;
     end
   end
 

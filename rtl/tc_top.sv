@@ -101,12 +101,12 @@ module tc_top
   logic [SLICES-1:0]                       ctl_fill_error;
 
   // control registers at the slice boundary
+  // The fail bits need no register of their own here: the BIST result register captures them while done is
+  // high, and fill error is the OR of the four flags taken into one flop.
   logic                           slice_invalidate;
   logic                           slice_bist_start;
   logic [SLICES-1:0]              slice_idle;
   logic [SLICES-1:0]              slice_bist_done;
-  logic [SLICES*SLICE_MACROS-1:0] slice_bist_fail;
-  logic [SLICES-1:0]              slice_fill_error;
   logic                           fill_error;
 
   always_ff @(posedge clk) begin
@@ -115,17 +115,13 @@ module tc_top
       ctl_bist_start <= '0;
       slice_idle <= '0;
       slice_bist_done <= '0;
-      slice_bist_fail <= '0;
-      slice_fill_error <= '0;
       fill_error <= 1'b0;
     end else begin
       ctl_invalidate <= {SLICES{slice_invalidate}};
       ctl_bist_start <= {SLICES{slice_bist_start}};
       slice_idle <= ctl_idle;
       slice_bist_done <= ctl_bist_done;
-      slice_bist_fail <= ctl_bist_fail;
-      slice_fill_error <= ctl_fill_error;
-      fill_error <= |slice_fill_error;
+      fill_error <= |ctl_fill_error;
     end
   end
 
@@ -214,7 +210,7 @@ module tc_top
   logic                          slot_read_enable;
   logic [SLOT_BITS-1:0]          slot_read_address;
   logic [LINE_DATA_BITS-1:0]     slot_data;
-  logic                          read_allowed;
+  logic                          port_free;
   logic                          port_empty;
   logic                          read_valid;
   logic [LANES-1:0]              read_lanes;
@@ -259,13 +255,13 @@ module tc_top
     .event_slot(event_slot),
     .read_enable(slot_read_enable),
     .read_address(slot_read_address),
-    .read_allowed(read_allowed),
     .quad_valid(read_valid),
     .quad_lanes(read_lanes),
     .quad_number(read_quad),
     .quad_last(read_last),
     .quad_wave(read_wave),
     .quad_info(read_info),
+    .port_free(port_free),
     .port_empty(port_empty),
     .slots_empty(slots_empty)
   );
@@ -282,7 +278,7 @@ module tc_top
     .quad_wave(read_wave),
     .quad_info(read_info),
     .slot_data(slot_data),
-    .read_allowed(read_allowed),
+    .port_free(port_free),
     .port_empty(port_empty),
     .ret_valid(ret_valid),
     .ret_ready(ret_ready),
@@ -534,7 +530,7 @@ module tc_top
     .slice_invalidate(slice_invalidate),
     .slice_bist_start(slice_bist_start),
     .slice_bist_done(slice_bist_done),
-    .slice_bist_fail(slice_bist_fail),
+    .slice_bist_fail(ctl_bist_fail),
     .bist_active(bist_active),
     .top_bist_start(top_bist_start),
     .top_bist_done(top_bist_done),
