@@ -103,15 +103,17 @@ Units
        a launch register per slice that sends one lookup a cycle against the slice's lookup credits
    * - tc_return_xbar
      - top
-     - six return buffer entries per slice; every entry competes for the slot-array lanes that it
-       needs, round-robin between slices on each lane, partial grants allowed
+     - six return buffer entries per slice; the two oldest entries of each slice compete for the
+       slot-array lanes that they need, round-robin between slices on each lane, partial grants
+       allowed, and the other four wait in order behind them
    * - tc_scoreboard
      - top
-     - slot free list (128), wave table (32), lane-pending masks, wave completion, return queue and
-       the in-order read of a complete wave's quads
+     - slot free list (128), wave table (32) with a count of each wave's lanes still to be written,
+       wave completion, return queue and the in-order read of a complete wave's quads
    * - tc_ret_port
      - top
-     - return port register and skid buffer
+     - return port register; a slot read that arrives while the register is held is dropped and
+       read again, and the slot is freed only when the port takes its quad
    * - tc_l2_port
      - top
      - round-robin of the four slices' miss buffers, L2 request credits, four-entry fill buffer,
@@ -149,8 +151,9 @@ Units
      - both
      - clock gate, two-flop synchronizer and reset synchronizer wrappers
 
-``MSHR_ENTRIES`` is 16. It may be set between 8 and 24 after the first synthesis, to the value
-whose slice cell count comes nearest 26,000. Throughput under misses scales with it.
+``MSHR_ENTRIES`` is 8, the value between 8 and 24 whose slice cell count at the first synthesis
+came nearest 26,000 (28,965 mapped cells at 8, 31,465 at 16, 33,476 at 24). Throughput under
+misses scales with it, but the stated workload holds about three entries a slice at once.
 
 Hit pipeline
 ------------
@@ -197,7 +200,7 @@ end of the row that drives its pins.
      - lane arbitration, slot write captured by the slot arrays
    * - 9
      - top
-     - lane-pending mask cleared, wave completion detected
+     - wave's open-lane count decremented, wave completion detected
    * - 10
      - top
      - return scheduler, slot read captured by the slot arrays
@@ -346,11 +349,12 @@ Completion and throughput
 
 A wave is 1 to 8 quads, sent back to back with ``req_quad`` counting from 0 and ``req_last`` on
 the last. The distributor takes a slot for every quad, including one with no valid lane. A quad is
-complete when its lane-pending mask is empty, and a wave is complete when its last quad has been
-accepted and all its quads are complete. Complete waves enter the return queue in the order of
+complete when all its valid lanes are written, and a wave is complete when its last quad has
+been accepted and its count of lanes still to be written is zero. Complete waves enter the return queue in the order of
 completion, and the scheduler reads a wave's quads in ``req_quad`` order, one slot read a cycle,
-while the return port register and skid buffer have room. A slot is freed when its data is loaded
-into the return port register, and a wave entry when its last quad is read.
+while the return port register has room. A read whose data finds the port register held is dropped
+and the slot is read again, which costs one idle cycle when ``ret_ready`` rises after a stall. A
+slot is freed when the port takes its quad, and a wave entry when its last quad is taken.
 
 The stated workload offers one quad a cycle with four valid lanes, 1 to 4 distinct lines a quad
 (2.0 on average), lines spread evenly over the slices, 10% of line lookups missing (half of those
@@ -500,7 +504,7 @@ BIST
 A BIST first asserts ``hold_after_last``: the request port takes quads until it has taken one
 with ``req_last`` (at once if no wave is open) and then holds ``req_ready`` low. The controller
 waits until requests are held, every lookup and fill has drained, every slot is free and the
-return port register and skid buffer are empty, however long ``ret_ready`` stays low. It then
+return port register is empty, however long ``ret_ready`` stays low. It then
 raises ``bist_active``, which holds ``ret_valid`` low and switches the top's BIST multiplexers,
 and pulses ``slice_bist_start`` and ``top_bist_start`` in the same cycle.
 

@@ -9,26 +9,45 @@ stated workload.
 
 import argparse
 import heapq
+import os
 import random
+import re
 import sys
 from collections import deque
 from dataclasses import dataclass, field
 
-LANES = 4
-WORD_BITS = 128
+
+def package_parameters():
+    """Integer localparams of rtl/tc_pkg.sv, so the model follows the package."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "tc_pkg.sv")
+    values = {}
+    with open(path) as source:
+        for line in source:
+            match = re.match(r"\s*localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", line)
+            if match:
+                values[match.group(1)] = int(match.group(2))
+    return values
+
+
+PKG = package_parameters()
+LANES = PKG["LANES"]
+WORD_BITS = PKG["WORD_BITS"]
 WORD_MASK = (1 << WORD_BITS) - 1
-LINE_MASK = (1 << 40) - 1
-SLICES = 4
-SLOTS = 128
-WAVE_ENTRIES = 32
-QUADS_PER_WAVE = 8
-MSHR_ENTRIES = 16
-LOOKUP_CREDITS = 6
-RETURN_CREDITS = 6
-MISS_CREDITS = 2
+LINE_MASK = (1 << PKG["LINE_BITS"]) - 1
+SLICES = PKG["SLICES"]
+SLOTS = PKG["SLOTS"]
+WAVE_ENTRIES = PKG["WAVE_ENTRIES"]
+QUADS_PER_WAVE = PKG["QUADS_PER_WAVE"]
+MSHR_ENTRIES = PKG["MSHR_ENTRIES"]
+WAITER_ENTRIES = PKG["WAITER_ENTRIES"]
+REPLAY_ENTRIES = PKG["REPLAY_ENTRIES"]
+READ_QUEUE_ENTRIES = PKG["READ_QUEUE_ENTRIES"]
+LOOKUP_CREDITS = PKG["LOOKUP_CREDITS"]
+RETURN_CREDITS = PKG["RETURN_CREDITS"]
+MISS_CREDITS = PKG["MISS_CREDITS"]
+L2_REQUEST_CREDITS = PKG["L2_REQUEST_CREDITS"]
+L2_FILL_CREDITS = PKG["L2_FILL_CREDITS"]
 ISSUE_FIFO_DEPTH = 4
-L2_REQUEST_CREDITS = 8
-L2_FILL_CREDITS = 4
 L2_ROUND_TRIP = 120
 
 
@@ -187,15 +206,19 @@ class Slice:
     fifo: deque = field(default_factory=deque)
     queue: deque = field(default_factory=deque)
     replay: deque = field(default_factory=deque)
+    retry: bool = False
+    retry_next: bool = False
+    compare: Lookup = None
+    read_queue: deque = field(default_factory=deque)
     ready_waiters: deque = field(default_factory=deque)
+    waiter_turn: bool = False
+    second: Lookup = None
+    mshr: dict = field(default_factory=dict)
+    filled: set = field(default_factory=set)
+    waiters: int = 0
     unsent: deque = field(default_factory=deque)
     miss_buffer: deque = field(default_factory=deque)
     return_buffer: list = field(default_factory=list)
-    mshr: dict = field(default_factory=dict)
-    c3: tuple = None
-    c4: tuple = None
-    bank_busy_until: int = -1
-    hold_until: int = -1
     lookup_credits: int = LOOKUP_CREDITS
     return_credits: int = RETURN_CREDITS
     miss_credits: int = MISS_CREDITS
@@ -207,27 +230,31 @@ class Slice:
 def lane_groups(lines, rng):
     """Quad lanes served by each distinct line, for 1 to 4 distinct lines."""
     shapes = {1: [(4,)], 2: [(2, 2), (3, 1)], 3: [(2, 1, 1)], 4: [(1, 1, 1, 1)]}
+    return split_lanes(rng.choice(shapes[lines]), rng)
+
+
+def split_lanes(shape, rng):
     lanes = list(range(LANES))
     rng.shuffle(lanes)
     groups = []
-    for n in rng.choice(shapes[lines]):
-        groups.append(tuple(lanes[:n]))
+    for n in shape:
+        groups.append(tuple(sorted(lanes[:n])))
         lanes = lanes[n:]
     return groups
 
 
 def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
-             pending_share=0.5, round_trip=L2_ROUND_TRIP, replay_depth=4,
-             wave_quads=QUADS_PER_WAVE, shape=None, offer_limit=None, seed=1):
+             pending_share=0.5, round_trip=L2_ROUND_TRIP, wave_quads=QUADS_PER_WAVE,
+             shape=None, offer_limit=None, mshr_entries=MSHR_ENTRIES, seed=1):
     """Run the stated workload; return quads per kilocycle and slot figures.
 
-    One quad is offered in every cycle and the filter unit never holds
-    ret_ready low. Distinct lines per quad are 1 to 4 with probabilities 0.4,
-    0.3, 0.2 and 0.1 (mean 2.0) unless lines_per_quad fixes them, and each
-    line goes to a random slice. Delays follow the hit pipeline table.
-    shape fixes the lanes of every line of a quad (for example (1,) for one
-    line serving one lane), and offer_limit stops the offers after that many
-    quads.
+    One quad with four valid lanes is offered in every cycle and the filter
+    unit never holds ret_ready low. Distinct lines per quad are 1 to 4 with
+    probabilities 0.4, 0.3, 0.2 and 0.1 (mean 2.0) unless lines_per_quad
+    fixes them, and each line goes to a random slice. shape fixes the lanes
+    of every line of a quad, for example (1,) for one line serving one lane,
+    and offer_limit stops the offers after that many quads. Line counters
+    are not modelled, so a fill finds its victim idle.
     """
     rng = random.Random(seed)
     slices = [Slice() for _ in range(SLICES)]
@@ -258,12 +285,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
 
     def new_quad():
         if shape is not None:
-            lanes = list(range(LANES))
-            rng.shuffle(lanes)
-            groups = []
-            for n in shape:
-                groups.append(tuple(lanes[:n]))
-                lanes = lanes[n:]
+            groups = split_lanes(shape, rng)
         else:
             n = lines_per_quad or rng.choices((1, 2, 3, 4), weights=(4, 3, 2, 1))[0]
             groups = lane_groups(n, rng)
@@ -281,10 +303,8 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
     def add(obj, name, value):
         setattr(obj, name, getattr(obj, name) + value)
 
-    def read(sl, lk, t):
-        sl.bank_busy_until = t + lk.beats - 1
-        for b in range(lk.beats):
-            later(t + 3 + b, sl.return_buffer.append, [lk.quad, list(lk.lanes[2 * b:2 * b + 2])])
+    def retry(sl):
+        sl.retry_next = True
 
     def to_l2(s, entry):
         nonlocal l2_fill_credits
@@ -304,44 +324,68 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
         nonlocal l2_credits
         l2_credits += 1
 
+    def valid_set(sl, entry):
+        sl.filled.add(entry)
+        sl.ready_waiters.extend(sl.mshr[entry])
+
+    def release(sl, entry):
+        del sl.mshr[entry]
+        sl.filled.discard(entry)
+        retry(sl)
+
     def compare(sl, lk):
+        """Outcome in cycle 4: read, waiter or replay."""
         if lk.outcome == "":
             draw = rng.random()
             if draw >= miss_rate:
                 lk.outcome = "hit"
-            elif draw < miss_rate * pending_share and sl.mshr:
+            elif draw < miss_rate * pending_share and len(sl.mshr) > len(sl.filled):
                 lk.outcome = "join"
-                lk.entry = rng.choice(list(sl.mshr))
+                lk.entry = rng.choice([e for e in sl.mshr if e not in sl.filled])
             else:
                 lk.outcome = "miss"
-        if lk.outcome == "join" and lk.entry not in sl.mshr:
+        # a pending line hits once its valid bit is set
+        if lk.outcome == "join" and (lk.entry not in sl.mshr or lk.entry in sl.filled):
             lk.outcome = "hit"
         if lk.outcome == "hit":
-            return "read"
-        sl.return_credits += lk.beats
+            return "replay" if len(sl.read_queue) == READ_QUEUE_ENTRIES else "read"
+        if sl.waiters == WAITER_ENTRIES:
+            return "replay"
         if lk.outcome == "join":
+            if len(sl.mshr[lk.entry]) == 15:
+                return "replay"
             sl.mshr[lk.entry].append(lk)
+            sl.waiters += 1
             return "waiter"
-        if len(sl.mshr) == MSHR_ENTRIES:
+        if len(sl.mshr) == mshr_entries:
             return "replay"
         lk.outcome = "join"
         lk.entry = sl.next_entry
         sl.next_entry += 1
         sl.mshr[lk.entry] = [lk]
+        sl.waiters += 1
         sl.unsent.append(lk.entry)
         return "waiter"
+
+    def grant(sl, lk, now):
+        """Bank read in the next cycle; a beat's lanes compete from cycle 8."""
+        sl.return_credits -= lk.beats
+        if lk.beats == 2:
+            sl.second = lk
+        for b in range(lk.beats):
+            later(now + 4 + b, sl.return_buffer.append, [lk.quad, list(lk.lanes[2 * b:2 * b + 2])])
 
     for now in range(cycles):
         while events and events[0][0] <= now:
             _, _, action, args = heapq.heappop(events)
             action(*args)
 
-        # return port: one quad a cycle, its slot freed by the slot read
+        # return port: one slot read a cycle, the slot freed at the port register
         if leaving:
             leaving.popleft()
+            free_slots += 1
             if first_return is None:
                 first_return = now + 2
-            free_slots += 1
             if not leaving:
                 free_waves += 1
         if not leaving and completed:
@@ -352,7 +396,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
         lane_free = [True] * LANES
         for k in range(SLICES):
             sl = slices[(now + k) % SLICES]
-            for entry in list(sl.return_buffer):
+            for entry in sl.return_buffer:
                 q, lanes = entry
                 for lane in list(lanes):
                     if lane_free[lane]:
@@ -362,7 +406,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
                         if q.lanes_left == 0:
                             later(now + 1, quad_complete, q)
                 if not lanes:
-                    later(now + 2, add, sl, "return_credits", 1)
+                    later(now + 3, add, sl, "return_credits", 1)
             sl.return_buffer[:] = [entry for entry in sl.return_buffer if entry[1]]
 
         # L2 port: round-robin over the miss buffers
@@ -373,7 +417,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
                 l2_credits -= 1
                 later(now + 4, l2_request_credit)
                 later(now + 2, add, slices[s], "miss_credits", 1)
-                later(now + round_trip, to_l2, s, entry)
+                later(now + 2 + round_trip, to_l2, s, entry)
                 arbiter = (s + 1) % SLICES
                 break
 
@@ -383,60 +427,77 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
                 slices[s].fill_credits -= 1
                 del fill_buffer[k]
                 later(now + 1, l2_fill_credit)
-                later(now + 3, setattr, slices[s], "fill", [entry, now + 3])
+                later(now + 4, setattr, slices[s], "fill", [entry, now + 4])
                 break
 
         for sl in slices:
-            # lookup link, miss link
+            sl.retry = sl.retry or sl.retry_next
+            sl.retry_next = False
+
+            # lookup link and miss link
             if sl.fifo and sl.lookup_credits > 0:
                 sl.lookup_credits -= 1
-                later(now + 1, sl.queue.append, sl.fifo.popleft())
+                later(now + 2, sl.queue.append, sl.fifo.popleft())
             if sl.unsent and sl.miss_credits > 0:
                 sl.miss_credits -= 1
-                later(now + 2, sl.miss_buffer.append, sl.unsent.popleft())
-
-            # fill register: a ready fill takes the first free bank cycle
-            fill_ready = False
-            if sl.fill is not None and now > sl.fill[1]:
-                fill_ready = True
-                if now > sl.bank_busy_until:
-                    entry = sl.fill[0]
-                    sl.fill = None
-                    sl.bank_busy_until = now
-                    later(now + 3, sl.ready_waiters.extend, sl.mshr[entry])
-                    later(now + 3, sl.mshr.pop, entry)
-                    later(now + 5, add, sl, "fill_credits", 1)
-                    fill_ready = False
+                later(now + 3, sl.miss_buffer.append, sl.unsent.popleft())
 
             # cycle 4
-            c4, sl.c4, sl.c3 = sl.c4, sl.c3, None
-            if c4 is not None:
-                kind, lk = c4
-                result = "read" if kind == "waiter" else compare(sl, lk)
-                if result == "read":
-                    read(sl, lk, now + 1)
-                elif result == "replay":
-                    sl.replay.append(lk)
+            lk, sl.compare = sl.compare, None
+            result = compare(sl, lk) if lk is not None else None
+            if result == "replay":
+                sl.replay.append(lk)
+
+            # bank arbiter for the next cycle: second beat, ready fill, then
+            # waiter reads and the read queue in turn
+            if sl.second is not None:
+                sl.second = None
+            elif sl.fill is not None and now > sl.fill[1]:
+                entry = sl.fill[0]
+                sl.fill = None
+                later(now + 4, valid_set, sl, entry)
+                later(now + 5, release, sl, entry)
+                later(now + 6, add, sl, "fill_credits", 1)
+            else:
+                present = bool(sl.read_queue) or result is not None
+                choose_waiter = bool(sl.ready_waiters) and (sl.waiter_turn or not present)
+                if choose_waiter:
+                    candidate = sl.ready_waiters[0]
+                elif sl.read_queue:
+                    candidate = sl.read_queue[0]
+                elif result == "read":
+                    candidate = lk
+                else:
+                    candidate = None
+                granted = candidate is not None and sl.return_credits >= candidate.beats
+                if granted:
+                    grant(sl, candidate, now)
+                    if choose_waiter:
+                        sl.ready_waiters.popleft()
+                        sl.waiters -= 1
+                        retry(sl)
+                    elif sl.read_queue:
+                        sl.read_queue.popleft()
+                        retry(sl)
+                    else:
+                        result = "granted"
+                if granted and choose_waiter:
+                    sl.waiter_turn = False
+                elif sl.ready_waiters:
+                    sl.waiter_turn = True
+            if result == "read":
+                sl.read_queue.append(lk)
 
             # issue into cycle 3
-            if now >= sl.hold_until and not fill_ready:
-                in_flight = 1 if sl.c4 is not None and sl.c4[0] == "lookup" else 0
-                choice = None
-                if sl.ready_waiters:
-                    if sl.return_credits >= sl.ready_waiters[0].beats:
-                        choice = ("waiter", sl.ready_waiters.popleft())
-                elif sl.replay and len(sl.mshr) < MSHR_ENTRIES:
-                    if sl.return_credits >= sl.replay[0].beats:
-                        choice = ("lookup", sl.replay.popleft())
-                elif sl.queue and replay_depth - len(sl.replay) >= 1 + in_flight:
-                    if sl.return_credits >= sl.queue[0].beats:
-                        choice = ("lookup", sl.queue.popleft())
-                        later(now + 2, add, sl, "lookup_credits", 1)
-                if choice is not None:
-                    sl.return_credits -= choice[1].beats
-                    sl.c3 = choice
-                    if choice[1].beats == 2:
-                        sl.hold_until = now + 2
+            in_compare = 1 if sl.compare is not None else 0
+            new_allowed = bool(sl.queue) and len(sl.replay) + in_compare < REPLAY_ENTRIES
+            replay_allowed = bool(sl.replay) and len(sl.replay) + in_compare <= REPLAY_ENTRIES
+            if replay_allowed and (sl.retry or not new_allowed):
+                sl.compare = sl.replay.popleft()
+                sl.retry = False
+            elif new_allowed:
+                sl.compare = sl.queue.popleft()
+                later(now + 3, add, sl, "lookup_credits", 1)
 
         # distributor: takes the offered quad when a slot, a wave entry and
         # room in every target issue FIFO are free
@@ -455,7 +516,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
             open_wave.quads.append(q)
             free_slots -= 1
             for s, lanes in offered:
-                slices[s].fifo.append(Lookup(q, lanes, 2 if len(lanes) > 2 else 1))
+                later(now + 1, slices[s].fifo.append, Lookup(q, lanes, 2 if len(lanes) > 2 else 1))
             if first_accept is None:
                 first_accept = now
             if len(open_wave.quads) == wave_quads:
@@ -532,16 +593,20 @@ def selftest():
     result = simulate(cycles=3000, warmup=500, miss_rate=0.0, shape=(1,))
     expect("hit-only one-lane rate", round(result["quads_per_kcycle"]), 1000)
 
-    # one-quad waves that all miss: the miss takes 144 cycles to ret_valid
-    # (12 + 120 + 12 through the miss buffer, fill buffer and fill register),
-    # and 32 wave entries then cap the rate at 32 / 144 a cycle
+    # one-quad waves that all miss: l2_req_valid in cycle 9, the fill 120
+    # cycles later, F 5 cycles after it, W = F+2, V = F+4, the waiter's bank
+    # read in V+2 and ret_valid 7 cycles after that, so 147 cycles. With
+    # enough miss entries, 32 wave entries held from acceptance to the slot
+    # read (145 cycles) cap the rate at 32 / 145 a cycle, and queueing for
+    # the fill registers may take a few percent off it
     result = simulate(cycles=300, warmup=0, miss_rate=1.0, wave_quads=1,
                       shape=(1,), offer_limit=1)
-    expect("miss latency", result["first_latency"], 144)
+    expect("miss latency", result["first_latency"], 147)
     result = simulate(cycles=6000, warmup=2000, miss_rate=1.0, pending_share=0.0,
-                      wave_quads=1, shape=(1,))
-    expect("all-miss rate within 2% of the wave-table bound",
-           abs(result["quads_per_kcycle"] - 1000 * 32 / 144) < 0.02 * 1000 * 32 / 144, True)
+                      wave_quads=1, shape=(1,), mshr_entries=32)
+    bound = 1000 * 32 / 145
+    expect("all-miss rate within 5% below the wave-table bound",
+           0.95 * bound <= result["quads_per_kcycle"] <= bound, True)
 
     for f in failures:
         print("FAIL", f)
@@ -558,6 +623,8 @@ def main():
     if args.selftest:
         return 0 if selftest() else 1
 
+    print("MSHR_ENTRIES %d, %d cycles after 4000 of warm-up, seed %d"
+          % (MSHR_ENTRIES, args.cycles, args.seed))
     print("%-22s %14s %12s %10s" % ("workload", "quads/kcycle", "slots mean", "slots peak"))
     for name, lines in (("stated (2.0 lines)", None), ("four lines per quad", 4)):
         r = simulate(cycles=args.cycles, lines_per_quad=lines, seed=args.seed)

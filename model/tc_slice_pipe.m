@@ -387,9 +387,8 @@ begin
     assert o.data[o.bank.way] = o.bank.line "wrong line returned";
     s.beats_out := s.beats_out + 1;
     progress := true;
-    if o.bank.op = FIRST & o.bank.beats = 2 then
-      -- the second beat, read in the next cycle, keeps the counter
-    else
+    -- a two-beat read keeps its line's counter until the second beat
+    if !(o.bank.op = FIRST & o.bank.beats = 2) then
       s.loaded.valid := true;
       s.loaded.line := o.bank.line;
       s.loaded.beats := o.bank.beats;

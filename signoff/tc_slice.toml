@@ -125,3 +125,18 @@ reason = "scan flops are swapped in and the chains stitched after synthesis; sca
 [power]
 mode = "func"
 workload = "test=workload"
+
+# macro models
+# Read data turns unknown half a cycle after it is captured, by a delay that Yosys drops, so the
+# models run as written.
+[[mutants.keep]]
+module = "fakeram_256x128"
+reason = "the model's read data window is set by a delay"
+
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "the model's read data window is set by a delay"
+
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "the model's read data window is set by a delay"

@@ -111,3 +111,18 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 [power]
 mode = "func"
 workload = "test=workload"
+
+# macro models
+# Read data turns unknown half a cycle after it is captured, by a delay that Yosys drops, so the
+# models run as written.
+[[mutants.keep]]
+module = "fakeram_256x128"
+reason = "the model's read data window is set by a delay"
+
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "the model's read data window is set by a delay"
+
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "the model's read data window is set by a delay"

@@ -148,7 +148,7 @@ puts [format "floorplan: %d read-path gates (%.0f um2) for %d rows from %.2f um"
 # table and counters spread east of them toward the lookup pins.
 set tag_x $halo
 set tag_y [list \
-  [expr {ceil(($band_high + 3 * $halo + $tag_height) / 0.048) * 0.048}] \
+  [expr {ceil(($band_high + 2 * $halo + $tag_height) / 0.048) * 0.048}] \
   [expr {ceil(($band_high + $halo) / 0.048) * 0.048}]]
 if {[lindex $tag_y 0] + $tag_height + $halo > $core_top} {
   error "floorplan: the tag arrays do not fit above the read band"

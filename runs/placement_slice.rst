@@ -1,0 +1,48 @@
+Slice placement
+===============
+
+The slice was placed twice on the netlist synthesized at 16:06 (MSHR_ENTRIES 16, 40,836 cells),
+with scan flops swapped in before placement and chains stitched after global placement
+(``make place-slice``). The floorplan puts the four banks in one row along the south edge with
+a logic column between each pair's pin edges, and the tag arrays and control logic in the north
+strip.
+
+Congestion
+----------
+
+The first run left 8,831 overflowing edges in 4,731 global-route cells, most in the north strip and
+at the mouths of the bank columns, where every east-west net of the slice crosses above the banks'
+M1 to M4 blockage. The second run kept the read-path gates (the lane multiplexers and the return
+register) in a fence of rows just above the banks and moved the tag arrays to the west end of the
+north strip. Overflow fell to zero.
+
+==================================== ============ ============
+figure                               18:34 run    20:01 run
+==================================== ============ ============
+worst setup slack (ps)               -185         -199
+worst setup slack, global route (ps) -257         -298
+global route overflow (edges)        8,831        0
+utilization of the free area         56.9%        56.7%
+utilization as the tools count it    68.8%        68.8%
+SLVT share                           6.9%         5.4%
+==================================== ============ ============
+
+Timing
+------
+
+The worst paths run from the tag arrays' read data, or from the registered lookup line, through the
+compare and the miss-table decision into the 256-entry line-counter increment::
+
+  u_tag0/u_macro/rdata_out[36] (fakeregfile_64x64)   239.8
+  u_tag_pipe ... 4-way compare                        455.0
+  u_miss_table ... hit, replay and join decision      621.2
+  u_line_counters/u_increment_decoder ...             825.7
+  u_line_counters/counts[191] D                      1062.8   slack -271.4 (842 ps bound)
+
+The counter-at-15 test reads the counter through a 256-way multiplexer behind the compare, and the
+increment decodes the set and way behind it again. The fix under way moves the increment to the
+cycle after the compare from a registered one-hot index, reads the set's four counters a cycle
+early, and precomputes the MSHR line match from the registered lookup. Its effect is not yet
+measured at placement.
+
+Not run: the clock tree, routing and every check after placement.

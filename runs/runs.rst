@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Slack is worst setup slack at SS with the flow's
+constraints (memory paths held to 842 ps, 40 ps inside the period less uncertainty), in ps. Area
+is standard-cell area in um2. Hold, DRC and TNS are not measured before the clock tree.
+
+===================== ============== =============== ========= ======= ========= ======= =====================
+run                   level          stage reached   WNS       TNS     overflow  area    record
+===================== ============== =============== ========= ======= ========= ======= =====================
+first synthesis       tc_slice       synthesis       n/a       n/a     n/a       n/a     first_synthesis.rst
+first synthesis       tc_top         synthesis       n/a       n/a     n/a       n/a     first_synthesis.rst
+placement, 18:34      tc_slice       global route    -185      n/a     8,831     5,699   placement_slice.rst
+placement, 20:01      tc_slice       global route    -199      -335.7  0         5,687   placement_slice.rst
+placement, 20:10      tc_top         detailed place  n/a       n/a     n/a       n/a     placement_top.rst
+===================== ============== =============== ========= ======= ========= ======= =====================
+
+TNS is in ns. The two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
+before the cycle-4 restructure), between commits 96b41d7 and d10d137.
