@@ -168,6 +168,9 @@ puts $summary [format "instances %d, standard cells %d, SLVT %.1f%%, LVT %.1f%%,
 close $summary
 puts [exec cat $reports/place_summary.rpt]
 
+# supplies of cells added by repair and stitching
+global_connect
+
 write_db $::env(OUT)
 
 # layout picture
