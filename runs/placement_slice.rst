@@ -45,4 +45,41 @@ cycle after the compare from a registered one-hot index, reads the set's four co
 early, and precomputes the MSHR line match from the registered lookup. Its effect is not yet
 measured at placement.
 
+Clean build of commit 0bffcf4
+-----------------------------
+
+The third run synthesized the slice afresh at MSHR_ENTRIES 8 with the first part of the cycle-4
+restructure (the set's counters read a cycle early, the increment applied from a registered row),
+and placed it with the tag arrays two halos apart so that they fit the outline (``make
+place-slice``, 4 threads, 9 minutes 42 seconds).
+
+==================================== ============
+figure                               0bffcf4 run
+==================================== ============
+standard cells (um2)                 4,940
+worst setup slack (ps)               +1
+worst setup slack, global route (ps) -832
+global route overflow (edges)        5,547 (M2 3,097, M3 1,579)
+utilization of the free area         52.6% (53.6% at the start)
+utilization as the tools count it    66.9%
+scan chains                          28, longest 180 flops
+==================================== ============
+
+The register-to-register paths now close on placement parasitics, but the global route detours
+around congestion in the north strip, and the new paths from the registered row through the
+256-way counter decoder carry nets of several hundred picoseconds::
+
+  u_line_counters/pending_row[7] CLK                     0.0
+  u_line_counters/u_increment_decoder/_420_/Y (NOR2x1)   568.9
+  u_line_counters/_21754_/Y (AND3x1)                    1493.7
+  u_line_counters/set_counts[15] D                      1685.0   slack -831.8
+
+The decoder's outputs fan out across the whole north strip, because the 1,024 counter flops are
+spread over it. The next run must keep the counters and their decoder together (a fence or a
+bank of counters per way) and relieve M2 and M3 in the north strip before the restructure can be
+judged. The floorplan target check (``scripts/check_floorplan.tcl``) passed all seven items on this
+database, and the supply check passed after ``global_connect`` was added at the end of placement.
+
+.. image:: img/tc_slice_place_0bffcf4.png
+
 Not run: the clock tree, routing and every check after placement.

@@ -9,7 +9,7 @@ they complete. It is built as two levels: `tc_slice` (hardened once, placed four
 scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arrays). Memory BIST
 (March C-) covers all 32 macros, and scan chains stay inside one slice or the top.
 
-![tc_slice after global and detailed placement](runs/img/tc_slice_place.png)
+![tc_slice after placement, commit 0bffcf4](runs/img/tc_slice_place_0bffcf4.png)
 
 The design is **not signed off**. It is at the trial-netlist stage: the RTL, bench, models,
 constraints and flow exist at full size, the slice is placed, and the top is not yet placed. The
@@ -26,12 +26,12 @@ figures below come from the runs named in each row, on the commits given in `run
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, commit 462bf02 | met |
 | slice cells | about 26,000 (ceiling 52,000) | 37,551 (ORFS, MSHR_ENTRIES 8), 28,965 (yosys mapped) | `runs/first_synthesis.rst` | within the ceiling |
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 60,617, 55,224 without buffers (ORFS, commit 462bf02); 77,907 at the first synthesis | `runs/first_synthesis.rst` | open: over the ceiling |
-| slice starting utilization | 54% of the free area | 56.7% (tools' figure 68.8%) | slice placement, `runs/placement_slice.rst` | near |
-| slice setup at placement | within 5% of 909 ps (-45 ps) | -199 ps (-298 ps on global-route wires) | `runs/placement_slice.rst` | open |
-| macro-path margin | 40 ps beyond the common target | -199 ps on paths out of the tag arrays | `runs/placement_slice.rst` | open |
-| slice global-route overflow | none | 0 | `runs/placement_slice.rst` | met |
-| SLVT share | at most 35% per level | slice 5.4% after placement, top 0% at synthesis | placement and synthesis reports | met so far |
-| scan chains | at most 300 flops, inside one level | slice stitched by placement (`build/tc_slice/scan_chains.tsv`) | slice placement | not yet checked by a shift simulation |
+| slice starting utilization | 54% of the free area | 53.6% (tools' figure 67.5%) | slice placement, commit 0bffcf4 | met |
+| slice setup at placement | within 5% of 909 ps (-45 ps) | +1 ps at placement, -832 ps on global-route wires | slice placement, commit 0bffcf4 | open |
+| macro-path margin | 40 ps beyond the common target | +7 ps out of, +201 ps into the macros, beyond the 40 ps (placement parasitics) | slice placement, commit 0bffcf4 | open until routed |
+| slice global-route overflow | none | 5,547 edges (0 in the 20:01 run on the older netlist) | slice placement, commit 0bffcf4 | open |
+| SLVT share | at most 35% per level | slice 0%, top 0% | placement and synthesis, commit 0bffcf4 | met so far |
+| scan chains | at most 300 flops, inside one level | slice 28 chains, longest 180 | `scripts/check_floorplan.tcl`, commit 0bffcf4 | no shift simulation yet |
 | static IR drop | 1.0% slice, 2.0% top | not run | | open |
 | every later check (clock tree, routing, DRC, LVS, flat timing) | | not run | | open |
 
@@ -78,8 +78,9 @@ Other targets: `make synth-slice`, `make synth-top`, `make place-slice`, `make p
 - The top's own logic is 15% over what the size check allows after the return crossbar and
   scoreboard were cut, and the top has not been placed (detailed placement failed in the center
   region with the first netlist).
-- The slice misses 909 ps at placement by 199 ps on the path from the tag arrays through the
-  compare into the line counters; the restructure is in progress.
+- The slice closes on placement parasitics but misses by 832 ps on global-route wires, with 5,547
+  overflowing edges in the north strip; the line-counter decoder's nets span the strip. The
+  cycle-4 restructure is only partly in.
 - Scan widths in `tc_pkg` (28 slice chains, 48 top chains) still wait for the final flop counts.
 - Clock trees, routing, GDS, IR drop, DRC, LVS, flat timing, the scan shift simulation, the
   four-state Icarus check and the BIST simulation on the top netlist have not been run.
