@@ -161,8 +161,9 @@ Review of the changes before the RTL
        most 0.33 beats a cycle against the 0.51 needed, which caps the block at 0.56 quads a
        cycle.
      - high
-     - Six return buffer entries per slice, each competing for free slot-array lanes with
-       partial grants. The center region grows from 80 to 110 um and the outline to 614 um.
+     - Six return buffer entries per slice, the two oldest of each slice competing for free
+       slot-array lanes with partial grants (letting all six compete cost about 12,000 cells of
+       write multiplexers). The center region grows from 80 to 110 um and the outline to 614 um.
      - ``+test=workload``, ``+test=workload4``
    * - f
      - The fab-side core-in-reset flag is set asynchronously while the AHB logic samples it, so
