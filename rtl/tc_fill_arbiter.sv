@@ -163,12 +163,18 @@ module tc_fill_arbiter
     end
   end
 
-  // the victim's way is also held apart from the row, for the counter test alone
   always_ff @(posedge clk) begin
     if (fill_accept) begin
       fill_row <= {victim_set, victim_way};
-      held_way <= victim_way;
       tag_write_tag <= fill_line[SLICE_LINE_BITS-1:SET_BITS];
+    end
+  end
+
+  // the victim's way is held apart from the row for the counter test alone; it loads
+  // in F whether or not the fill is accepted, so it stays a flop of its own
+  always_ff @(posedge clk) begin
+    if (fill_state == FILL_ARRIVED) begin
+      held_way <= victim_way;
     end
   end
 
@@ -266,7 +272,9 @@ module tc_fill_arbiter
     .push_data({hit_row, compare_slot, compare_first_beat, compare_second_beat}),
     .pop(queue_pop),
     .head(queue_head),
-    .count(queue_count)
+    .count(queue_count),
+    .next_count(),
+    .next_head()
   );
 
   always_comb begin

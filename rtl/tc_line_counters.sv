@@ -8,7 +8,8 @@ module tc_line_counters
   input  logic                       issue_replay,
   input  logic [SET_BITS-1:0]        replay_head_set,
   input  logic [SET_BITS-1:0]        lookup_head_set,
-  input  logic [(1 << SET_BITS)-1:0] issue_set_lines,
+  input  logic [(1 << SET_BITS)-1:0] replay_set_lines,
+  input  logic [(1 << SET_BITS)-1:0] lookup_set_lines,
   input  logic                       compare_valid,
   input  logic [SET_BITS-1:0]        compare_set,
   output logic [WAYS-1:0]            set_full,
@@ -102,63 +103,65 @@ module tc_line_counters
   end
 
   // counters of the set under compare
-  // The issued set's next values are read in cycle 3, so cycle 4 adds only the held
-  // increment. A load in cycle 3 is taken from its own register in cycle 4. The rows of
-  // both are matched against the issued set in cycle 3 too, from both queue heads.
+  // Both queue heads read their set's counters in cycle 3 and the issue choice selects
+  // one. This cycle's updates of the chosen rows are added after the select, so cycle 4
+  // adds only the held increment.
+  logic [WAYS-1:0][3:0] replay_counts;
+  logic [WAYS-1:0][3:0] lookup_counts;
+  logic [WAYS-1:0][3:0] head_counts;
   logic [WAYS-1:0][3:0] issue_counts;
-  logic [WAYS-1:0][3:0] set_counts;
   logic [WAYS-1:0][3:0] compare_counts;
-  logic                 last_load;
-  logic [7:0]           last_load_row;
-  logic [3:0]           last_load_value;
   logic                 hit_same_set;
   logic                 join_same_set;
-  logic                 load_same_set;
   logic [WAYS-1:0]      pending_ways;
-  logic [WAYS-1:0]      load_ways;
 
   always_comb begin
-    issue_counts = '0;
+    replay_counts = '0;
+    lookup_counts = '0;
     for (int set = 0; set < SETS; set++) begin
-      if (issue_set_lines[set]) begin
-        issue_counts = issue_counts | next_counts[set * WAYS +: WAYS];
-      end
+      replay_counts = replay_counts | (replay_set_lines[set] ? counts[set * WAYS +: WAYS] : '0);
+      lookup_counts = lookup_counts | (lookup_set_lines[set] ? counts[set * WAYS +: WAYS] : '0);
+    end
+  end
+
+  assign head_counts = issue_replay ? replay_counts : lookup_counts;
+
+  // row matches of both heads, selected with the counts
+  logic [WAYS-1:0] replay_up;
+  logic [WAYS-1:0] replay_down;
+  logic [WAYS-1:0] replay_load;
+  logic [WAYS-1:0] lookup_up;
+  logic [WAYS-1:0] lookup_down;
+  logic [WAYS-1:0] lookup_load;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      logic row_up;
+      logic row_down;
+      replay_up[way] = pending && pending_row == {replay_head_set, 2'(way)};
+      replay_down[way] = decrement && decrement_row == {replay_head_set, 2'(way)};
+      replay_load[way] = load && load_row == {replay_head_set, 2'(way)};
+      lookup_up[way] = pending && pending_row == {lookup_head_set, 2'(way)};
+      lookup_down[way] = decrement && decrement_row == {lookup_head_set, 2'(way)};
+      lookup_load[way] = load && load_row == {lookup_head_set, 2'(way)};
+      row_up = issue_replay ? replay_up[way] : lookup_up[way];
+      row_down = issue_replay ? replay_down[way] : lookup_down[way];
+      issue_counts[way] = (issue_replay ? replay_load[way] : lookup_load[way]) ? load_value
+                          : head_counts[way] + {{3{row_down && !row_up}}, row_up ^ row_down};
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      set_counts <= issue_counts;
-      if (issue_replay) begin
-        hit_same_set <= compare_set == replay_head_set;
-        join_same_set <= join_row[7:2] == replay_head_set;
-        load_same_set <= load_row[7:2] == replay_head_set;
-      end else begin
-        hit_same_set <= compare_set == lookup_head_set;
-        join_same_set <= join_row[7:2] == lookup_head_set;
-        load_same_set <= load_row[7:2] == lookup_head_set;
-      end
+      compare_counts <= issue_counts;
+      hit_same_set <= issue_replay ? compare_set == replay_head_set : compare_set == lookup_head_set;
+      join_same_set <= issue_replay ? join_row[7:2] == replay_head_set : join_row[7:2] == lookup_head_set;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_load <= 1'b0;
-    end else begin
-      last_load <= load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    last_load_row <= load_row;
-    last_load_value <= load_value;
   end
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       pending_ways[way] = pending && (pending_hit ? hit_same_set : join_same_set) && pending_row[1:0] == 2'(way);
-      load_ways[way] = last_load && load_same_set && last_load_row[1:0] == 2'(way);
-      compare_counts[way] = load_ways[way] ? last_load_value : set_counts[way];
       set_full[way] = (compare_counts[way] == 4'd15) || (compare_counts[way] == 4'd14 && pending_ways[way]);
     end
   end
@@ -195,11 +198,7 @@ module tc_line_counters
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      zero_ways <= '0;
-    end else begin
-      zero_ways <= test_zero;
-    end
+    zero_ways <= test_zero;
   end
 
   assign victim_zero = zero_ways[victim_way];

@@ -1,6 +1,7 @@
 module tc_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int PEEK_BITS = 1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -8,13 +9,15 @@ module tc_queue #(
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
   output logic [WIDTH-1:0]           head,
-  output logic [$clog2(DEPTH+1)-1:0] count
+  output logic [$clog2(DEPTH+1)-1:0] count,
+  output logic [$clog2(DEPTH+1)-1:0] next_count,
+  output logic [PEEK_BITS-1:0]       next_head
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
 
   logic [WIDTH-1:0]      entries [DEPTH];
-  logic [INDEX_BITS-1:0] read_index;
+  logic [DEPTH-1:0]      read_lines;
   logic [INDEX_BITS-1:0] write_index;
 
   function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index);
@@ -27,10 +30,11 @@ module tc_queue #(
 
   assign count_pushed = pop ? count : count + 1'b1;
   assign count_kept = pop ? count - 1'b1 : count;
+  assign next_count = push ? count_pushed : count_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_index <= '0;
+      read_lines <= DEPTH'(1);
       write_index <= '0;
       count <= '0;
     end else begin
@@ -38,9 +42,9 @@ module tc_queue #(
         write_index <= advance(write_index);
       end
       if (pop) begin
-        read_index <= advance(read_index);
+        read_lines <= {read_lines[DEPTH-2:0], read_lines[DEPTH-1]};
       end
-      count <= push ? count_pushed : count_kept;
+      count <= next_count;
     end
   end
 
@@ -52,11 +56,34 @@ module tc_queue #(
     end
   end
 
-  assign head = entries[read_index];
+  // the read pointer is one-hot, so the head is an and-or select
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head = head | (read_lines[entry] ? entries[entry] : '0);
+    end
+  end
+
+  // low bits of the head as it will stand next cycle
+  // a queue left empty by this cycle's pop shows the entry written now, pushed or not
+  logic [DEPTH-1:0]     next_lines;
+  logic [PEEK_BITS-1:0] next_stored;
+
+  assign next_lines = pop ? {read_lines[DEPTH-2:0], read_lines[DEPTH-1]} : read_lines;
+
+  always_comb begin
+    next_stored = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      next_stored = next_stored | (next_lines[entry] ? entries[entry][PEEK_BITS-1:0] : '0);
+    end
+  end
+
+  assign next_head = (count_kept == '0) ? push_data[PEEK_BITS-1:0] : next_stored;
 
   // checks
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(push && count == ($clog2(DEPTH+1))'(DEPTH)));
+  one_head: assert property (@(posedge clk) disable iff (!rst_n) $onehot(read_lines));
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 0));
 
 endmodule

@@ -64,7 +64,13 @@ module tc_slice
   logic                       issue_replay;
   logic [SLICE_LINE_BITS-1:0] replay_head_line;
   logic [SLICE_LINE_BITS-1:0] lookup_head_line;
+  logic [SET_BITS-1:0]        replay_head_set;
+  logic [SET_BITS-1:0]        lookup_head_set;
+  logic [(1 << SET_BITS)-1:0] replay_set_lines;
+  logic [(1 << SET_BITS)-1:0] lookup_set_lines;
   logic [(1 << SET_BITS)-1:0] issue_set_lines;
+  logic [9:0]                 issue_first_beat;
+  logic [9:0]                 issue_second_beat;
   logic [SLICE_LINE_BITS-1:0] issue_line;
   logic [LANES-1:0]           issue_lanes;
   logic [2*LANES-1:0]         issue_words;
@@ -94,16 +100,21 @@ module tc_slice
     .replay_words(compare_words),
     .replay_slot(compare_slot),
     .retry_event(retry_event),
-    .compare_valid(compare_valid),
     .issue_valid(issue_valid),
     .issue_replay(issue_replay),
     .replay_head_line(replay_head_line),
     .lookup_head_line(lookup_head_line),
+    .replay_head_set(replay_head_set),
+    .lookup_head_set(lookup_head_set),
+    .replay_set_lines(replay_set_lines),
+    .lookup_set_lines(lookup_set_lines),
     .issue_set_lines(issue_set_lines),
     .issue_line(issue_line),
     .issue_lanes(issue_lanes),
     .issue_words(issue_words),
     .issue_slot(issue_slot),
+    .issue_first_beat(issue_first_beat),
+    .issue_second_beat(issue_second_beat),
     .empty(lookups_empty)
   );
 
@@ -181,6 +192,8 @@ module tc_slice
     .issue_lanes(issue_lanes),
     .issue_words(issue_words),
     .issue_slot(issue_slot),
+    .issue_first_beat(issue_first_beat),
+    .issue_second_beat(issue_second_beat),
     .issue_set_lines(issue_set_lines),
     .tag_read_enable(tag_read_enable),
     .tag_read_address(tag_read_address),
@@ -298,9 +311,10 @@ module tc_slice
     .rst_n(rst_n),
     .issue_valid(issue_valid),
     .issue_replay(issue_replay),
-    .replay_head_set(replay_head_line[SET_BITS-1:0]),
-    .lookup_head_set(lookup_head_line[SET_BITS-1:0]),
-    .issue_set_lines(issue_set_lines),
+    .replay_head_set(replay_head_set),
+    .lookup_head_set(lookup_head_set),
+    .replay_set_lines(replay_set_lines),
+    .lookup_set_lines(lookup_set_lines),
     .compare_valid(compare_valid),
     .compare_set(compare_line[SET_BITS-1:0]),
     .set_full(set_full),

@@ -9,6 +9,8 @@ module tc_tag_pipe
   input  logic [LANES-1:0]           issue_lanes,
   input  logic [2*LANES-1:0]         issue_words,
   input  logic [SLOT_BITS-1:0]       issue_slot,
+  input  logic [9:0]                 issue_first_beat,
+  input  logic [9:0]                 issue_second_beat,
   input  logic [(1 << SET_BITS)-1:0] issue_set_lines,
 
   output logic                       tag_read_enable,
@@ -48,16 +50,6 @@ module tc_tag_pipe
   assign tag_read_enable = issue_valid;
   assign tag_read_address = issue_line[SET_BITS-1:0];
 
-  logic [9:0] first_beat;
-  logic [9:0] second_beat;
-
-  tc_beat_split u_beat_split (
-    .lanes(issue_lanes),
-    .words(issue_words),
-    .first_beat(first_beat),
-    .second_beat(second_beat)
-  );
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_valid <= 1'b0;
@@ -74,8 +66,8 @@ module tc_tag_pipe
       compare_slot <= issue_slot;
       compare_lanes <= issue_lanes;
       compare_words <= issue_words;
-      compare_first_beat <= first_beat;
-      compare_second_beat <= second_beat;
+      compare_first_beat <= issue_first_beat;
+      compare_second_beat <= issue_second_beat;
     end
   end
 
