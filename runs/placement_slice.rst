@@ -82,4 +82,16 @@ database, and the supply check passed after ``global_connect`` was added at the 
 
 .. image:: img/tc_slice_place_0bffcf4.png
 
+Completed restructure
+---------------------
+
+With the rest of the restructure (outcomes of cycle 4 built from flops, the victim's zero test
+registered for all four ways, one-hot queue pointers), synthesis timing at SS with ideal wires went
+from -455 ps to +102 ps on the worst path and from -589 ns to 0 of total negative slack, for 3.7%
+more cells (38,926). Placement gave +0.5 ps and no negative slack, because the placement stage
+repairs only to zero; a private repair to a 60 ps margin of the same database reached +60.6 ps by
+resizing 40 cells. On global-route wires it read -322 ps with 8,270 overflowing edges, the worst
+paths running from the bank read data to the return register around the congestion. Congestion,
+not logic depth, now limits the slice.
+
 Not run: the clock tree, routing and every check after placement.

@@ -14,6 +14,7 @@ placement, 18:34      tc_slice       global route    -185      n/a     8,831    
 placement, 20:01      tc_slice       global route    -199      -335.7  0         5,687   placement_slice.rst
 placement, 20:10      tc_top         detailed place  n/a       n/a     n/a       n/a     placement_top.rst
 placement, 0bffcf4    tc_slice       global route    +1        0       5,547     4,940   placement_slice.rst
+placement, restructure tc_slice      global route    +0.5      0       8,270     n/a     placement_slice.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -21,3 +22,8 @@ before the cycle-4 restructure), between commits 96b41d7 and d10d137.
 
 The third slice placement ran from a clean build of commit 0bffcf4 (MSHR_ENTRIES 8, first part of
 the cycle-4 restructure). Its WNS is at placement parasitics; on global-route wires it is -832 ps.
+
+The fourth slice placement ran with the completed cycle-4 restructure (committed after cb01665) in
+a separate build folder with the project's stages. Its WNS is at placement parasitics; on
+global-route wires it is -322 ps, the worst paths being bank read data to the return register
+detouring around the overflow.

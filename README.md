@@ -27,7 +27,7 @@ figures below come from the runs named in each row, on the commits given in `run
 | slice cells | about 26,000 (ceiling 52,000) | 37,551 (ORFS, MSHR_ENTRIES 8), 28,965 (yosys mapped) | `runs/first_synthesis.rst` | within the ceiling |
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 60,617, 55,224 without buffers (ORFS, commit 462bf02); 77,907 at the first synthesis | `runs/first_synthesis.rst` | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.6% (tools' figure 67.5%) | slice placement, commit 0bffcf4 | met |
-| slice setup at placement | within 5% of 909 ps (-45 ps) | +1 ps at placement, -832 ps on global-route wires | slice placement, commit 0bffcf4 | open |
+| slice setup at placement | within 5% of 909 ps (-45 ps) | +0.5 ps at placement, -322 ps on global-route wires (+1 and -832 at 0bffcf4) | slice placement, completed restructure | open |
 | macro-path margin | 40 ps beyond the common target | +7 ps out of, +201 ps into the macros, beyond the 40 ps (placement parasitics) | slice placement, commit 0bffcf4 | open until routed |
 | slice global-route overflow | none | 5,547 edges (0 in the 20:01 run on the older netlist) | slice placement, commit 0bffcf4 | open |
 | SLVT share | at most 35% per level | slice 0%, top 0% | placement and synthesis, commit 0bffcf4 | met so far |
@@ -78,9 +78,9 @@ Other targets: `make synth-slice`, `make synth-top`, `make place-slice`, `make p
 - The top's own logic is 15% over what the size check allows after the return crossbar and
   scoreboard were cut, and the top has not been placed (detailed placement failed in the center
   region with the first netlist).
-- The slice closes on placement parasitics but misses by 832 ps on global-route wires, with 5,547
-  overflowing edges in the north strip; the line-counter decoder's nets span the strip. The
-  cycle-4 restructure is only partly in.
+- The slice closes on placement parasitics (+0.5 ps with the completed cycle-4 restructure) but
+  misses by 322 ps on global-route wires, with 8,270 overflowing edges; bank read data detours
+  around the congestion on its way to the return register (`runs/placement_slice.rst`).
 - Scan widths in `tc_pkg` (28 slice chains, 48 top chains) still wait for the final flop counts.
 - Clock trees, routing, GDS, IR drop, DRC, LVS, flat timing, the scan shift simulation, the
   four-state Icarus check and the BIST simulation on the top netlist have not been run.
