@@ -13,6 +13,7 @@ first synthesis       tc_top         synthesis       n/a       n/a     n/a      
 placement, 18:34      tc_slice       global route    -185      n/a     8,831     5,699   placement_slice.rst
 placement, 20:01      tc_slice       global route    -199      -335.7  0         5,687   placement_slice.rst
 placement, 20:10      tc_top         detailed place  n/a       n/a     n/a       n/a     placement_top.rst
+placement, 22:44      tc_top         detailed place  -740      -4,432  n/a       n/a     placement_top.rst
 placement, 0bffcf4    tc_slice       global route    +1        0       5,547     4,940   placement_slice.rst
 placement, restructure tc_slice      global route    +0.5      0       8,270     n/a     placement_slice.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================

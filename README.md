@@ -76,8 +76,9 @@ Other targets: `make synth-slice`, `make synth-top`, `make place-slice`, `make p
 
 - Mutants run for the first time with this landing, and coverage has not been measured.
 - The top's own logic is 15% over what the size check allows after the return crossbar and
-  scoreboard were cut, and the top has not been placed (detailed placement failed in the center
-  region with the first netlist).
+  scoreboard were cut. The top was placed once, with the netlist from before the cut and a placed
+  slice view: -740 ps on the scan outputs, -167 ps in the clk group, and chains of up to 385 flops
+  against the 300-flop limit (`runs/placement_top.rst`).
 - The slice closes on placement parasitics (+0.5 ps with the completed cycle-4 restructure) but
   misses by 322 ps on global-route wires, with 8,270 overflowing edges; bank read data detours
   around the congestion on its way to the return register (`runs/placement_slice.rst`).
