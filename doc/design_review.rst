@@ -34,9 +34,9 @@ Plan review
        the old tag in the tag-write cycle and saw the valid bit set in the same cycle hits
        falsely.
      - high
-     - Compare against the live valid and reserved bits, counter test no earlier than the
-       cycle after the clear, valid set one cycle after the tag write with the waiter count
-       loaded at that edge.
+     - Compare against the live valid bits (a reserved way is invalid), counter test no
+       earlier than the cycle after the clear and counting a hit compared in the cycle of the
+       clear, valid set one cycle after the tag write with the waiter count loaded at that edge.
      - ``+test=races``, slice model
    * - 3
      - One lookup per slice per cycle with no queue holds the distributor for two cycles when
@@ -139,7 +139,8 @@ Review of the changes before the RTL
        waiters but is left out of the count loaded at that edge. The counter stays one too low,
        and the last read takes it from 0 to 15, so the next fill to that way waits for ever.
      - high
-     - The join in the valid-set cycle is added to the count loaded at that edge.
+     - The join in the valid-set cycle is counted. Its increment is applied at the end of the
+       next cycle, before the first waiter read can decrement the counter.
      - ``+test=races``, slice model
    * - c
      - A two-beat read decrements its line counter after the first beat. A fill waiting on that

@@ -213,9 +213,14 @@ Slice links
 -----------
 
 These ports are internal to ``tc_top``. They are the partition ports of ``tc_slice``, which the
-slice's own sign-off and the bench check. Each slice port is registered inside the slice and
-again in the top, so every crossing has a whole cycle of wire. A credit is a one-cycle pulse
-worth one credit, and a transfer is a one-cycle pulse of its valid. Counts after reset:
+slice's own sign-off and the bench check. Every slice port is driven by a flop, and every input
+reaches its first flop directly or through one small multiplexer or gate, so each crossing has
+nearly a whole cycle of wire. The return beat passes the return buffer's entry multiplexer in the
+top, and a fill's entry number selects the entry's set in the slice before the fill register. A
+credit is a one-cycle pulse worth one credit, and a transfer is a one-cycle pulse of its valid.
+The receiving end registers every credit pulse. A return credit in the slice and a lookup credit
+in the top can be spent in the cycle after the pulse, and a miss credit in the slice and a fill
+credit in the top one cycle later. Counts after reset:
 
 ======== ================ =========================================================
 link     credits          holder
@@ -255,6 +260,12 @@ ctl_bist_start     in    one-cycle pulse, sent only while idle
 ctl_bist_done      out   level, set when the slice's BIST ends, cleared by the next start
 ctl_bist_fail      out   ``[5:0]``, banks 0 to 3, tag arrays 0 and 1; valid with done
 ctl_fill_error     out   sticky, a fill named an entry that was not waiting
+clk                in    core clock
+rst_n              in    the top's synchronized core reset, registered once in the top
+scan_en            in    scan shift enable
+test_mode          in    enables every clock gate in the slice
+scan_in            in    ``[SLICE_SCAN_CHAINS-1:0]``
+scan_out           out   ``[SLICE_SCAN_CHAINS-1:0]``, tied low in the RTL
 ================== ===== ============================================================
 
 A lookup is sent only while the top holds a lookup credit, a beat only while the slice holds a
@@ -293,9 +304,9 @@ Where requests meet
 Each row gives what the block does, or states that the order is free, when two requests meet
 on one address or resource. Cycle numbers in the lookup rows are those of the hit pipeline in
 the specification, counted from the acceptance of the quad: tag read in cycle 3, compare in
-cycle 4. For a fill, F is the cycle in which the fill enters the slice's fill register and the
-victim is chosen, T the cycle of the tag write and V = T+1 the cycle at whose end the valid bit
-is set.
+cycle 4. For a fill, F is the first cycle in which the fill is held in the slice's fill register
+and the victim is chosen, T the cycle of the tag write and V = T+1 the cycle at whose end the
+valid bit is set.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +334,8 @@ is set.
        counter wraps.
    * - lookup to the fill's line, compared in V or earlier
      - Misses in the tags (old tag or invalid way) and joins the fill's MSHR entry. A join in V
-       is counted into the line counter loaded at the end of V.
+       is marked ready with the other waiters, and its increment reaches the line counter at the
+       end of V+1, before any waiter read.
    * - lookup to the fill's line, compared in T+2 or later
      - Hits on the new line.
    * - lookup to the victim's old line, compared in F or earlier
@@ -336,7 +348,8 @@ is set.
        reads. Reads of other lines are never held while a fill waits on its counter.
    * - fill against a two-beat read
      - The fill waits: the banks are held in both read cycles and the line counter falls only
-       when the second beat is registered, so the fill writes no earlier than the cycle after.
+       when the second beat is registered, so the fill writes no earlier than two cycles after
+       that.
    * - two fills for one slice
      - The second waits in the top's fill buffer until the slice returns its fill credit. The
        buffer sends the oldest fill whose slice holds its credit, so fills to other slices pass.

@@ -129,6 +129,18 @@ return credits are conserved, that neither the replay queue nor the read
 queue overflows, and that the replay queue's occupancy plus the lookup in
 cycle 4 never exceeds its depth.
 
+The model keeps each line counter and the miss table as values that change
+at the end of cycle 4, and its fill tests the counter itself. The RTL holds
+a hit's increment for a cycle, reads the counters and the miss-table match
+in cycle 3, and registers the fill's zero test (see Line counters and
+Outcomes in cycle 4). Each of these reads adds the changes that the stored
+value has not yet taken, so it sees the value that the model reads in the
+same cycle. The count loaded at V leaves out a join in V, which the model
+includes, but every read in V+1 adds that join's held increment. The model
+was not changed for this. The RTL's assertions ``compare_counts_current``,
+``set_matches_current``, ``fill_after_last_read``, ``no_wrap_up`` and
+``miss_joins_at_once`` check these values in every bench run.
+
 Deadlock is checked as bounded progress. A cycle counts as stalled when the
 slice holds work, the top and L2 deliver a fill and a credit whenever they
 could, and nothing moves forward (no fill step, bank access, counter
@@ -174,8 +186,8 @@ below, which the slice RTL must keep.
    entries at the start of the cycle. An entry granted in the same cycle
    does not make room.
 5. The bank arbiter decides one cycle ahead, so a fill that finds its
-   counter at zero in cycle F+1 writes in W = F+2, one cycle after the
-   earliest W in the fill table.
+   counter at zero in cycle F+1 writes in W = F+2, the earliest W in the
+   fill table.
 6. A read takes one return credit for each beat at its grant, and its
    second beat is granted in the next cycle.
 

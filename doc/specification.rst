@@ -23,7 +23,7 @@ takes a quad slot from the free list for the quad and, for the first quad of a w
 the wave table.
 
 In the slice the lookup reads both tag arrays, compares the four ways against the live valid
-and reserved bits and, on a hit, reads the words that its lanes need from the data banks. The
+bits and, on a hit, reads the words that its lanes need from the data banks. The
 words go back to the top in beats of up to two lanes. The return crossbar writes every lane into
 the slot arrays at the quad's slot. When the last lane of the last quad of a wave has been
 written, the scoreboard queues the wave for return, and the return port sends its quads in order.
@@ -80,8 +80,8 @@ during N+1 only. A read and a write of one 1R1W row in the same cycle return the
 macro clock pin is gated by its own port's enable through ``tc_clock_gate``, because the kit's
 Liberty charges 2.69 pJ for every cycle of every clock pin that toggles.
 
-Valid bits, reserved bits and line counters are flip-flops, so reset and invalidate clear the
-cache in one cycle. The BIST multiplexers sit on the macro input pins, and the BIST compare reads
+Valid bits and line counters are flip-flops, so reset and invalidate clear the cache in one
+cycle. The BIST multiplexers sit on the macro input pins, and the BIST compare reads
 functional registers only, so BIST adds no stage to a functional path.
 
 Units
@@ -129,14 +129,15 @@ Units
      - lookup queue (``LOOKUP_CREDITS`` entries), replay queue (4 entries) and the issue rule
    * - tc_tag_pipe
      - slice
-     - tag read, live valid and reserved bits, 4-way compare
+     - tag read, valid bits, 4-way compare
    * - tc_miss_table
      - slice
      - ``MSHR_ENTRIES`` entries, compare, merge and allocate in one cycle, waiter store (32
        entries), miss requests
    * - tc_line_counters
      - slice
-     - one 4-bit outstanding-read counter for each of the 256 lines
+     - one 4-bit outstanding-read counter for each of the 256 lines, the held increment, the
+       counters read for the queue heads and the victim's zero test
    * - tc_fill_arbiter
      - slice
      - one-entry fill register, victim choice, read queue (4 entries), fill-versus-read
@@ -181,17 +182,19 @@ end of the row that drives its pins.
      - lookup crosses to the slice and is registered at its port
    * - 3
      - slice
-     - issue from the replay or lookup queue, tag read captured by both tag arrays
+     - issue from the replay or lookup queue, tag read captured by both tag arrays, line counters
+       of the set and MSHR compare read for both queue heads and registered
    * - 4
      - slice
-     - 4-way compare against the live valid and reserved bits, MSHR compare, merge or allocate,
-       counter increment
+     - 4-way compare against the live valid bits, MSHR match, merge or allocate, bank arbitration
+       for cycle 5, counter increment registered
    * - 5
      - slice
-     - fill-versus-read arbitration, bank read captured by the banks
+     - bank read captured by the banks, held counter increment applied at the end of the cycle
    * - 6
      - slice
-     - lane multiplexer, return register loaded with the first beat
+     - lane multiplexer, return register loaded with the first beat, line counter decremented at
+       the end of the cycle
    * - 7
      - wire
      - beat crosses to the top and is written into a return buffer entry
@@ -230,8 +233,10 @@ Outcomes in cycle 4
 ~~~~~~~~~~~~~~~~~~~
 
 Every lookup leaves cycle 4 in the cycle in which it arrives, so cycle 4 never stalls. The compare
-uses the valid and reserved bits as they stand in cycle 4, not as they stood at the tag read. A tag
-hit takes precedence over an MSHR match. The outcomes are checked in this order.
+uses the valid bits as they stand in cycle 4, not as they stood at the tag read. The line counter
+and the MSHR match that decide the outcome are read in cycle 3 and registered, so in cycle 4 only
+the tag compare meets them in the last gates. A tag hit takes precedence over an MSHR match. The
+outcomes are checked in this order.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +245,8 @@ hit takes precedence over an MSHR match. The outcomes are checked in this order.
    * - condition in cycle 4
      - outcome
    * - tag hit, line counter below 15, read queue not full
-     - counter incremented, lookup enters the read queue (or goes straight to cycle 5)
+     - counter increment held and applied at the end of cycle 5, lookup enters the read queue
+       (or reads the banks in cycle 5)
    * - tag hit, counter at 15 or read queue full
      - replay queue, counter unchanged
    * - miss, matching MSHR entry, its waiter count below 15, waiter store not full
@@ -252,9 +258,18 @@ hit takes precedence over an MSHR match. The outcomes are checked in this order.
    * - miss, no matching entry, table or waiter store full
      - replay queue
 
+The line counter tested here is the line's value at the start of cycle 4 plus the increment held
+from the lookup compared in the cycle before (see Line counters). A decrement in cycle 4 is not
+counted, so a hit can go to the replay queue one cycle before it needs to. The read queue is full
+when it holds 4 entries at the start of the cycle, even if one of them is granted in that cycle.
+
 The MSHR compare covers every allocated entry, including one allocated in cycle 4 of the lookup
-just before, so two back-to-back misses to one line make one L2 request. Two lanes of one quad on
-one line never meet here, because the distributor has already merged them into one lookup.
+just before, so two back-to-back misses to one line make one L2 request. Both queue heads are
+compared with every valid entry in cycle 3. In cycle 4 the registered match is extended by the
+entry that the lookup ahead allocated while this one was in cycle 3, when the two lines are equal,
+and is masked by the entries still valid, so an entry released at the end of cycle 3 does not
+match. Two lanes of one quad on one line never meet here, because the distributor has already
+merged them into one lookup.
 
 Replay queue and issue rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,73 +282,121 @@ waits in cycle 4, and the events that free table entries (fills, valid sets, ban
 wait behind a stalled lookup.
 
 A retry flag is set whenever an MSHR entry, a waiter entry or a read-queue entry is freed or a
-line counter is decremented, and cleared when the replay head is issued. While the flag is set,
-the replay head is issued ahead of the lookup queue. Otherwise the lookup queue goes first, so
-hitting lookups pass the stalled ones. The order of two lookups to one line can change through the
-replay queue. This is harmless because each lookup writes its own slot and lanes.
+line counter is decremented, and cleared when the replay head is issued. The flag is a flop, so
+an event sets it for the next cycle. While the flag is set, the replay head is issued ahead of the
+lookup queue. Otherwise the lookup queue goes first, so hitting lookups pass the stalled ones, and
+the replay head is issued only in a cycle in which no new lookup may issue. The order of two
+lookups to one line can change through the replay queue. This is harmless because each lookup
+writes its own slot and lanes.
 
 Fills
 ~~~~~
 
-A fill enters the slice's one-entry fill register in cycle F. The cycles below are counted from F
-and are the earliest possible.
+The slice port loads a fill straight into the slice's one-entry fill register, and F is the first
+cycle in which the fill is held there. The top writes a fill into its fill buffer at the end of
+the ``l2_fill_valid`` cycle and dispatches it in the next, and the slice port register is loaded
+at the end of the cycle after that. F is therefore 3 cycles after ``l2_fill_valid`` when the slice
+holds its fill credit and no older fill waits in the buffer. The cycles below are counted from F.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 16 84
 
    * - cycle
      - action
    * - F
-     - Victim chosen in the fill's set: the lowest-numbered invalid way, else the way named by the
-       set's 2-bit round-robin pointer, which then advances. A reserved way is never chosen. The
-       victim's valid bit is cleared and its reserved bit set at the end of F.
-   * - W >= F+1
-     - The victim's counter is tested no earlier than F+1, because a hit compared in F against the
-       still-valid way increments it at the end of F. Once it reads zero and the banks are free,
-       the fill writes all four banks in one cycle W, ahead of any waiting read.
+     - The entry is checked as waiting. Victim chosen in the fill's set: the lowest-numbered
+       invalid way, else the way named by the set's 2-bit round-robin pointer, which then
+       advances. In a full set the victim's valid bit is cleared at the end of F. The zero test
+       of the set's counters is taken and registered (see Line counters).
+   * - G >= F+1
+     - The fill is granted the banks for the next cycle, ahead of any waiting read, in a cycle in
+       which its registered zero test is true and no second beat holds the banks. The test is
+       first used in F+1, and it counts a hit compared in F against the still-valid way.
+   * - W = G+1 >= F+2
+     - The fill writes all four banks in one cycle.
    * - T = W+1
      - Tag write of the new line into the victim's field.
    * - V = T+1
-     - Valid bit set and reserved bit cleared at the end of V. At the same edge the line counter
-       is loaded with the entry's waiter count, including a lookup that joins the entry in V. The
-       fill register is freed and ``fl_credit`` is sent.
-   * - V+1 on
-     - The waiters are read from the waiter store, one a cycle, and issued as bank reads on the
-       victim way. Each decrements the counter.
-   * - T+2 = V+1
-     - The MSHR entry is released at the end of T+2 and may be allocated again from T+3.
+     - Valid bit set at the end of V. At the same edge the line counter is loaded with the
+       entry's waiter count as it stands at the start of V, and every waiter of the entry is
+       marked ready and given the victim's row, including a lookup that joins the entry in V.
+   * - V+1
+     - The increment of a join in V is applied at the end of V+1. The MSHR entry is released at
+       the end of V+1 (T+2) and may be allocated again from V+2. The fill register is empty, and
+       ``fl_credit`` is high.
+   * - V+2 on
+     - The ready waiters are issued as bank reads on the victim way, one a cycle at most, the
+       first granted in V+2. Each decrements the counter with its last beat, the first in V+4.
+
+The earliest sequence is therefore W = F+2, T = F+3 and V = F+4. The top counts the returned fill
+credit a cycle after it registers it, so the slice's next fill is held in its fill register from
+V+5 at the earliest, and a slice takes at most one fill every 9 cycles.
+
+The victim needs no reserved bit of its own. The fill register names it from F to V, and it is
+invalid from the end of F at the latest until the end of V, so no lookup can hit it and no other
+fill can choose it. Because only one fill register exists, at most one way of a slice is reserved
+at a time.
 
 A lookup whose tag read is in T gets the old tag (the write and the read of one row meet), and
-its compare in V sees the way invalid, so it joins the entry. That join is the one added to the
-loaded count. A lookup whose tag read is in T+1 gets the new tag, and its compare in T+2 sees the
-way valid and hits. No lookup can join the entry after V, because from T+2 the line hits. A
-lookup to the victim's old line hits if it is compared in F or earlier, and is counted before the
-test; compared in F+1 or later it misses and requests the old line again.
+its compare in V sees the way invalid, so it joins the entry. That join is not in the count loaded
+at V. Its increment is applied at the end of V+1, before the first waiter read can decrement the
+counter. A lookup whose tag read is in T+1 gets the new tag, and its compare in T+2 sees the way
+valid and hits. No lookup can join the entry after V, because from T+2 the line hits. A lookup to
+the victim's old line hits if it is compared in F or earlier, and is counted by the zero test
+taken in that cycle. Compared in F+1 or later it misses and requests the old line again.
 
-The bank arbiter (cycle 5 of the pipeline) grants the banks each cycle in this order: the second
-beat of a two-beat read, a fill whose counter reads zero, then waiter reads and the read queue in
-turn. It never holds reads while a fill waits on its counter. A read is granted only while the
-slice holds a return credit for each of its beats. Because only one fill register exists, at most
-one way of a slice is reserved at a time.
+In every cycle the bank arbiter chooses the operation that drives the banks in the next cycle, so
+a hit compared in cycle 4 is granted in cycle 4 and reads the banks in cycle 5. The order is: the
+second beat of a two-beat read, a fill whose registered zero test is true, then waiter reads and
+the read queue in turn. A hit in cycle 4 goes straight to the banks only while the read queue is
+empty and no waiter is chosen. The arbiter never holds reads while a fill waits on its counter. A
+read is granted only while the slice holds a return credit for each of its beats.
 
 Line counters
 ~~~~~~~~~~~~~
 
-A line's counter is incremented by a hit in cycle 4 and decremented when the read's last beat is
-loaded into the return register (end of cycle 6, or end of cycle 7 for a two-beat read). A hit
-and a decrement on one line in one cycle cancel. A lookup that would take a line's counter or an
-entry's waiter count past 15 goes to the replay queue, so neither wraps, and the value loaded at
-V never exceeds 15.
+A hit's increment is decided in cycle 4, held in a register and applied at the end of cycle 5, so
+the decode of the 256 counters starts from a flop. A join in V is held and applied the same way,
+at the end of V+1. The read's last beat decrements the counter when it is loaded into the return
+register (end of cycle 6, or end of cycle 7 for a two-beat read). A held increment and a decrement
+of one line in the same cycle cancel. No increment or decrement falls on a line in the cycle in
+which V loads it, and the RTL asserts this.
+
+A counter is read in two places, and each read adds the changes that the counter has not yet
+taken, so a lookup never waits for a recent hit on its line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - reader
+     - when
+     - what is added to the stored counters
+   * - outcome of cycle 4
+     - read in cycle 3 for the sets of both queue heads, the issued one registered
+     - that cycle's held increment, decrement and load of the set's lines in cycle 3, and the
+       increment held from the lookup compared in the cycle before in cycle 4
+   * - zero test of a fill
+     - taken every cycle for the fill's set and registered, used by the arbiter in the next cycle
+     - the held increment, the decrement, and a hit on the set compared in the same cycle
+
+For a hit on line X compared in cycle C, a lookup of X compared in C+1 sees the hit through the
+held increment in its cycle 4, one compared in C+2 through the cycle-3 addition, and later ones in
+the stored counter. A fill on X's way sees the hit in the test taken in C and in C+1, and in the
+stored counter from C+2.
+
+A lookup that would take a line's counter or an entry's waiter count past 15 goes to the replay
+queue, so neither wraps, and the count loaded at V plus a join in V never exceeds 15.
 
 Two-beat reads
 ~~~~~~~~~~~~~~
 
 A two-beat read holds the banks for cycles 5 and 6. No fill and no other read is given the banks
 in cycle 6, and the line's counter is decremented only when the second beat is loaded into the
-return register at the end of cycle 7. A fill waiting on that line tests zero in cycle 8 at the
-earliest. A fill or a read of another line may take the banks in cycle 7, because the banks
-capture it on the same edge that loads the second beat.
+return register at the end of cycle 7. A fill waiting on that line finds its registered zero test
+true in cycle 8 at the earliest and writes in cycle 9. A fill or a read of another line may take
+the banks in cycle 7, because the banks capture it on the same edge that loads the second beat.
 
 Fills with an unknown id
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,11 +452,12 @@ cycle while no target FIFO is full. An L2 request credit returns when L2 takes t
 the 8 credits are held only for L2's queueing delay and never limit the 0.085 requests a cycle.
 
 A hit wave of 8 quads holds each slot for about 18 cycles (allocation in cycle 1 to the read of
-its quad, averaged over the wave). A missing line returns about 145 cycles after its quad's
-acceptance: 9 cycles to ``l2_req_valid``, 120 in L2, 5 through the fill buffer to the fill
-register, 3 to the valid set and 8 for the replayed read to reach ``ret_valid``. That is 133
-cycles more than a hit. A lookup that joins a pending line waits on average half that. An 8-quad
-wave makes 16 lookups, so:
+its quad, averaged over the wave). On an otherwise idle block, a one-quad wave whose line misses
+returns 145 cycles after its quad's acceptance. The miss request leaves the slice in cycle 6,
+``l2_req_valid`` is high in cycle 8 and ``l2_fill_valid`` 120 cycles later, F follows 3 cycles
+after that and V = F+4 (cycle 135). The waiter is granted the banks in V+2 and reaches
+``ret_valid`` 8 cycles after its grant, as a hit does. That is 133 cycles more than a hit. A
+lookup that joins a pending line waits on average half that. An 8-quad wave makes 16 lookups, so:
 
 .. list-table::
    :header-rows: 1
@@ -420,39 +484,71 @@ wave makes 16 lookups, so:
      -
      - 110
 
-By Little's law 0.85 x 110 = 94 of the 128 slots are in use. Each slice holds about 0.021 x 135 =
-3 of its 16 MSHR entries and about 4 of its 32 waiters. The slots therefore bind first under
-misses. With four lines a quad the same count gives 0.85 x 136 = 116 slots, and the workload4 run
+By Little's law 0.85 x 110 = 94 of the 128 slots are in use. An MSHR entry is held from the end
+of cycle 4 to the end of V+1, about 132 cycles, so each slice holds about 0.021 x 132 = 3 of its
+8 entries and about 4 of its 32 waiters. The slots therefore bind first under misses. With four
+lines a quad the same count gives 0.85 x 136 = 116 slots, and the workload4 run
 reports the rate reached there (no limit applies).
 
 Return credit loop
 ~~~~~~~~~~~~~~~~~~
 
-A slice spends a return credit when the arbiter grants a bank read and gets it back when the top
-has written every lane of the beat.
+A slice spends one return credit for each beat when the arbiter grants a read, and gets it back
+when the top has written every lane of the beat. For a hit that reads the banks at once:
 
-=========== =================================================================
+=========== ========================================================================
 cycle       event
-=========== =================================================================
-5           read granted, credit taken
-6           beat in the return register (slice port register)
-7           beat written into a return buffer entry in the top
+=========== ========================================================================
+4           read granted for cycle 5, credit taken
+5           bank read
+6           beat loaded into the return register (slice port register)
+7           beat crosses to the top and is loaded into a return buffer entry
 8           lanes granted, slot write, entry freed, ``rt_credit`` flop set
 9           pulse crosses and is registered at the slice port
-10          slice credit counter incremented
-11          the credit can be taken again
-=========== =================================================================
+10          registered pulse counted, and a read granted in this cycle may spend it
+=========== ========================================================================
 
-The loop is 6 cycles without lane contention. Each slot-array lane is written 0.85 times a cycle by
-four slices, so a beat waits about 3 cycles for its lanes, and an entry is held about 9 cycles. At
-0.51 beats a cycle a slice then has 0.51 x 9 = 4.6 entries in use on average, and 6 entries cover
-that with room for a two-beat read. Two entries would limit a slice to 2 beats every 6 cycles (0.33
-a cycle) without any contention, which caps the block at 0.85 x 0.33 / 0.51 = 0.56 quads a cycle.
-An extra register on each slice crossing would add 2 cycles to the loop and bring the mean use to
-0.51 x 11 = 5.6 entries, which leaves no room for bursts.
+The slice counts a returned credit in the cycle after the pulse reaches its port. Its arbiter
+checks a grant against the stored count plus the registered pulse, and the stored count takes the
+pulse at the end of the same cycle, so the credit is usable two cycles after its entry is freed.
+The loop from grant to reuse is 6 cycles without lane contention. When two entries of one slice
+are freed in the same cycle, the top sends the second pulse a cycle later.
 
-The lookup link has the same shape: the credit taken at the launch in cycle 1 is usable again
-in cycle 6, so the 6 lookup credits carry one lookup a cycle.
+Each slot-array lane is written 0.85 times a cycle by four slices, so a beat waits about 3 cycles
+for its lanes (an estimate from the lane load, not a measurement). ``RETURN_CREDITS`` = 6 then
+compares with the loop as follows, at the 0.51 beats a cycle of the stated workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - case
+     - loop (cycles)
+     - entries in use
+     - beats a cycle on 6 credits
+   * - no lane contention
+     - 6
+     - 3.1
+     - 1.0
+   * - mean lane wait of 3 cycles
+     - 9
+     - 4.6
+     - 0.67
+   * - one more register on each slice crossing, with the lane wait
+     - 11
+     - 5.6
+     - 0.55
+
+Six entries cover the mean use with room for a two-beat read. Two entries would limit a slice to
+2 beats every 6 cycles (0.33 a cycle) without any contention, which caps the block at
+0.85 x 0.33 / 0.51 = 0.56 quads a cycle. An extra register on each crossing leaves no room for
+bursts.
+
+The lookup link is counted in the same way and its loop is shorter. The top takes a lookup credit
+when it launches a lookup in cycle 1. The slice sends ``lk_credit`` when the lookup leaves its
+port register or lookup queue for cycle 3, so the pulse crosses in cycle 4 and is registered in the
+top, and a launch in cycle 5 may spend it. The loop is 4 cycles, so ``LOOKUP_CREDITS`` = 6 carry
+one lookup a cycle and leave two for lookups held in the slice's queue.
 
 Control
 -------
@@ -684,14 +780,13 @@ Scan
 Scan flops are inserted by the project's own script, because the kit's ``scan_replace`` fails on
 ASAP7. A chain holds at most 300 flops, stays inside one slice or inside the top, and never mixes
 ``clk`` and ``fab_clk`` flops. The top's ``fab_clk`` flops (about 150) form their own chain. The
-widths come from ``tc_pkg``: ``SLICE_SCAN_CHAINS`` = 28 chains per slice, ``TOP_SCAN_CHAINS`` = 48
-in the top, ``SCAN_PORTS`` = 48 + 4 x 28 = 160 for ``scan_in`` and ``scan_out``, with the top's
+widths come from ``tc_pkg``: ``SLICE_SCAN_CHAINS`` = 28 chains per slice, ``TOP_SCAN_CHAINS`` = 76
+in the top, ``SCAN_PORTS`` = 76 + 4 x 28 = 188 for ``scan_in`` and ``scan_out``, with the top's
 chains first. They are set from the first synthesis at about 250 flops a chain and fixed at RTL
-freeze. A slice has about 7,000 flops, 250 a chain. The top had about 11,600 flops before the
-return buffer grew to six entries per slice, and the 16 added entries of 271 bits bring it to
-about 15,900, which needs at least 54 ``clk`` chains at 300 flops. Forty-eight top chains hold at
-most 14,400 flops, so the first synthesis will raise ``TOP_SCAN_CHAINS`` (to 65 at 250 flops a
-chain, one of them the ``fab_clk`` chain).
+freeze. A slice has about 7,000 flops, 250 a chain. The top's first synthesis counted 18,157
+flops, which need at least 61 chains at 300 flops. Seventy-six chains, one of them the
+``fab_clk`` chain, give about 240 flops a chain and leave room for chains that are cut by
+region.
 The RTL declares the ports at that width with the outputs tied low, and placement stitches the
 chains.
 

@@ -47,7 +47,7 @@ package tc_pkg;
 
   // scan chains
   localparam int SLICE_SCAN_CHAINS = 28;
-  localparam int TOP_SCAN_CHAINS = 48;
+  localparam int TOP_SCAN_CHAINS = 76;
   localparam int SCAN_PORTS = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // bist result bits
