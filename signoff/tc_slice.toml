@@ -136,7 +136,3 @@ reason = "the model's read data window is set by a delay"
 [[mutants.keep]]
 module = "fakeregfile_64x64"
 reason = "the model's read data window is set by a delay"
-
-[[mutants.keep]]
-module = "fakeregfile_128x64"
-reason = "the model's read data window is set by a delay"

@@ -8,6 +8,8 @@ module tc_tb;
   localparam int CORE_RESET_MIN_FAB = 8;
   localparam int FAB_RESET_MIN_FAB = 8;
   localparam int HIT_LATENCY_LIMIT = 16;
+  // F 3 cycles after l2_fill_valid, V = F+4, first waiter granted in V+2, then a hit's last 8 cycles
+  localparam int MISS_FILL_TO_RETURN = 17;
   localparam int BIST_CYCLE_LIMIT = 20000;
   localparam int BIST_MIN_CYCLES = 2 * (5120 + 2);
   localparam int BIST_IDLE_EXTRA = 80;
@@ -258,6 +260,7 @@ module tc_tb;
   int returned_waves = 0;
   int latency_worst = 0;
   int latency_last = 0;
+  int return_cycle_last = 0;
   bit measure_next_waves = 1'b0;
 
   bit ret_in_wave = 1'b0;
@@ -316,6 +319,7 @@ module tc_tb;
   logic [7:0] bogus_fill_id;
   int l2_requests = 0;
   int last_fill_id = 0;
+  int last_fill_cycle = 0;
   int l2_fills = 0;
   int l2_outstanding = 0;
   bit expect_fill_error = 1'b0;
@@ -676,6 +680,7 @@ module tc_tb;
           wave_seen[index] = 1'b1;
           wave_latency[index] = int'(cycle) - wave_last_cycle[index];
           latency_last = wave_latency[index];
+          return_cycle_last = int'(cycle);
           if (wave_measure[index] && wave_latency[index] > latency_worst) begin
             latency_worst = wave_latency[index];
           end
@@ -847,6 +852,7 @@ module tc_tb;
         l2_outstanding--;
         l2_fills++;
         last_fill_id = fill_id;
+        last_fill_cycle = int'(cycle) + 1;
         line_fill_cycle[l2_out_line[fill_id]] = int'(cycle);
         l2_fill_valid <= 1'b1;
         l2_fill_id <= fill_id[7:0];
@@ -1966,6 +1972,26 @@ module tc_tb;
       end
       check_no_requests(requests_before, "latency");
       measure_next_waves = 1'b0;
+
+      // one missing line on an idle block, from the fill to the return
+      for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+        logic [39:0] group[4];
+        int map[4];
+        quad_t quads[8];
+        int fill_to_return;
+        group[0] = make_line(repeat_index, roll(rng_test, 64), random_tag());
+        map = '{0, 0, 0, 0};
+        quads[0] = mapped_quad(group, map, 4'(1 << roll(rng_test, 4)));
+        queue_wave(quads, 1);
+        wait_until_drained(3000, "one miss on an idle block");
+        fill_to_return = return_cycle_last - last_fill_cycle;
+        $display("miss on slice %0d: ret_valid %0d cycles after l2_fill_valid", repeat_index, fill_to_return);
+        if (fill_to_return != MISS_FILL_TO_RETURN) begin
+          fail($sformatf("miss on slice %0d of an idle block: ret_valid %0d cycles after l2_fill_valid, expected %0d",
+                         repeat_index, fill_to_return, MISS_FILL_TO_RETURN));
+        end
+        core_cycles(25);
+      end
       $display("FIGURE hit_latency_cycles %0d", latency_worst);
       if (latency_worst > HIT_LATENCY_LIMIT) begin
         fail($sformatf("hit latency %0d cycles, beyond the limit of %0d", latency_worst, HIT_LATENCY_LIMIT));
@@ -2571,6 +2597,49 @@ module tc_tb;
       drain(30000, "traffic after the core reset");
       invalidate_and_check("invalidate after the core reset");
       traffic_burst(300, "traffic after the invalidates");
+
+      // misses of one slice held in l2 across an invalidate, slice by slice
+      phase = "invalidate with misses held in l2";
+      l2_latency_min = 20;
+      l2_latency_max = 20;
+      for (int slice = 0; slice < 4; slice++) begin
+        logic [39:0] held[$];
+        int requests_before;
+        int waited;
+        for (int index = 0; index < 4; index++) begin
+          held.push_back(make_line(slice, roll(rng_test, 64), random_tag()));
+        end
+        l2_fill_hold = 1'b1;
+        requests_before = l2_requests;
+        queue_lines_wave(held, 1);
+        waited = 0;
+        while (l2_requests - requests_before < held.size() && waited < 1000) begin
+          @(negedge clk);
+          waited++;
+        end
+        command(32'h1, response, write_cycle);
+        if (response) begin
+          fail($sformatf("invalidate with misses of slice %0d held got an ERROR response", slice));
+        end
+        core_cycles(100);
+        status_read(status);
+        if (!status[STATUS_BUSY]) begin
+          fail($sformatf("STATUS %h with misses of slice %0d held in l2: the invalidate ended before their fills", status,
+                         slice));
+        end
+        l2_fill_hold = 1'b0;
+        wait_not_busy(2000, status);
+        wait_until_drained(5000, $sformatf("misses of slice %0d across an invalidate", slice));
+
+        // every line is fetched again, with the memory changed after the invalidate
+        mem_version++;
+        requests_before = l2_requests;
+        load_lines(held, $sformatf("lines of slice %0d after the invalidate", slice));
+        if (l2_requests - requests_before != held.size()) begin
+          fail($sformatf("slice %0d: %0d of %0d lines filled across an invalidate were fetched again", slice,
+                         l2_requests - requests_before, held.size()));
+        end
+      end
     endtask
 
     // waves of single-line quads, back to back
@@ -2726,6 +2795,52 @@ module tc_tb;
       wait_core_out_of_reset("fill error across a core reset");
       read_expect(ADDR_STATUS, 32'h0, 32'h1f, "fill error after a core reset");
       traffic_burst(300, "traffic after the core reset");
+      replacement_sweep();
+    endtask
+
+    // every way of every set filled and hit, then replaced by four new lines per set
+    // Four replacements in a full set walk the round-robin pointer over all four ways, so the new
+    // lines must all stay cached whatever the pointer's start.
+    static task automatic replacement_sweep();
+      logic [39:0] first[$];
+      logic [39:0] second[$];
+      logic response;
+      int unsigned write_cycle;
+      logic [31:0] status;
+      int requests_before;
+
+      l2_latency_min = 30;
+      l2_latency_max = 30;
+      l2_credit_delay_min = 0;
+      l2_credit_delay_max = 0;
+      l2_fill_order = FILL_OLDEST;
+      l2_fill_gap_permille = 0;
+      ret_mode = RET_ALWAYS;
+      for (int set = 0; set < 64; set++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          for (int way = 0; way < WAYS; way++) begin
+            first.push_back(make_line(slice, set, random_tag()));
+            second.push_back(make_line(slice, set, random_tag()));
+          end
+        end
+      end
+
+      // from an empty cache, so the first four lines of a set take its invalid ways
+      command(32'h1, response, write_cycle);
+      if (response) begin
+        fail("invalidate before the replacement sweep got an ERROR response");
+      end
+      wait_not_busy(2000, status);
+
+      load_lines(first, "sweep of every row");
+      requests_before = l2_requests;
+      load_lines(first, "hits on every row");
+      check_no_requests(requests_before, "hits on every row");
+
+      load_lines(second, "replacement of every row");
+      requests_before = l2_requests;
+      load_lines(second, "hits on every replaced row");
+      check_no_requests(requests_before, "hits after four replacements in every set");
     endtask
 
     static task automatic test_races();
@@ -3031,8 +3146,9 @@ module tc_tb;
     // about twice each run's length
     case (test_name)
       "latency": watchdog_cycles = 4000;
-      "resets", "fills", "replay": watchdog_cycles = 10000;
+      "resets", "replay": watchdog_cycles = 10000;
       "workload", "workload4", "races": watchdog_cycles = 15000;
+      "fills": watchdog_cycles = 18000;
       "invalidate": watchdog_cycles = 25000;
       "bist", "backpressure": watchdog_cycles = 40000;
       "bist_fault": watchdog_cycles = 60000;
