@@ -796,8 +796,9 @@ Floorplan
 Outline and regions
 ~~~~~~~~~~~~~~~~~~~
 
-The core is 614 x 128 um (4.8 to 1), between the texture address unit on the north and the filter
-unit on the south. From west to east it holds:
+The die is 643.2 x 150.7 um (4.3 to 1), between the texture address unit on the north and the
+filter unit on the south. The slices fill the core's height, which stands one row in from the
+north and south edges. From west to east the die holds:
 
 .. list-table::
    :header-rows: 1
@@ -807,38 +808,40 @@ unit on the south. From west to east it holds:
      - width (um)
      - contents
    * - west end
-     - 20
-     - AHB registers, crossings, reset synchronizers, BIST control, slot-array BIST engine
+     - 19.8
+     - AHB registers, crossings, reset synchronizers, BIST control
    * - slice 0 (R0)
-     - 112
+     - 111.5
      -
    * - channel
-     - 10
+     - 10.0
      -
    * - slice 1 (R0)
-     - 112
+     - 111.5
      -
    * - center region
-     - 110
-     - distributor and issue FIFOs (north), scoreboard, return crossbar and the eight slot
-       arrays in two rows of four with their pins facing the logic (south), fill bus register
+     - 141.3
+     - request port, distributor and issue FIFOs, return crossbar, scoreboard, return port,
+       slot-array BIST engine, fill register stage, and the eight slot arrays in two rows of four
+       along the south edge with their pins facing the logic
    * - slice 2 (MY)
-     - 112
+     - 111.5
      -
    * - channel
-     - 10
+     - 10.0
      -
    * - slice 3 (MY)
-     - 112
+     - 111.5
      -
    * - east end
-     - 16
+     - 16.3
      - L2 port registers, miss arbiter and fill buffer
 
 Slices 2 and 3 are mirrored, so every slice's lookup, return, miss and control pins face the
 center. The request pins sit on the north edge above the center region and the return pins on the
 south edge below it. L2 pins are on the east edge, and AHB-Lite, clocks, resets and test pins on
-the west edge. The channels are plain (no cells beyond repeaters) and within the 12 um limit.
+the west edge. The channels are plain and within the 12 um limit. Soft placement blockages keep
+logic out of them, so that only repeaters of the wires over the slices are legalized there.
 
 Slice
 ~~~~~
@@ -880,32 +883,30 @@ tools' figure, which counts the macros.
 Center region
 ~~~~~~~~~~~~~
 
-The center region's width follows from its flop count. The region must hold the eight slot
-arrays with 1 um halos (8 x 10.36 x 35.6 = 2,950 um2) and its cells at 55% of the remaining area.
-At the former count of 8,300 flops (two return buffer entries per slice) an 80 um region holds
-0.55 x (10,240 - 2,950) = 4,010 um2 of cells, of which 8,300 x 0.36 = 2,990 um2 (74.5%) are scan
-flops. The 16 added entries of 271 bits (two 128-bit lanes, slot, lane numbers and valids) bring
-the region to 12,640 flops.
+The center region's width follows from the cell area of the units that it holds, counted on the
+scan netlist at the floorplan. It holds the eight slot arrays with their 1.08 um halos and the
+12.96 um logic channel inside each pair (4 x 31.84 x 35.76 um), and its cells at 55% of the
+remaining area.
 
 ============================================================ ============
 item                                                         value
 ============================================================ ============
-scan flops, 12,640 x 0.36 um2                                4,550 um2
-cells at 74.5% flops                                         6,110 um2
-area for them at 55%                                         11,110 um2
-slot arrays with halos                                       2,950 um2
-width, 14,060 um2 / 128 um                                   109.8 um
+cells of the center units, 13,783 scan flops among them      9,156 um2
+area for them at 55%                                         16,647 um2
+slot arrays with halos and pair channels                     4,554 um2
+width, 21,201 um2 / 150.1 um                                 141.3 um
 ============================================================ ============
 
-The region is 110 um wide. The return crossbar's write multiplexers grow from 16 to 48 sources a
-lane with the added entries, faster than the flop count, so the floorplan script's utilization
-of the center region after global placement is the figure that confirms this width.
+The east end holds the L2 port's 1,258 um2 of cells, which need 15.2 um at 55%, so it keeps the
+least width of 16 um. The west end's units take 99 um2, and its 20 um are set by the AHB-Lite,
+clock and test pins along the west edge. The floorplan script prints these figures, and the
+region's utilization after placement confirms them.
 
 Layers and buses
 ~~~~~~~~~~~~~~~~
 
 Slices route on M1 to M5 and own no higher layer. The top routes on M1 to M7 and owns M6 and M7
-over the slices. M6 (horizontal, 64 nm pitch) has 2,000 tracks across the 128 um height. Over an
+over the slices. M6 (horizontal, 64 nm pitch) has 2,350 tracks across the 150.7 um height. Over an
 inner slice it carries the fill bus (521), the outer slice's return (271), lookup (60) and miss
 (46) buses and the outer slice's control and scan wires, about 1,000 tracks. The fill bus runs
 from the east end along the whole length with a register stage in the center region. If global
@@ -1016,7 +1017,9 @@ The testbench has these runs, selected by ``+test=NAME``.
      - the same with four lines a quad; prints its rate
    * - latency
      - idle block, one-quad and 8-quad all-hit waves, one-beat and two-beat lines; prints
-       ``hit_latency_cycles``
+       ``hit_latency_cycles``. A one-line miss on an idle block must return 17 cycles after
+       ``l2_fill_valid`` in every slice (F three cycles after it, then the fill and waiter rows of
+       the Fills table and the hit pipeline)
    * - bist
      - BIST on an idle block, every macro passing; prints ``bist_cycles``
    * - bist_fault
@@ -1030,10 +1033,13 @@ The testbench has these runs, selected by ``+test=NAME``.
      - ``rst_n`` and ``fab_rst_n`` at minimum length from a random state and in every fab cycle of
        a command crossing and of the result capture and publication, with one macro failing
    * - invalidate
-     - invalidate under traffic, CONTROL writes while busy and while the core is in reset
+     - invalidate under traffic, CONTROL writes while busy and while the core is in reset, and in
+       each slice an invalidate while misses are held in L2: STATUS stays busy until they are
+       filled, and every line is fetched again afterwards
    * - fills
      - four back-to-back fills to one slice with reads in flight on every victim, fills with
-       unknown ids
+       unknown ids, and every way of every set filled and hit, then four new lines a set that
+       must all stay cached, so the replacement pointer visits every way
    * - races
      - lookups to the victim and to the filled line in every cycle around F, T and V, two-beat
        reads against a waiting fill
