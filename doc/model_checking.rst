@@ -5,21 +5,25 @@ The miss handling of the slice and the credited links between the slices,
 the top and L2 are checked with two Murphi models in ``model/``. One model
 covers the messages and credits, the other the slice pipeline cycle by
 cycle, both following the rules of Miss handling and Return credit loop.
-``make model`` runs both (it calls ``make -C model``) outside CI. Each model
-is translated by rumur into a C verifier, compiled with ``-O2 -mcx16`` and
-run on two threads. A model fails the run when it finds an error, when it
-ends without rumur's verdict, or when it runs past five minutes.
+``make model`` runs both and then the self-test of the reference model (it
+calls ``make -C model``) outside CI. Each model is translated by rumur
+into a C verifier, compiled with ``-O2 -mcx16`` and run on two threads. A
+model fails the run when it finds an error, when it ends without rumur's
+verdict, or when it runs past five minutes.
 
 =================== ========== ============ ============ ====== ======
 model               state bits states       rules fired  time   result
 =================== ========== ============ ============ ====== ======
-``tc_messages``     252        400,493      1,776,941    43 s   pass
-``tc_slice_pipe``   159        5,378,623    19,594,909   117 s  pass
+``tc_messages``     252        400,493      1,776,941    40 s   pass
+``tc_slice_pipe``   183        6,954,706    25,564,099   179 s  pass
 =================== ========== ============ ============ ====== ======
 
-The figures come from ``make -C model`` with rumur 2025.02.02 and GCC 12.4
-on two threads, with the time that each verifier reports. The whole
-command, with generation and compilation, took 3 minutes 15 seconds.
+The figures come from ``make -C model`` after ``make -C model clean``, with
+rumur 2025.02.02 and GCC 12.4 on two threads of a machine shared with
+layout runs, and the times are those that each verifier reports. The whole
+command, with generation, compilation and the reference model's self-test
+(19 checks passed), took 4 minutes 22 seconds. Two earlier runs of the same
+model took 166 and 167 seconds for ``tc_slice_pipe``.
 
 Both models check that a line is never overwritten while a read holds it,
 that every lookup returns the line it asked for, that no unit receives a
@@ -111,6 +115,10 @@ it held at the start of the cycle.
      - 2 (32)
    * - line counters and waiter counts
      - saturate at 2 (15)
+   * - held counter increment
+     - 1 (1)
+   * - waiter read register
+     - 1 (1)
    * - return credits
      - 2 (6), returned by the top in any later cycle
    * - fill register
@@ -120,49 +128,94 @@ it held at the start of the cycle.
      - at most 4
 
 Issue, tag read, compare, the bank arbiter, the fill sequence from F to
-T+2, the counters and the retry flag follow Miss handling cycle by cycle.
-The model checks at every bank read that the way holds the line asked for,
-and at every fill write that no read holds the way. It also checks that a
-line is never valid in two ways, or in a way and an open miss entry at
-once, that each line counter equals the reads that hold its line, that the
-return credits are conserved, that neither the replay queue nor the read
-queue overflows, and that the replay queue's occupancy plus the lookup in
-cycle 4 never exceeds its depth.
+V+1, the counters and the retry flag follow Miss handling cycle by cycle,
+with the registers that the slice RTL has. The counters of the set and the
+miss-table match are read in cycle 3 for the issued lookup and registered
+with that cycle's held increment, decrement and load. In cycle 4 the
+registered counters take the increment held from the lookup before. The
+registered match takes the entry that the lookup before allocated, when
+the two lines are equal, and is masked by the entries still valid. A hit's
+increment is held and applied at the end of cycle 5, and the last beat's
+decrement falls at the end of cycle 6 (7 for a two-beat read). The fill's
+zero test is taken in every cycle from F, counting a hit compared in the
+same cycle, and the arbiter uses it in the next cycle. Ready waiters pass
+one a cycle through the waiter read register, so the first is granted in
+V+2. At V the counter is loaded with the entry's waiter count as it stands
+at the start of V. A lookup that joins in V is made ready at once and
+counted through the held increment, which is applied at the end of V+1.
 
-The model keeps each line counter and the miss table as values that change
-at the end of cycle 4, and its fill tests the counter itself. The RTL holds
-a hit's increment for a cycle, reads the counters and the miss-table match
-in cycle 3, and registers the fill's zero test (see Line counters and
-Outcomes in cycle 4). Each of these reads adds the changes that the stored
-value has not yet taken, so it sees the value that the model reads in the
-same cycle. The count loaded at V leaves out a join in V, which the model
-includes, but every read in V+1 adds that join's held increment. The model
-was not changed for this. The RTL's assertions ``compare_counts_current``,
-``set_matches_current``, ``fill_after_last_read``, ``no_wrap_up`` and
-``miss_joins_at_once`` check these values in every bench run.
+The model checks at every bank read that the way holds the line asked for,
+and at every fill write that no read holds the way. It also checks these
+conditions in every state or cycle:
+
+- each line counter plus its held increment equals the reads that hold
+  the line;
+- the counters registered in cycle 3 equal the stored counters in cycle 4,
+  and the match of cycle 4 equals a compare against the table itself (the
+  RTL asserts both, as ``compare_counts_current`` and
+  ``miss_joins_at_once``);
+- no increment or decrement falls on the line that V loads;
+- the victim is invalid from the end of F to the end of V;
+- a line is never valid in two ways, or in a way and an open miss entry at
+  once, and never has two miss entries;
+- the return credits are conserved;
+- neither the replay queue nor the read queue overflows, and the replay
+  queue's occupancy plus the lookup in cycle 4 never exceeds its depth.
+
+Order on one line follows from these checks. A lookup whose tag read comes
+before the tag write finds the miss entry, and one whose tag read comes
+after finds the line. The order of lookups to one line is free (see Replay
+queue and issue rule), and the order of waves is left to the reference
+model.
 
 Deadlock is checked as bounded progress. A cycle counts as stalled when the
 slice holds work, the top and L2 deliver a fill and a credit whenever they
 could, and nothing moves forward (no fill step, bank access, counter
 decrement, issue from the lookup queue, accepted hit, merge, allocation or
-waiter read). Eight stalled cycles in a row are an error, and so is a ready
-fill that waits more than one cycle for the banks.
+load of the waiter read register). Eight stalled cycles in a row are an
+error, and so is a ready fill that waits more than one cycle for the banks.
 
-These corner states were confirmed reachable with the model: a join in V,
-a hit refused at the counter limit, a hit refused by a full read queue, a
-hit on the victim compared in F, a fill waiting behind a second beat, a
-ready waiter granted by its turn ahead of the read queue, the replay head
-issued ahead of the lookup queue by the retry flag, an entry allocated
-again while ready waiters of its earlier fill remain, and full miss
-entries, waiter store and replay queue with a lookup in cycle 4. A waiter
-count at its limit while the waiter store has room is not reachable,
-because the model's store is as large as the limit.
+These corner states were confirmed reachable, each by an assertion that
+fails when the state is reached:
+
+- a join in V, and a join in V that takes the entry's count to its limit;
+- a hit compared in V+1 and refused, because the loaded count and the held
+  increment of the join in V reach the limit;
+- a hit refused only because of the increment held from the lookup before;
+- a lookup whose cycle 3 is V, which reads the loaded count;
+- a miss that finds the entry allocated by the lookup just before;
+- a held increment and a decrement of one line in the same cycle;
+- a hit on the victim compared in F, which makes the zero test false;
+- a hit refused by a full read queue, and a fill waiting behind a second
+  beat;
+- a waiter in the read register granted by its turn ahead of the read
+  queue, and the replay head issued ahead of the lookup queue by the retry
+  flag;
+- an entry allocated again while ready waiters of its earlier fill remain;
+- full miss entries, waiter store and replay queue with a lookup in cycle 4.
+
+A waiter count at its limit while the waiter store has room is not
+reachable, because the model's store is as large as the limit. A miss in
+cycle 4 whose registered match names an entry released at the end of its
+cycle 3 is not reachable either. Such an entry was released at V+1 of its
+fill, so its line is valid and the lookup hits. The mask of the match by
+the valid entries therefore decides no outcome, and a run without it found
+no error. The RTL keeps the mask, so that the match never names a free
+entry.
 
 The model leaves out L2 and its latency, the lookup and miss links, lane
 numbers and the lane multiplexer, invalidate and BIST, and it has one set,
-two ways and the smaller sizes of the table. A starvation that needs an
-unbounded stream of new lookups is not caught by the progress check,
-because new work resets it.
+two ways and the smaller sizes of the table. With one set, the set
+compares that the RTL makes for the held increment and the cycle-3 reads
+always match, so they are checked only by the RTL's assertion
+``set_matches_current``. The lookup queue has no port register or bypass,
+the waiter store gives the oldest ready waiter to the read register where
+the RTL gives the lowest-numbered one, and a fill may arrive from the
+cycle after its entry is allocated and from V+1 of the fill before. The
+RTL's earliest cycles are later (the request must be sent first, and the
+next fill is held from V+5), so the model covers more interleavings than
+the slice can produce. A starvation that needs an unbounded stream of new
+lookups is not caught by the progress check, because new work resets it.
 
 Points the rules leave open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,23 +224,27 @@ The models follow Miss handling. Where it is silent they take the choices
 below, which the slice RTL must keep.
 
 1. In V every waiter of the entry, including one that joins in V, is marked
-   ready and given the fill's row. The entry is released at the end of V+1
-   while waiters may remain, so a waiter is never found through its entry
-   number after V (counterexample 2).
+   ready and given the fill's row. The counter is loaded with the waiters
+   that joined before V, and a join in V is added by its held increment at
+   the end of V+1 (counterexample 1). The entry is released at the end of
+   V+1 while waiters may remain, so a waiter is never found through its
+   entry number after V (counterexample 2).
 2. The retry flag is a flop. An event in one cycle sets it for the next,
    and issuing the replay head clears it. The replay head also issues
    whenever no new lookup may issue.
-3. Waiter reads and the read queue take turns. A ready waiter that is
-   passed over for any reason goes first at the next grant, and a waiter
-   also goes when neither a read queue entry nor a lookup in cycle 4 is
-   present. A hit goes straight to cycle 5 only while the read queue is
-   empty and no waiter is chosen.
+3. Waiter reads and the read queue take turns. Ready waiters enter the
+   waiter read register one a cycle, and the register is loaded again in
+   the cycle in which its waiter is granted. A waiter in the register that
+   is passed over for any reason goes first at the next grant, and it also
+   goes when neither a read queue entry nor a lookup in cycle 4 is present.
+   A hit goes straight to cycle 5 only while the read queue is empty and no
+   waiter is chosen.
 4. The read queue is full for the outcome of cycle 4 when it holds 4
    entries at the start of the cycle. An entry granted in the same cycle
    does not make room.
-5. The bank arbiter decides one cycle ahead, so a fill that finds its
-   counter at zero in cycle F+1 writes in W = F+2, the earliest W in the
-   fill table.
+5. The bank arbiter decides one cycle ahead from the registered zero test,
+   so a fill whose test taken in F is true is granted in F+1 and writes in
+   W = F+2, the earliest W in the fill table.
 6. A read takes one return credit for each beat at its grant, and its
    second beat is granted in the next cycle.
 
@@ -195,8 +252,10 @@ Counterexamples
 ~~~~~~~~~~~~~~~
 
 Each counterexample was found with the rule in question removed or
-weakened, and each is a bench case in the run named. Lines A to E are lines
-of slice 0 set 0 (line addresses ``0x00_0000_0000``, ``0x00_0000_0100``,
+weakened. Cases 1 to 14 and 17 are bench cases in the run named. Cases 15
+and 16 are not in the bench yet, and the RTL assertion named checks their
+condition in every bench run. Lines A to E are lines of slice 0 set 0
+(line addresses ``0x00_0000_0000``, ``0x00_0000_0100``,
 ``0x00_0000_0200``, ``0x00_0000_0300`` and ``0x00_0000_0400``) unless
 stated. The latency from ``l2_fill_valid`` to F is set by the RTL, so a
 case that aligns a quad with a fill is run once for each offset d from -4
@@ -213,10 +272,10 @@ free at its end, and that each line is requested from L2 once per miss.
      - rule
      - bench case
    * - 1
-     - A lookup of A whose tag read is in T joins A's entry in V. With the
-       counter loaded without it, both waiters read and the counter
-       underflows.
-     - Fills, the join in V counts
+     - A lookup of A whose tag read is in T joins A's entry in V. The
+       counter is loaded without it and no increment is held for it, so
+       both waiters read and the counter underflows.
+     - Line counters, a join in V is held and applied
      - races: a 1-lane quad on A misses, and a second 1-lane quad on A is
        offered at each offset d. Then misses on B to E evict A's way while
        a 4-lane quad on A is in flight, which shows a wrong count.
@@ -228,10 +287,10 @@ free at its end, and that each line is requested from L2 once per miss.
      - races: case 1, with a 1-lane quad on B offered 1 to 4 cycles after
        the second A quad.
    * - 3
-     - The fill tests its counter in F. A hit on the victim compared in F
-       is still in the read queue when the fill writes, and reads the new
-       line.
-     - Fills, test from F+1
+     - The zero test taken in F leaves out a hit on the victim compared in
+       F. The fill is granted in F+1 while the hit waits in the read queue,
+       and the hit reads the new line.
+     - Line counters, zero test of a fill
      - races: A, B, C and D fill the four ways, so E's fill evicts A's way,
        and a 1-lane quad on A is offered at each offset d from E's fill.
    * - 4
@@ -300,19 +359,49 @@ free at its end, and that each line is requested from L2 once per miss.
      - resets: A misses (entry {0, 0}), ``rst_n`` is held low for its
        minimum length while L2 holds the request, and a miss on B reuses
        entry {0, 0}. B's quad must return B.
+   * - 15
+     - The outcome of cycle 4 leaves out the increment held from the lookup
+       before. The count loaded at V is one below the limit, a lookup of A
+       joins in V, the next lookup of A is compared in V+1 and accepted,
+       and A's counter passes its maximum.
+     - Outcomes in cycle 4, held increment
+     - replay (to be added): fourteen 1-lane quads on a cold A back to
+       back with A's fill held, a fifteenth at each offset d from A's fill,
+       and a sixteenth in the next cycle; assertion ``no_wrap_up``.
+   * - 16
+     - The counters registered in cycle 3 leave out that cycle's changes. A
+       lookup of A issued in V+1 misses the join's increment applied in
+       that cycle, is accepted in V+2, and A's counter passes its maximum.
+     - Line counters, read in cycle 3
+     - replay (to be added): case 15 with the sixteenth quad one and two
+       cycles later; assertion ``compare_counts_current``.
+   * - 17
+     - The match of cycle 4 leaves out the entry allocated by the lookup
+       just before. Two back-to-back misses on A allocate two entries, A is
+       requested twice, and a third lookup of A matches both entries.
+     - Outcomes in cycle 4, entry allocated in the cycle before
+     - replay: the stimulus of case 8, whose first quads on A are back to
+       back, checking that A is requested once; assertion
+       ``miss_joins_at_once``.
 
-Cases 1 to 11 come from the slice pipeline model and cases 12 to 14 from
-the message model. In the message model's L2 fault, the unknown id names no
-entry. A fill with an unknown id that names an entry which becomes waiting
-before the fill reaches the slice is taken as that entry's fill, because
-the id is all that the slice can compare. The fill-error bit therefore
-detects only ids whose entry is not waiting while the fill is in flight,
-and the bench uses entry numbers from ``MSHR_ENTRIES`` to 63 for its
-unknown-id cases.
+Cases 1 to 11 and 15 to 17 come from the slice pipeline model and cases 12
+to 14 from the message model. Cases 15 to 17 were found with the model of
+the pipeline that reads the counters and the match in cycle 3, in which
+cases 1 and 3 take the forms given above. With every rule in place that
+model finds no error.
 
-Two further runs found no failure. With the line counter of a two-beat
-read decremented after the first beat, no line was overwritten, because
-the second beat always takes the banks before a fill can. The decrement
+In the message model's L2 fault, the unknown id names no entry. A fill
+with an unknown id that names an entry which becomes waiting before the
+fill reaches the slice is taken as that entry's fill, because the id is
+all that the slice can compare. The fill-error bit therefore detects only
+ids whose entry is not waiting while the fill is in flight, and the bench
+uses entry numbers from ``MSHR_ENTRIES`` to 63 for its unknown-id cases.
+
+Three further runs found no failure. Without the mask of the cycle-4
+match by the valid entries no error was found (see Slice pipeline model).
+With the line counter of a two-beat read decremented after the first beat,
+no line was overwritten, because the second beat always takes the banks
+before a fill can. The decrement
 after the second beat is therefore a margin rather than a condition of
 correctness. With the fill buffer sending strictly in arrival order no
 deadlock was found, so the rule that the oldest fill whose slice holds its

@@ -8,9 +8,9 @@ TIME_LIMIT = 300
 MODELS = tc_messages tc_slice_pipe
 CHECKS = $(MODELS:%=%.check)
 
-.PHONY: all clean $(CHECKS)
+.PHONY: all clean $(CHECKS) reference
 
-all: $(CHECKS)
+all: $(CHECKS) reference
 
 $(BUILD):
 	mkdir -p $@
@@ -31,6 +31,9 @@ $(CHECKS): %.check: $(BUILD)/%
 	  echo "$*: FAILED (log in $(BUILD)/$*.log)"; exit 1; \
 	fi
 	@echo "$*: $$(tail -1 $(BUILD)/$*.log | sed 's/^[[:space:]]*//')"
+
+reference:
+	python3 tc_ref.py --selftest
 
 clean:
 	rm -f $(MODELS:%=$(BUILD)/%) $(MODELS:%=$(BUILD)/%.c) $(MODELS:%=$(BUILD)/%.log)

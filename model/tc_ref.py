@@ -326,10 +326,11 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
 
     def valid_set(sl, entry):
         sl.filled.add(entry)
-        sl.ready_waiters.extend(sl.mshr[entry])
 
+    # the waiters reach the waiter read register as the entry is released, so
+    # the first is granted in V+2
     def release(sl, entry):
-        del sl.mshr[entry]
+        sl.ready_waiters.extend(sl.mshr.pop(entry))
         sl.filled.discard(entry)
         retry(sl)
 
@@ -406,7 +407,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
                         if q.lanes_left == 0:
                             later(now + 1, quad_complete, q)
                 if not lanes:
-                    later(now + 3, add, sl, "return_credits", 1)
+                    later(now + 2, add, sl, "return_credits", 1)
             sl.return_buffer[:] = [entry for entry in sl.return_buffer if entry[1]]
 
         # L2 port: round-robin over the miss buffers
@@ -416,7 +417,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
                 entry = slices[s].miss_buffer.popleft()
                 l2_credits -= 1
                 later(now + 4, l2_request_credit)
-                later(now + 2, add, slices[s], "miss_credits", 1)
+                later(now + 3, add, slices[s], "miss_credits", 1)
                 later(now + 2 + round_trip, to_l2, s, entry)
                 arbiter = (s + 1) % SLICES
                 break
@@ -427,7 +428,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
                 slices[s].fill_credits -= 1
                 del fill_buffer[k]
                 later(now + 1, l2_fill_credit)
-                later(now + 4, setattr, slices[s], "fill", [entry, now + 4])
+                later(now + 2, setattr, slices[s], "fill", [entry, now + 2])
                 break
 
         for sl in slices:
@@ -440,7 +441,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
                 later(now + 2, sl.queue.append, sl.fifo.popleft())
             if sl.unsent and sl.miss_credits > 0:
                 sl.miss_credits -= 1
-                later(now + 3, sl.miss_buffer.append, sl.unsent.popleft())
+                later(now + 2, sl.miss_buffer.append, sl.unsent.popleft())
 
             # cycle 4
             lk, sl.compare = sl.compare, None
@@ -497,7 +498,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
                 sl.retry = False
             elif new_allowed:
                 sl.compare = sl.queue.popleft()
-                later(now + 3, add, sl, "lookup_credits", 1)
+                later(now + 2, add, sl, "lookup_credits", 1)
 
         # distributor: takes the offered quad when a slot, a wave entry and
         # room in every target issue FIFO are free
@@ -593,18 +594,18 @@ def selftest():
     result = simulate(cycles=3000, warmup=500, miss_rate=0.0, shape=(1,))
     expect("hit-only one-lane rate", round(result["quads_per_kcycle"]), 1000)
 
-    # one-quad waves that all miss: l2_req_valid in cycle 9, the fill 120
-    # cycles later, F 5 cycles after it, W = F+2, V = F+4, the waiter's bank
-    # read in V+2 and ret_valid 7 cycles after that, so 147 cycles. With
-    # enough miss entries, 32 wave entries held from acceptance to the slot
-    # read (145 cycles) cap the rate at 32 / 145 a cycle, and queueing for
-    # the fill registers may take a few percent off it
+    # one-quad waves that all miss: l2_req_valid in cycle 8, the fill 120
+    # cycles later, F 3 cycles after it, W = F+2, V = F+4, the waiter
+    # granted in V+2 and ret_valid 8 cycles after its grant, so 145 cycles.
+    # With enough miss entries, 32 wave entries held from acceptance to the
+    # slot read (143 cycles) cap the rate at 32 / 143 a cycle, and queueing
+    # for the fill registers may take a few percent off it
     result = simulate(cycles=300, warmup=0, miss_rate=1.0, wave_quads=1,
                       shape=(1,), offer_limit=1)
-    expect("miss latency", result["first_latency"], 147)
+    expect("miss latency", result["first_latency"], 145)
     result = simulate(cycles=6000, warmup=2000, miss_rate=1.0, pending_share=0.0,
                       wave_quads=1, shape=(1,), mshr_entries=32)
-    bound = 1000 * 32 / 145
+    bound = 1000 * 32 / 143
     expect("all-miss rate within 5% below the wave-table bound",
            0.95 * bound <= result["quads_per_kcycle"] <= bound, True)
 

@@ -1,7 +1,6 @@
--- cycle-level model of one slice: one rule firing is one clock cycle, and the
--- ruleset parameters are that cycle's inputs (a lookup from the top, a fill,
--- a return credit). every register is computed from its value at the start
--- of the cycle.
+-- one rule firing is one clock cycle, and the ruleset parameters are that
+-- cycle's inputs. every register is computed from its value at the start of
+-- the cycle, which the rule keeps in o.
 
 const
   WAYS: 2;
@@ -34,11 +33,15 @@ type
     beats: beats_t;
   end;
 
+  -- the counters and miss-table match are read in cycle 3 and held here
   compare_t: record
     valid: boolean;
     line: line_t;
     beats: beats_t;
     tags: array [way_t] of tag_t;
+    counts: array [way_t] of count_t;
+    early_match: array [entry_t] of boolean;
+    same_as_previous: boolean;
   end;
 
   read_t: record
@@ -77,6 +80,7 @@ type
     entry: entry_t;
     line: line_t;
     way: way_t;
+    zero: boolean;
   end;
 
   slice_t: record
@@ -88,14 +92,16 @@ type
     bank: bank_t;
     loaded: read_t;
     waiters: array [0..WAITERS-1] of waiter_t;
+    waiter_read: read_t;
     waiter_turn: boolean;
     mshr: array [entry_t] of mshr_t;
+    allocated: record valid: boolean; entry: entry_t; end;
     release: record valid: boolean; entry: entry_t; end;
     fill: fill_t;
     tag: array [way_t] of tag_t;
     valid: array [way_t] of boolean;
-    reserved: array [way_t] of boolean;
     counter: array [way_t] of count_t;
+    increment: record valid: boolean; way: way_t; end;
     data: array [way_t] of tag_t;
     rr: way_t;
     credits: credit_t;
@@ -123,6 +129,9 @@ begin
   undefine x.line;
   undefine x.beats;
   undefine x.tags;
+  undefine x.counts;
+  undefine x.early_match;
+  undefine x.same_as_previous;
 end;
 
 procedure clear_read(var x: read_t);
@@ -166,9 +175,10 @@ begin
   undefine x.entry;
   undefine x.line;
   undefine x.way;
+  undefine x.zero;
 end;
 
--- counts; every queue is kept packed from index 0
+-- counts; every queue and the waiter store are kept packed from index 0
 
 function replay_count(var x: slice_t): 0..REPLAY_DEPTH;
 var n: 0..REPLAY_DEPTH;
@@ -208,12 +218,13 @@ begin
     if x.queue[i].valid then n := n + 1; end;
   end;
   if x.c4.valid then n := n + 1; end;
+  if x.waiter_read.valid then n := n + 1; end;
   if x.bank.op = FIRST | x.bank.op = SECOND then n := n + 1; end;
   if x.loaded.valid then n := n + 1; end;
   return n;
 end;
 
--- reads that hold way w, from the counted hit or the valid set up to the
+-- reads that hold way w, from the accepted hit or the valid set up to the
 -- decrement
 function holders(var x: slice_t; w: way_t): 0..20;
 var n: 0..20;
@@ -222,6 +233,7 @@ begin
   for i := 0 to READ_QUEUE_DEPTH-1 do
     if x.read_queue[i].valid & x.read_queue[i].way = w then n := n + 1; end;
   end;
+  if x.waiter_read.valid & x.waiter_read.way = w then n := n + 1; end;
   if (x.bank.op = FIRST | x.bank.op = SECOND) & x.bank.way = w then n := n + 1; end;
   if x.loaded.valid & x.loaded.way = w then n := n + 1; end;
   for i := 0 to WAITERS-1 do
@@ -230,6 +242,12 @@ begin
     end;
   end;
   return n;
+end;
+
+function held_increment(var x: slice_t; w: way_t): 0..1;
+begin
+  if x.increment.valid & x.increment.way = w then return 1; end;
+  return 0;
 end;
 
 function entry_waiters(var x: slice_t; e: entry_t): 0..WAITERS;
@@ -292,18 +310,22 @@ begin
   clear_bank(s.bank);
   clear_read(s.loaded);
   for i := 0 to WAITERS-1 do clear_waiter(s.waiters[i]); end;
+  clear_read(s.waiter_read);
   s.waiter_turn := false;
   for e: entry_t do clear_mshr(s.mshr[e]); end;
+  s.allocated.valid := false;
+  undefine s.allocated.entry;
   s.release.valid := false;
   undefine s.release.entry;
   clear_fill(s.fill);
   for w: way_t do
     s.tag[w] := LINES;
     s.valid[w] := false;
-    s.reserved[w] := false;
     s.counter[w] := 0;
     s.data[w] := LINES;
   end;
+  s.increment.valid := false;
+  undefine s.increment.way;
   s.rr := 0;
   s.credits := RETURN_CREDITS;
   s.beats_out := 0;
@@ -325,23 +347,28 @@ rule "cycle"
 ==>
 var
   o: slice_t;
-  inc: array [way_t] of 0..1;
-  dec: array [way_t] of 0..1;
+  increment: array [way_t] of 0..1;
+  decrement: array [way_t] of 0..1;
   retry_event: boolean;
   progress: boolean;
   fill_ready: boolean;
   valid_set: boolean;
+  load_value: count_t;
   victim: way_t;
   found: boolean;
   hit: boolean;
   hit_way: way_t;
+  set_full: boolean;
   accepted: boolean;
+  joined_at_fill: boolean;
   match: boolean;
+  table_match: boolean;
   match_entry: entry_t;
   to_replay: boolean;
   new_allowed: boolean;
   replay_allowed: boolean;
   replay_pop: boolean;
+  head: lookup_t;
   k: 0..WAITERS;
   n: 0..8;
   in_compare: 0..1;
@@ -354,13 +381,21 @@ var
   e: entry_t;
 begin
   o := s;
-  for v: way_t do inc[v] := 0; dec[v] := 0; end;
+  for v: way_t do
+    increment[v] := held_increment(o, v);
+    decrement[v] := 0;
+  end;
   retry_event := false;
   progress := false;
   fill_ready := false;
   valid_set := false;
   to_replay := false;
   accepted := false;
+  joined_at_fill := false;
+  s.increment.valid := false;
+  undefine s.increment.way;
+  s.allocated.valid := false;
+  undefine s.allocated.entry;
 
   -- return credit
   if credit then
@@ -371,7 +406,7 @@ begin
   -- last beat loaded into the return register
   clear_read(s.loaded);
   if o.loaded.valid then
-    dec[o.loaded.way] := 1;
+    decrement[o.loaded.way] := 1;
     retry_event := true;
     progress := true;
   end;
@@ -402,30 +437,24 @@ begin
     if o.fill.phase != WAITING then progress := true; end;
     switch o.fill.phase
     case ARRIVED:
-      -- victim: an invalid way first, then round-robin, never a reserved way
+      -- victim: the lowest invalid way, else the round-robin way, whose valid
+      -- bit is cleared
       found := false;
       for v: way_t do
-        if !found & !o.valid[v] & !o.reserved[v] then
+        if !found & !o.valid[v] then
           victim := v;
           found := true;
         end;
       end;
       if !found then
-        for i := 0 to WAYS-1 do
-          if !found & !o.reserved[(o.rr + i) % WAYS] then
-            victim := (o.rr + i) % WAYS;
-            found := true;
-          end;
-        end;
-        assert found "no victim";
-        s.rr := (victim + 1) % WAYS;
+        victim := o.rr;
+        s.rr := (o.rr + 1) % WAYS;
+        s.valid[victim] := false;
       end;
-      s.valid[victim] := false;
-      s.reserved[victim] := true;
       s.fill.way := victim;
       s.fill.phase := WAITING;
     case WAITING:
-      fill_ready := o.counter[o.fill.way] = 0;
+      fill_ready := o.fill.zero;
     case WRITING:
       s.fill.phase := TAGGING;
     case TAGGING:
@@ -433,6 +462,7 @@ begin
       s.fill.phase := SETTING;
     case SETTING:
       valid_set := true;
+      load_value := o.mshr[o.fill.entry].waiters;
     end;
   end;
 
@@ -444,69 +474,62 @@ begin
     retry_event := true;
   end;
 
-  -- issue into cycle 3: the replay queue keeps an entry free for every
-  -- lookup in cycles 3 and 4, and a replayed lookup's own entry counts as free
-  in_compare := 0;
-  if o.c4.valid then in_compare := 1; end;
-  new_allowed := o.queue[0].valid & replay_count(o) + in_compare < REPLAY_DEPTH;
-  replay_allowed := o.replay[0].valid & replay_count(o) + in_compare <= REPLAY_DEPTH;
-  replay_pop := replay_allowed & (o.retry | !new_allowed);
-  clear_compare(s.c4);
-  if replay_pop then
-    s.c4.valid := true;
-    s.c4.line := o.replay[0].line;
-    s.c4.beats := o.replay[0].beats;
-    s.c4.tags := o.tag;
-    for i := 0 to REPLAY_DEPTH-1 do
-      if i < REPLAY_DEPTH-1 then s.replay[i] := s.replay[i+1]; end;
-    end;
-    clear_lookup(s.replay[REPLAY_DEPTH-1]);
-  elsif new_allowed then
-    s.c4.valid := true;
-    s.c4.line := o.queue[0].line;
-    s.c4.beats := o.queue[0].beats;
-    s.c4.tags := o.tag;
-    for i := 0 to QUEUE_DEPTH-1 do
-      if i < QUEUE_DEPTH-1 then s.queue[i] := s.queue[i+1]; end;
-    end;
-    clear_lookup(s.queue[QUEUE_DEPTH-1]);
-    progress := true;
-  end;
-
   -- compare, cycle 4
   if o.c4.valid then
     hit := false;
     for v: way_t do
-      if o.c4.tags[v] = o.c4.line & o.valid[v] & !o.reserved[v] then
+      if o.c4.tags[v] = o.c4.line & o.valid[v] then
         assert !hit "line valid in two ways";
         hit := true;
         hit_way := v;
       end;
     end;
     if hit then
-      if o.counter[hit_way] = COUNT_MAX | o.read_queue[READ_QUEUE_DEPTH-1].valid then
+      set_full := o.c4.counts[hit_way] = COUNT_MAX |
+                  (o.c4.counts[hit_way] = COUNT_MAX-1 & increment[hit_way] = 1);
+      if set_full | o.read_queue[READ_QUEUE_DEPTH-1].valid then
         to_replay := true;
       else
-        inc[hit_way] := 1;
+        s.increment.valid := true;
+        s.increment.way := hit_way;
         accepted := true;
         progress := true;
       end;
     else
       match := false;
+      table_match := false;
       for x: entry_t do
         if o.mshr[x].valid & o.mshr[x].line = o.c4.line then
+          table_match := true;
+        end;
+        if o.mshr[x].valid &
+           (o.c4.early_match[x] |
+            (o.c4.same_as_previous & o.allocated.valid & o.allocated.entry = x)) then
           assert !match "line in two miss entries";
+          assert o.mshr[x].line = o.c4.line "lookup matched another line's entry";
           match := true;
           match_entry := x;
         end;
       end;
+      assert match = table_match "miss table match out of date";
       if match then
         if o.waiters[WAITERS-1].valid | o.mshr[match_entry].waiters = COUNT_MAX then
           to_replay := true;
         else
           add_waiter(s, match_entry, o.c4.line, o.c4.beats);
-          s.mshr[match_entry].waiters := s.mshr[match_entry].waiters + 1;
+          s.mshr[match_entry].waiters := o.mshr[match_entry].waiters + 1;
           progress := true;
+          -- a join in the valid-set cycle is ready at once and is counted
+          -- through the held increment, not the loaded value
+          if valid_set & match_entry = o.fill.entry then
+            joined_at_fill := true;
+            k := waiter_count(o);
+            s.waiters[k].ready := true;
+            s.waiters[k].way := o.fill.way;
+            undefine s.waiters[k].entry;
+            s.increment.valid := true;
+            s.increment.way := o.fill.way;
+          end;
         end;
       else
         found := false;
@@ -522,6 +545,8 @@ begin
           s.mshr[e].line := o.c4.line;
           s.mshr[e].waiters := 1;
           add_waiter(s, e, o.c4.line, o.c4.beats);
+          s.allocated.valid := true;
+          s.allocated.entry := e;
           progress := true;
         else
           to_replay := true;
@@ -531,14 +556,10 @@ begin
   end;
 
   -- bank arbitration for the next cycle: the second beat, then a fill whose
-  -- counter reads zero, then waiter reads and the read queue in turn, each
-  -- read only with a return credit for every beat
+  -- registered zero test is true, then the waiter read register and the read
+  -- queue in turn, each read only with a return credit for every beat
   granted := false;
   choose_waiter := false;
-  k := WAITERS;
-  for i := 0 to WAITERS-1 do
-    if k = WAITERS & o.waiters[i].valid & o.waiters[i].ready then k := i; end;
-  end;
   if o.bank.op = FIRST & o.bank.beats = 2 then
     s.bank.op := SECOND;
     s.bank.line := o.bank.line;
@@ -550,15 +571,13 @@ begin
     undefine s.bank.line;
     undefine s.bank.beats;
     s.fill.phase := WRITING;
+    undefine s.fill.zero;
   else
     queue_present := o.read_queue[0].valid | o.c4.valid;
-    choose_waiter := k < WAITERS & (o.waiter_turn | !queue_present);
+    choose_waiter := o.waiter_read.valid & (o.waiter_turn | !queue_present);
     clear_read(read);
     if choose_waiter then
-      read.valid := true;
-      read.line := o.waiters[k].line;
-      read.beats := o.waiters[k].beats;
-      read.way := o.waiters[k].way;
+      read := o.waiter_read;
     elsif o.read_queue[0].valid then
       read := o.read_queue[0];
     elsif accepted then
@@ -574,10 +593,9 @@ begin
       s.bank.beats := read.beats;
       s.bank.way := read.way;
       s.credits := s.credits - read.beats;
+      progress := true;
       if choose_waiter then
-        remove_waiter(s, k);
-        retry_event := true;
-        progress := true;
+        clear_read(s.waiter_read);
       elsif o.read_queue[0].valid then
         for i := 0 to READ_QUEUE_DEPTH-1 do
           if i < READ_QUEUE_DEPTH-1 then s.read_queue[i] := s.read_queue[i+1]; end;
@@ -591,7 +609,7 @@ begin
   -- a waiter passed over for any reason goes first next time
   if granted & choose_waiter then
     s.waiter_turn := false;
-  elsif k < WAITERS then
+  elsif o.waiter_read.valid then
     s.waiter_turn := true;
   end;
 
@@ -605,15 +623,30 @@ begin
     s.read_queue[n].way := hit_way;
   end;
 
-  -- valid set: the counter is loaded with every waiter, including one that
-  -- joined in this cycle, and those waiters are given the way
+  -- waiter read register, loaded when empty or granted
+  if !o.waiter_read.valid | (granted & choose_waiter) then
+    k := WAITERS;
+    for i := 0 to WAITERS-1 do
+      if k = WAITERS & o.waiters[i].valid & o.waiters[i].ready then k := i; end;
+    end;
+    if k < WAITERS then
+      s.waiter_read.valid := true;
+      s.waiter_read.line := o.waiters[k].line;
+      s.waiter_read.beats := o.waiters[k].beats;
+      s.waiter_read.way := o.waiters[k].way;
+      remove_waiter(s, k);
+      retry_event := true;
+      progress := true;
+    end;
+  end;
+
+  -- valid set: the counter is loaded with the entry's waiter count at the
+  -- start of the cycle, and the waiters that joined before are given the way
   if valid_set then
     e := o.fill.entry;
     w := o.fill.way;
-    assert o.counter[w] = 0 & inc[w] = 0 & dec[w] = 0 "counter busy at valid set";
+    assert o.counter[w] = 0 & increment[w] = 0 & decrement[w] = 0 "counter busy at valid set";
     s.valid[w] := true;
-    s.reserved[w] := false;
-    s.counter[w] := s.mshr[e].waiters;
     for i := 0 to WAITERS-1 do
       if s.waiters[i].valid & !s.waiters[i].ready then
         if s.waiters[i].entry = e then
@@ -630,12 +663,62 @@ begin
 
   -- line counters
   for v: way_t do
-    if !(valid_set & v = o.fill.way) then
-      next_count := o.counter[v] + inc[v] - dec[v];
+    if valid_set & v = o.fill.way then
+      s.counter[v] := load_value;
+    else
+      next_count := o.counter[v] + increment[v] - decrement[v];
       assert next_count >= 0 "line counter underflow";
       assert next_count <= COUNT_MAX "line counter overflow";
       s.counter[v] := next_count;
     end;
+  end;
+
+  -- zero test of the victim, registered for the next cycle; it counts a hit
+  -- compared in this cycle
+  if s.fill.valid & s.fill.phase = WAITING then
+    w := s.fill.way;
+    s.fill.zero := o.counter[w] + increment[w] - decrement[w] = 0 & !(accepted & hit_way = w);
+  end;
+
+  -- issue into cycle 3: the replay queue keeps an entry free for every
+  -- lookup in cycles 3 and 4, and a replayed lookup's own entry counts as free
+  in_compare := 0;
+  if o.c4.valid then in_compare := 1; end;
+  new_allowed := o.queue[0].valid & replay_count(o) + in_compare < REPLAY_DEPTH;
+  replay_allowed := o.replay[0].valid & replay_count(o) + in_compare <= REPLAY_DEPTH;
+  replay_pop := replay_allowed & (o.retry | !new_allowed);
+  clear_compare(s.c4);
+  if replay_pop | new_allowed then
+    if replay_pop then
+      head := o.replay[0];
+      for i := 0 to REPLAY_DEPTH-1 do
+        if i < REPLAY_DEPTH-1 then s.replay[i] := s.replay[i+1]; end;
+      end;
+      clear_lookup(s.replay[REPLAY_DEPTH-1]);
+    else
+      head := o.queue[0];
+      for i := 0 to QUEUE_DEPTH-1 do
+        if i < QUEUE_DEPTH-1 then s.queue[i] := s.queue[i+1]; end;
+      end;
+      clear_lookup(s.queue[QUEUE_DEPTH-1]);
+      progress := true;
+    end;
+    s.c4.valid := true;
+    s.c4.line := head.line;
+    s.c4.beats := head.beats;
+    s.c4.tags := o.tag;
+    -- counters and match read for cycle 4
+    for v: way_t do
+      if valid_set & v = o.fill.way then
+        s.c4.counts[v] := load_value;
+      else
+        s.c4.counts[v] := o.counter[v] + increment[v] - decrement[v];
+      end;
+    end;
+    for x: entry_t do
+      s.c4.early_match[x] := o.mshr[x].valid & o.mshr[x].line = head.line;
+    end;
+    s.c4.same_as_previous := o.c4.valid & o.c4.line = head.line;
   end;
 
   -- replay queue and retry flag
@@ -658,7 +741,7 @@ begin
   end;
 
   -- a ready fill gets the banks at once unless a second beat holds them
-  if fill_ready & o.fill.phase = WAITING & s.fill.phase = WAITING then
+  if fill_ready & s.fill.valid & s.fill.phase = WAITING then
     assert o.fill_wait + 1 < FILL_WAIT_MAX "ready fill kept off the banks";
     s.fill_wait := o.fill_wait + 1;
   else
@@ -681,6 +764,7 @@ begin
     s.fill.entry := fill - 1;
     s.fill.line := o.mshr[fill-1].line;
     undefine s.fill.way;
+    undefine s.fill.zero;
     s.mshr[fill-1].filling := true;
   end;
 
@@ -690,8 +774,14 @@ end;
 end;
 end;
 
-invariant "line counter equals the reads that hold the line"
-  forall w: way_t do s.counter[w] = holders(s, w) end;
+invariant "line counter and held increment equal the reads that hold the line"
+  forall w: way_t do s.counter[w] + held_increment(s, w) = holders(s, w) end;
+
+invariant "counters read in cycle 3 equal the counters in cycle 4"
+  s.c4.valid -> forall w: way_t do s.c4.counts[w] = s.counter[w] end;
+
+invariant "victim invalid from its choice to its valid set"
+  (s.fill.valid & s.fill.phase != ARRIVED) -> !s.valid[s.fill.way];
 
 invariant "return credits conserved"
   s.credits + claimed_credits(s) + s.beats_out = RETURN_CREDITS;
