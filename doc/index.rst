@@ -10,3 +10,4 @@ Jadeite-TC is the out-of-order-return texel cache of a GPU texture processor, bu
    specification
    interface
    design_review
+   scan_bist_map
