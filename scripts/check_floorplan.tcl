@@ -1,12 +1,21 @@
-# usage: LEVEL=tc_slice|tc_top BUILD=build/LEVEL openroad -exit scripts/check_floorplan.tcl
+# usage: LEVEL=tc_slice|tc_top BUILD=build/LEVEL [DATABASE=X.odb] [ONLY="CHECK ..."] openroad -exit scripts/check_floorplan.tcl
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set passed 0
 set failed 0
+set judged {}
+
+# DATABASE replaces the placed database (the final one, say), and ONLY keeps the named checks.
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/place.odb"}]
+set only [expr {[info exists ::env(ONLY)] ? $::env(ONLY) : ""}]
 
 proc result {ok name detail} {
-  global passed failed
+  global passed failed only
+  if {$only ne "" && $name ni $only && $name ni {files package}} {
+    return
+  }
+  dict set ::judged $name 1
   if {$ok} {
     incr passed
     puts "PASS $name: $detail"
@@ -17,7 +26,13 @@ proc result {ok name detail} {
 }
 
 proc finish {} {
-  global passed failed
+  global passed failed only
+  foreach name $only {
+    if {![dict exists $::judged $name]} {
+      puts "FAIL $name: no such check"
+      incr failed
+    }
+  }
   puts "$passed passed, $failed failed"
   exit [expr {$failed > 0}]
 }
@@ -26,9 +41,9 @@ proc um {value} {
   expr {$value / 1000.0}
 }
 
-foreach stage {floorplan place} {
-  if {![file exists $build/$stage.odb]} {
-    result 0 files "$build/$stage.odb is missing"
+foreach path [list $build/floorplan.odb $database] {
+  if {![file exists $path]} {
+    result 0 files "$path is missing"
     finish
   }
 }
@@ -95,7 +110,7 @@ proc macros {block master_pattern} {
 }
 
 set floorplan [block_of $build/floorplan.odb]
-set block [block_of $build/place.odb]
+set block [block_of $database]
 set die [$block getDieArea]
 
 # utilization, both ways
