@@ -13,9 +13,15 @@ module tc_beat_split (
     beats = '0;
     for (int lane = 0; lane < 4; lane++) begin
       if (lanes[lane]) begin
-        beats[10 * position[1] + position[0]] = 1'b1;
-        beats[10 * position[1] + 2 + 2 * position[0] +: 2] = 2'(lane);
-        beats[10 * position[1] + 6 + 2 * position[0] +: 2] = words[2 * lane +: 2];
+        // fields are written at constant indices: Yosys turns a variable part-select into a shifter with a
+        // negative offset, which Verilator reads as offset zero when it simulates the Yosys output
+        for (int place = 0; place < 4; place++) begin
+          if (position == 2'(place)) begin
+            beats[10 * (place / 2) + place % 2] = 1'b1;
+            beats[10 * (place / 2) + 2 + 2 * (place % 2) +: 2] = 2'(lane);
+            beats[10 * (place / 2) + 6 + 2 * (place % 2) +: 2] = words[2 * lane +: 2];
+          end
+        end
         position = position + 2'd1;
       end
     end

@@ -380,8 +380,14 @@ module tc_miss_table
     lane_fields = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (ready_lanes[lane]) begin
-        lane_fields[6 * position[1] + position[0]] = 1'b1;
-        lane_fields[6 * position[1] + 2 + 2 * position[0] +: 2] = 2'(lane);
+        // fields are written at constant indices: Yosys turns a variable part-select into a shifter with a
+        // negative offset, which Verilator reads as offset zero when it simulates the Yosys output
+        for (int place = 0; place < 4; place++) begin
+          if (position == 2'(place)) begin
+            lane_fields[6 * (place / 2) + place % 2] = 1'b1;
+            lane_fields[6 * (place / 2) + 2 + 2 * (place % 2) +: 2] = 2'(lane);
+          end
+        end
         position = position + 2'd1;
       end
     end
