@@ -55,12 +55,21 @@ set_output_delay {*}$fabric -max 1250 [get_ports -filter "direction == output" a
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # test ports
-# They carry nothing at the functional period. A third of the cycle leaves room for the scan wires
-# that run from the west edge to the far slices without a register.
-set_input_delay {*}$core -max 300 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 300 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# scan_in and scan_out carry data only while the tester shifts, at the 10 ns shift period with the
+# 3.0 ns budget of every shift port. Here scan_en is low, so nothing reads scan_in and scan_out
+# shows a functional flop that no one samples. Their paths get 11 core cycles (9,999 ps), the
+# shift period, and keep the hold check at the launching edge. The hold count is in cycles of the
+# chain flop's clock, because the fab_clk chain's ports are timed from clk.
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_outputs [get_ports scan_out*]
+set_input_delay {*}$core -max 3000 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 3000 $test_outputs
+set_output_delay {*}$core -min 0 $test_outputs
+set_multicycle_path -setup 11 -from [get_ports scan_in*]
+set_multicycle_path -hold -end 10 -from [get_ports scan_in*]
+set_multicycle_path -setup 11 -to $test_outputs
+set_multicycle_path -hold 10 -to $test_outputs
 
 # resets
 # rst_n and fab_rst_n assert asynchronously and are released through tc_reset_sync. They are bounded

@@ -50,18 +50,33 @@ set_output_delay {*}$fabric -max 1250 [get_ports -filter "direction == output" a
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # test ports
-# They carry nothing at the functional period. A third of the cycle leaves room for the scan wires
-# that run from the west edge to the far slices without a register.
-set_input_delay {*}$core -max 300 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 300 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# scan_in and scan_out carry data only while the tester shifts, and scan_en and test_mode change
+# only between shifts. The tester works at the 10 ns shift period with the 3.0 ns budget of every
+# shift port, so their paths get 11 core cycles (9,999 ps) here and keep the hold check at the
+# launching edge. The hold count is in cycles of the chain flop's clock, because the fab_clk
+# chain's ports are timed from clk. The chain paths between scan flops stay at the core period.
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_outputs [get_ports scan_out*]
+set_input_delay {*}$core -max 3000 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 3000 $test_outputs
+set_output_delay {*}$core -min 0 $test_outputs
+set_multicycle_path -setup 11 -from $test_inputs
+set_multicycle_path -hold -end 10 -from $test_inputs
+set_multicycle_path -setup 11 -to $test_outputs
+set_multicycle_path -hold 10 -to $test_outputs
 
 # resets
-# rst_n and fab_rst_n assert asynchronously and are released through tc_reset_sync. They are bounded
-# by one core period to the synchronizers' clear pins, without a hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}]
-set_false_path -hold -from [get_ports {rst_n fab_rst_n}]
+# rst_n and fab_rst_n assert asynchronously at the clear pins of the tc_reset_sync flops, which
+# get one core period, without a hold check.
+set reset_ports [get_ports {rst_n fab_rst_n}]
+set reset_clears [get_pins {u_reset_sync/stage*/RESETN u_ahb_regs/u_*_reset_sync/stage*/RESETN}]
+set_max_delay 909 -ignore_clock_latency -from $reset_ports -to $reset_clears
+# Their only other paths run through the test-mode bypass of tc_reset_sync into the synchronous
+# resets of every flop. There the tester drives them like the other shift inputs, 3.0 ns into
+# the 10 ns period, so these paths are bounded at 7 ns.
+set_max_delay 7000 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
 
 # command crossing, fab_clk to clk
 # cmd_req is synchronized in tc_bist_ctrl and cmd_code is held while it is high, so the paths are
@@ -76,7 +91,8 @@ set_max_delay 909 -ignore_clock_latency -from [get_cells {u_bist_ctrl/cmd_ack* u
 set_false_path -hold -from [get_cells {u_bist_ctrl/cmd_ack* u_bist_ctrl/core_busy* u_bist_ctrl/bist_done* u_bist_ctrl/bist_result* fill_error*}] -to [get_clocks fab_clk]
 
 # kit memory paths
-# Paths into and out of the slot arrays close 40 ps inside the period, the specification's margin
-# for abstract SRAM models. set_max_delay drops the clock uncertainty, so the bound is 909 - 27 - 40.
-set_max_delay 842 -from [get_pins u_slot*/u_macro/rclk]
-set_max_delay 842 -to [get_pins u_slot*/u_macro/*_in*]
+# Paths into and out of the slot arrays close 40 ps inside the common target, the specification's
+# margin for abstract SRAM models. set_max_delay keeps the 27 ps setup uncertainty, so the bound
+# is 909 - 40 = 869 ps and the path's required time 842 ps less the pin's setup.
+set_max_delay 869 -from [get_pins u_slot*/u_macro/rclk]
+set_max_delay 869 -to [get_pins u_slot*/u_macro/*_in*]

@@ -10,20 +10,20 @@ synth = "build/tc_top/synth.v"
 odb = "$odb"
 gds = "build/tc_top/final.gds"
 
-# test ports at the functional period, where they carry nothing; a third of the cycle leaves room
-# for the scan wires that run from the west edge to the far slices without a register
+# test ports in functional operation and BIST, where scan_en and test_mode are low; the tester
+# drives and samples them only while it shifts, with the shift mode's 3.0 ns
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 # clocks and asynchronous resets
@@ -111,6 +111,22 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 [power]
 mode = "func"
 workload = "test=workload"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "tc_bist_ctrl"
+text = ["end else if (req_sync) begin"]
+reason = "tc_ahb_regs raises cmd_req only with exactly one command bit set, so the core never sees a request without one"
+
+[[coverage.exclude]]
+module = "tc_bist_ctrl"
+text = ["default: state_next = IDLE;"]
+reason = "no input leads to an unused state code"
+
+[[coverage.exclude]]
+module = "tc_scoreboard"
+text = ["end else if (refill) begin"]
+reason = "slots_empty includes the staged register, so BIST, the only state that holds the read issue low, never starts with a quad staged"
 
 # macro models
 # Read data turns unknown half a cycle after it is captured, by a delay that Yosys drops, so the

@@ -36,15 +36,18 @@ set core_top [expr {$die_height - $row_height}]
 set core_height [expr {$core_top - $core_bottom}]
 set core_side [expr {4 * $site_width}]
 
-# regions from their flops
-# The units of the west end (AHB registers, BIST control, reset synchronizers) and the east end
-# (L2 port and fill buffer) are told apart by their flops' names, and the rest belong to the
-# center region. Each region gets its share of the top's cell area by flop count, at 55% of its
-# free area (beside the slot arrays in the center region). The plan's 20 um west end and 16 um
-# east end are the least they get, and the channels between neighboring slices are 10 um.
+# regions from their units' cell area
+# Cells are told apart by the unit in their names: the west end takes the AHB registers, the BIST
+# control and the reset synchronizers, the east end the L2 port with its fill buffer, and the
+# center region the rest. The slot-array BIST engine drives the arrays' pins and the fill register
+# stage (fl_data, fl_entry) feeds all four slices, so both are counted in the center region.
+# Scan flops are already swapped in. Each region holds its cells at 55% of its free area (beside
+# the slot arrays in the center region), with the plan's 20 um west end and 16 um east end as the
+# least. The channels between neighboring slices are 10 um.
 set density 0.55
 set channel 10.0
 set slot_channel 12.96
+set cells {west 0.0 center 0.0 east 0.0}
 set flops {west 0 center 0 east 0}
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -52,23 +55,20 @@ foreach inst [$block getInsts] {
   if {![$master isCore]} {
     continue
   }
-  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-  if {![string match SDFH* [$master getName]]} {
-    continue
-  }
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   set name [$inst getName]
-  if {[regexp {(^|[./])u_(ahb|bist_ctrl|reset|rst|core_reset|fab_reset)} $name]} {
-    dict incr flops west
-  } elseif {[regexp {(^|[./])u_l2} $name]} {
-    dict incr flops east
+  if {[regexp {^u_(ahb_regs|bist_ctrl|reset_sync)/} $name]} {
+    set region west
+  } elseif {[regexp {^u_l2_port/} $name] && ![regexp {^u_l2_port/fl_(data|entry)} $name]} {
+    set region east
   } else {
-    dict incr flops center
+    set region center
   }
-}
-set flop_total [expr {[dict get $flops west] + [dict get $flops center] + [dict get $flops east]}]
-set cells {}
-foreach region {west center east} {
-  dict set cells $region [expr {$cell_area * [dict get $flops $region] / $flop_total}]
+  dict set cells $region [expr {[dict get $cells $region] + $area}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match SDFH* [$master getName]]} {
+    dict incr flops $region
+  }
 }
 set slot_blocked [expr {4 * (2 * $slot_width + $slot_channel + 2 * $halo) * ($slot_height + 2 * $halo)}]
 set west_end [expr {max(20.0, ceil([dict get $cells west] / $density / $core_height / 0.432) * 0.432)}]
