@@ -86,11 +86,57 @@ synchronously from it, so its 492 ps share holds the buffer tree that reaches al
 The scan ports have no register in the top, but they carry nothing at the functional period
 and are timed there only so that no path is left without a bound.
 
+Clock arrival
+-------------
+
+The slice's constraints read the mean arrival from the built tree, so every port delay moves
+with the tree. The registers at the ports must therefore lie close to that mean at both corners,
+within the sign-off bound for ASAP7 blocks (5% of the period or 30 ps). The slice's clock is one
+balanced tree for all 5,034 flops. Each bank's and tag array's clock gate hangs one level above
+the leaf net of its nearest register, so that the memories are clocked with the registers and not
+on a tree of their own.
+
 Scan shift
 ----------
 
 In shift mode the top gives every port 3.0 ns of the 10 ns period. The longest top wire to a
 slice pin (650 um) adds under 0.4 ns, so every slice port has 3.5 ns in shift mode.
+
+Top budgets
+-----------
+
+The top's own ports keep the specification's budgets in every mode, counted from the mean clock
+arrival at the registers. The test ports, the resets and the slot arrays need budgets of their
+own in the functional and BIST modes and in the flow's constraints, which time every mode at once
+with ``scan_en``, ``test_mode`` and the BIST select left free.
+
+======================================== ====================================================
+paths                                    bound
+======================================== ====================================================
+``scan_in`` to the first chain flop      3.0 ns port budget, 11 cycles, hold at the launch
+last chain flop to ``scan_out``          3.0 ns port budget, 11 cycles, hold at the launch
+``scan_en``, ``test_mode`` (flow only)   3.0 ns port budget, 11 cycles, hold at the launch
+resets to the synchronizer clear pins    909 ps, no hold check
+resets through the bypass (flow only)    7.0 ns, no hold check
+into and out of the slot arrays (flow)   869 ps, which leaves 842 ps less the pin's setup
+======================================== ====================================================
+
+The tester drives and samples the test ports only while it shifts, at the 10 ns shift period
+with 3.0 ns on every port, so their paths get the shift period as 11 core cycles. In the
+functional and BIST modes ``scan_en`` is low, so nothing reads ``scan_in``, and ``scan_out`` shows
+a functional flop that nothing samples. Their own 3.0 ns budget there keeps the port delays equal
+to the shift mode's. The ``fab_clk`` chain's ports are timed from ``clk`` too, so each hold count
+is taken in cycles of the chain flop's clock.
+
+In the functional and BIST modes ``test_mode`` is held low, so ``rst_n`` reaches only the
+synchronizers' clear pins. The flow's constraints leave ``test_mode`` free, and there the resets
+also reach every flop's synchronous reset through the bypass in ``tc_reset_sync``. Those paths
+carry the reset only in test mode, where the tester drives it 3.0 ns into the 10 ns period, and
+they are bounded at 7.0 ns. The crossing of the reset itself keeps its one core period.
+
+A maximum delay keeps the clock uncertainty, so the slot-array bound of 909 - 40 = 869 ps leaves
+exactly the specification's 40 ps of macro margin beyond the common target of 882 ps. A bound of
+842 ps would have asked for 67 ps.
 
 Use
 ---
