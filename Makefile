@@ -12,7 +12,7 @@ LEVELS := tc_slice tc_top
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 .PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top cts-slice cts-top \
-        route-slice route-top final-slice final-top views-slice views-top bench model ci signoff early-slice \
+        abstract-slice route-slice route-top final-slice final-top views-slice views-top bench model ci signoff early-slice \
         early-top clean FORCE
 FORCE:
 
@@ -57,18 +57,25 @@ synth-top: $(BUILD)/tc_top/synth.v
 
 # physical design
 # The project's own stages, one openroad session each: IN is the stage before, OUT its database.
-# The top reads the slice's abstract and timing view.
-SLICE_VIEWS := $(BUILD)/tc_slice/tc_slice.lef $(BUILD)/tc_slice/tc_slice_slow.lib
+# The top reads the slice's abstract and timing view, the final ones unless SLICE_VIEWS names
+# others (the early abstract of the placed slice, say). A level's stamp hashes the generic stage
+# scripts and its own, so that work on one level leaves the other's stages standing.
+SLICE_FINAL_VIEWS := $(BUILD)/tc_slice/tc_slice.lef $(BUILD)/tc_slice/tc_slice_slow.lib \
+                     $(BUILD)/tc_slice/tc_slice_fast.lib
+SLICE_EARLY_VIEWS := $(BUILD)/tc_slice/early/tc_slice_slow.lef $(BUILD)/tc_slice/early/tc_slice_slow.lib
+SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
+other_level = $(if $(filter tc_top,$(1)),tc_slice,tc_top)
+stage_scripts = $(filter-out flow/pnr/$(call other_level,$(1))_%,$(wildcard flow/pnr/*.tcl))
 
 define pnr_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2) FORCE
-	$$(call stamp,$$(BUILD)/$$*/$(2) flow/pnr/*.tcl constraints/$$*.flow.sdc \
+	$$(call stamp,$$(BUILD)/$$*/$(2) $$(call stage_scripts,$$*) constraints/$$*.flow.sdc \
 	  $$(if $$(filter tc_top,$$*),$$(SLICE_VIEWS)),$$(TOOLS))
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
 	@test -f flow/pnr/$(1).tcl || { echo "flow/pnr/$(1).tcl is missing"; exit 1; }
 	LEVEL=$$* IN=$$(BUILD)/$$*/$(2) OUT=$$@ SDC=constraints/$$*.flow.sdc \
-	  SLICE_LEF=$(BUILD)/tc_slice/tc_slice.lef SLICE_LIB=$(BUILD)/tc_slice/tc_slice_slow.lib \
+	  SLICE_LEF=$$(word 1,$$(SLICE_VIEWS)) SLICE_LIB=$$(word 2,$$(SLICE_VIEWS)) \
 	  openroad -no_init -threads $$(THREADS) -exit flow/pnr/$(1).tcl > $$(BUILD)/$$*/$(1).log 2>&1 \
 	  || { tail -n 30 $$(BUILD)/$$*/$(1).log; exit 1; }
 endef
@@ -92,18 +99,36 @@ final-slice: $(BUILD)/tc_slice/final.odb
 final-top: $(BUILD)/tc_top/final.odb
 
 # hand-off views
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, written from the final database.
+# GDS, netlist and SPEF come from the final stage. Abstract, Liberty for each corner, netlist and
+# SDC are written here, one openroad session a corner, because with both corners loaded the fast
+# view takes the slow clock-to-output.
+VIEW_CORNERS := slow fast
+
 $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb FORCE
-	$(call stamp,$(BUILD)/$*/final.odb flow/pnr/views.tcl constraints/$*.func.sdc,$(TOOLS))
+	$(call stamp,$(BUILD)/$*/final.odb flow/pnr/views.tcl flow/pnr/libraries.tcl constraints/$*.flow.sdc,$(TOOLS))
 
 $(BUILD)/%/views.done: $(BUILD)/%/views.stamp
 	@test -f flow/pnr/views.tcl || { echo "flow/pnr/views.tcl is missing"; exit 1; }
-	LEVEL=$* IN=$(BUILD)/$*/final.odb OUT=$(BUILD)/$* SDC=constraints/$*.func.sdc \
-	  openroad -no_init -threads $(THREADS) -exit flow/pnr/views.tcl > $(BUILD)/$*/views.log 2>&1 \
-	  || { tail -n 30 $(BUILD)/$*/views.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$* IN=$(BUILD)/$*/final.odb OUT=$(BUILD)/$* SDC=constraints/$*.flow.sdc TIMING_CORNER=$$corner \
+	    openroad -no_init -threads $(THREADS) -exit flow/pnr/views.tcl > $(BUILD)/$*/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/$*/views_$$corner.log; exit 1; }; \
+	done
 	touch $@
 
-$(SLICE_VIEWS): $(BUILD)/tc_slice/views.done
+$(SLICE_FINAL_VIEWS): $(BUILD)/tc_slice/views.done
+
+# early slice views, from the placed slice with a trial clock tree
+$(BUILD)/tc_slice/early.stamp: $(BUILD)/tc_slice/place.odb FORCE
+	$(call stamp,$(BUILD)/tc_slice/place.odb flow/pnr/abstract.tcl flow/pnr/libraries.tcl constraints/tc_slice.flow.sdc,$(TOOLS))
+
+$(SLICE_EARLY_VIEWS) &: $(BUILD)/tc_slice/early.stamp
+	LEVEL=tc_slice IN=$(BUILD)/tc_slice/place.odb OUT=$(BUILD)/tc_slice/early/tc_slice_slow \
+	  SDC=constraints/tc_slice.flow.sdc TIMING_CORNER=slow \
+	  openroad -no_init -threads $(THREADS) -exit flow/pnr/abstract.tcl > $(BUILD)/tc_slice/early.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/tc_slice/early.log; exit 1; }
+
+abstract-slice: $(SLICE_EARLY_VIEWS)
 views-slice: $(BUILD)/tc_slice/views.done
 views-top: $(BUILD)/tc_top/views.done
 
@@ -138,3 +163,6 @@ signoff: $(BUILD)/tc_slice/views.done $(BUILD)/tc_top/views.done
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth checks $(LEVELS))
+
+# the project's own checks and simulations, one file each
+include $(sort $(wildcard mk/*.mk))

@@ -63,5 +63,7 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # kit memory paths
 # Paths into and out of the banks and tag arrays close 40 ps inside the period, the specification's margin
 # for abstract SRAM models. set_max_delay drops the clock uncertainty, so the bound is 909 - 27 - 40.
-set_max_delay 842 -from [get_pins {u_bank*/u_macro/clk u_tag*/u_macro/rclk}]
-set_max_delay 842 -to [get_pins {u_bank*/u_macro/*_in* u_tag*/u_macro/*_in*}]
+# It counts without clock latency: a tag read that ends at a clock gate's enable has no capture
+# clock, so with latency it carried the whole launch latency (about 490 ps) against the bound.
+set_max_delay 842 -ignore_clock_latency -from [get_pins {u_bank*/u_macro/clk u_tag*/u_macro/rclk}]
+set_max_delay 842 -ignore_clock_latency -to [get_pins {u_bank*/u_macro/*_in* u_tag*/u_macro/*_in*}]

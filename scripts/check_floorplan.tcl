@@ -217,7 +217,7 @@ proc pin_edge_faces_rows {block inst} {
 }
 
 if {$level eq "tc_slice"} {
-  set expected {u_bank0 R180 u_bank1 MX u_bank2 R180 u_bank3 MX u_tag0 MY u_tag1 MY}
+  set expected {u_bank0 R180 u_bank1 R180 u_bank2 MX u_bank3 MX u_tag0 MY u_tag1 MY}
   set memories [concat [macros $block fakeram_256x128] [macros $block fakeregfile_64x64]]
 } else {
   set expected {u_slice0 R0 u_slice1 R0 u_slice2 MY u_slice3 MY}

@@ -3,19 +3,40 @@ set level $::env(LEVEL)
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
 
+# level settings
+# Slices route M1 to M5, the top adds M6 and M7. A slice packs its logic 25 points over its
+# utilization. Spread thinner, unrelated logic fills the bank columns and stretches the north
+# strip's paths (-224 against -199 ps, no overflow either way). Without the site of padding on
+# each side, global routing overflowed half as much again (9,837 against 6,602 gcell edges). The
+# top, whose buses crowd M6 and M7 over the slices, keeps 10 points. At the top, repair_design
+# drops long-wire buffers over the slices, where there are no rows, so they may move up to 100 um
+# (61 um seen) to the nearest channel or region.
+set top_layer [expr {$level eq "tc_slice" ? "M5" : "M7"}]
+set spread [expr {$level eq "tc_slice" ? 0.25 : 0.10}]
+set padding 1
+set displacement [expr {$level eq "tc_top" ? {100 20} : {27 27}}]
+# M4 and M5 stayed under a third used while M2 and M3 overflowed, so the upper layers are derated
+# less to draw the long wires up.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set setup_margin 60
+
 read_db $::env(IN)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+hook read
 
 # scan flops stay sizable, so only the platform's other exclusions hold
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
 
-# routing layers: slices own M1 to M5, the top adds M6 and M7
-set top_layer [expr {$level eq "tc_slice" ? "M5" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+  if {$layer eq $top_layer} {
+    break
+  }
+}
 
 # free area, for the density and the report
 proc free_area {} {
@@ -42,24 +63,39 @@ proc cell_area {} {
 }
 
 # global placement
-# A slice packs its logic 25 points over its utilization. Spread thinner, unrelated logic fills
-# the bank columns and stretches the north strip's paths (-224 against -199 ps, no overflow
-# either way). The top, whose buses crowd M6 and M7 over the slices, keeps 10 points.
 remove_buffers
 buffer_ports
-set spread [expr {$level eq "tc_slice" ? 0.25 : 0.10}]
 set density [expr {min(0.90, [cell_area] / [free_area] + $spread)}]
-global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+hook pre_global_place
+global_placement -timing_driven -routability_driven -density $density -pad_left $padding \
+  -pad_right $padding
+hook post_global_place
 
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/fanout_split.tcl
 
-# electrical and setup repair, then legal placement
+# electrical and setup repair
+# The margin covers the detours that global routing adds to the placement estimate.
 estimate_parasitics -placement
+hook pre_repair
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 100
-detailed_placement
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
+  -repair_tns 100
+hook post_repair
+
+# legal placement
+hook pre_detail_place
+if {[catch {detailed_placement -max_displacement $displacement} message]} {
+  write_db [file rootname $::env(OUT)]_failed.odb
+  error $message
+}
 optimize_mirroring
 check_placement -verbose
+hook post_detail_place
+
+# supplies of cells added by repair and stitching
+global_connect
+write_db $::env(OUT)
 
 # timing at the slow corner
 estimate_parasitics -placement
@@ -167,11 +203,6 @@ puts $summary [format "instances %d, standard cells %d, SLVT %.1f%%, LVT %.1f%%,
   [expr {100.0 * [dict get $flavors R] / $counted}]]
 close $summary
 puts [exec cat $reports/place_summary.rpt]
-
-# supplies of cells added by repair and stitching
-global_connect
-
-write_db $::env(OUT)
 
 # layout picture
 if {![info exists ::env(QT_QPA_PLATFORM)]} {

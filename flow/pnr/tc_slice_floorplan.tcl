@@ -76,22 +76,26 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" \
 source $platform/openRoad/make_tracks.tcl
 
 # data banks
-# Banks face each other in pairs across a shared logic column (0 with 1, 2 with 3), so every
-# column is wide enough for taps. Their backs meet in the middle and at the slice edges. The
-# banks stand upside down: read data then leaves at their north end, next to the lane
-# multiplexer in the north strip, and write data enters at their south end, next to the fill
-# pins. Only address and controls run the length of a column. Upside down, the pins meet the
-# M4 tracks when the bank stands 0.024 um off the track pitch.
+# Banks face each other in pairs across a shared logic column, so every column is wide enough for
+# taps. Their backs meet in the middle and at the slice edges. Banks 0 and 2 share the west column
+# and banks 1 and 3 the east one, because the synthesized lane multiplexer first pairs the banks
+# that differ in the high select bit (an AO21 of banks 2 and 0, another of banks 3 and 1, then an
+# OA222). With 0 and 1 paired instead, both first-level inputs of every bit crossed between the
+# columns, 512 read wires against 256 now. The banks stand upside down: read data then leaves at
+# their north end, next to the lane multiplexer in the north strip, and write data enters at
+# their south end, next to the fill pins. Only address and controls run the length of a column.
+# Upside down, the pins meet the M4 tracks when the bank stands 0.024 um off the track pitch.
 set bank_x [list \
   $halo \
   [expr {$halo + $bank_width + $column}] \
   [expr {$die_width - $halo - 2 * $bank_width - $column}] \
   [expr {$die_width - $halo - $bank_width}]]
 set bank_orient {R180 MX R180 MX}
-foreach index {0 1 2 3} {
-  set inst [dict get $banks $index]
-  place_macro -macro_name [$inst getName] -orientation [lindex $bank_orient $index] -exact \
-    -location "[snap [lindex $bank_x $index] 0.001] $bank_y"
+set bank_order {0 2 1 3}
+foreach position {0 1 2 3} {
+  set inst [dict get $banks [lindex $bank_order $position]]
+  place_macro -macro_name [$inst getName] -orientation [lindex $bank_orient $position] -exact \
+    -location "[snap [lindex $bank_x $position] 0.001] $bank_y"
   $inst setPlacementStatus FIRM
 }
 
@@ -100,8 +104,10 @@ foreach index {0 1 2 3} {
 # one column with inputs from the other pair's bank detours through the north strip and
 # overflows the router. Every gate between a bank's read data and the next flop is therefore
 # fenced into a band along the bottom of the north strip, where the four banks' words meet. The
-# band holds those gates at 40% (each is padded by a site on both sides) and nothing else. The
-# fence itself is drawn after the grid (tc_slice_fences.tcl).
+# placer keeps every other cell out of the band. It is sized for 25% of the gates' synthesized
+# area, because padding, sizing and the buffers that placement adds on their nets filled a band
+# sized for 40% to 95%, and its wires then overflowed. The fence itself is drawn after the grid
+# (tc_slice_fences.tcl).
 set members {}
 set frontier {}
 dict for {index bank} $banks {
@@ -137,21 +143,23 @@ dict for {inst flag} $members {
     set read_area [expr {$read_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
 }
-set band_low [expr {ceil(($bank_top - $core_bottom) / $row_height) * $row_height + $core_bottom}]
-set band_rows [expr {max(4, int(ceil($read_area / 0.40 / ($die_width - 2 * $core_side) / $row_height)))}]
-set band_high [expr {$band_low + $band_rows * $row_height}]
-puts [format "floorplan: %d read-path gates (%.0f um2) for %d rows from %.2f um" \
-  [dict size $members] $read_area $band_rows $band_low]
-
-# tag arrays: stacked at the west end of the north strip, above the read band, pins east
-# Nothing lies west of them, so no wire has to cross a tag array, and the tag pipeline, miss
-# table and counters spread east of them toward the lookup pins.
 set tag_x $halo
+set band_low [expr {ceil(($bank_top - $core_bottom) / $row_height) * $row_height + $core_bottom}]
+set band_west [snap [expr {$tag_x + $tag_width + $halo}] $site_width]
+set band_rows [expr {max(4, int(ceil($read_area / 0.25 / ($die_width - $band_west - $core_side) / $row_height)))}]
+set band_high [expr {$band_low + $band_rows * $row_height}]
+puts [format "floorplan: %d read-path gates (%.0f um2) for %d rows from %.2f um, east of %.2f um" \
+  [dict size $members] $read_area $band_rows $band_low $band_west]
+
+# tag arrays: stacked at the west end of the north strip, beside the read band, pins east
+# Nothing lies west of them, so no wire has to cross a tag array, and the tag pipeline, miss
+# table and counters spread east of them toward the lookup pins. The read band stops at their
+# east halo, so the stack starts right above bank 0's halo.
 set tag_y [list \
-  [expr {ceil(($band_high + 2 * $halo + $tag_height) / 0.048) * 0.048}] \
-  [expr {ceil(($band_high + $halo) / 0.048) * 0.048}]]
+  [expr {ceil(($bank_top + 3 * $halo + $tag_height) / 0.048) * 0.048}] \
+  [expr {ceil(($bank_top + $halo) / 0.048) * 0.048}]]
 if {[lindex $tag_y 0] + $tag_height + $halo > $core_top} {
-  error "floorplan: the tag arrays do not fit above the read band"
+  error "floorplan: the tag arrays do not fit in the north strip"
 }
 foreach index {0 1} {
   set inst [dict get $tags $index]
