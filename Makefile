@@ -58,18 +58,20 @@ synth-top: $(BUILD)/tc_top/synth.v
 # physical design
 # The project's own stages, one openroad session each: IN is the stage before, OUT its database.
 # The top reads the slice's abstract and timing view, the final ones unless SLICE_VIEWS names
-# others (the early abstract of the placed slice, say). A level's stamp hashes the generic stage
-# scripts and its own, so that work on one level leaves the other's stages standing.
+# others (the early abstract of the placed slice, say). A stage's stamp hashes the scripts that
+# the stage sources, so that an edit to a later stage leaves the earlier ones standing.
 SLICE_FINAL_VIEWS := $(BUILD)/tc_slice/tc_slice.lef $(BUILD)/tc_slice/tc_slice_slow.lib \
                      $(BUILD)/tc_slice/tc_slice_fast.lib
 SLICE_EARLY_VIEWS := $(BUILD)/tc_slice/early/tc_slice_slow.lef $(BUILD)/tc_slice/early/tc_slice_slow.lib
 SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
-other_level = $(if $(filter tc_top,$(1)),tc_slice,tc_top)
-stage_scripts = $(filter-out flow/pnr/$(call other_level,$(1))_%,$(wildcard flow/pnr/*.tcl))
+stage_extra_floorplan := scan_insert.tcl pin_slots.tcl %_floorplan.tcl %_grid.tcl %_pins.tcl %_fences.tcl
+stage_extra_place := scan_stitch.tcl fanout_split.tcl
+stage_scripts = $(wildcard $(addprefix flow/pnr/,$(2).tcl libraries.tcl $(subst %,$(1),$(stage_extra_$(2))) \
+                  $(1)_hooks.tcl))
 
 define pnr_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2) FORCE
-	$$(call stamp,$$(BUILD)/$$*/$(2) $$(call stage_scripts,$$*) constraints/$$*.flow.sdc \
+	$$(call stamp,$$(BUILD)/$$*/$(2) $$(call stage_scripts,$$*,$(1)) constraints/$$*.flow.sdc \
 	  $$(if $$(filter tc_top,$$*),$$(SLICE_VIEWS)),$$(TOOLS))
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
@@ -155,10 +157,10 @@ ci:
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: $(BUILD)/tc_slice/views.done $(BUILD)/tc_top/views.done
 	status=0; \
-	tclsh scripts/netlist_cells.tcl $(BUILD)/tc_slice/final.v || status=1; \
-	tclsh scripts/netlist_cells.tcl $(BUILD)/tc_top/final.v || status=1; \
 	signoff run -j $(THREADS) signoff/tc_slice.toml || status=1; \
 	signoff run -j $(THREADS) signoff/tc_top.toml || status=1; \
+	$(MAKE) --no-print-directory targets TARGET_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory netlist-sims || status=1; \
 	exit $$status
 
 clean:
