@@ -846,16 +846,22 @@ logic out of them, so that only repeaters of the wires over the slices are legal
 Slice
 ~~~~~
 
-A slice is 112 x 128 um. The four banks stand in one row along the south edge (4 x 16.72 =
-66.9 um), with an 11 um logic column beside each bank's pin edge. The tag arrays, queues, tag
-pipeline, miss table and counters fill the 40 um north strip above the banks. The banks block M1
-to M4, so east-west traffic inside the slice runs in the north strip. The fill pins lie on the
-south edge on M5 under the top's fill bus, bank b's 128 bits beside bank b's column. Lookup,
-return, miss and control pins lie on the center-facing edge on M4.
+A slice is 111.456 x 150.12 um. Its height follows from the block's 4.5 to 1 outline, and its
+width from the 54% starting utilization on the synthesized netlist. The four banks stand in one
+row along the south edge in the order 0, 2, 1, 3 from west to east, so that each pair that shares
+a return lane faces one 20.1 um logic column: banks 0 and 2 face the west column and banks 1 and 3
+the east column (banks 0 and 1 are placed R180, banks 2 and 3 MX). The tag arrays stand at the
+west end of the north strip, which runs from 86.4 um to the north edge. The banks block M1 to M4,
+so east-west traffic inside the slice runs in the north strip. The bank read data and the lane
+multiplexer are fenced into a band of 20 rows along the bottom of the north strip, east of the tag
+arrays, where the four banks' words meet. The fill pins lie on the south edge on M5 under the
+top's fill bus, each bank's 128 bits beside its column. Lookup, return, miss and control pins
+lie on the center-facing edge on M4.
 
 Starting utilization is the standard-cell area after synthesis (with taps and scan flops) over
-the core area left free by macros and their 1 um halos. The floorplan scripts also print the
-tools' figure, which counts the macros.
+the core area left free by macros and their 1.08 um halos. The floorplan scripts also print the
+tools' figure, which counts the macros. The figures below come from the floorplan stage of the
+slice's synthesized netlist (38,926 cells, 5,034 flops).
 
 .. list-table::
    :header-rows: 1
@@ -863,22 +869,20 @@ tools' figure, which counts the macros.
 
    * - item
      - um2
-   * - core, 112 x 128
-     - 14,336
-   * - four banks with halos, 4 x 18.72 x 86.0
-     - 6,440
-   * - two tag arrays with halos, 2 x 10.36 x 30.0
-     - 622
-   * - free area
-     - 7,274
-   * - cells at 54%
-     - 3,928
-   * - of which 7,000 scan flops at 0.36
-     - 2,520
-   * - left for 19,000 other cells (0.074 each on average)
-     - 1,408
-   * - tools' figure, (3,928 + 6,086 of macros) / 14,336
-     - 70%
+   * - core, 111.02 x 149.58
+     - 16,607
+   * - four banks and two tag arrays with halos
+     - 7,135
+   * - row area left free
+     - 9,509
+   * - cells after synthesis, with scan flops
+     - 5,043
+   * - taps
+     - 65
+   * - starting utilization, (5,043 + 65) / 9,509
+     - 53.7%
+   * - tools' figure, (5,108 + 6,086 of macros) / 16,607
+     - 67.4%
 
 Center region
 ~~~~~~~~~~~~~
