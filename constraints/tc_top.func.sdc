@@ -56,8 +56,9 @@ set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_
 
 # test ports
 # scan_in and scan_out carry data only while the tester shifts, at the 10 ns shift period with the
-# 3.0 ns budget of every shift port. Here scan_en is low, so nothing reads scan_in and scan_out
-# shows a functional flop that no one samples. Their paths get 11 core cycles (9,999 ps), the
+# 3.0 ns budget of every shift port. Here scan_en is low (the testbench fails any functional run
+# in which it rises), so nothing reads scan_in and scan_out shows a functional flop that no one
+# samples. Their paths get 11 core cycles (9,999 ps), the
 # shift period, and keep the hold check at the launching edge. The hold count is in cycles of the
 # chain flop's clock, because the fab_clk chain's ports are timed from clk.
 set test_inputs [get_ports {scan_en test_mode scan_in*}]

@@ -95,7 +95,8 @@ memory changes, the cache is invalidated first.
 ``ret_ready`` may stay low for any time. The block then holds the offered quad, keeps every
 other complete wave in its slots and goes on taking requests while slots remain. Nothing is
 dropped. ``ret_valid`` is low while ``rst_n`` is low (a quad offered when the reset falls is
-withdrawn) and while a BIST runs.
+withdrawn) and while a BIST runs. While ``ret_valid`` is low the other return outputs have no
+defined value, including after a reset.
 
 The hit latency on an idle block, measured from the transfer of a wave's last quad to the wave's
 first ``ret_valid``, is given in the specification (section Hit pipeline).

@@ -252,16 +252,16 @@ Counterexamples
 ~~~~~~~~~~~~~~~
 
 Each counterexample was found with the rule in question removed or
-weakened. Cases 1 to 14 and 17 are bench cases in the run named. Cases 15
-and 16 are not in the bench yet, and the RTL assertion named checks their
-condition in every bench run. Lines A to E are lines of slice 0 set 0
-(line addresses ``0x00_0000_0000``, ``0x00_0000_0100``,
-``0x00_0000_0200``, ``0x00_0000_0300`` and ``0x00_0000_0400``) unless
-stated. The latency from ``l2_fill_valid`` to F is set by the RTL, so a
-case that aligns a quad with a fill is run once for each offset d from -4
-to +16 cycles between the quad's acceptance and the fill's
-``l2_fill_valid``. Every case checks every texel, that all 128 slots are
-free at its end, and that each line is requested from L2 once per miss.
+weakened. Every case is a bench case in the run named. For cases 15 to 17
+the RTL assertion named also checks the condition in every bench run.
+Lines A to E are lines of slice 0 set 0 (line addresses
+``0x00_0000_0000``, ``0x00_0000_0100``, ``0x00_0000_0200``,
+``0x00_0000_0300`` and ``0x00_0000_0400``) unless stated. The latency from
+``l2_fill_valid`` to F is set by the RTL, so a case that aligns a quad
+with a fill is run once for each offset d from -4 to +16 cycles between
+the quad's acceptance and the fill's ``l2_fill_valid``. Every case checks
+every texel, that all 128 slots are free at its end, and that each line is
+requested from L2 once per miss.
 
 .. list-table::
    :header-rows: 1
@@ -365,24 +365,24 @@ free at its end, and that each line is requested from L2 once per miss.
        joins in V, the next lookup of A is compared in V+1 and accepted,
        and A's counter passes its maximum.
      - Outcomes in cycle 4, held increment
-     - replay (to be added): fourteen 1-lane quads on a cold A back to
-       back with A's fill held, a fifteenth at each offset d from A's fill,
-       and a sixteenth in the next cycle; assertion ``no_wrap_up``.
+     - replay: fourteen 1-lane quads on a cold A back to back with A's
+       fill held, a fifteenth at each offset d from A's fill, and a
+       sixteenth in the next cycle; assertion ``no_wrap_up``.
    * - 16
      - The counters registered in cycle 3 leave out that cycle's changes. A
        lookup of A issued in V+1 misses the join's increment applied in
        that cycle, is accepted in V+2, and A's counter passes its maximum.
      - Line counters, read in cycle 3
-     - replay (to be added): case 15 with the sixteenth quad one and two
-       cycles later; assertion ``compare_counts_current``.
+     - replay: case 15 with the sixteenth quad one and two cycles later;
+       assertion ``compare_counts_current``.
    * - 17
      - The match of cycle 4 leaves out the entry allocated by the lookup
        just before. Two back-to-back misses on A allocate two entries, A is
        requested twice, and a third lookup of A matches both entries.
      - Outcomes in cycle 4, entry allocated in the cycle before
-     - replay: the stimulus of case 8, whose first quads on A are back to
-       back, checking that A is requested once; assertion
-       ``miss_joins_at_once``.
+     - replay: the fourteen quads of case 15, whose first two lookups of A
+       are compared in consecutive cycles, checking that A is requested
+       once; assertion ``miss_joins_at_once``.
 
 Cases 1 to 11 and 15 to 17 come from the slice pipeline model and cases 12
 to 14 from the message model. Cases 15 to 17 were found with the model of

@@ -1031,8 +1031,9 @@ The testbench has these runs, selected by ``+test=NAME``.
        checking the fail bit of that macro alone
    * - resets
      - each reset alone and both together in mid-traffic, at the minimum length, with fills in
-       flight, a miss reusing entry 0 after ``rst_n``, and a request and an AHB access in the
-       first cycle after each reset
+       flight, a miss reusing entry 0 after ``rst_n``, a request and an AHB access in the
+       first cycle after each reset, and ``rst_n`` in the middle of a BIST March (STATUS reads
+       aborted, ``BIST_RESULT`` 0, every line fetched again afterwards)
    * - reset_sweep
      - ``rst_n`` and ``fab_rst_n`` at minimum length from a random state and in every fab cycle of
        a command crossing and of the result capture and publication, with one macro failing
@@ -1046,13 +1047,19 @@ The testbench has these runs, selected by ``+test=NAME``.
        must all stay cached, so the replacement pointer visits every way
    * - races
      - lookups to the victim and to the filled line in every cycle around F, T and V, two-beat
-       reads against a waiting fill
+       reads against a waiting fill, and a fill whose victim is a line with fourteen waiters
+       and a stream of hits behind its valid set
    * - replay
      - full MSHR, waiter store and replay queue, more than 15 lookups on one line, fills returned
-       in order
+       in order, and the waiter-limit sweep of model-checking cases 15 to 17 (fourteen one-lane
+       quads on a cold line, a fifteenth at every offset from 4 cycles before to 16 after
+       ``l2_fill_valid``, a sixteenth 1 to 3 cycles later)
    * - backpressure
      - ``ret_ready`` held low and released at random, a BIST started over three complete waves
        and half a wave
+
+Every run also fails if ``scan_en`` rises, which the scan ports' multicycle paths in the
+functional and BIST constraints rely on.
 
 Model checking
 --------------

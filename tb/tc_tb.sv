@@ -314,6 +314,7 @@ module tc_tb;
   int l2_credit_delay_max = 0;
   int l2_fill_order = FILL_OLDEST;
   bit l2_fill_hold = 1'b0;
+  int l2_fill_budget = 0;
   int l2_fill_gap_permille = 0;
   bit bogus_fill_pending = 1'b0;
   logic [7:0] bogus_fill_id;
@@ -325,6 +326,11 @@ module tc_tb;
   bit expect_fill_error = 1'b0;
   bit single_request_check = 1'b0;
   int requested_lines[logic [39:0]];
+  int line_requests[logic [39:0]];
+
+  // range of fill-to-quad offsets reached by the waiter limit sweep
+  int offset_low = 0;
+  int offset_high = 0;
 
   // core reset tracking
   int l2_tail = 0;
@@ -791,6 +797,11 @@ module tc_tb;
       if (id[5:0] >= MSHR_ENTRIES) begin
         fail($sformatf("l2 request id %h names entry %0d beyond the miss table", id, id[5:0]));
       end
+      if (line_requests.exists(line)) begin
+        line_requests[line]++;
+      end else begin
+        line_requests[line] = 1;
+      end
       l2_out_valid[id] = 1'b1;
       l2_out_line[id] = line;
       l2_out_due[id] = int'(cycle) + l2_latency_min + roll(rng_l2, l2_latency_max - l2_latency_min + 1) - 1;
@@ -843,8 +854,11 @@ module tc_tb;
       l2_fill_id <= bogus_fill_id;
       l2_fill_data <= noise512(rng_l2);
     end else begin
-      if (l2_fill_credits > 0 && !l2_fill_hold && !chance(rng_l2, l2_fill_gap_permille)) begin
+      if (l2_fill_credits > 0 && (!l2_fill_hold || l2_fill_budget > 0) && !chance(rng_l2, l2_fill_gap_permille)) begin
         fill_id = l2_pick_fill();
+      end
+      if (fill_id >= 0 && l2_fill_hold) begin
+        l2_fill_budget--;
       end
       if (fill_id >= 0) begin
         l2_fill_credits--;
@@ -982,6 +996,15 @@ module tc_tb;
       fail("unknown l2_req_data with l2_req_valid");
     end
   endtask
+
+  // scan enable
+  // The functional and BIST constraints time the scan ports over the shift period, which holds
+  // because no scan flop takes scan_in while scan_en stays low in every functional run.
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0) begin
+      fail("scan_en high in functional operation");
+    end
+  end
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -2368,6 +2391,20 @@ module tc_tb;
       reset_timing_checked = 1'b1;
       wait_core_out_of_reset("resets after test mode");
       traffic_burst(200, "traffic after test mode");
+
+      // core reset in the middle of the march, then every slice serves lookups again
+      command(32'h2, response, write_cycle);
+      if (response) begin
+        fail("BIST start before a core reset got an ERROR response");
+      end
+      core_cycles(1500 + roll(rng_test, 1500));
+      random_phase_core();
+      core_reset_pulse(0);
+      wait_core_out_of_reset("core reset during BIST");
+      read_expect(ADDR_STATUS, 32'h4, 32'h7, "STATUS after a core reset during BIST");
+      read_expect(ADDR_RESULT, 32'h0, 32'hffff_ffff, "BIST_RESULT after a core reset during BIST");
+      invalidate_and_check("invalidate after a BIST cut by a core reset");
+      traffic_burst(300, "traffic after a BIST cut by a core reset");
     endtask
 
     // the outcome of a BIST cut by a core reset: published whole or aborted
@@ -2932,6 +2969,12 @@ module tc_tb;
       queue_stream(stream, 1);
       wait_until_drained(5000, "two-beat reads against fills");
 
+      // victims with reads in flight near the counter limit, early in the set's fill order and last
+      loaded_victim(18, 1, 3);
+      loaded_victim(18, 1, 0);
+      loaded_victim(18, 3, 1);
+      loaded_victim(18, 3, 3);
+
       // random traffic with near-alias lines in few sets
       make_pool(40, 3, 400);
       random_traffic_setup(850);
@@ -2939,6 +2982,81 @@ module tc_tb;
       l2_latency_max = 60;
       gen_near_permille = 200;
       traffic_burst(1500, "alias traffic");
+    endtask
+
+    // a fill whose victim holds many reads
+    // The line under test takes way `way` of an emptied set with fourteen waiters, and its fill is sent alone so
+    // that hits on it start to compare just after its valid set. The next line into the full set evicts the
+    // round-robin way, so the trials repeat until that way is the line's, which its later lookups then request again.
+    static task automatic loaded_victim(input int set, input int way, input int lane_mode);
+      logic response;
+      int unsigned write_cycle;
+      logic [31:0] status;
+      bit evicted;
+      evicted = 1'b0;
+      l2_latency_min = 10;
+      l2_latency_max = 10;
+      l2_fill_order = FILL_OLDEST;
+      l2_fill_gap_permille = 0;
+      ret_mode = RET_ALWAYS;
+      for (int trial = 0; trial < 5 && !evicted; trial++) begin
+        logic [39:0] target;
+        logic [39:0] intruder;
+        logic [39:0] stream[$];
+        command(32'h1, response, write_cycle);
+        while (response) begin
+          fab_cycles(4);
+          command(32'h1, response, write_cycle);
+        end
+        wait_not_busy(2000, status);
+
+        // every miss requested in way order, the intruder last, every fill held
+        l2_fill_hold = 1'b1;
+        l2_fill_budget = 0;
+        for (int index = 0; index < WAYS; index++) begin
+          logic [39:0] line;
+          line = make_line(0, set, random_tag());
+          stream.delete();
+          if (index == way) begin
+            target = line;
+            for (int count = 0; count < 14; count++) begin
+              stream.push_back(line);
+            end
+            queue_stream(stream, lane_mode);
+          end else begin
+            stream.push_back(line);
+            queue_stream(stream, 3);
+          end
+          wait_requested(line, 1, "loaded victim");
+          core_cycles(4);
+        end
+        intruder = make_line(0, set, random_tag());
+        stream.delete();
+        stream.push_back(intruder);
+        queue_stream(stream, 3);
+        wait_requested(intruder, 1, "loaded victim");
+        wait_until_offered(200, "loaded victim");
+        core_cycles(12);
+
+        // the lower ways, then the line alone, then the rest; V is 9 cycles after the line's release
+        for (int index = 0; index < way; index++) begin
+          l2_fill_budget = 1;
+          core_cycles(20);
+        end
+        l2_fill_budget = 1;
+        core_cycles(1);
+        l2_fill_hold = 1'b0;
+        core_cycles(4);
+        stream.delete();
+        for (int count = 0; count < 64; count++) begin
+          stream.push_back(target);
+        end
+        queue_stream(stream, lane_mode);
+        wait_until_drained(5000, $sformatf("loaded victim in set %0d way %0d, trial %0d", set, way, trial));
+        evicted = requests_of(target) > 1;
+        note($sformatf("loaded victim in set %0d way %0d, lane mode %0d, trial %0d: %s", set, way, lane_mode, trial,
+                       evicted ? "evicted under load" : "another way evicted"));
+      end
     endtask
 
     // misses held in l2 until the miss table, waiter store and replay queue are full
@@ -3021,6 +3139,93 @@ module tc_tb;
         core_cycles(300);
         l2_fill_hold = 1'b0;
         wait_until_drained(10000, $sformatf("replay round %0d", round));
+      end
+      join_limit_sweep();
+    endtask
+
+    static function automatic int requests_of(input logic [39:0] line);
+      return line_requests.exists(line) ? line_requests[line] : 0;
+    endfunction
+
+    static task automatic wait_requested(input logic [39:0] line, input int count, input string what);
+      int waited;
+      waited = 0;
+      while (requests_of(line) < count && waited < 500) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (requests_of(line) < count) begin
+        fail($sformatf("%s: line %h not requested from l2 within 500 cycles", what, line));
+      end
+    endtask
+
+    static function automatic void queue_single(input logic [39:0] line, input logic [3:0] lanes);
+      quad_t quads[8];
+      logic [39:0] group[4];
+      group[0] = line;
+      quads[0] = build_quad(group, 1, lanes);
+      queue_wave(quads, 1);
+    endfunction
+
+    // fourteen waiters on a cold line, then two more lookups placed around the fill's valid set
+    // The fill leaves l2 one cycle after the hold is lifted and a quad queued at a negative edge is
+    // taken two edges later, so both events are scheduled on the same count of negative edges.
+    static task automatic join_limit_sweep();
+      offset_low = 1000;
+      offset_high = -1000;
+      l2_latency_min = 10;
+      l2_latency_max = 10;
+      l2_credit_delay_min = 0;
+      l2_credit_delay_max = 0;
+      l2_fill_order = FILL_OLDEST;
+      l2_fill_gap_permille = 0;
+      ret_mode = RET_ALWAYS;
+      for (int gap = 1; gap <= 3; gap++) begin
+        for (int offset = -4; offset <= 16; offset++) begin
+          logic [39:0] line;
+          logic [39:0] stream[$];
+          int fifteenth;
+          int release_at;
+          int first_at;
+          int second_at;
+          int measured;
+          line = make_line(0, 0, random_tag());
+          l2_fill_hold = 1'b1;
+          stream.delete();
+          for (int index = 0; index < 14; index++) begin
+            stream.push_back(line);
+          end
+          queue_stream(stream, 3);
+          wait_requested(line, 1, "fourteen waiters");
+          wait_until_offered(200, "fourteen waiters");
+          core_cycles(8);
+
+          release_at = (offset < 0) ? -offset : 0;
+          first_at = (offset < 0) ? 0 : offset;
+          second_at = first_at + gap;
+          fifteenth = next_wave_index;
+          for (int step = 0; step <= second_at || step <= release_at; step++) begin
+            if (step == release_at) begin
+              l2_fill_hold = 1'b0;
+            end
+            if (step == first_at || step == second_at) begin
+              queue_single(line, 4'(1 << roll(rng_test, 4)));
+            end
+            @(negedge clk);
+          end
+          wait_until_drained(2000, $sformatf("waiter limit, offset %0d, gap %0d", offset, gap));
+          measured = wave_last_cycle[fifteenth] - line_fill_cycle[line] - 1;
+          offset_low = (measured < offset_low) ? measured : offset_low;
+          offset_high = (measured > offset_high) ? measured : offset_high;
+          if (requests_of(line) != 1) begin
+            fail($sformatf("waiter limit, offset %0d, gap %0d: line %h requested %0d times", offset, gap, line, requests_of(line)));
+          end
+          // Reported inside the loop, because after it the simulator (5.046) reads the values from before it.
+          if (gap == 3 && offset == 16) begin
+            note($sformatf("waiter limit sweep: fifteenth quad taken %0d to %0d cycles after l2_fill_valid", offset_low,
+                           offset_high));
+          end
+        end
       end
     endtask
 
@@ -3146,8 +3351,10 @@ module tc_tb;
     // about twice each run's length
     case (test_name)
       "latency": watchdog_cycles = 4000;
-      "resets", "replay": watchdog_cycles = 10000;
-      "workload", "workload4", "races": watchdog_cycles = 15000;
+      "resets": watchdog_cycles = 14000;
+      "replay": watchdog_cycles = 20000;
+      "workload", "workload4": watchdog_cycles = 15000;
+      "races": watchdog_cycles = 24000;
       "fills": watchdog_cycles = 18000;
       "invalidate": watchdog_cycles = 25000;
       "bist", "backpressure": watchdog_cycles = 40000;
