@@ -16,6 +16,13 @@ placement, 20:10      tc_top         detailed place  n/a       n/a     n/a      
 placement, 22:44      tc_top         detailed place  -740      -4,432  n/a       n/a     placement_top.rst
 placement, 0bffcf4    tc_slice       global route    +1        0       5,547     4,940   placement_slice.rst
 placement, restructure tc_slice      global route    +0.5      0       8,270     n/a     placement_slice.rst
+placement run 1       tc_slice       global route    +59.8     0       9,149     n/a     route_slice.rst
+placement run 5       tc_slice       global route    +64.0     0       6,602     n/a     route_slice.rst
+placement run 8       tc_slice       global route    -228.7    -15.6   90,382    n/a     route_slice.rst
+clock tree            tc_slice       clock tree      +40.9     n/a     n/a       n/a     route_slice.rst
+route stage, 02:40    tc_slice       detailed route  +46.8     n/a     5,300     5,316   route_slice.rst
+placement, 00:21      tc_top         global route    -310.1    -287.8  22,817    n/a     placement_top_2.rst
+clock tree, 01:58     tc_top         clock tree      -535.9    -526.9  n/a       n/a     route_top.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -28,3 +35,12 @@ The fourth slice placement ran with the completed cycle-4 restructure (committed
 a separate build folder with the project's stages. Its WNS is at placement parasitics; on
 global-route wires it is -322 ps, the worst paths being bank read data to the return register
 detouring around the overflow.
+
+The runs from placement run 1 on were made on the netlists synthesized from the RTL of commit
+86f3949 (TOP_SCAN_CHAINS 76, the slice at 38,926 cells and the top at 60,645), before the
+lane-field rewrite of commit 70dba03, which was proven equivalent and does not change the
+function. Slice runs were made in ``build/tc_slice`` with 6 threads, top runs in ``build/tc_top``
+with 5 threads, against the slice's placed view of 23:52. The slice's clock-tree slack is at
+placement parasitics; the route stage's figures are on global-route wires after repair, and its
+detailed route was stopped in its first pass (20,535 markers at 90%). The clock-tree slack at the
+top is before repair.

@@ -122,6 +122,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis; scan_en and test_mode are low in functional operation"
 
+# the miss link carries the entry field of the L2 request id, six bits by the interface
+[[allow]]
+what = "constant_output"
+names = ["ms_entry[3]", "ms_entry[4]", "ms_entry[5]"]
+reason = "the L2 request id holds a six-bit entry field (Interface, L2 port); with MSHR_ENTRIES = 8 its upper three bits are 0"
+
 [power]
 mode = "func"
 workload = "test=workload"

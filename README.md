@@ -9,31 +9,39 @@ they complete. It is built as two levels: `tc_slice` (hardened once, placed four
 scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arrays). Memory BIST
 (March C-) covers all 32 macros, and scan chains stay inside one slice or the top.
 
-![tc_slice after placement, commit 0bffcf4](runs/img/tc_slice_place_0bffcf4.png)
+![tc_slice after placement, run 5 of Slice clock tree and routing](runs/img/tc_slice_place_run5.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: the RTL, bench, models,
-constraints and flow exist at full size, the slice is placed, and the top is not yet placed. The
-figures below come from the runs named in each row, on the commits given in `runs/runs.rst`.
+The design is **not signed off**. Both levels are placed at full size on their designed
+floorplans, the slice has its clock tree and global route, and neither level is routed to GDS
+yet. The figures below come from the runs named in each row; `runs/runs.rst` gives their
+commits and build folders. Figures on the top rest on an unrouted slice view and are estimates.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sustained throughput | at least 850 quads per kilocycle | 888 | bench `test=workload`, commit 462bf02 | met |
-| throughput, four lines a quad | reported | 707 | bench `test=workload4`, commit 462bf02 | reported |
-| hit latency | at most 16 cycles | 13 (two-beat read; 12 for one line) | bench `test=latency`, commit 462bf02 | met |
-| BIST length | at most 20,000 core cycles | 10,278 | bench `test=bist`, commit 462bf02 | met |
-| testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, commit 462bf02 | met |
-| slice cells | about 26,000 (ceiling 52,000) | 37,551 (ORFS, MSHR_ENTRIES 8), 28,965 (yosys mapped) | `runs/first_synthesis.rst` | within the ceiling |
-| top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 60,617, 55,224 without buffers (ORFS, commit 462bf02); 77,907 at the first synthesis | `runs/first_synthesis.rst` | open: over the ceiling |
-| slice starting utilization | 54% of the free area | 53.6% (tools' figure 67.5%) | slice placement, commit 0bffcf4 | met |
-| slice setup at placement | within 5% of 909 ps (-45 ps) | +0.5 ps at placement, -322 ps on global-route wires (+1 and -832 at 0bffcf4) | slice placement, completed restructure | open |
-| macro-path margin | 40 ps beyond the common target | +7 ps out of, +201 ps into the macros, beyond the 40 ps (placement parasitics) | slice placement, commit 0bffcf4 | open until routed |
-| slice global-route overflow | none | 5,547 edges (0 in the 20:01 run on the older netlist) | slice placement, commit 0bffcf4 | open |
-| SLVT share | at most 35% per level | slice 0%, top 0% | placement and synthesis, commit 0bffcf4 | met so far |
-| scan chains | at most 300 flops, inside one level | slice 28 chains, longest 180 | `scripts/check_floorplan.tcl`, commit 0bffcf4 | no shift simulation yet |
-| static IR drop | 1.0% slice, 2.0% top | not run | | open |
-| every later check (clock tree, routing, DRC, LVS, flat timing) | | not run | | open |
+| sustained throughput | at least 850 quads per kilocycle | 888 (reference model 917) | bench `test=workload`, commit cc7338d | met |
+| throughput, four lines a quad | reported | 707 | bench `test=workload4`, commit cc7338d | reported |
+| hit latency | at most 16 cycles | 13 (two-beat read; 12 for one line) | bench `test=latency`, commit cc7338d | met |
+| BIST length | at most 20,000 core cycles | 10,278 | bench `test=bist`, commit cc7338d | met |
+| testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, commit 044c55f | met |
+| coverage | lines and branches | 100% and 100% at both levels | `signoff run --only coverage` (three exclusions with reasons) | met |
+| mutants | 85% of all, 70% of control | slice 29 of 30, top 28 of 30 (two equivalent) | `signoff run --only mutants` in a copy with the lane-field rewrite, now in the RTL | met (confirmed in CI) |
+| slice cells | about 26,000 (ceiling 52,000) | 38,926 (ORFS, 5,034 flops) | slice synthesis, commit 86f3949 | within the ceiling |
+| top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 60,645 (16,470 flops) | top synthesis, commit 86f3949 | open: over the ceiling |
+| slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
+| slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
+| slice clock tree | | +40.9 ps setup, +8.7 ps hold (slow), -5.9 ps hold (fast); insertion 264 ps, spread 34 ps | slice clock tree | open until extracted |
+| slice global-route overflow | none | 5,300 gcell edges | slice route stage | open |
+| top setup at placement | within 5% of 909 ps (-45 ps) | -310.1 ps (TNS -287.8 ns); 22,817 overflowing edges | top placement, `Top placement on the cut netlist` | open |
+| macro-path margin | 40 ps beyond the common target | slice 62.0 ps (clock tree); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
+| port-register clock arrival | within 30 ps of the mean | slice 49.4 ps (fill registers); top 108.9 ps | `make targets-clock-ports-LEVEL` | open |
+| SLVT share | at most 35% per level | slice 0.2%, top 2.0% | `make targets-slvt-LEVEL` | met |
+| scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 219 | `scripts/check_floorplan.tcl`, scan shift simulation | met |
+| channels between slices | plain, at most 12 um | 10 um, but 387 and 42 logic cells in them | `make targets-channels-tc_top` | open |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | with BIST activity: slice 0.63%, top 4.61% (placement estimate) | `make targets-ir-bist-LEVEL` | open at the top |
+| netlist simulations | scan shift, four-state, top BIST | pass on placed and clock-tree netlists | `make netlist-sims` targets | open until final netlists |
+| routing, GDS, DRC, LVS, extracted timing, flat timing | | not reached | | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -48,14 +56,19 @@ The test command is
 
     bash .ci/run
 
-It runs `signoff run --only lock,design,bench` at both levels, mutants once every bench run passes,
-the top's synthesis with `signoff run --early` on its netlist, and the slice through global
-placement with `signoff run --early`, the macro and supply checks and the floorplan target check on
-the placed database.
+It runs `signoff run --only lock,design,bench` and `--only coverage` at both levels, mutants at
+both levels once every bench run passes, the top's synthesis with `signoff run --early` on its
+netlist, and the slice through global placement with `signoff run --early`, the macro and supply
+checks and the floorplan target check on the placed database.
 
 Other targets: `make synth-slice`, `make synth-top`, `make place-slice`, `make place-top`,
-`make model` (the Murphi models and the reference model's self-test, outside CI), `make signoff`.
-`build/` may be a link to a cache folder; every stage is redone when its inputs' content changes.
+`make cts-slice`, `make route-slice`, `make final-slice`, `make views-slice` (and the same for the
+top), `make abstract-slice` (early slice views for the top), `make model` (the Murphi models and
+the reference model's self-test, outside CI), `make netlist-sims` (scan shift, four-state and top
+BIST simulations), `make targets` (the project's own target checks and flat timing) and
+`make signoff`, which rebuilds both levels and runs the sign-off command and those checks.
+`build/` may be a link to a cache folder; a stage is redone when the content of its inputs or of
+the scripts that it sources changes.
 
 ## Layout of the repository
 
@@ -68,20 +81,26 @@ Other targets: `make synth-slice`, `make synth-top`, `make place-slice`, `make p
 | `constraints/` | SDC by level and mode (func, bist, shift) and the flow's SDC |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `signoff/`, `designs/` | sign-off configuration, locked limits and pending list |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks: floorplan and target checks, netlist simulations |
+| `mk/` | make targets of the own checks and simulations |
 | `doc/` | specification, interface, per-slice budgets, model checking, design review |
 | `runs/` | run table and run records |
 
 ## What is open
 
-- Mutants run for the first time with this landing, and coverage has not been measured.
-- The top's own logic is 15% over what the size check allows after the return crossbar and
-  scoreboard were cut. The top was placed once, with the netlist from before the cut and a placed
-  slice view: -740 ps on the scan outputs, -167 ps in the clk group, and chains of up to 385 flops
-  against the 300-flop limit (`runs/placement_top.rst`).
-- The slice closes on placement parasitics (+0.5 ps with the completed cycle-4 restructure) but
-  misses by 322 ps on global-route wires, with 8,270 overflowing edges; bank read data detours
-  around the congestion on its way to the return register (`runs/placement_slice.rst`).
-- Scan widths in `tc_pkg` (28 slice chains, 48 top chains) still wait for the final flop counts.
-- Clock trees, routing, GDS, IR drop, DRC, LVS, flat timing, the scan shift simulation, the
-  four-state Icarus check and the BIST simulation on the top netlist have not been run.
+- Neither level is routed. The slice's global route still overflows 5,300 gcell edges, over the
+  banks and at the tops of the two logic columns, where bank read data meets the lane
+  multiplexer and the line counters spill out of the north strip (`runs/route_slice.rst`).
+  Its detailed route is running at the time of writing.
+- The top misses setup by 310 ps at placement. The worst paths are the scoreboard's queue-write
+  chain, the distributor's first cycle and the clock-gate enables after the tree; placement
+  alone cannot close them. Its global route overflows over the slices, where the 512-bit fill
+  bus takes most of M6. The top's own clock trunk is not built (`runs/placement_top_2.rst`,
+  `runs/route_top.rst`).
+- The top's own logic is 26% over what the size check allows.
+- The top's slot-array paths, the port-register arrival at both levels and the top's IR drop with
+  BIST activity miss their targets on estimated parasitics.
+- Flat timing, the netlist simulations and the own target checks have run only on placed and
+  clock-tree databases. No whole sign-off run has been made on a routed database.
+- RTL freeze is not declared: the top's scoreboard and distributor still need the changes that
+  its placement calls for.
