@@ -334,6 +334,7 @@ module tc_scoreboard
   logic [QUAD_BITS-1:0]    current_quad;
   logic [SLOTS-1:0]        current_select;
   logic                    current_last;
+  logic                    staged_last;
   logic [LANES-1:0]        current_lanes;
   logic [SLOT_BITS-1:0]    current_next;
   logic                    refill;
@@ -383,8 +384,11 @@ module tc_scoreboard
       current_next = current_next | ({SLOT_BITS{current_select[i]}} & next_of[i]);
     end
 
-    // nothing is taken from the sources or the queue in the cycle of a drop
-    refill = (issue & current_last) | !staged;
+    // Refill looks only at the staged slot's last bit, since it is set anyway when nothing is staged, so the pick
+    // and its first-slot lookup stay off the queue writes. Nothing is taken from the sources or the queue in the
+    // cycle of a drop.
+    staged_last = |(decode_slot(1'b1, staged_slot) & last_of);
+    refill = !staged | (issue & staged_last);
     stage_from_after = refill & after_valid & !dropped;
     stage_from_queue = refill & !after_valid & !queue_empty & !dropped;
     stage_from_source = refill & !after_valid & queue_empty & pick_found & !(issue & !staged) & !dropped;
@@ -487,10 +491,11 @@ module tc_scoreboard
     end
   end
 
+  // Queue entries load through an enable, not a clock gate. A gate's enable must settle a setup time before the
+  // gated branch's clock, which the tree delivers well ahead of the flops.
   for (genvar q = 0; q < WAVE_ENTRIES; q++) begin : g_queue
     logic                 load;
     logic [WAVE_BITS-1:0] wave;
-    logic                 entry_clock;
     logic [WAVE_BITS-1:0] entry;
 
     always_comb begin
@@ -504,15 +509,10 @@ module tc_scoreboard
       end
     end
 
-    tc_clock_gate u_gate (
-      .clk(clk),
-      .enable(load),
-      .test_mode(test_mode),
-      .gated_clk(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry <= wave;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        entry <= wave;
+      end
     end
 
     assign queue[q] = entry;

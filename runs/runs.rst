@@ -23,6 +23,8 @@ clock tree            tc_slice       clock tree      +40.9     n/a     n/a      
 route stage, 02:40    tc_slice       detailed route  +46.8     n/a     5,300     5,316   route_slice.rst
 placement, 00:21      tc_top         global route    -310.1    -287.8  22,817    n/a     placement_top_2.rst
 clock tree, 01:58     tc_top         clock tree      -535.9    -526.9  n/a       n/a     route_top.rst
+placement, baseline   tc_top         detailed place  -577.6    -575.2  n/a       n/a     placement_top_3.rst
+placement, refill     tc_top         detailed place  -433.0    -446.8  n/a       n/a     placement_top_3.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -44,3 +46,8 @@ with 5 threads, against the slice's placed view of 23:52. The slice's clock-tree
 placement parasitics; the route stage's figures are on global-route wires after repair, and its
 detailed route was stopped in its first pass (20,535 markers at 90%). The clock-tree slack at the
 top is before repair.
+
+The two top placements of ``placement_top_3.rst`` ran at 04:00 in ``build/tc_top_rtl`` with the
+placement script of commit 44ad667, which places the old netlist 268 ps worse than the script of
+00:21 did (baseline row). The refill row is the netlist with the scoreboard change of the next
+commit, 145 ps better than the baseline on the same script.
