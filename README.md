@@ -28,12 +28,12 @@ commits and build folders. Figures on the top rest on an unrouted slice view and
 | coverage | lines and branches | 100% and 100% at both levels | `signoff run --only coverage` (three exclusions with reasons) | met |
 | mutants | 85% of all, 70% of control | slice 29 of 30, top 28 of 30 (two equivalent) | `signoff run --only mutants` in a copy with the lane-field rewrite, now in the RTL | met (confirmed in CI) |
 | slice cells | about 26,000 (ceiling 52,000) | 38,926 (ORFS, 5,034 flops) | slice synthesis, commit 86f3949 | within the ceiling |
-| top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 60,645 (16,470 flops) | top synthesis, commit 86f3949 | open: over the ceiling |
+| top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 62,799 (16,470 flops); 60,645 before the scoreboard change | top synthesis, commits 899b5b5 and 86f3949 | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
 | slice clock tree | | +40.9 ps setup, +8.7 ps hold (slow), -5.9 ps hold (fast); insertion 264 ps, spread 34 ps | slice clock tree | open until extracted |
 | slice global-route overflow | none | 5,300 gcell edges | slice route stage | open |
-| top setup at placement | within 5% of 909 ps (-45 ps) | -310.1 ps (TNS -287.8 ns); 22,817 overflowing edges | top placement, `Top placement on the cut netlist` | open |
+| top setup at placement | within 5% of 909 ps (-45 ps) | -310.1 ps (TNS -287.8 ns), 22,817 overflowing edges, with the placement script of 00:21; -433.0 ps with the current script and the scoreboard change (-577.6 ps without it) | top placements, `runs/placement_top_2.rst`, `runs/placement_top_3.rst` | open |
 | macro-path margin | 40 ps beyond the common target | slice 62.0 ps (clock tree); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
 | port-register clock arrival | within 30 ps of the mean | slice 49.4 ps (fill registers); top 108.9 ps | `make targets-clock-ports-LEVEL` | open |
 | SLVT share | at most 35% per level | slice 0.2%, top 2.0% | `make targets-slvt-LEVEL` | met |
@@ -97,7 +97,12 @@ the scripts that it sources changes.
   alone cannot close them. Its global route overflows over the slices, where the 512-bit fill
   bus takes most of M6. The top's own clock trunk is not built (`runs/placement_top_2.rst`,
   `runs/route_top.rst`).
-- The top's own logic is 26% over what the size check allows.
+- The current placement script places the top about 270 ps worse than the script of 00:21 did.
+  The loss appears at the first setup repair, which now works to a 60 ps margin at both levels;
+  it has not been traced further. The next worst top paths run from `ret_ready` through the
+  return port's unregistered `port_free` into the return queue (-433 ps) and from `staged_slot`
+  into the queue (-365 ps).
+- The top's own logic is 31% over what the size check allows.
 - The top's slot-array paths, the port-register arrival at both levels and the top's IR drop with
   BIST activity miss their targets on estimated parasitics.
 - Flat timing, the netlist simulations and the own target checks have run only on placed and
