@@ -6,8 +6,9 @@ file mkdir $reports
 # level settings
 # Slices route M1 to M5, the top adds M6 and M7. Repair on global-route wires keeps a small
 # setup margin, since extraction has so far read better than the global-route estimate. The
-# detailed router stops after 12 passes. On the congested slice a first pass takes about 10 minutes
-# on six threads, and later passes mostly move the remaining markers around.
+# detailed router stops after 6 passes. On the congested slice a pass takes 10 to 14 minutes on
+# eight threads, and the markers fell from 30,628 to 7,590 over the first four, so what the later
+# passes leave is for the routed database's ECO.
 set top_layer [expr {$level eq "tc_slice" ? "M5" : "M7"}]
 set displacement [expr {$level eq "tc_top" ? {100 20} : {27 27}}]
 # M4 and M5 stayed under a third used while M2 and M3 overflowed, so the upper layers are derated
@@ -16,7 +17,7 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set setup_margin 20
 set hold_margin 10
 set antenna_rounds 3
-set route_iterations 12
+set route_iterations 6
 
 read_db $::env(IN)
 set ::clock_tree_built 1
@@ -36,45 +37,53 @@ foreach {layer adjustment} $layer_adjustments {
   }
 }
 
-# global route
-# The slice still overflows about 7,000 gcell edges, most of them over the banks, where the router
-# counts no M5 capacity. The detailed router is left to find room there, so congestion does not
-# stop the stage, and the overflow is reported instead.
-hook pre_global_route
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/route_congestion.rpt \
-  -verbose
-hook post_global_route
+# A restart (ROUTE_RESTART set) reads the global-route database that an earlier run of this stage
+# wrote and goes straight to the detailed route.
+set restart [info exists ::env(ROUTE_RESTART)]
+set global_setup ""
+set global_hold ""
+if {!$restart} {
+  # global route
+  # The slice still overflows about 7,000 gcell edges, most of them over the banks, where the router
+  # counts no M5 capacity. The detailed router is left to find room there, so congestion does not
+  # stop the stage, and the overflow is reported instead.
+  hook pre_global_route
+  global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/route_congestion.rpt \
+    -verbose
+  hook post_global_route
 
-# repair on global-route wires
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/route_setup_before_repair.rpt
-hook pre_repair
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-hook post_repair
-global_route -start_incremental
-hook pre_detail_place
-detailed_placement -max_displacement $displacement
-hook post_detail_place
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
-check_placement -verbose
-global_connect
-
-# antennas
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-  repair_antennas -iterations 3
+  # repair on global-route wires
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/route_setup_before_repair.rpt
+  hook pre_repair
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  hook post_repair
+  global_route -start_incremental
+  hook pre_detail_place
+  detailed_placement -max_displacement $displacement
+  hook post_detail_place
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
   check_placement -verbose
+  global_connect
+
+  # antennas
+  for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+    repair_antennas -iterations 3
+    check_placement -verbose
+  }
+
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/route_setup_global_route.rpt
+  report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/route_hold_global_route.rpt
+  set global_setup [sta::worst_slack -max]
+  set global_hold [sta::worst_slack -min]
+
+  # global-route database, for restarts of the detailed route
+  write_db [file rootname $::env(OUT)]_global.odb
 }
 
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/route_setup_global_route.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/route_hold_global_route.rpt
-set global_setup [sta::worst_slack -max]
-set global_hold [sta::worst_slack -min]
-
-# global-route database, for restarts of the detailed route
-write_db [file rootname $::env(OUT)]_global.odb
 
 # detailed route
 hook pre_detail_route
@@ -102,8 +111,10 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 set summary [open $reports/route_summary.rpt w]
 puts $summary [format "level %s" $level]
-puts $summary [format "worst setup slack on global-route wires after repair (ps) %.1f" $global_setup]
-puts $summary [format "worst hold slack on global-route wires after repair (ps) %.1f" $global_hold]
+if {!$restart} {
+  puts $summary [format "worst setup slack on global-route wires after repair (ps) %.1f" $global_setup]
+  puts $summary [format "worst hold slack on global-route wires after repair (ps) %.1f" $global_hold]
+}
 puts $summary [format "detailed route violations %d" $markers]
 close $summary
 puts [exec cat $reports/route_summary.rpt]
