@@ -1,0 +1,70 @@
+Mutants, coverage and gate-level simulation
+===========================================
+
+Mutants on the RTL as Yosys reads it
+------------------------------------
+
+The mutant check runs the bench on the RTL after Yosys has read it and written it back. With no
+mutant on, the workload run failed at both levels in the first wave::
+
+   BENCH FAIL at 246.794 ns (cycle 272): wave 0 quad 0 lane 1 (line a780ea4602 word 0):
+   data 00000000000000000000000000000000, expected 5fc9a5f5a397b4954e7dc92fd069266a
+
+Waves of the RTL run and of the Yosys-read design first differ at 55,904 ps in
+``u_lookup_queue.u_lookup_beat_split.first_beat`` (0x0c9 against 0x001) with equal inputs.
+``tc_beat_split`` and ``tc_miss_table`` write two-bit lane fields at a computed position, which
+Yosys writes as a part-select whose start can be negative (``_450_[$signed(_009_) +: 20]`` with a
+start of -2 or -4). Verilator 5.046 reads such a select as starting at bit 0. Over all 4,096
+inputs of ``tc_beat_split`` the Yosys-written Verilog mismatches the RTL in 3,584 cases under
+Verilator and in none under Icarus, and the synthesized gates match in both, so the layouts are
+not affected.
+
+The fields are now written at constant indices, selected by the position. Yosys's miter and SAT
+prove ``tc_beat_split`` equal to its old form, and 1,874 of 1,874 equivalence points of
+``tc_miss_table`` are proven. The clock gates, first suspected, play no part.
+
+================================ ============================ ==============================
+figure                           before (commit 196bef9)       after (CI on a clean clone of
+                                                               commit 188ecd0)
+================================ ============================ ==============================
+tc_slice mutants, all            not run (workload fails)      29 of 30, 96.7%
+tc_slice mutants, control        not run                       19 of 20, 95%
+tc_top mutants, all              not run (workload fails)      28 of 30, 93.3%, 2 equivalent
+tc_top mutants, control          not run                       18 of 20, 90%, 1 equivalent
+================================ ============================ ==============================
+
+The bench runs that killed the last survivors are the invalidate with misses held in L2, the
+replacement walk in fills, the 17-cycle miss check in latency, and the loaded victim in races.
+The survivors left are slice 15 (it needs more than 16 reads outstanding when a fill tests the
+counter) and slice 108 (a replay entry never outlasts the top's four quiet cycles), and top 14,
+25, 99 and 110. Top 25 inverts a bit of ``ret_info``'s reset value, which the interface leaves
+undefined while ``ret_valid`` is low. Top 14, 99 and 110 were traced to states that no input
+reaches.
+
+Coverage
+--------
+
+Coverage reads 100% of lines and branches at both levels (1,425 lines and 457 branches at the
+top, 664 and 260 in the slice). Three pieces of code that no input reaches are excluded in the
+top's configuration, each with its reason. It joined CI with this landing.
+
+Gate-level simulation of the slice
+----------------------------------
+
+The whole sign-off run on the slice's clock-tree database failed ``gatesim`` in bist_fault and
+reset_sweep on both netlists::
+
+   BENCH FAIL at 9737.556 ns (cycle 10712): BIST with u_slice0.u_bank1 failing:
+   read of 00c gave 00000000, expected 00000002 (mask ffffffff)
+
+The fault was never injected. The gate-level check writes the flattened macro instance as one
+escaped name with ``u_`` in front (``u_slice0.\u_u_bank1.u_macro``), which the fault package's
+path match, comparing letters and digits only, did not find. Every compare of bank 1's lane
+matched the RTL run in value and time, so read data timing played no part. The package now
+matches whole instance names, with the escaped form and slash separators. The check then passed
+24 of 24 items (``signoff run --only gatesim`` on the clock-tree database).
+
+Not run
+-------
+
+Mutants and coverage ran on the RTL only. The gate-level check has not run on a routed netlist.
