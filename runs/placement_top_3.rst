@@ -150,3 +150,12 @@ proof does not cover ``test_mode`` high. The picture shows the new placement's f
 offscreen viewer again drew no standard cells.
 
 .. image:: img/tc_top_place_3.png
+
+Setup margin at the top
+-----------------------
+
+One more placement of the new netlist ran at 04:31 in ``build/tc_top_exp`` with 3 threads and the
+top's setup margin set to 0 in place of 60 ps, by a hook in a copy of the stage scripts, to test
+whether the margin caused the loss against the 00:21 script. After setup repair it read
+-432.3 ps (TNS -450.0 ns), the same as with the margin, so the margin is not the cause. The run
+was stopped after repair, and the hook was not kept.
