@@ -98,8 +98,8 @@ the scripts that it sources changes.
   bus takes most of M6. The top's own clock trunk is not built (`runs/placement_top_2.rst`,
   `runs/route_top.rst`).
 - The current placement script places the top about 270 ps worse than the script of 00:21 did.
-  The loss appears at the first setup repair, which now works to a 60 ps margin at both levels;
-  it has not been traced further. The next worst top paths run from `ret_ready` through the
+  The loss appears at the first setup repair. A run without the 60 ps setup margin read the
+  same (-432 ps), so the cause lies elsewhere in the script's changes and has not been found. The next worst top paths run from `ret_ready` through the
   return port's unregistered `port_free` into the return queue (-433 ps) and from `staged_slot`
   into the queue (-365 ps).
 - The top's own logic is 31% over what the size check allows.
