@@ -14,7 +14,8 @@ scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arra
 The design is **not signed off**. Both levels are placed at full size on their designed
 floorplans, the slice has its clock tree and global route, and neither level is routed to GDS
 yet. The figures below come from the runs named in each row; `runs/runs.rst` gives their
-commits and build folders. Figures on the top rest on an unrouted slice view and are estimates.
+commits and build folders. `bash .ci/run` passed its 12 steps on a clean clone of commit 1481e77
+in 29 minutes; the later commits change documents and run records only. Figures on the top rest on an unrouted slice view and are estimates.
 
 ## Targets and results
 
@@ -25,8 +26,8 @@ commits and build folders. Figures on the top rest on an unrouted slice view and
 | hit latency | at most 16 cycles | 13 (two-beat read; 12 for one line) | bench `test=latency`, commit cc7338d | met |
 | BIST length | at most 20,000 core cycles | 10,278 | bench `test=bist`, commit cc7338d | met |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, commit 044c55f | met |
-| coverage | lines and branches | 100% and 100% at both levels | CI on a clean clone of commit 188ecd0 (three exclusions with reasons) | met |
-| mutants | 85% of all, 70% of control | slice 29 of 30 (96.7%), control 19 of 20; top 28 of 30 (93.3%, two more proven equivalent), control 18 of 20 | CI on a clean clone of commit 188ecd0 | met |
+| coverage | lines and branches | 100% and 100% at both levels | CI on clean clones of commits 188ecd0 and 1481e77 (three exclusions with reasons) | met |
+| mutants | 85% of all, 70% of control | slice 29 of 30 (96.7%), control 19 of 20; top 28 of 30 (93.3%, two more proven equivalent), control 18 of 20 | CI on clean clones of commits 188ecd0 and 1481e77 | met |
 | slice cells | about 26,000 (ceiling 52,000) | 38,926 (ORFS, 5,034 flops) | slice synthesis, commit 86f3949 | within the ceiling |
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 62,799 (16,470 flops); 60,645 before the scoreboard change | top synthesis, commits 899b5b5 and 86f3949 | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
