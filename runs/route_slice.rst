@@ -127,3 +127,46 @@ threshold voltage now has its own. The GDS merge then ran, with only the two mem
 as intended, and both timing views were written, each in its own session: the clock-to-output of
 ``rt_valid`` reads 420 ps in the slow view and 247 ps in the fast one. Those files are trials and
 not hand-off views.
+
+Detailed route, fill and GDS
+----------------------------
+
+The route stage was run again from the clock-tree database at 03:14 with 8 threads. Its global
+route and repair matched the earlier run (5,300 overflowing edges, +46.8 ps setup and -2.1 ps
+hold on global-route wires after repair), and it wrote its global-route database before the
+detailed route. The detailed router needed 10 to 14 minutes a pass, so that run was stopped in
+its fifth pass and the detailed route restarted from the global-route database with 10 threads
+and 7 passes (``-droute_end_iter 6``). The restart repeated the stopped run's markers exactly::
+
+   [INFO DRT-0199]   Number of violations = 30628.
+   [INFO DRT-0199]   Number of violations = 10806.
+   [INFO DRT-0199]   Number of violations = 10715.
+   [INFO DRT-0199]   Number of violations = 7590.
+   [INFO DRT-0199]   Number of violations = 7129.
+   [INFO DRT-0199]   Number of violations = 6914.
+   [INFO DRT-0199]   Number of violations = 6607.
+
+The 6,607 markers that remain are shorts (2,652), end-of-line keep-outs (2,389), end-of-line and
+metal spacing (1,030), cut spacing (411) and cut shorts (107), 2,278 of them on M4, 1,862 on M2
+and 1,546 on M3. They lie where global routing overflowed: at the banks' pin edges, up the two
+logic columns and at the columns' tops. The final stage placed fill, wrote the netlist, DEF and
+database, extracted both corners and merged the GDS (the memories stay empty, as intended). The
+views stage then wrote the abstract and the two timing views, each corner in its own session.
+
+================================== ============== ==============
+figure (flow constraints)          slow           fast
+================================== ============== ==============
+worst setup slack (ps)             -98.8          +17.2
+worst hold slack (ps)              +23.9          -5.7
+total negative setup slack (ns)    -8.66          n/a
+================================== ============== ==============
+
+The worst setup paths start at ``scan_en``, which the flow's constraints leave free with the
+port budget of a functional input so that shift paths get hold repair; its tree of buffers to
+every scan flop takes the 98 ps. In the sign-off modes ``scan_en`` is held by case analysis in
+func and bist and timed over the 10 ns period in shift. After fill the slice holds 43,558 standard
+cells (5,506 um2, 57.9% of the free area) with 0.2% SLVT.
+
+The detailed route is far from clean, so the GDS carries every marker above. The next step is to
+cut the congestion that causes them (the column tops and the bank pin edges) rather than to route
+longer.

@@ -23,6 +23,7 @@ clock tree            tc_slice       clock tree      +40.9     n/a     n/a      
 route stage, 02:40    tc_slice       detailed route  +46.8     n/a     5,300     5,316   route_slice.rst
 placement, 00:21      tc_top         global route    -310.1    -287.8  22,817    n/a     placement_top_2.rst
 clock tree, 01:58     tc_top         clock tree      -535.9    -526.9  n/a       n/a     route_top.rst
+detailed route, 04:42 tc_slice       final, GDS      -90.2     -1.6    5,300     5,506   route_slice.rst
 placement, baseline   tc_top         detailed place  -577.6    -575.2  n/a       n/a     placement_top_3.rst
 placement, refill     tc_top         detailed place  -433.0    -446.8  n/a       n/a     placement_top_3.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
@@ -51,3 +52,7 @@ The two top placements of ``placement_top_3.rst`` ran at 04:00 in ``build/tc_top
 placement script of commit 44ad667, which places the old netlist 268 ps worse than the script of
 00:21 did (baseline row). The refill row is the netlist with the scoreboard change of the next
 commit, 145 ps better than the baseline on the same script.
+
+The detailed-route row is the slice's routed database of 06:22 in ``build/tc_slice``: 6,607 router
+markers after 7 passes, extracted slack from the whole sign-off run of 06:26 (func, SS), whose
+figures are in ``signoff.csv`` and in ``signoff_slice.rst``.

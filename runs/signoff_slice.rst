@@ -47,3 +47,36 @@ The early run judged the constraints of all three modes on this database::
 Not judged in this run: slack, clock skew at the port registers, electrical limits, power, IR
 drop, DRC and LVS. The port-register spread (30.9 ps at the slow corner, 27.7 ps at the fast one
 on placement parasitics) is the clock-tree stage's own figure, not sign-off's.
+
+Whole run on the routed slice
+-----------------------------
+
+The whole run was repeated at 06:26 with ``--record`` on the final database of 06:22 (routed
+with 6,607 markers left, filled, GDS merged), in ``build/checks/final-tc_slice`` with 8 threads::
+
+   SIGNOFF FAIL tc_slice (not signed off): 14 passed; failed: power, ir, corners, parasitics,
+   clocks, sdc, constrained, exceptions, record; open: routing, drc, lvs, slack, electrical
+
+The nine failed checks passed on their items and failed only because their pending rows had
+nothing left under them, so those rows were removed. gatesim (24 of 24) and mutants passed with
+the fault-package and lane-field fixes.
+
+============================ ==================================================================
+check                        result
+============================ ==================================================================
+slack                        setup -90.2 ps at SS in func and bist (53 endpoints, -1.58 ns),
+                             +86.4 ps at TT, +152.4 ps at FF; hold -5.7 ps at FF on one scan
+                             path; shift met (+5.83 ns)
+clocks                       pass; clock skew 64 ps, port skew 34 ps
+ir                           pass; 0.40% (2.8 mV) with the workload
+power                        pass; 23.1 mW with the workload, 0.80 mW leakage
+electrical                   slew over 0.32 ns on 86 pins at SS; scan_in[0] and scan_in[2]
+                             unbuffered
+routing                      2,046 shorts and the router's markers by rule
+drc                          353 markers beyond a stock block, at the bank pin edges
+lvs                          141 shorts (traced from the cells' pins; ASAP7 has no LVS deck)
+============================ ==================================================================
+
+The worst setup path runs from ``u_lookup_queue/port_valid`` to the line counters'
+``compare_counts``, a north-strip path that the detours around the congested column tops
+lengthen. None of these figures is clean sign-off, because the route itself is not.

@@ -9,13 +9,15 @@ they complete. It is built as two levels: `tc_slice` (hardened once, placed four
 scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arrays). Memory BIST
 (March C-) covers all 32 macros, and scan chains stay inside one slice or the top.
 
-![tc_slice after placement, run 5 of Slice clock tree and routing](runs/img/tc_slice_place_run5.png)
+![tc_slice after detailed routing, Slice clock tree and routing](runs/img/tc_slice_final.png)
 
 The design is **not signed off**. Both levels are placed at full size on their designed
-floorplans, the slice has its clock tree and global route, and neither level is routed to GDS
-yet. The figures below come from the runs named in each row; `runs/runs.rst` gives their
-commits and build folders. `bash .ci/run` passed its 12 steps on a clean clone of commit 1481e77
-in 29 minutes; the later commits change documents and run records only. Figures on the top rest on an unrouted slice view and are estimates.
+floorplans. The slice is routed to GDS and has had a whole sign-off run in every mode (SIGNOFF
+FAIL: routing, DRC, LVS, slack and electrical open, the other checks passing), but its detailed
+route still holds 6,607 markers. The top is not routed. The figures below come from the runs
+named in each row; `runs/runs.rst` gives their commits and build folders, and `runs/signoff.csv`
+the slice's sign-off figures. `bash .ci/run` passed its 12 steps on a clean clone of commit
+1481e77 in 29 minutes; the later commits change documents, run records and the pending list only.
 
 ## Targets and results
 
@@ -32,17 +34,18 @@ in 29 minutes; the later commits change documents and run records only. Figures 
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 62,799 (16,470 flops); 60,645 before the scoreboard change | top synthesis, commits 899b5b5 and 86f3949 | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
-| slice clock tree | | +40.9 ps setup, +8.7 ps hold (slow), -5.9 ps hold (fast); insertion 264 ps, spread 34 ps | slice clock tree | open until extracted |
-| slice global-route overflow | none | 5,300 gcell edges | slice route stage | open |
+| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -90.2 ps at SS (53 endpoints), hold -5.7 ps at FF (one endpoint); shift met; clock skew 64 ps, port skew 34 ps | whole `signoff run` on the routed slice | open |
+| slice routing and GDS | clean detailed route, DRC and LVS | 6,607 router markers after 7 passes; 353 deck markers beyond a stock block; 141 shorts in LVS | whole `signoff run` on the routed slice | open |
 | top setup at placement | within 5% of 909 ps (-45 ps) | -310.1 ps (TNS -287.8 ns), 22,817 overflowing edges, with the placement script of 00:21; -433.0 ps with the current script and the scoreboard change (-577.6 ps without it) | top placements, `runs/placement_top_2.rst`, `runs/placement_top_3.rst` | open |
-| macro-path margin | 40 ps beyond the common target | slice 62.0 ps (clock tree); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
-| port-register clock arrival | within 30 ps of the mean | slice 49.4 ps (fill registers); top 108.9 ps | `make targets-clock-ports-LEVEL` | open |
+| macro-path margin | 40 ps beyond the common target | slice 49.5 ps (final, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
+| port-register clock arrival | within 30 ps of the mean | slice 49.4 ps (fill registers, final); top 108.9 ps | `make targets-clock-ports-LEVEL` | open |
 | SLVT share | at most 35% per level | slice 0.2%, top 2.0% | `make targets-slvt-LEVEL` | met |
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 219 | `scripts/check_floorplan.tcl`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um, but 387 and 42 logic cells in them | `make targets-channels-tc_top` | open |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | with BIST activity: slice 0.63%, top 4.61% (placement estimate) | `make targets-ir-bist-LEVEL` | open at the top |
-| netlist simulations | scan shift, four-state, top BIST | pass on placed and clock-tree netlists | `make netlist-sims` targets | open until final netlists |
-| routing, GDS, DRC, LVS, extracted timing, flat timing | | not reached | | open |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | slice 0.40% with the workload (sign-off) and 0.59% with BIST activity (final); top 4.61% with BIST activity (placement estimate) | `signoff run`, `make targets-ir-bist-LEVEL` | slice met, top open |
+| netlist simulations | scan shift, four-state, top BIST | slice scan shift and four-state pass on the final netlist; top BIST passes on placed netlists | `make netlist-sims` targets | open until the top is routed |
+| slice power | reported | 23.1 mW with the workload (0.80 mW leakage) | whole `signoff run` on the routed slice | reported |
+| top routing, GDS, flat timing on extracted parasitics | | not reached | | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -89,10 +92,10 @@ the scripts that it sources changes.
 
 ## What is open
 
-- Neither level is routed. The slice's global route still overflows 5,300 gcell edges, over the
-  banks and at the tops of the two logic columns, where bank read data meets the lane
-  multiplexer and the line counters spill out of the north strip (`runs/route_slice.rst`).
-  Its detailed route is running at the time of writing.
+- The slice is routed, but not cleanly: 6,607 router markers, 353 DRC markers and 141 shorts
+  remain at the bank pin edges and the column tops, where global routing overflowed 5,300 gcell
+  edges. Bank read data meets the lane multiplexer there, and the line counters spill out of the
+  north strip (`runs/route_slice.rst`). Extracted setup misses by 90 ps at SS on 53 endpoints.
 - The top misses setup by 310 ps at placement. The worst paths are the scoreboard's queue-write
   chain, the distributor's first cycle and the clock-gate enables after the tree; placement
   alone cannot close them. Its global route overflows over the slices, where the 512-bit fill
@@ -106,7 +109,7 @@ the scripts that it sources changes.
 - The top's own logic is 31% over what the size check allows.
 - The top's slot-array paths, the port-register arrival at both levels and the top's IR drop with
   BIST activity miss their targets on estimated parasitics.
-- Flat timing, the netlist simulations and the own target checks have run only on placed and
-  clock-tree databases. No whole sign-off run has been made on a routed database.
+- Flat timing and the top's own target checks and BIST simulation have run only on placed and
+  clock-tree databases, because the top is not routed.
 - RTL freeze is not declared: the top's scoreboard and distributor still need the changes that
   its placement calls for.
