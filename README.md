@@ -17,7 +17,7 @@ FAIL: routing, DRC, LVS, slack and electrical open, the other checks passing), b
 route still holds 6,607 markers. The top is not routed. The figures below come from the runs
 named in each row; `runs/runs.rst` gives their commits and build folders, and `runs/signoff.csv`
 the slice's sign-off figures. `bash .ci/run` passed its 12 steps on a clean clone of commit
-1481e77 in 29 minutes; the later commits change documents, run records and the pending list only.
+021c15b in 20 minutes with 6 threads (29 minutes with the default 4 on commit 1481e77).
 
 ## Targets and results
 
