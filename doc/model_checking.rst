@@ -321,8 +321,10 @@ requested from L2 once per miss.
      - Waiters loaded in V and later hits take the counter past its
        maximum.
      - Line counters, limit 15
-     - replay: twenty 1-lane quads on a cold A back to back with A's fill
-       held 200 cycles, then twenty more at each offset d from A's fill.
+     - replay: twenty quads on one missing line, of one to four lanes,
+       queued behind a full waiter store and replay queue with the line's
+       fill held 300 cycles; and the waiter-limit sweep of case 15, with
+       the fifteenth and sixteenth quads offered at each offset d.
    * - 9
      - A hit enters a full read queue.
      - Outcomes in cycle 4
@@ -330,7 +332,7 @@ requested from L2 once per miss.
    * - 10
      - Joins take an entry's waiter count past its maximum.
      - Outcomes in cycle 4, limit 15
-     - replay: the first twenty quads of case 8.
+     - replay: the twenty quads of case 8 on one missing line.
    * - 11
      - Reads go ahead of a ready fill, which then waits as long as reads
        keep coming.
