@@ -85,8 +85,9 @@ Lane i of ``ret_data`` holds bytes ``16w`` to ``16w+15`` of line ``L``, where ``
 specified. A wave is returned whole, its quads in ``req_quad`` order without a gap of
 another wave, once every one of its quads has all its texels. Waves leave in the order in
 which they complete, which need not be the order in which they arrived. Once
-``ret_valid`` is high the outputs hold until the transfer. The quads of one wave are offered in
-consecutive cycles while ``ret_ready`` stays high.
+``ret_valid`` is high the outputs hold until the transfer. From the first quad of a wave to
+its last, ``ret_valid`` stays high, so the quads of one wave are offered in consecutive cycles
+whenever ``ret_ready`` is high.
 
 The data returned for a line is the line as L2 delivered it in the fill that installed it. The
 cache has no write path, so L2 must return the same data for a line on every fill. When texture
@@ -304,7 +305,7 @@ Where requests meet
 
 Each row gives what the block does, or states that the order is free, when two requests meet
 on one address or resource. Cycle numbers in the lookup rows are those of the hit pipeline in
-the specification, counted from the acceptance of the quad: tag read in cycle 3, compare in
+the specification, in which the quad is accepted in cycle -1: tag read in cycle 3, compare in
 cycle 4. For a fill, F is the first cycle in which the fill is held in the slice's fill register
 and the victim is chosen, T the cycle of the tag write and V = T+1 the cycle at whose end the
 valid bit is set.
@@ -369,9 +370,10 @@ valid bit is set.
    * - two waves completing in one cycle
      - Both are returned whole; their order is free.
    * - ``ret_ready`` low
-     - ``ret_valid`` and every return output hold. Complete waves stay in their slots;
-       ``req_ready`` falls when slots, wave entries or issue FIFO space run out. Nothing is
-       lost, and transfers resume in order when ``ret_ready`` rises.
+     - ``ret_valid`` and every return output hold. The block keeps one more quad behind the
+       offered one, and complete waves stay in their slots; ``req_ready`` falls when slots, wave
+       entries or issue FIFO space run out. Nothing is lost, and transfers resume in order when
+       ``ret_ready`` rises, with no gap inside a wave.
    * - CONTROL write while busy, while core in reset, or with both bits set
      - ERROR, nothing starts, no register changes.
    * - CONTROL write in the two fab cycles after ``rst_n`` falls

@@ -99,8 +99,9 @@ Units
      - request port register and two-entry skid buffer, so ``req_ready`` is a flop
    * - tc_distributor
      - top
-     - line merge, slice steering, slot and wave allocation, a four-entry issue FIFO per slice and
-       a launch register per slice that sends one lookup a cycle against the slice's lookup credits
+     - line merge and slice steering into a merge register, then slot and wave allocation, a
+       four-entry issue FIFO per slice and a launch register per slice that sends one lookup a cycle
+       against the slice's lookup credits
    * - tc_return_xbar
      - top
      - six return buffer entries per slice; the two oldest entries of each slice compete for the
@@ -112,12 +113,13 @@ Units
        wave completion, return queue and the in-order read of a complete wave's quads
    * - tc_ret_port
      - top
-     - return port register; a slot read that arrives while the register is held is dropped and
-       read again, and the slot is freed only when the port takes its quad
+     - return port register and a one-entry skid buffer, so the port's room is a flop; a slot read
+       that arrives while the skid entry is full is dropped and read again at once, and the slot is
+       freed only when the port takes its quad
    * - tc_l2_port
      - top
      - round-robin of the four slices' miss buffers, L2 request credits, four-entry fill buffer,
-       fill dispatch against slice fill credits, fill credits to L2
+       fill dispatch against slice fill credits chosen a cycle ahead, fill credits to L2
    * - tc_ahb_regs
      - top, fab_clk
      - AHB-Lite slave, registers, fab side of the command crossing and of the core-in-reset flag
@@ -159,9 +161,10 @@ misses scales with it, but the stated workload holds about three entries a slice
 Hit pipeline
 ------------
 
-Cycle 0 is the cycle in which a quad is accepted (``req_valid`` and ``req_ready`` both high).
-The work of each row is registered at the end of its cycle, and a macro access is captured at the
-end of the row that drives its pins.
+A quad is accepted in cycle -1 (``req_valid`` and ``req_ready`` both high), and the distributor
+merges its lines in cycle 0. The slice's cycles keep the numbers that the miss handling below
+uses. The work of each row is registered at the end of its cycle, and a macro access is captured
+at the end of the row that drives its pins.
 
 .. list-table::
    :header-rows: 1
@@ -170,13 +173,15 @@ end of the row that drives its pins.
    * - cycle
      - place
      - work
-   * - 0
+   * - -1
      - top, north
      - quad taken into the request port register
+   * - 0
+     - top, center
+     - line merge (six 40-bit compares) and slice steering, registered in the merge register
    * - 1
      - top, center
-     - line merge (six 40-bit compares), slice steering, slot and wave allocation, issue FIFO write
-       or bypass into the launch register
+     - slot and wave allocation, issue FIFO write or bypass into the launch register
    * - 2
      - wire
      - lookup crosses to the slice and is registered at its port
@@ -203,14 +208,17 @@ end of the row that drives its pins.
      - lane arbitration, slot write captured by the slot arrays
    * - 9
      - top
-     - wave's open-lane count decremented, wave completion detected
+     - wave of each written lane looked up and registered
    * - 10
      - top
-     - return scheduler, slot read captured by the slot arrays
+     - wave's open-lane count decremented, wave completion detected
    * - 11
+     - top
+     - return scheduler, slot read captured by the slot arrays
+   * - 12
      - top, south
      - slot data loaded into the return port register
-   * - 12
+   * - 13
      - port
      - ``ret_valid`` high
 
@@ -218,13 +226,17 @@ A line that serves three or four lanes of a quad takes two beats. The first beat
 lowest-numbered of those lanes. The second reads the banks again in cycle 6, enters the return
 register at the end of cycle 7 and reaches the slot arrays in cycle 9.
 
+Cycles 0 and 9 each take half of a step that did not fit one cycle at placement. The merge
+register separates the six line compares and the steering from the issue FIFO write and the wires
+to the launch registers. The wave lookup of cycle 9, a 128-way multiplexer for each lane, would
+otherwise stand in front of the open-lane counts and the completion sources.
+
 The figure ``hit_latency_cycles`` counts the cycles from the acceptance of a wave's last quad
-(cycle 0) to the wave's first ``ret_valid``, on an idle block with every lane hitting. It is 12
-when every line of the last quad serves at most two lanes and 13 when one line serves three or
+(cycle -1) to the wave's first ``ret_valid``, on an idle block with every lane hitting. It is 14
+when every line of the last quad serves at most two lanes and 15 when one line serves three or
 four. The limit is 16. The earlier quads of a wave wait for the last one because a wave is
-returned whole, so they are not counted. The crossings of cycles 2 and 7 are planned without an
-extra register. One more register on each would leave the two-beat case at 15, within the limit,
-but it lengthens the return credit loop (see Return credit loop).
+returned whole, so they are not counted. The crossings of cycles 2 and 7 have no extra register,
+and none can be added: one more on each would take the two-beat case to 17.
 
 Miss handling
 -------------
@@ -294,9 +306,11 @@ Fills
 
 The slice port loads a fill straight into the slice's one-entry fill register, and F is the first
 cycle in which the fill is held there. The top writes a fill into its fill buffer at the end of
-the ``l2_fill_valid`` cycle and dispatches it in the next, and the slice port register is loaded
-at the end of the cycle after that. F is therefore 3 cycles after ``l2_fill_valid`` when the slice
-holds its fill credit and no older fill waits in the buffer. The cycles below are counted from F.
+the ``l2_fill_valid`` cycle. The buffer chooses the fill to send in the next cycle, one cycle
+ahead of the send, so that the fill bus multiplexer and ``fl_valid`` start from a register, and the
+slice port register is loaded at the end of the send cycle. F is therefore 4 cycles after
+``l2_fill_valid`` when the slice holds its fill credit and no older fill waits in the buffer. The
+cycles below are counted from F.
 
 .. list-table::
    :header-rows: 1
@@ -414,10 +428,18 @@ A wave is 1 to 8 quads, sent back to back with ``req_quad`` counting from 0 and 
 the last. The distributor takes a slot for every quad, including one with no valid lane. A quad is
 complete when all its valid lanes are written, and a wave is complete when its last quad has
 been accepted and its count of lanes still to be written is zero. Complete waves enter the return queue in the order of
-completion, and the scheduler reads a wave's quads in ``req_quad`` order, one slot read a cycle,
-while the return port register has room. A read whose data finds the port register held is dropped
-and the slot is read again, which costs one idle cycle when ``ret_ready`` rises after a stall. A
-slot is freed when the port takes its quad, and a wave entry when its last quad is taken.
+completion, and the scheduler reads a wave's quads in ``req_quad`` order, one slot read a cycle.
+A queue entry holds the wave's first slot and that quad's last bit beside the wave, and the staged
+quad's last bit is held beside its slot (each slot's link to the next quad keeps the next quad's
+last bit), so the decision to take the next wave starts from flops.
+
+The return port holds a register and one skid entry. Its room for the data of the read in flight
+is a flop (the skid entry is empty), so ``ret_ready`` reaches only the port's own registers. Reads
+are issued without waiting for room. A read whose data finds the skid entry full is dropped, and
+its slot is read again in the same cycle ahead of the staged quad, so the quads still leave in
+order. When ``ret_ready`` rises after a stall the port register and the skid entry leave in two
+consecutive cycles and the re-read quad follows in the next, without a gap. A slot is freed when
+the port takes its quad into either entry, and a wave entry when its last quad is taken.
 
 The stated workload offers one quad a cycle with four valid lanes, 1 to 4 distinct lines a quad
 (2.0 on average), lines spread evenly over the slices, 10% of line lookups missing (half of those
@@ -451,12 +473,12 @@ The issue FIFOs absorb quads whose lines share a slice, so the distributor takes
 cycle while no target FIFO is full. An L2 request credit returns when L2 takes the request, so
 the 8 credits are held only for L2's queueing delay and never limit the 0.085 requests a cycle.
 
-A hit wave of 8 quads holds each slot for about 18 cycles (allocation in cycle 1 to the read of
+A hit wave of 8 quads holds each slot for about 19 cycles (allocation in cycle 1 to the read of
 its quad, averaged over the wave). On an otherwise idle block, a one-quad wave whose line misses
-returns 145 cycles after its quad's acceptance. The miss request leaves the slice in cycle 6,
-``l2_req_valid`` is high in cycle 8 and ``l2_fill_valid`` 120 cycles later, F follows 3 cycles
-after that and V = F+4 (cycle 135). The waiter is granted the banks in V+2 and reaches
-``ret_valid`` 8 cycles after its grant, as a hit does. That is 133 cycles more than a hit. A
+returns 148 cycles after its quad's acceptance. The miss request leaves the slice in cycle 6,
+``l2_req_valid`` is high in cycle 8 and ``l2_fill_valid`` 120 cycles later, F follows 4 cycles
+after that and V = F+4 (cycle 136). The waiter is granted the banks in V+2 and reaches
+``ret_valid`` 9 cycles after its grant, as a hit does. That is 134 cycles more than a hit. A
 lookup that joins a pending line waits on average half that. An 8-quad wave makes 16 lookups, so:
 
 .. list-table::
@@ -469,25 +491,25 @@ lookup that joins a pending line waits on average half that. An 8-quad wave make
      - contribution
    * - no miss (0.9^16)
      - 0.185
-     - 18
-     - 3
+     - 19
+     - 3.5
    * - at least one allocating miss (1 - 0.95^16)
      - 0.560
-     - 151
-     - 85
+     - 153
+     - 85.7
    * - only misses that join pending lines
      - 0.255
-     - 85
-     - 22
+     - 86
+     - 21.9
    * - mean
      -
      -
-     - 110
+     - 111
 
-By Little's law 0.85 x 110 = 94 of the 128 slots are in use. An MSHR entry is held from the end
-of cycle 4 to the end of V+1, about 132 cycles, so each slice holds about 0.021 x 132 = 3 of its
+By Little's law 0.85 x 111 = 94 of the 128 slots are in use. An MSHR entry is held from the end
+of cycle 4 to the end of V+1, about 133 cycles, so each slice holds about 0.021 x 133 = 3 of its
 8 entries and about 4 of its 32 waiters. The slots therefore bind first under misses. With four
-lines a quad the same count gives 0.85 x 136 = 116 slots, and the workload4 run
+lines a quad the same count gives 0.85 x 138 = 117 slots, and the workload4 run
 reports the rate reached there (no limit applies).
 
 Return credit loop
@@ -592,15 +614,18 @@ Invalidate
 It waits for ``requests_held``, ``lookups_empty``, ``fills_empty`` and every ``slice_idle``, then
 pulses ``slice_invalidate``, which clears every valid bit of every slice in one cycle. The hold
 is released in the next cycle and the command is acknowledged. Returns continue throughout,
-because invalidate does not wait for the slots. A lookup issued after the invalidate misses.
+because invalidate does not wait for the slots. A quad already in the merge register is held
+there, as the request port holds its own, and ``lookups_empty`` does not wait for it. A lookup
+issued after the invalidate misses.
 
 BIST
 ~~~~
 
 A BIST first asserts ``hold_after_last``: the request port takes quads until it has taken one
 with ``req_last`` (at once if no wave is open) and then holds ``req_ready`` low. The controller
-waits until requests are held, every lookup and fill has drained, every slot is free and the
-return port register is empty, however long ``ret_ready`` stays low. It then
+waits until requests are held, the merge register and every lookup and fill have drained, every
+slot is free and the return port is empty, however long ``ret_ready`` stays low. The skid entry is
+full only behind a full port register, so ``ret_valid`` low means both are empty. It then
 raises ``bist_active``, which holds ``ret_valid`` low and switches the top's BIST multiplexers,
 and pulses ``slice_bist_start`` and ``top_bist_start`` in the same cycle.
 
@@ -1021,8 +1046,8 @@ The testbench has these runs, selected by ``+test=NAME``.
      - the same with four lines a quad; prints its rate
    * - latency
      - idle block, one-quad and 8-quad all-hit waves, one-beat and two-beat lines; prints
-       ``hit_latency_cycles``. A one-line miss on an idle block must return 17 cycles after
-       ``l2_fill_valid`` in every slice (F three cycles after it, then the fill and waiter rows of
+       ``hit_latency_cycles``. A one-line miss on an idle block must return 19 cycles after
+       ``l2_fill_valid`` in every slice (F four cycles after it, then the fill and waiter rows of
        the Fills table and the hit pipeline)
    * - bist
      - BIST on an idle block, every macro passing; prints ``bist_cycles``

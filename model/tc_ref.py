@@ -405,7 +405,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
                         lanes.remove(lane)
                         q.lanes_left -= 1
                         if q.lanes_left == 0:
-                            later(now + 1, quad_complete, q)
+                            later(now + 2, quad_complete, q)
                 if not lanes:
                     later(now + 2, add, sl, "return_credits", 1)
             sl.return_buffer[:] = [entry for entry in sl.return_buffer if entry[1]]
@@ -428,7 +428,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
                 slices[s].fill_credits -= 1
                 del fill_buffer[k]
                 later(now + 1, l2_fill_credit)
-                later(now + 2, setattr, slices[s], "fill", [entry, now + 2])
+                later(now + 3, setattr, slices[s], "fill", [entry, now + 3])
                 break
 
         for sl in slices:
@@ -517,7 +517,7 @@ def simulate(cycles=40000, warmup=4000, lines_per_quad=None, miss_rate=0.10,
             open_wave.quads.append(q)
             free_slots -= 1
             for s, lanes in offered:
-                later(now + 1, slices[s].fifo.append, Lookup(q, lanes, 2 if len(lanes) > 2 else 1))
+                later(now + 2, slices[s].fifo.append, Lookup(q, lanes, 2 if len(lanes) > 2 else 1))
             if first_accept is None:
                 first_accept = now
             if len(open_wave.quads) == wave_quads:
@@ -585,7 +585,7 @@ def selftest():
            len(check_returns(quads, stream, memory, completion_order=[0, 1])) > 0, True)
 
     # idle block, one-quad waves: the hit pipeline table
-    for lanes, want in (((1,), 12), ((2,), 12), ((4,), 13)):
+    for lanes, want in (((1,), 14), ((2,), 14), ((4,), 15)):
         result = simulate(cycles=100, warmup=0, miss_rate=0.0, wave_quads=1,
                           shape=lanes, offer_limit=1)
         expect("hit latency, %d lanes" % lanes[0], result["first_latency"], want)
@@ -594,18 +594,19 @@ def selftest():
     result = simulate(cycles=3000, warmup=500, miss_rate=0.0, shape=(1,))
     expect("hit-only one-lane rate", round(result["quads_per_kcycle"]), 1000)
 
-    # one-quad waves that all miss: l2_req_valid in cycle 8, the fill 120
-    # cycles later, F 3 cycles after it, W = F+2, V = F+4, the waiter
-    # granted in V+2 and ret_valid 8 cycles after its grant, so 145 cycles.
-    # With enough miss entries, 32 wave entries held from acceptance to the
-    # slot read (143 cycles) cap the rate at 32 / 143 a cycle, and queueing
-    # for the fill registers may take a few percent off it
+    # one-quad waves that all miss: l2_req_valid 9 cycles after the
+    # acceptance, the fill 120 cycles later, F 4 cycles after it, W = F+2,
+    # V = F+4, the waiter granted in V+2 and ret_valid 9 cycles after its
+    # grant, so 148 cycles. With enough miss entries, 32 wave entries held
+    # from acceptance to the slot read (146 cycles) cap the rate at 32 / 146
+    # a cycle, and queueing for the fill registers may take a few percent
+    # off it
     result = simulate(cycles=300, warmup=0, miss_rate=1.0, wave_quads=1,
                       shape=(1,), offer_limit=1)
-    expect("miss latency", result["first_latency"], 145)
+    expect("miss latency", result["first_latency"], 148)
     result = simulate(cycles=6000, warmup=2000, miss_rate=1.0, pending_share=0.0,
                       wave_quads=1, shape=(1,), mshr_entries=32)
-    bound = 1000 * 32 / 143
+    bound = 1000 * 32 / 146
     expect("all-miss rate within 5% below the wave-table bound",
            0.95 * bound <= result["quads_per_kcycle"] <= bound, True)
 

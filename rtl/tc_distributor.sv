@@ -5,14 +5,25 @@ module tc_distributor
   input  logic                                  rst_n,
   input  logic                                  test_mode,
   input  logic                                  bist_active,
+  input  logic                                  hold_requests,
 
   input  logic                                  quad_valid,
   input  logic [LANES-1:0]                      quad_lane_valid,
   input  logic [LANES*LINE_BITS-1:0]            quad_line,
   input  logic [LANES*WORD_SEL_BITS-1:0]        quad_word,
+  input  logic [WAVE_TAG_BITS-1:0]              quad_wave,
   input  logic [QUAD_BITS-1:0]                  quad_number,
+  input  logic                                  quad_last,
+  input  logic [INFO_BITS-1:0]                  quad_info,
+  output logic                                  quad_moved,
+
+  output logic                                  merged_valid,
+  output logic [LANES-1:0]                      merged_lanes,
+  output logic [WAVE_TAG_BITS-1:0]              merged_wave,
+  output logic                                  merged_first,
+  output logic                                  merged_last,
+  output logic [INFO_BITS-1:0]                  merged_info,
   output logic                                  quad_taken,
-  output logic                                  quad_first,
 
   input  logic                                  slot_available,
   input  logic [SLOT_BITS-1:0]                  slot_id,
@@ -82,16 +93,60 @@ module tc_distributor
   end
 
   // slice steering
-  logic [LANES-1:0] hit [SLICES];
-  logic [2:0]       needed [SLICES];
+  logic [LANES-1:0] steer [SLICES];
+  logic [2:0]       steer_count [SLICES];
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      needed[s] = 3'd0;
+      steer_count[s] = 3'd0;
       for (int i = 0; i < LANES; i++) begin
-        hit[s][i] = leader[i] & (target[i] == SLICE_BITS'(s));
-        needed[s] = needed[s] + 3'(hit[s][i]);
+        steer[s][i] = leader[i] & (target[i] == SLICE_BITS'(s));
+        steer_count[s] = steer_count[s] + 3'(steer[s][i]);
       end
+    end
+  end
+
+  // merge register
+  // The quad at the request port's head moves here with its merge and steering results, so the issue stage
+  // below starts from flops. An invalidate holds the quad here as it does in the request port.
+  logic [LINE_WIDTH-1:0]          merged_lookup [LANES];
+  logic [1:0]                     merged_rank [LANES];
+  logic [LANES-1:0]               hit [SLICES];
+  logic [2:0]                     needed [SLICES];
+  logic [LANES*WORD_SEL_BITS-1:0] merged_word;
+  logic                           merge_clock;
+
+  assign quad_moved = quad_valid & (!merged_valid | quad_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merged_valid <= 1'b0;
+    end else if (!merged_valid || quad_taken) begin
+      merged_valid <= quad_valid;
+    end
+  end
+
+  tc_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(quad_moved),
+    .test_mode(test_mode),
+    .gated_clk(merge_clock)
+  );
+
+  always_ff @(posedge merge_clock) begin
+    merged_word <= quad_word;
+    merged_lanes <= quad_lane_valid;
+    merged_wave <= quad_wave;
+    merged_first <= quad_number == '0;
+    merged_last <= quad_last;
+    merged_info <= quad_info;
+    for (int i = 0; i < LANES; i++) begin
+      merged_lookup[i] <= lookup[i];
+      merged_rank[i] <= rank[i];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      hit[s] <= steer[s];
+      needed[s] <= steer_count[s];
     end
   end
 
@@ -121,8 +176,8 @@ module tc_distributor
   end
 
   // quad acceptance
-  assign quad_first = quad_number == '0;
-  assign quad_taken = quad_valid & !bist_active & slot_available & (!quad_first | wave_available) & (&room);
+  assign quad_taken = merged_valid & !hold_requests & !bist_active & slot_available & (!merged_first | wave_available)
+                      & (&room);
 
   // fifo writes
   // Free entries are written with the candidate lookups whether or not the quad is taken; only the pointers
@@ -146,9 +201,9 @@ module tc_distributor
         fill_data[s][p] = '0;
         for (int i = 0; i < LANES; i++) begin
           logic source;
-          source = hit[s][i] & ({1'b0, rank[i]} == wanted_rank);
+          source = hit[s][i] & ({1'b0, merged_rank[i]} == wanted_rank);
           supplied = supplied | source;
-          fill_data[s][p] = fill_data[s][p] | ({LINE_WIDTH{source}} & lookup[i]);
+          fill_data[s][p] = fill_data[s][p] | ({LINE_WIDTH{source}} & merged_lookup[i]);
         end
         fill[s][p] = writable & supplied;
       end
@@ -174,7 +229,7 @@ module tc_distributor
       credit_next[s] = credit[s] - CREDIT_BITS'(launch_next[s]) + CREDIT_BITS'(credit_return[s]);
       first_lookup[s] = '0;
       for (int i = 0; i < LANES; i++) begin
-        first_lookup[s] = first_lookup[s] | ({LINE_WIDTH{hit[s][i] & (rank[i] == 2'd0)}} & lookup[i]);
+        first_lookup[s] = first_lookup[s] | ({LINE_WIDTH{hit[s][i] & (merged_rank[i] == 2'd0)}} & merged_lookup[i]);
       end
     end
   end
@@ -199,8 +254,9 @@ module tc_distributor
       end
       credit_return <= lk_credit;
       lk_valid <= launch_next;
-      // empty only once every credit is back, so a lookup still in a slice's queue keeps the drain waiting
-      lookups_empty <= 1'b1;
+      // Empty only once every credit is back, so a lookup still in a slice's queue keeps the drain waiting. A quad
+      // in the merge register counts too, except while an invalidate holds it there.
+      lookups_empty <= !(quad_moved | (merged_valid & !quad_taken)) | hold_requests;
       for (int s = 0; s < SLICES; s++) begin
         if (count_next[s] != 3'd0 || credit_next[s] != CREDIT_BITS'(LOOKUP_CREDITS)) begin
           lookups_empty <= 1'b0;
@@ -223,7 +279,7 @@ module tc_distributor
       );
 
       always_ff @(posedge entry_clock) begin
-        entry <= {fill_data[s][p], quad_word, slot_id};
+        entry <= {fill_data[s][p], merged_word, slot_id};
       end
 
       assign fifo[s][p] = entry;
@@ -242,7 +298,7 @@ module tc_distributor
 
     // the oldest fifo entry, or the quad's first lookup for this slice when the fifo is empty
     always_comb begin
-      launch_data = {LOOKUP_WIDTH{!pop[s]}} & {first_lookup[s], quad_word, slot_id};
+      launch_data = {LOOKUP_WIDTH{!pop[s]}} & {first_lookup[s], merged_word, slot_id};
       for (int p = 0; p < FIFO_DEPTH; p++) begin
         launch_data = launch_data | ({LOOKUP_WIDTH{pop[s] & (head[s] == 2'(p))}} & fifo[s][p]);
       end

@@ -11,7 +11,7 @@ module tc_l2_port
   output logic [SLICES-1:0]                 ms_credit,
 
   output logic [SLICES-1:0]                 fl_valid,
-  output logic [MSHR_ID_BITS-1:0]           fl_entry,
+  output logic [SLICES*MSHR_ID_BITS-1:0]    fl_entry,
   output logic [LINE_DATA_BITS-1:0]         fl_data,
   input  logic [SLICES-1:0]                 fl_credit,
 
@@ -182,15 +182,31 @@ module tc_l2_port
   end
 
   // dispatch to the oldest fill whose slice holds its fill credit
+  // The fill to send is chosen a cycle ahead and held one-hot in send_fill, from the buffer and credits as they
+  // will stand after this cycle's send. The fill bus multiplexer and fl_valid then start from that register, so
+  // the wires to the center region and to the far slices get most of a cycle. A fill that arrives in this cycle
+  // is not yet a candidate, which costs a fill one cycle on its way to the slice.
   logic [1:0]              fill_credits [SLICES];
   logic [SLICES-1:0]       fill_credit_return;
+  logic [FILL_ENTRIES-1:0] send_fill;
   logic [FILL_ENTRIES-1:0] eligible;
-  logic [FILL_ENTRIES-1:0] dispatch;
+  logic [FILL_ENTRIES-1:0] choice;
   logic [FILL_ENTRIES-1:0] arrive;
+  logic [SLICES-1:0]       fl_valid_next;
+  logic [1:0]              fill_credits_next [SLICES];
 
   always_comb begin
+    fl_valid_next = '0;
     for (int i = 0; i < FILL_ENTRIES; i++) begin
-      eligible[i] = fill_valid[i] & (fill_credits[fill_slice[i]] != 2'd0);
+      if (send_fill[i]) begin
+        fl_valid_next[fill_slice[i]] = 1'b1;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      fill_credits_next[s] = fill_credits[s] - 2'(fl_valid_next[s]) + 2'(fill_credit_return[s]);
+    end
+    for (int i = 0; i < FILL_ENTRIES; i++) begin
+      eligible[i] = fill_valid[i] & !send_fill[i] & (fill_credits_next[fill_slice[i]] != 2'd0);
       arrive[i] = l2_fill_valid & target_found & (target == 2'(i));
     end
     for (int i = 0; i < FILL_ENTRIES; i++) begin
@@ -199,28 +215,14 @@ module tc_l2_port
       for (int j = 0; j < FILL_ENTRIES; j++) begin
         beaten = beaten | (eligible[j] & fill_older[j][i]);
       end
-      dispatch[i] = eligible[i] & !beaten;
-    end
-  end
-
-  logic [SLICES-1:0] fl_valid_next;
-  logic [1:0]        fill_credits_next [SLICES];
-
-  always_comb begin
-    fl_valid_next = '0;
-    for (int i = 0; i < FILL_ENTRIES; i++) begin
-      if (dispatch[i]) begin
-        fl_valid_next[fill_slice[i]] = 1'b1;
-      end
-    end
-    for (int s = 0; s < SLICES; s++) begin
-      fill_credits_next[s] = fill_credits[s] - 2'(fl_valid_next[s]) + 2'(fill_credit_return[s]);
+      choice[i] = eligible[i] & !beaten;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= '0;
+      send_fill <= '0;
       for (int i = 0; i < FILL_ENTRIES; i++) begin
         fill_older[i] <= '0;
       end
@@ -232,7 +234,8 @@ module tc_l2_port
       l2_fill_credit <= 1'b0;
       fills_empty <= 1'b0;
     end else begin
-      fill_valid <= (fill_valid & ~dispatch) | arrive;
+      fill_valid <= (fill_valid & ~send_fill) | arrive;
+      send_fill <= choice;
       for (int i = 0; i < FILL_ENTRIES; i++) begin
         if (arrive[i]) begin
           fill_older[i] <= '0;
@@ -249,9 +252,12 @@ module tc_l2_port
       end
       fill_credit_return <= fl_credit;
       fl_valid <= fl_valid_next;
-      l2_fill_credit <= |dispatch;
+      l2_fill_credit <= |send_fill;
+      // A fill arriving in this cycle shows in fills_empty a cycle later, which keeps l2_fill_valid off this flop.
+      // The drain cannot miss it, because the slice holds the fill's miss entry and is not idle until the fill is
+      // installed.
       fills_empty <= 1'b1;
-      if (((fill_valid & ~dispatch) | arrive) != '0 || fl_valid_next != '0) begin
+      if ((fill_valid & ~send_fill) != '0 || fl_valid_next != '0) begin
         fills_empty <= 1'b0;
       end
       for (int s = 0; s < SLICES; s++) begin
@@ -263,26 +269,45 @@ module tc_l2_port
   end
 
   // register stage in the center region, shared by the four slices' fill ports
-  logic fill_clock;
+  logic [MSHR_ID_BITS-1:0]   sent_entry;
+  logic [LINE_DATA_BITS-1:0] sent_line;
+  logic                      fill_clock;
+
+  always_comb begin
+    sent_entry = '0;
+    sent_line = '0;
+    for (int i = 0; i < FILL_ENTRIES; i++) begin
+      sent_entry = sent_entry | ({MSHR_ID_BITS{send_fill[i]}} & fill_entry[i]);
+      sent_line = sent_line | ({LINE_DATA_BITS{send_fill[i]}} & fill_data[i]);
+    end
+  end
 
   tc_clock_gate u_fill_gate (
     .clk(clk),
-    .enable(|dispatch),
+    .enable(|send_fill),
     .test_mode(test_mode),
     .gated_clk(fill_clock)
   );
 
   always_ff @(posedge fill_clock) begin
-    logic [MSHR_ID_BITS-1:0]   entry;
-    logic [LINE_DATA_BITS-1:0] line;
-    entry = '0;
-    line = '0;
-    for (int i = 0; i < FILL_ENTRIES; i++) begin
-      entry = entry | ({MSHR_ID_BITS{dispatch[i]}} & fill_entry[i]);
-      line = line | ({LINE_DATA_BITS{dispatch[i]}} & fill_data[i]);
+    fl_data <= sent_line;
+  end
+
+  // Each slice has its own copy of the entry number, loaded only by its own fills, so that the copy can stand
+  // near its slice. The slice's entry decode sits ahead of its fill register and leaves little of the cycle.
+  for (genvar s = 0; s < SLICES; s++) begin : g_fill_entry
+    logic entry_clock;
+
+    tc_clock_gate u_gate (
+      .clk(clk),
+      .enable(fl_valid_next[s]),
+      .test_mode(test_mode),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      fl_entry[MSHR_ID_BITS*s +: MSHR_ID_BITS] <= sent_entry;
     end
-    fl_entry <= entry;
-    fl_data <= line;
   end
 
 endmodule

@@ -61,8 +61,8 @@ module tc_scoreboard
   logic [SLOTS-1:0]     slot_free;
   logic [LANES-1:0]     lanes [SLOTS];
   logic [WAVE_BITS-1:0] wave_of [SLOTS];
-  logic [SLOTS-1:0]     last_of;
   logic [SLOT_BITS-1:0] next_of [SLOTS];
+  logic [SLOTS-1:0]     next_last_of;
 
   // wave table
   // open counts the lanes of the wave's quads that are still to be written
@@ -72,6 +72,7 @@ module tc_scoreboard
   logic [WAVE_ENTRIES-1:0] done;
   logic [OPEN_BITS-1:0]    open [WAVE_ENTRIES];
   logic [SLOT_BITS-1:0]    first_slot [WAVE_ENTRIES];
+  logic [WAVE_ENTRIES-1:0] single;
   logic [WAVE_TAG_BITS-1:0] tag [WAVE_ENTRIES];
   logic [INFO_BITS-1:0]    info [WAVE_ENTRIES];
 
@@ -180,20 +181,40 @@ module tc_scoreboard
   assign stage_count = 3'($countones(stage_lanes));
 
   // lane writes
-  // Each written lane is charged to its slot's wave. A wave completes when its last quad has been staged and
-  // the lanes written in this cycle are all that it still had open.
-  logic [SLOTS-1:0]        written [LANES];
+  // Each written lane is charged to its slot's wave. The wave is looked up in the cycle after the slot write
+  // and registered, and the counts and completion use it one cycle later. A wave completes when its last quad
+  // has been staged and the lanes charged in this cycle are all that it still had open.
+  logic [LANES-1:0]        event_valid_held;
+  logic [WAVE_BITS-1:0]    written_wave [LANES];
   logic [WAVE_BITS-1:0]    event_wave [LANES];
   logic [WAVE_ENTRIES-1:0] event_select [LANES];
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid_held <= '0;
+    end else begin
+      event_valid_held <= event_valid;
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      written[k] = decode_slot(event_valid[k], event_slot[SLOT_BITS*k +: SLOT_BITS]);
-      event_wave[k] = '0;
+      logic [SLOTS-1:0] written;
+      written = decode_slot(1'b1, event_slot[SLOT_BITS*k +: SLOT_BITS]);
+      written_wave[k] = '0;
       for (int i = 0; i < SLOTS; i++) begin
-        event_wave[k] = event_wave[k] | ({WAVE_BITS{written[k][i]}} & wave_of[i]);
+        written_wave[k] = written_wave[k] | ({WAVE_BITS{written[i]}} & wave_of[i]);
       end
-      event_select[k] = decode_wave(event_valid[k], event_wave[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_wave <= written_wave;
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      event_select[k] = decode_wave(event_valid_held[k], event_wave[k]);
     end
   end
 
@@ -230,7 +251,7 @@ module tc_scoreboard
     end
     written_here = 3'd0;
     for (int k = 0; k < LANES; k++) begin
-      written_here = written_here + 3'(event_valid[k] & (event_wave[k] == stage_wave));
+      written_here = written_here + 3'(event_valid_held[k] & (event_wave[k] == stage_wave));
     end
     stage_open = selected + OPEN_BITS'(stage_count) - OPEN_BITS'(written_here);
   end
@@ -247,18 +268,43 @@ module tc_scoreboard
   );
 
   // completion sources, one per lane
-  // A wave completed on several lanes in one cycle is reported by its lowest lane.
+  // A wave completed on several lanes in one cycle is reported by its lowest lane. Each source also holds its
+  // wave's first slot and whether that quad is the wave's last, so neither the pick nor the queue needs a
+  // wave-table lookup.
   logic [SOURCES-1:0]   complete_lane;
   logic                 sweep_taken;
   logic [SOURCES-1:0]   source_valid;
   logic [WAVE_BITS-1:0] source_wave [SOURCES];
+  logic [SLOT_BITS-1:0] source_first [SOURCES];
+  logic [SOURCES-1:0]   source_last;
+  logic [SLOT_BITS-1:0] event_first [LANES];
+  logic [LANES-1:0]     event_last;
+  logic [SLOT_BITS-1:0] sweep_first;
+  logic                 sweep_last;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      event_first[k] = '0;
+      event_last[k] = 1'b0;
+      for (int w = 0; w < WAVE_ENTRIES; w++) begin
+        event_first[k] = event_first[k] | ({SLOT_BITS{event_wave[k] == WAVE_BITS'(w)}} & first_slot[w]);
+        event_last[k] = event_last[k] | ((event_wave[k] == WAVE_BITS'(w)) & single[w]);
+      end
+    end
+    sweep_first = '0;
+    sweep_last = 1'b0;
+    for (int w = 0; w < WAVE_ENTRIES; w++) begin
+      sweep_first = sweep_first | ({SLOT_BITS{sweep_wave == WAVE_BITS'(w)}} & first_slot[w]);
+      sweep_last = sweep_last | ((sweep_wave == WAVE_BITS'(w)) & single[w]);
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic repeated;
       repeated = 1'b0;
       for (int m = 0; m < k; m++) begin
-        repeated = repeated | (event_valid[m] & (event_wave[m] == event_wave[k]));
+        repeated = repeated | (event_valid_held[m] & (event_wave[m] == event_wave[k]));
       end
       complete_lane[k] = !repeated & (|(complete_now & event_select[k]));
     end
@@ -276,48 +322,55 @@ module tc_scoreboard
 
   always_ff @(posedge clk) begin
     source_wave[0] <= complete_lane[0] ? event_wave[0] : sweep_wave;
+    source_first[0] <= complete_lane[0] ? event_first[0] : sweep_first;
+    source_last[0] <= complete_lane[0] ? event_last[0] : sweep_last;
     for (int k = 1; k < LANES; k++) begin
       source_wave[k] <= event_wave[k];
+      source_first[k] <= event_first[k];
+      source_last[k] <= event_last[k];
     end
   end
 
   // return queue, in completion order
-  logic [WAVE_BITS-1:0]  queue [WAVE_ENTRIES];
+  // An entry keeps the wave's first slot and last bit beside the wave, so staging from the head needs no
+  // wave-table lookup.
+  localparam int ENTRY_BITS = WAVE_BITS + SLOT_BITS + 1;
+
+  logic [ENTRY_BITS-1:0] queue [WAVE_ENTRIES];
   logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS:0]   queue_count;
   logic                  queue_empty;
   logic [WAVE_BITS-1:0]  head_wave;
+  logic [SLOT_BITS-1:0]  head_first;
+  logic                  head_last;
 
   assign queue_empty = queue_count == '0;
 
   always_comb begin
     logic [WAVE_ENTRIES-1:0] head_select;
+    logic [ENTRY_BITS-1:0]   head_entry;
     head_select = decode_wave(1'b1, queue_head);
-    head_wave = '0;
+    head_entry = '0;
     for (int q = 0; q < WAVE_ENTRIES; q++) begin
-      head_wave = head_wave | ({WAVE_BITS{head_select[q]}} & queue[q]);
+      head_entry = head_entry | ({ENTRY_BITS{head_select[q]}} & queue[q]);
     end
+    {head_wave, head_first, head_last} = head_entry;
   end
 
   // read engine
   // The read address comes from the staging register, or straight from a completion source when nothing is
   // staged or queued, which keeps the slot arrays' read pins close to flops. A read is issued whether or not the
-  // return port register will be free when its data arrives. Data that finds the register held is dropped, and the
-  // quad is staged again and read once more: its slot is freed only when the register takes it. The read issued in
-  // the cycle of a drop is dropped as well, so quads still leave in order, and the quad that it read is kept as the
-  // one to follow, because it may be the first of a wave already taken from the queue.
+  // return port will have room when its data arrives. Data that finds the port's skid entry full is dropped and
+  // its slot is read again in the same cycle, ahead of the staged quad, so quads still leave in order and the
+  // staging register is left as it was. A slot is freed only when the port takes its quad.
   logic                    staged;
   logic [SLOT_BITS-1:0]    staged_slot;
+  logic                    staged_last;
   logic [WAVE_BITS-1:0]    staged_wave;
   logic [QUAD_BITS-1:0]    staged_quad;
-  logic                    after_valid;
-  logic [SLOT_BITS-1:0]    after_slot;
-  logic [WAVE_BITS-1:0]    after_wave;
-  logic [QUAD_BITS-1:0]    after_quad;
 
   logic                    in_flight;
-  logic                    in_flight_stale;
   logic [SLOT_BITS-1:0]    in_flight_slot;
   logic [WAVE_BITS-1:0]    in_flight_wave;
   logic                    accepted;
@@ -326,27 +379,27 @@ module tc_scoreboard
   logic [SOURCES-1:0]      pick;
   logic                    pick_found;
   logic                    issue;
+  logic                    advance;
   logic [WAVE_BITS-1:0]    pick_wave;
   logic [SLOT_BITS-1:0]    pick_first;
-  logic [SLOT_BITS-1:0]    head_first;
+  logic                    pick_last;
   logic [SLOT_BITS-1:0]    current_slot;
   logic [WAVE_BITS-1:0]    current_wave;
   logic [QUAD_BITS-1:0]    current_quad;
   logic [SLOTS-1:0]        current_select;
   logic                    current_last;
-  logic                    staged_last;
   logic [LANES-1:0]        current_lanes;
   logic [SLOT_BITS-1:0]    current_next;
+  logic                    current_next_last;
   logic                    refill;
-  logic                    stage_from_after;
   logic                    stage_from_queue;
   logic                    stage_from_source;
   logic                    consumed;
   logic [SOURCES-1:0]      push;
 
-  assign quad_valid = in_flight & !in_flight_stale;
-  assign accepted = quad_valid & port_free;
-  assign dropped = quad_valid & !port_free;
+  assign quad_valid = in_flight;
+  assign accepted = in_flight & port_free;
+  assign dropped = in_flight & !port_free;
 
   always_comb begin
     pick = '0;
@@ -358,41 +411,36 @@ module tc_scoreboard
     end
     pick_found = |source_valid;
     pick_wave = '0;
+    pick_first = '0;
+    pick_last = 1'b0;
     for (int m = 0; m < SOURCES; m++) begin
       pick_wave = pick_wave | ({WAVE_BITS{pick[m]}} & source_wave[m]);
+      pick_first = pick_first | ({SLOT_BITS{pick[m]}} & source_first[m]);
+      pick_last = pick_last | (pick[m] & source_last[m]);
     end
 
-    // The first slot of a wave that completed in the last cycle can go straight to the read pins, so it has a
-    // lookup of its own. The queue head's first slot only ever goes to the staging register.
-    pick_first = '0;
-    head_first = '0;
-    for (int w = 0; w < WAVE_ENTRIES; w++) begin
-      pick_first = pick_first | ({SLOT_BITS{pick_wave == WAVE_BITS'(w)}} & first_slot[w]);
-      head_first = head_first | ({SLOT_BITS{head_wave == WAVE_BITS'(w)}} & first_slot[w]);
-    end
-
-    issue = !bist_active & (staged | (queue_empty & pick_found));
-    current_slot = staged ? staged_slot : pick_first;
-    current_wave = staged ? staged_wave : pick_wave;
-    current_quad = staged ? staged_quad : '0;
+    issue = !bist_active & (dropped | staged | (queue_empty & pick_found));
+    advance = issue & !dropped;
+    current_slot = dropped ? in_flight_slot : staged ? staged_slot : pick_first;
+    current_wave = dropped ? in_flight_wave : staged ? staged_wave : pick_wave;
+    current_quad = dropped ? quad_number : staged ? staged_quad : '0;
+    current_last = dropped ? quad_last : staged ? staged_last : pick_last;
     current_select = decode_slot(1'b1, current_slot);
-    current_last = |(current_select & last_of);
     current_lanes = '0;
     current_next = '0;
+    current_next_last = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
       current_lanes = current_lanes | ({LANES{current_select[i]}} & lanes[i]);
       current_next = current_next | ({SLOT_BITS{current_select[i]}} & next_of[i]);
+      current_next_last = current_next_last | (current_select[i] & next_last_of[i]);
     end
 
-    // Refill looks only at the staged slot's last bit, since it is set anyway when nothing is staged, so the pick
-    // and its first-slot lookup stay off the queue writes. Nothing is taken from the sources or the queue in the
-    // cycle of a drop.
-    staged_last = |(decode_slot(1'b1, staged_slot) & last_of);
-    refill = !staged | (issue & staged_last);
-    stage_from_after = refill & after_valid & !dropped;
-    stage_from_queue = refill & !after_valid & !queue_empty & !dropped;
-    stage_from_source = refill & !after_valid & queue_empty & pick_found & !(issue & !staged) & !dropped;
-    consumed = (stage_from_source | (issue & !staged)) & !dropped;
+    // Refill, consumed and push start from flops alone, because the staged quad's last bit is held beside its
+    // slot and the port's room is registered.
+    refill = !staged | (advance & staged_last);
+    stage_from_queue = refill & !queue_empty & !dropped;
+    stage_from_source = refill & queue_empty & pick_found & !(advance & !staged) & !dropped;
+    consumed = stage_from_source | (advance & !staged);
     push = source_valid & ~({SOURCES{consumed}} & pick);
   end
 
@@ -414,51 +462,33 @@ module tc_scoreboard
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged <= 1'b0;
-      after_valid <= 1'b0;
       in_flight <= 1'b0;
-      in_flight_stale <= 1'b0;
     end else begin
-      if (dropped || (issue && !current_last)) begin
+      if (advance && !current_last) begin
         staged <= 1'b1;
       end else if (refill) begin
-        staged <= stage_from_after | stage_from_queue | stage_from_source;
-      end
-      if (dropped) begin
-        after_valid <= staged;
-      end else if (issue) begin
-        after_valid <= 1'b0;
+        staged <= stage_from_queue | stage_from_source;
       end
       in_flight <= issue;
-      in_flight_stale <= dropped;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dropped) begin
-      staged_slot <= in_flight_slot;
-      staged_wave <= in_flight_wave;
-      staged_quad <= quad_number;
-    end else if (issue && !current_last) begin
+    if (advance && !current_last) begin
       staged_slot <= current_next;
+      staged_last <= current_next_last;
       staged_wave <= current_wave;
       staged_quad <= current_quad + 3'd1;
-    end else if (stage_from_after) begin
-      staged_slot <= after_slot;
-      staged_wave <= after_wave;
-      staged_quad <= after_quad;
     end else if (stage_from_queue) begin
       staged_slot <= head_first;
+      staged_last <= head_last;
       staged_wave <= head_wave;
       staged_quad <= '0;
     end else if (stage_from_source) begin
       staged_slot <= pick_first;
+      staged_last <= pick_last;
       staged_wave <= pick_wave;
       staged_quad <= '0;
-    end
-    if (dropped) begin
-      after_slot <= staged_slot;
-      after_wave <= staged_wave;
-      after_quad <= staged_quad;
     end
     in_flight_slot <= current_slot;
     in_flight_wave <= current_wave;
@@ -494,24 +524,24 @@ module tc_scoreboard
   // Queue entries load through an enable, not a clock gate. A gate's enable must settle a setup time before the
   // gated branch's clock, which the tree delivers well ahead of the flops.
   for (genvar q = 0; q < WAVE_ENTRIES; q++) begin : g_queue
-    logic                 load;
-    logic [WAVE_BITS-1:0] wave;
-    logic [WAVE_BITS-1:0] entry;
+    logic                  load;
+    logic [ENTRY_BITS-1:0] pushed;
+    logic [ENTRY_BITS-1:0] entry;
 
     always_comb begin
       load = 1'b0;
-      wave = '0;
+      pushed = '0;
       for (int m = 0; m < SOURCES; m++) begin
         logic source;
         source = push[m] & (push_position[m] == QUEUE_BITS'(q));
         load = load | source;
-        wave = wave | ({WAVE_BITS{source}} & source_wave[m]);
+        pushed = pushed | ({ENTRY_BITS{source}} & {source_wave[m], source_first[m], source_last[m]});
       end
     end
 
     always_ff @(posedge clk) begin
       if (load) begin
-        entry <= wave;
+        entry <= pushed;
       end
     end
 
@@ -541,8 +571,8 @@ module tc_scoreboard
     logic                 link_clock;
     logic [LANES-1:0]     slot_lanes;
     logic [WAVE_BITS-1:0] slot_wave;
-    logic                 slot_last;
     logic [SLOT_BITS-1:0] linked_slot;
+    logic                 linked_last;
 
     tc_clock_gate u_fill_gate (
       .clk(clk),
@@ -561,17 +591,18 @@ module tc_scoreboard
     always_ff @(posedge fill_clock) begin
       slot_lanes <= stage_lanes;
       slot_wave <= stage_wave;
-      slot_last <= stage_last;
     end
 
+    // the link also keeps the next quad's last bit, so the read engine has it when it stages that quad
     always_ff @(posedge link_clock) begin
       linked_slot <= stage_slot;
+      linked_last <= stage_last;
     end
 
     assign lanes[i] = slot_lanes;
     assign wave_of[i] = slot_wave;
-    assign last_of[i] = slot_last;
     assign next_of[i] = linked_slot;
+    assign next_last_of[i] = linked_last;
   end
 
   // wave table updates
@@ -605,6 +636,7 @@ module tc_scoreboard
   for (genvar w = 0; w < WAVE_ENTRIES; w++) begin : g_wave
     logic                     wave_clock;
     logic [SLOT_BITS-1:0]     wave_first;
+    logic                     wave_single;
     logic [WAVE_TAG_BITS-1:0] wave_tag;
     logic [INFO_BITS-1:0]     wave_info;
 
@@ -617,11 +649,13 @@ module tc_scoreboard
 
     always_ff @(posedge wave_clock) begin
       wave_first <= stage_slot;
+      wave_single <= stage_last;
       wave_tag <= stage_tag;
       wave_info <= stage_info;
     end
 
     assign first_slot[w] = wave_first;
+    assign single[w] = wave_single;
     assign tag[w] = wave_tag;
     assign info[w] = wave_info;
   end
@@ -636,7 +670,7 @@ module tc_scoreboard
       slots_empty <= 1'b0;
     end else begin
       slots_used <= slots_used + (SLOT_BITS+1)'(stage_valid) - (SLOT_BITS+1)'(accepted);
-      slots_empty <= (slots_used == '0) & !stage_valid & !staged & !after_valid & !issue & !in_flight & queue_empty & !(|source_valid)
+      slots_empty <= (slots_used == '0) & !stage_valid & !staged & !issue & !in_flight & queue_empty & !(|source_valid)
                      & port_empty;
     end
   end

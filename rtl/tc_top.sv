@@ -90,7 +90,7 @@ module tc_top
   logic [SLICES*SLICE_LINE_BITS-1:0]       ms_line;
   logic [SLICES-1:0]                       ms_credit;
   logic [SLICES-1:0]                       fl_valid;
-  logic [MSHR_ID_BITS-1:0]                 fl_entry;
+  logic [SLICES*MSHR_ID_BITS-1:0]          fl_entry;
   logic [LINE_DATA_BITS-1:0]               fl_data;
   logic [SLICES-1:0]                       fl_credit;
   logic [SLICES-1:0]                       ctl_invalidate;
@@ -142,8 +142,14 @@ module tc_top
   logic [QUAD_BITS-1:0]           quad_number;
   logic                           quad_last;
   logic [INFO_BITS-1:0]           quad_info;
+  logic                           quad_moved;
+  logic                           merged_valid;
+  logic [LANES-1:0]               merged_lanes;
+  logic [WAVE_TAG_BITS-1:0]       merged_wave;
+  logic                           merged_first;
+  logic                           merged_last;
+  logic [INFO_BITS-1:0]           merged_info;
   logic                           quad_taken;
-  logic                           quad_first;
 
   logic                           slot_available;
   logic [SLOT_BITS-1:0]           slot_id;
@@ -173,7 +179,7 @@ module tc_top
     .quad_number(quad_number),
     .quad_last(quad_last),
     .quad_info(quad_info),
-    .quad_taken(quad_taken),
+    .quad_taken(quad_moved),
     .requests_held(requests_held)
   );
 
@@ -182,13 +188,23 @@ module tc_top
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .bist_active(bist_active),
+    .hold_requests(hold_requests),
     .quad_valid(quad_valid),
     .quad_lane_valid(quad_lane_valid),
     .quad_line(quad_line),
     .quad_word(quad_word),
+    .quad_wave(quad_wave),
     .quad_number(quad_number),
+    .quad_last(quad_last),
+    .quad_info(quad_info),
+    .quad_moved(quad_moved),
+    .merged_valid(merged_valid),
+    .merged_lanes(merged_lanes),
+    .merged_wave(merged_wave),
+    .merged_first(merged_first),
+    .merged_last(merged_last),
+    .merged_info(merged_info),
     .quad_taken(quad_taken),
-    .quad_first(quad_first),
     .slot_available(slot_available),
     .slot_id(slot_id),
     .wave_available(wave_available),
@@ -244,13 +260,13 @@ module tc_top
     .slot_available(slot_available),
     .slot_id(slot_id),
     .wave_available(wave_available),
-    .quad_offered(quad_valid),
+    .quad_offered(merged_valid),
     .alloc_valid(quad_taken),
-    .alloc_first(quad_first),
-    .alloc_last(quad_last),
-    .alloc_lanes(quad_lane_valid),
-    .alloc_tag(quad_wave),
-    .alloc_info(quad_info),
+    .alloc_first(merged_first),
+    .alloc_last(merged_last),
+    .alloc_lanes(merged_lanes),
+    .alloc_tag(merged_wave),
+    .alloc_info(merged_info),
     .event_valid(event_valid),
     .event_slot(event_slot),
     .read_enable(slot_read_enable),
@@ -562,7 +578,7 @@ module tc_top
     .ms_line(ms_line[SLICE_LINE_BITS*0 +: SLICE_LINE_BITS]),
     .ms_credit(ms_credit[0]),
     .fl_valid(fl_valid[0]),
-    .fl_entry(fl_entry),
+    .fl_entry(fl_entry[MSHR_ID_BITS*0 +: MSHR_ID_BITS]),
     .fl_data(fl_data),
     .fl_credit(fl_credit[0]),
     .ctl_invalidate(ctl_invalidate[0]),
@@ -597,7 +613,7 @@ module tc_top
     .ms_line(ms_line[SLICE_LINE_BITS*1 +: SLICE_LINE_BITS]),
     .ms_credit(ms_credit[1]),
     .fl_valid(fl_valid[1]),
-    .fl_entry(fl_entry),
+    .fl_entry(fl_entry[MSHR_ID_BITS*1 +: MSHR_ID_BITS]),
     .fl_data(fl_data),
     .fl_credit(fl_credit[1]),
     .ctl_invalidate(ctl_invalidate[1]),
@@ -632,7 +648,7 @@ module tc_top
     .ms_line(ms_line[SLICE_LINE_BITS*2 +: SLICE_LINE_BITS]),
     .ms_credit(ms_credit[2]),
     .fl_valid(fl_valid[2]),
-    .fl_entry(fl_entry),
+    .fl_entry(fl_entry[MSHR_ID_BITS*2 +: MSHR_ID_BITS]),
     .fl_data(fl_data),
     .fl_credit(fl_credit[2]),
     .ctl_invalidate(ctl_invalidate[2]),
@@ -667,7 +683,7 @@ module tc_top
     .ms_line(ms_line[SLICE_LINE_BITS*3 +: SLICE_LINE_BITS]),
     .ms_credit(ms_credit[3]),
     .fl_valid(fl_valid[3]),
-    .fl_entry(fl_entry),
+    .fl_entry(fl_entry[MSHR_ID_BITS*3 +: MSHR_ID_BITS]),
     .fl_data(fl_data),
     .fl_credit(fl_credit[3]),
     .ctl_invalidate(ctl_invalidate[3]),

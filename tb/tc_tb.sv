@@ -8,8 +8,8 @@ module tc_tb;
   localparam int CORE_RESET_MIN_FAB = 8;
   localparam int FAB_RESET_MIN_FAB = 8;
   localparam int HIT_LATENCY_LIMIT = 16;
-  // F 3 cycles after l2_fill_valid, V = F+4, first waiter granted in V+2, then a hit's last 8 cycles
-  localparam int MISS_FILL_TO_RETURN = 17;
+  // F 4 cycles after l2_fill_valid, V = F+4, first waiter granted in V+2, then a hit's last 9 cycles
+  localparam int MISS_FILL_TO_RETURN = 19;
   localparam int BIST_CYCLE_LIMIT = 20000;
   localparam int BIST_MIN_CYCLES = 2 * (5120 + 2);
   localparam int BIST_IDLE_EXTRA = 80;
@@ -264,7 +264,6 @@ module tc_tb;
   bit measure_next_waves = 1'b0;
 
   bit ret_in_wave = 1'b0;
-  bit ret_run_ok = 1'b0;
   int ret_index = 0;
   int ret_next = 0;
   bit ret_prev_valid = 1'b0;
@@ -647,8 +646,8 @@ module tc_tb;
     int quad_number;
     bit known;
     bit fresh;
-    if (ret_in_wave && ret_prev_valid && ret_prev_ready && ret_run_ok && !ret_valid) begin
-      fail($sformatf("wave %0d: gap before quad %0d with ret_ready high throughout", ret_index, ret_next));
+    if (ret_in_wave && ret_prev_valid && ret_prev_ready && !ret_valid) begin
+      fail($sformatf("wave %0d: ret_valid fell before quad %0d", ret_index, ret_next));
     end
     if (ret_valid) begin
       fresh = !ret_prev_valid || ret_prev_ready;
@@ -676,11 +675,6 @@ module tc_tb;
       if (known) begin
         if (fresh) begin
           compare_return(index, quad_number);
-        end
-        if (!ret_in_wave && fresh) begin
-          ret_run_ok = ret_ready;
-        end else begin
-          ret_run_ok = ret_run_ok && ret_ready;
         end
         if (!wave_seen[index]) begin
           wave_seen[index] = 1'b1;
@@ -1882,12 +1876,12 @@ module tc_tb;
       end
     endtask
 
-    // one wave of hits on an idle block: 12 cycles, 13 when a line of the last quad serves three or four lanes
+    // one wave of hits on an idle block: 14 cycles, 15 when a line of the last quad serves three or four lanes
     static task automatic latency_case(input quad_t quads[8], input int count, input string what);
       int expected;
       quad_t last;
       last = quads[count - 1];
-      expected = 12;
+      expected = 14;
       for (int lane = 0; lane < 4; lane++) begin
         int served;
         served = 0;
@@ -1897,7 +1891,7 @@ module tc_tb;
           end
         end
         if (served >= 3) begin
-          expected = 13;
+          expected = 15;
         end
       end
       queue_wave(quads, count);
