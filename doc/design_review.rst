@@ -58,7 +58,8 @@ Plan review
      - high
      - Logic drives the macro pins, the BIST compare reads functional registers, and
        ``hit_latency_cycles`` counts from the acceptance of a wave's last quad to its first
-       ``ret_valid`` on an idle block (12, or 13 for a two-beat line).
+       ``ret_valid`` on an idle block (12, or 13 for a two-beat line, at the plan; 14 and 15
+       since the top's timing changes, see row g).
      - ``+test=latency``
    * - 6
      - A BIST started with ``ret_ready`` low overwrote the slot rows of complete waves, or, if
@@ -174,3 +175,44 @@ Review of the changes before the RTL
      - The flag passes through two ``fab_clk`` flops before use, and a captured result is
        published only if the synchronized flag is still clear three fab cycles later.
      - ``+test=reset_sweep``
+
+Review of the top's timing changes
+----------------------------------
+
+The merge register, the registered wave lookup, the return port's skid entry, the carried
+last-quad bit and the fill send choice (see Top RTL changes from the placement reports in the
+run records) were reviewed against the requirements, the interface and the specification, case
+by case and in simulation, before they were carried through the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - g
+     - One all-hit quad on an idle block whose four lines fall in one slice returns 17 cycles
+       after its acceptance (15 before the change), because the slice's lookup link launches one
+       lookup a cycle and the fourth line's slot write then passes the added wave lookup.
+     - high
+     - Open. The specification counts lines that share a slice as contention for its lookup
+       link and gives the rule (one cycle for each further line in the slice). Carrying the
+       wave number with the slot through the slice would remove the wave lookup and bring the
+       case back to 16, but it changes the slice's ports.
+     - ``+test=latency`` (four, three and two lines in one slice, checked against the rule and
+       kept out of ``hit_latency_cycles``)
+   * - h
+     - The specification's fill timing loaded the slice port register at the end of the send
+       cycle, which gives F three cycles after ``l2_fill_valid`` where the RTL takes four.
+     - low
+     - The text names the fill bus register and the slice's fill register separately.
+     - ``+test=latency`` (19 cycles from ``l2_fill_valid`` to ``ret_valid``)
+   * - i
+     - The reset-length table counted the chain of the L2 client port's last pulse without the
+       new send choice, so its sum no longer matched the 16 cycles.
+     - low
+     - The row states that the top's fill path is held in reset from the first edge.
+     - ``+test=resets`` at 16 cycles

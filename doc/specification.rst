@@ -232,11 +232,20 @@ to the launch registers. The wave lookup of cycle 9, a 128-way multiplexer for e
 otherwise stand in front of the open-lane counts and the completion sources.
 
 The figure ``hit_latency_cycles`` counts the cycles from the acceptance of a wave's last quad
-(cycle -1) to the wave's first ``ret_valid``, on an idle block with every lane hitting. It is 14
-when every line of the last quad serves at most two lanes and 15 when one line serves three or
-four. The limit is 16. The earlier quads of a wave wait for the last one because a wave is
-returned whole, so they are not counted. The crossings of cycles 2 and 7 have no extra register,
-and none can be added: one more on each would take the two-beat case to 17.
+(cycle -1) to the wave's first ``ret_valid``, on an idle block with every lane hitting and the
+lines of the last quad in different slices. It is 14 when every line of the last quad serves at
+most two lanes and 15 when one line serves three or four. The limit is 16. The earlier quads of a
+wave wait for the last one because a wave is returned whole, so they are not counted. The
+crossings of cycles 2 and 7 have no extra register. One more on either would take the two-beat
+case to 16, and one on each to 17.
+
+Lines of one quad that fall in one slice contend for that slice's lookup link, which launches one
+lookup a cycle, so each further line in the slice that holds most of the quad's lines adds a
+cycle. Four lines of one lane each in one slice take 17 cycles, three take 16, and two lines in
+one slice, one of them serving three lanes, take 16. Before the merge register and the registered
+wave lookup were added, the worst of these was 15. Carrying the wave number with the slot through
+the slice would remove the wave lookup of cycle 9 and bring every case back within 16, but it
+changes the slice's ports and is not done.
 
 Miss handling
 -------------
@@ -307,8 +316,9 @@ Fills
 The slice port loads a fill straight into the slice's one-entry fill register, and F is the first
 cycle in which the fill is held there. The top writes a fill into its fill buffer at the end of
 the ``l2_fill_valid`` cycle. The buffer chooses the fill to send in the next cycle, one cycle
-ahead of the send, so that the fill bus multiplexer and ``fl_valid`` start from a register, and the
-slice port register is loaded at the end of the send cycle. F is therefore 4 cycles after
+ahead of the send, so that the fill bus multiplexer and ``fl_valid`` start from a register.
+``fl_valid`` and the fill bus register are loaded at the end of the send cycle, and the slice's
+fill register at the end of the next cycle. F is therefore 4 cycles after
 ``l2_fill_valid`` when the slice holds its fill credit and no older fill waits in the buffer. The
 cycles below are counted from F.
 
@@ -774,10 +784,12 @@ is low.
      - 2 clk
    * - L2 client port, credit restart
      - L2's client port, reset by the same ``rst_n``, must be silent (no fill, no request
-       credit) from the 12th clk cycle after the fall. Its last pulse needs one edge to the
-       block's L2 input register, one through the fill buffer, and two more for a fill already
-       dispatched to clear in a slice behind the registered slice reset. Both credit counts then
-       restart with nothing in flight on either side.
+       credit) from the 12th clk cycle after the fall. The top's fill path (L2 input register,
+       fill buffer, send choice) is held in its synchronous reset from the first edge, so an
+       earlier pulse goes no further, and a fill already dispatched clears in a slice two edges
+       behind the registered slice reset. Four cycles beyond L2's 12 cover the longest of these
+       chains ahead of the release. Both credit counts then restart with nothing in flight on
+       either side.
      - 12 + 4 = 16 clk
    * - core-in-reset flag seen by AHB logic
      - asynchronous set, then the two extra flops

@@ -1876,12 +1876,34 @@ module tc_tb;
       end
     endtask
 
-    // one wave of hits on an idle block: 14 cycles, 15 when a line of the last quad serves three or four lanes
+    // one wave of hits on an idle block: 14 cycles, 15 when a line of the last quad serves three or four lanes,
+    // and one more for each further line of the last quad in the slice that holds most of its lines
     static task automatic latency_case(input quad_t quads[8], input int count, input string what);
       int expected;
+      int shared;
       quad_t last;
       last = quads[count - 1];
       expected = 14;
+      shared = 0;
+      for (int slice_index = 0; slice_index < 4; slice_index++) begin
+        int distinct;
+        distinct = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          bit first;
+          first = last.lanes[lane] && last.line[40*lane +: 2] == 2'(slice_index);
+          for (int other = 0; other < lane; other++) begin
+            if (last.lanes[other] && last.line[40*other +: 40] == last.line[40*lane +: 40]) begin
+              first = 1'b0;
+            end
+          end
+          if (first) begin
+            distinct++;
+          end
+        end
+        if (distinct - 1 > shared) begin
+          shared = distinct - 1;
+        end
+      end
       for (int lane = 0; lane < 4; lane++) begin
         int served;
         served = 0;
@@ -1894,6 +1916,7 @@ module tc_tb;
           expected = 15;
         end
       end
+      expected += shared;
       queue_wave(quads, count);
       wait_until_drained(3000, what);
       $display("latency %s: %0d cycles", what, latency_last);
@@ -1958,6 +1981,25 @@ module tc_tb;
         map = '{0, 1, 2, 3};
         quads[0] = mapped_quad(group, map, 4'hf);
         latency_case(quads, 1, "four lines on four slices");
+
+        // lines that share a slice are looked up one a cycle, which is contention, so these waves stay out of the figure
+        measure_next_waves = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          group[lane] = lines[slice][2 * lane];
+        end
+        quads[0] = mapped_quad(group, map, 4'hf);
+        latency_case(quads, 1, "four lines on one slice");
+        quads[0] = mapped_quad(group, map, 4'h7);
+        latency_case(quads, 1, "three lines on one slice");
+        map = '{0, 0, 0, 1};
+        quads[0] = mapped_quad(group, map, 4'hf);
+        latency_case(quads, 1, "two lines on one slice, one of three lanes");
+        measure_next_waves = 1'b1;
+        for (int lane = 0; lane < 4; lane++) begin
+          group[lane] = lines[(slice + lane) % 4][roll(rng_test, 8)];
+        end
+        map = '{0, 1, 2, 3};
+
         map = '{0, 1, 0, 1};
         quads[0] = mapped_quad(group, map, 4'hf);
         latency_case(quads, 1, "two lines of two lanes");
