@@ -954,6 +954,44 @@ from the east end along the whole length with a register stage in the center reg
 routing shows overflow on M6 over the inner slices, the fill bus is sent to the slices in two
 256-bit beats.
 
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The core clock enters at ``clk`` on the west edge. Its trunk is placed by the clock tree stage's
+own script, and the tree builder grows only the trees below the trunk's taps. The trunk runs
+eight rows below the north edge, along the line of the slices' clock pins, which sit on M5 at the
+middle of each slice's north edge. Three feed buffers carry the clock from the pin through the
+channel between slices 0 and 1 to the middle of the center region. There one buffer drives the
+trunk's west and east halves, which end in buffers at the center region's edges and in the two
+channels. All trunk buffers are BUFx16f (LVT).
+
+Each slice pin has a tap buffer of its own, about 56 um from the pin: slices 1 and 2 at the
+center region's edges and slices 0 and 3 in the channels. The top's own sinks are grouped by
+region (west end, center region, east end) and by kind, and each group has a tap buffer at the
+middle of its sinks, fed from the nearest trunk node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - kind
+     - tree below the tap
+   * - ungated registers
+     - built by the tree builder
+   * - clock gates with more than 16 registers
+     - built by the tree builder to the gates, and from each gate to its registers
+   * - clock gates with 16 registers or fewer
+     - built to the gates, which are sized to x4 and drive their registers directly
+
+A gate whose registers lie in more than one region is split into one gate for each region, with
+the same enables. The memories' clock gates hang one level above the leaf net of their nearest
+register. ``fab_clk`` has a tree of its own from its pin.
+
+A slice's registers sit 264 ps (150 ps at the fast corner) behind its clock pin. Delay buffers
+ahead of each tap line up the mean clock arrival of each group's registers, and of each slice's
+registers behind its pin, with the latest group at the slow corner. A gate with a tree whose
+registers come at least 15 ps earlier than that gets delay buffers ahead of its own clock pin.
+
 Power and IR drop
 -----------------
 

@@ -201,3 +201,9 @@ negative-flat: FLAT_REPORTS = $(NEGATIVE)
 negative-flat:
 	@mkdir -p $(NEGATIVE)
 	$(call expect_failure,$(call flat_run,func),2,$(NEGATIVE)/func_$(CORNER).rpt)
+
+# the top's own stage files
+# The top's hooks read tc_top_cts.tcl with its trunk (tc_top_clock.tcl) in the clock tree stage and
+# tc_top_route.tcl in the route stage, so they count in those stages' stamps.
+stage_extra_cts := %_cts.tcl %_clock.tcl
+stage_extra_route := %_route.tcl

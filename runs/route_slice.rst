@@ -170,3 +170,119 @@ cells (5,506 um2, 57.9% of the free area) with 0.2% SLVT.
 The detailed route is far from clean, so the GDS carries every marker above. The next step is to
 cut the congestion that causes them (the column tops and the bank pin edges) rather than to route
 longer.
+
+Congestion relief
+-----------------
+
+These runs rebuilt the slice from the current RTL (the netlist was synthesized again after the
+lane-field rewrite, 39,261 cells at placement, same outline, macros and pins) in
+``build/tc_slice`` with 6 threads, through ``make route-slice``, ``make eco-slice`` and
+``make final-slice``. The level's changes are in ``flow/pnr/tc_slice_hooks.tcl``.
+
+Where the route of 06:22 failed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The congestion report of its global route and the router's marker file point at two separate
+causes. Of the 6,176 overflowing gcell edges, 4,954 lay over the banks with no capacity at all,
+and 4,032 of those ran east-west, where the banks take M1 to M4 and M5 runs north-south. The
+global router also counted no M5 over the banks: with M5 as its top layer it blocks a macro on
+every layer up to it. Named up to M6, the same placement showed 463,000 M5 resources instead of
+360,000. The router's markers lay elsewhere. Of the 6,607 left after 7 passes, 5,264 sat in the
+bottom 12 um of the two logic columns, where each column's 256 fill pins land on M5::
+
+   y 0-12 um, x 20-32 and 80-92 um: 5,264 markers (Lef58EolKeepOut 2,167, Short 1,731)
+   nets: fill data, fill arbiter, hold buffers (3,202 on hold-buffer nets)
+
+The cells there stood at 85% to 110% of the row area, half of them hold buffers: 5,050 in the
+routed slice, with chains of up to four BUFx2 on each of the 512 fill bits. With the hold buffers
+taken out of the clock-tree database, the misses sorted into two classes at the fast corner::
+
+   510 endpoints  -51.0 ps  fill register QN -> bank wd_in
+   510 endpoints  -36.7 ps  fl_data -> fill register D
+
+The banks hold write data for 50 ps, and each bank's gated clock, hung one level above a
+register leaf, arrived about 60 ps after the fill register that drives it. The fill registers
+in turn sat at the ends of the tree's longest branches, 25 to 50 ps after the mean arrival that
+the input budgets count from.
+
+Fixes
+~~~~~
+
+Every change is a procedure of the level's hook file, called at the stage's hook point.
+
+- Memory clocks (``post_cts``). Each memory's clock gate is placed beside the memory's clock pin
+  and hung higher in the tree, a level at a time, until the memory's clock leads the mean
+  register arrival at the fast corner by about 10 ps. Banks 0 and 2 and the tag arrays ended on
+  level-3 nets, banks 1 and 3 on level-5 nets.
+- Port registers (``post_cts``). A leaf whose input-port registers arrive after the mean is hung
+  one level higher, up to three times, and a leaf whose port registers arrive more than 22 ps
+  ahead of the mean gets a BUFx4 in front of them (insert_buffer on the leaf net). At the fast
+  corner the port registers went from 25 to 50 ps late to within 15 ps of the mean.
+- Delay cells (``pre_cts_repair``, ``pre_repair``). The platform bars the HB delay cells along
+  with every other x0.67 cell. Freed for repair, one of them replaces two to four BUFx2 on a short
+  path.
+- Global routing over the memories (``pre_global_route``, ``post_global_route``). The router is
+  given M6 as its top layer with no capacity, so that it counts M5 over the banks. The guides
+  that still end on M6 (30) are moved to M5, and the layers are set back to M2 to M5 before
+  detailed routing.
+- Nets that span both columns (``pre_detail_place``). 30 nets, most of them the BIST and bank
+  controls and their repair buffers, had loads in both columns and took the shortest tree across
+  the banks. The loads away from the driver get their own buffer in the north strip above their
+  column.
+- Bank gates in their own column (``post_global_place``). Eight gates of the banks' clock enables
+  had been placed beside the other column's banks. They are moved to their own column before
+  legalization.
+- Detailed route passes (``read``). The router may take up to 15 passes instead of 7.
+
+Two placement ideas were judged and dropped. A partial blockage that capped both columns at 45%
+density, to keep the line counters and the miss table in the north strip, stopped global
+placement (GPL-0305, divergence), as the hard blockages of run 4 had. The column buffers were
+first placed at the column tops, below the bank tops, where the nets still crossed the banks.
+
+Results
+~~~~~~~
+
+Placement and clock tree ran as ``make route-slice``, which also ran the route stage. The clock
+tree stage reports (placement parasitics)::
+
+   slow: worst setup slack (ps) 40.0, worst hold slack (ps) 11.3
+   slow: port registers 933, clock arrival mean 264.7 ps, min 239.7, max 287.1, spread 47.3
+   fast: worst setup slack (ps) 170.3, worst hold slack (ps) -3.7
+   [INFO RSZ-0032] Inserted 1106 hold buffers.
+
+Global routing with the M5 capacity over the banks counted::
+
+   Total          1322152        571201           43.20%             5 /  5 / 2516
+
+The detailed router converged much further than before, but slowly after its fifth pass, and
+stopped at its 15th with 899 markers::
+
+   21339 5310 4410 1867 1557 1431 1368 1358 1319 1292 1226 1095 1029 940 899
+
+Of those, 801 are shorts and 783 lie on M4, nearly all in the logic columns (473) and at the
+column tops (406). Only 18 remain at the foot of the columns, where 5,264 had been.
+
+============================================ ================= =================
+figure                                       route of 06:22    route of 11:28
+============================================ ================= =================
+overflowing gcell edges (15 passes)          5,300             2,258
+hold buffers after the clock tree            3,399             1,106
+router markers, pass 0 / 3 / last            30,628 / 7,590 /  21,339 / 1,867 /
+                                             6,607 (pass 6)    899 (pass 14)
+markers at the foot of the columns           5,264             18
+setup / hold on global-route wires (ps)      +46.8 / -2.1      -436.4 / -47.0
+port registers off the mean, slow (ps)       -8.1, +22.8       -26.4, +21.0
+============================================ ================= =================
+
+The route of 11:28 ran 80 minutes in detailed routing, passes of 3 to 11 minutes, so the session
+ended before anything after it ran. Setup on global-route wires is lost on the column buffers'
+nets: a BUFx4f from the north strip now drives the fill enable of a whole column
+(``column_east_14_buffer``, 511 ps, -436.4 ps at ``u_fill_arbiter/fill_data[482]``) and a bank
+address (515 ps, -44.5 ps under the memory bound). The column buffer must be sized for its load,
+or these nets left out of the split. Hold is lost on one scan path from ``scan_in[3]``.
+
+Not run: the eco stage (``flow/pnr/eco.tcl``, which repairs on extracted parasitics, buffers the
+scan inputs and routes the nets it changed), the final stage, extraction, GDS, views, sign-off,
+the target checks and the netlist simulations. No figure in this section is extracted or judged
+by sign-off. The remaining markers need the eco stage's detailed route, and the column tops need
+the line counters kept out of the east column, which a partial blockage could not do.

@@ -24,8 +24,11 @@ route stage, 02:40    tc_slice       detailed route  +46.8     n/a     5,300    
 placement, 00:21      tc_top         global route    -310.1    -287.8  22,817    n/a     placement_top_2.rst
 clock tree, 01:58     tc_top         clock tree      -535.9    -526.9  n/a       n/a     route_top.rst
 detailed route, 04:42 tc_slice       final, GDS      -90.2     -1.6    5,300     5,506   route_slice.rst
+detailed route, 11:28 tc_slice       detailed route  -436.4    n/a     2,258     n/a     route_slice.rst
 placement, baseline   tc_top         detailed place  -577.6    -575.2  n/a       n/a     placement_top_3.rst
 placement, refill     tc_top         detailed place  -433.0    -446.8  n/a       n/a     placement_top_3.rst
+placement, 07:45      tc_top         global route    -650.4    -524.5  539,678   13,158  route_top.rst
+own trunk, 10:22      tc_top         clock tree      -764.4    -785.6  n/a       n/a     route_top.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -56,3 +59,12 @@ commit, 145 ps better than the baseline on the same script.
 The detailed-route row is the slice's routed database of 06:22 in ``build/tc_slice``: 6,607 router
 markers after 7 passes, extracted slack from the whole sign-off run of 06:26 (func, SS), whose
 figures are in ``signoff.csv`` and in ``signoff_slice.rst``.
+
+The top rows from 07:45 on ran in ``build/tc_top`` with 5 threads against the routed slice's
+views of 06:22 (``build/slice_views_0622``). Their overflow is the router's total over all layers
+(GRT-0096), not the count of congested gcell edges that the earlier rows give. The clock tree row
+is before hold repair, at placement parasitics.
+
+The row of 11:28 is the slice rebuilt from the current RTL with the level's hooks: placement,
+clock tree and route stages only, 899 router markers after 15 passes, WNS on global-route wires
+after repair (not extracted).

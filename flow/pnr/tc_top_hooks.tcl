@@ -1,11 +1,66 @@
-# tree before repair
-# At the top, setup repair after the tree had not passed its first iteration after 15 minutes,
-# so the tree alone is legalized and written beside the stage's database, where the tree and a
-# global route can be judged before repair ends. Unlegalized, the tree's delay buffers stand
-# outside the rows and global routing stops (STT-0009).
-proc tc_top_post_cts {} {
-  detailed_placement -max_displacement {100 20}
-  set tree [file rootname $::env(OUT)]_tree.odb
-  write_db $tree
-  puts "hooks: legalized tree before repair in $tree"
+# stage files
+# The top's steps for a stage stand in tc_top_STAGE.tcl beside this file, named after the stage's
+# database, and define that stage's hook procs.
+set stage_hooks [file join $::pnr_dir tc_top_[file rootname [file tail $::env(OUT)]].tcl]
+if {[file rootname [file tail $::env(OUT)]] in {cts route final} && [file exists $stage_hooks]} {
+  source $stage_hooks
+}
+
+# commands run by a hook in place of the stage's own
+# The generic stages build the tree, route and repair with the slice's options. Where the top has
+# run the command with its own, the stage's next calls of it are passed over.
+proc tc_top_skip_next {command {count 1}} {
+  set ::tc_top_skips($command) $count
+  if {[info commands ::tc_top_tool_$command] ne ""} {
+    return
+  }
+  rename ::$command ::tc_top_tool_$command
+  proc ::$command args [string map [list COMMAND $command] {
+    if {$::tc_top_skips(COMMAND) > 0} {
+      incr ::tc_top_skips(COMMAND) -1
+      puts "hooks: stage's COMMAND $args passed over, the top ran its own"
+      return
+    }
+    uplevel 1 [list ::tc_top_tool_COMMAND {*}$args]
+  }]
+}
+
+# repair in bounded time
+# At the top one setup repair over every violating endpoint had not finished its first iteration
+# after 15 minutes, and with buffering moves ten iterations on the fill bus took over 11 minutes.
+# Setup repair therefore sizes and swaps only, on the worst tenth of the endpoints a round, until
+# the given minutes have passed or a round gains nothing, and hold repair follows at both corners.
+proc tc_top_repair {minutes setup_margin hold_margin} {
+  set deadline [expr {[clock seconds] + 60 * $minutes}]
+  set worst [sta::worst_slack -max]
+  set total [sta::total_negative_slack -max]
+  puts [format "hooks: setup before repair, worst %.1f ps, total %.1f ns" $worst [expr {$total / 1000}]]
+  # Repair runs on one thread: with four, a single iteration took over a minute, and on one
+  # about 250 took a minute.
+  set threads [ord::thread_count]
+  set_thread_count 1
+  while {$worst < $setup_margin && [clock seconds] < $deadline} {
+    set start [clock seconds]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_passes 1 \
+      -sequence "sizeup,swap,vt_swap" -skip_buffering -skip_gate_cloning -skip_last_gasp
+    set new_worst [sta::worst_slack -max]
+    set new_total [sta::total_negative_slack -max]
+    puts [format "hooks: setup round of %d s, worst %.1f ps, total %.1f ns" [expr {[clock seconds] - $start}] \
+      $new_worst [expr {$new_total / 1000}]]
+    if {$new_worst <= $worst + 0.5 && $new_total <= $total + 500} {
+      break
+    }
+    set worst $new_worst
+    set total $new_total
+  }
+  set_thread_count $threads
+
+  # Hold repair ends in an error once it has placed its share of buffers, and what it left is
+  # reported below.
+  if {![info exists ::env(TOP_HOLD_REPAIR)] || $::env(TOP_HOLD_REPAIR)} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10} message]} {
+      puts "hooks: hold repair stopped, $message"
+    }
+  }
+  puts [format "hooks: after repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 }

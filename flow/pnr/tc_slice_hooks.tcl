@@ -1,0 +1,437 @@
+# slice geometry from the placed memories
+# The two logic columns lie between the pin edges of the bank pairs, and the north strip starts a
+# halo above the banks. Nothing can cross a bank east-west below the strip, because the banks take
+# M1 to M4 and M5 runs north-south.
+proc tc_slice_geometry {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {u_bank(\d)} [$inst getName] -> index]} {
+      dict set banks $index $inst
+    }
+  }
+  set edges {}
+  set top 0
+  dict for {index inst} $banks {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      dict set edges $index [$box xMin]
+    } else {
+      dict set edges $index [$box xMax]
+    }
+    set top [expr {max($top, [$box yMax])}]
+  }
+  set west [lsort -integer [list [dict get $edges 0] [dict get $edges 2]]]
+  set east [lsort -integer [list [dict get $edges 1] [dict get $edges 3]]]
+  set halo [expr {round(1.08 * $dbu)}]
+  dict create banks $banks edges $edges west $west east $east strip [expr {$top + $halo}] halo $halo \
+    column {0 west 2 west 1 east 3 east}
+}
+
+proc tc_slice_side {geometry x y} {
+  if {$y >= [dict get $geometry strip]} {
+    return north
+  }
+  foreach side {west east} {
+    lassign [dict get $geometry $side] low high
+    if {$x >= $low && $x <= $high} {
+      return $side
+    }
+  }
+  return bank
+}
+
+# detailed route passes
+# The stage stops after 7 passes, which left thousands of markers on the congested slice. With the
+# congestion relieved, the router is let run until it converges or reaches 15 passes.
+proc tc_slice_read {} {
+  set ::route_iterations 14
+}
+
+# bank logic in its own column
+# Global placement put the gates that form a bank's clock enable beside the other column's bank,
+# where the BIST select reaches them, so each of their nets crossed two banks. They are moved to
+# their bank's column at the same height and legalized there.
+proc tc_slice_post_global_place {} {
+  set geometry [tc_slice_geometry]
+  set block [ord::get_db_block]
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_bank(\d)/} [$inst getName] -> index] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set side [dict get $geometry column $index]
+    if {[tc_slice_side $geometry $x $y] eq $side} {
+      continue
+    }
+    lassign [dict get $geometry $side] low high
+    set halo [dict get $geometry halo]
+    set x [expr {[dict get $geometry edges $index] == $low ? $low + 3 * $halo : $high - 4 * $halo}]
+    set y [expr {min($y, [dict get $geometry strip] - 3 * [dict get $geometry halo])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "hooks: $moved bank gates moved to their own column"
+}
+
+# nets that span both columns
+# A net with loads in both columns takes the shortest tree straight across the banks, where no
+# layer runs east-west, and the routers overflow there or detour at the column's height. The
+# loads in the column away from the driver are given a buffer of their own in the north strip
+# above that column, just clear of the read band, so the net reaches them from the north. Clock
+# nets are left to the tree.
+proc tc_slice_split_crossings {} {
+  set geometry [tc_slice_geometry]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set halo [dict get $geometry halo]
+  set above [expr {[dict get $geometry strip] + 2 * $halo}]
+  set band [$block findRegion bank_read]
+  if {$band ne "NULL"} {
+    foreach box [$band getBoundaries] {
+      set above [expr {max($above, [$box yMax] + $halo)}]
+    }
+  }
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {west {} east {}}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+      }
+      set side [tc_slice_side $geometry $x $y]
+      if {[$iterm isOutputSignal]} {
+        set driver $side
+      } elseif {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk rclk wclk}} {
+          set clock 1
+        }
+        if {$side in {west east}} {
+          dict lappend loads $side $iterm
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set box [$bterm getBBox]
+        set driver [tc_slice_side $geometry [$box xMin] [$box yMin]]
+      }
+    }
+    if {$clock || [llength [dict get $loads west]] == 0 || [llength [dict get $loads east]] == 0} {
+      continue
+    }
+    foreach side {west east} {
+      if {$side eq $driver} {
+        continue
+      }
+      lassign [dict get $geometry $side] low high
+      set name [$net getName]
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set branch [odb::dbNet_create $block "column_${side}_${split}_net"]
+      set buffer [odb::dbInst_create $block $master "column_${side}_${split}_buffer"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      foreach iterm [dict get $loads $side] {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation [expr {($low + $high) / 2}] $above
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+  }
+  puts "hooks: $split column buffers for nets that span both columns"
+  global_connect
+}
+
+proc tc_slice_pre_detail_place {} {
+  tc_slice_split_crossings
+}
+
+# clock arrival at each register's clock pin, in ps, by corner
+proc tc_slice_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  set ::tc_slice_sta_pins {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set ::tc_slice_sta_pins $iterm $pin
+    dict for {corner seconds} $corners {
+      dict set arrivals $iterm $corner [expr {$seconds * 1e12}]
+    }
+  }
+  return $arrivals
+}
+
+proc tc_slice_mean {arrivals corner} {
+  set sum 0.0
+  dict for {iterm corners} $arrivals {
+    set sum [expr {$sum + [dict get $corners $corner]}]
+  }
+  expr {$sum / [dict size $arrivals]}
+}
+
+proc tc_slice_pin_arrival {iterm corner} {
+  foreach candidate [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+    if {[get_property $candidate lib_pin_name] eq [[$iterm getMTerm] getName]} {
+      set pin $candidate
+    }
+  }
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  expr {[dict get $times clk $corner] * 1e12}
+}
+
+# registers on port paths, through up to eight gates as the clock-tree report finds them
+proc tc_slice_port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in {clk rst_n scan_en test_mode} || [string match scan_* $name]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set frontier [list [$bterm getNet]]
+    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          if {$input != [$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isSequential] && ![$master isBlock]} {
+            if {![dict exists $registers $inst] || $input} {
+              dict set registers $inst [expr {$input ? "input" : "output"}]
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other getNet] ne "NULL" && ($input ? [$other isOutputSignal] : [$other isInputSignal])} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $registers
+}
+
+proc tc_slice_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# memory clocks ahead of their registers
+# The kit memories hold their write data 50 ps after the clock. Hung one level above a register
+# leaf, a bank's gated clock arrived about 60 ps after the fill register that drives its write
+# data, so each of the 512 write-data bits took four hold buffers at the foot of a column. Each
+# memory's clock gate is placed beside the memory's clock pin and hung higher in the tree, a level
+# at a time, until the memory's clock leads the mean register arrival at the fast corner by the
+# lead, less the tolerance. A level is about 20 ps there. Setup into a memory loses as much as
+# its clock gains, so the lead is kept small.
+proc tc_slice_memory_clocks {lead tolerance} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set arrivals [tc_slice_arrivals]
+  set target [expr {[tc_slice_mean $arrivals fast] - $lead}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach macro_clock [$inst getITerms] {
+      if {![$macro_clock isInputSignal] || [[$macro_clock getMTerm] getName] ni {clk rclk wclk}} {
+        continue
+      }
+      set gate [[tc_slice_driver [$macro_clock getNet]] getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+      }
+      lassign [$macro_clock getAvgXY] found x y
+      set offset [expr {[[$inst getBBox] xMin] + [[$inst getBBox] getDX] / 2 < $x ? 2 * $dbu : -4 * $dbu}]
+      $gate setLocation [expr {$x + $offset}] $y
+      set gate_clock [$gate findITerm CLK]
+      for {set step 0} {$step < 6} {incr step} {
+        estimate_parasitics -placement
+        set arrival [tc_slice_pin_arrival $macro_clock fast]
+        if {$arrival <= $target + $tolerance} {
+          break
+        }
+        set source [tc_slice_driver [$gate_clock getNet]]
+        if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+          break
+        }
+        set upper [[[$source getInst] findITerm A] getNet]
+        $gate_clock disconnect
+        $gate_clock connect $upper
+      }
+      puts [format "hooks: %s/%s at %.1f ps (fast), target %.1f, on %s" [$inst getName] \
+        [[$macro_clock getMTerm] getName] [tc_slice_pin_arrival $macro_clock fast] $target \
+        [[$gate_clock getNet] getName]]
+    }
+  }
+}
+
+# port registers near the mean arrival
+# Port budgets count from the mean clock arrival. The fill and lookup registers sit at the ends of
+# long branches and arrived 25 to 50 ps late, which cost hold buffers on every fill bit and broke
+# the 30 ps bound. A leaf whose input-port registers arrive after the mean is hung one level
+# higher, and a leaf whose port registers arrive more than the early bound ahead of it gets a
+# delay buffer in front of those registers.
+proc tc_slice_port_clocks {early} {
+  set registers [tc_slice_port_registers]
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [tc_slice_arrivals]
+    set means [dict create]
+    foreach corner {slow fast} {
+      dict set means $corner [tc_slice_mean $arrivals $corner]
+    }
+    set leaves {}
+    dict for {inst direction} $registers {
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || ![dict exists $arrivals $clock]} {
+        continue
+      }
+      dict lappend leaves [[$clock getNet] getName] [list $clock $direction]
+    }
+    set lifts {}
+    set delays {}
+    dict for {name members} $leaves {
+      set net [[ord::get_db_block] findNet $name]
+      set worst_late -1e9
+      set worst_early 1e9
+      set inputs 0
+      foreach member $members {
+        lassign $member clock direction
+        foreach corner {slow fast} {
+          set offset [expr {[dict get $arrivals $clock $corner] - [dict get $means $corner]}]
+          set worst_late [expr {max($worst_late, $offset)}]
+          set worst_early [expr {min($worst_early, $offset)}]
+        }
+        if {$direction eq "input"} {
+          incr inputs
+        }
+      }
+      set source [tc_slice_driver $net]
+      if {$inputs > 0 && $worst_late > 0 && $source ne "NULL"} {
+        set buffer [$source getInst]
+        set parent [tc_slice_driver [[$buffer findITerm A] getNet]]
+        if {[string match BUF* [[$buffer getMaster] getName]] && $parent ne "NULL" \
+              && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+          lappend lifts [list [$buffer findITerm A] [[[$parent getInst] findITerm A] getNet]]
+        }
+      } elseif {$worst_early < -$early} {
+        lappend delays [list $name [lmap member $members {dict get $::tc_slice_sta_pins [lindex $member 0]}]]
+      }
+    }
+
+    # Delay buffers go in only once no leaf moves, on the parasitics just estimated, because
+    # insert_buffer refuses parasitics made stale by the moves (EST-0104).
+    foreach lift $lifts {
+      lassign $lift input upper
+      $input disconnect
+      $input connect $upper
+    }
+    if {[llength $lifts] == 0} {
+      foreach delay $delays {
+        lassign $delay name pins
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+          -buffer_name port_delay -net_name port_delay_net
+      }
+    }
+    set lifted [llength $lifts]
+    set delayed [expr {$lifted ? 0 : [llength $delays]}]
+    puts "hooks: port clocks, round $round: $lifted leaves hung higher, $delayed delayed"
+    if {$lifted == 0} {
+      break
+    }
+  }
+  set arrivals [tc_slice_arrivals]
+  foreach corner {slow fast} {
+    set mean [tc_slice_mean $arrivals $corner]
+    set offsets {}
+    dict for {inst direction} $registers {
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && [dict exists $arrivals $clock]} {
+        lappend offsets [expr {[dict get $arrivals $clock $corner] - $mean}]
+      }
+    }
+    puts [format "hooks: %s: mean %.1f ps, port registers %d from %.1f to %.1f ps off the mean" $corner $mean \
+      [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+}
+
+# The memory clocks are hung first, because their gates load the upper tree and slow the
+# branches below them by up to 15 ps.
+proc tc_slice_post_cts {} {
+  tc_slice_memory_clocks 10 6
+  tc_slice_port_clocks 22
+}
+
+# delay cells for hold
+# The platform bars the HB delay cells with every other x0.67 cell. Freed for hold repair, one of
+# them replaces two to four BUFx2 on a short path, which keeps the foot of each column, where
+# the fill bits arrive, from filling up with hold buffers.
+proc tc_slice_free_delay_cells {} {
+  unset_dont_use {HB*xp67_ASAP7_75t_*}
+}
+
+proc tc_slice_pre_cts_repair {} {
+  tc_slice_free_delay_cells
+}
+
+proc tc_slice_pre_repair {} {
+  tc_slice_free_delay_cells
+}
+
+# global routing over the memories
+# With M5 as its top layer, the global router blocks the memories on M5 as well as on M1 to M4,
+# though only M1 to M4 are taken (5,300 overflowing edges over and beside the banks in the
+# route of 06:22). With M6 named as the top layer and given no capacity, it counts M5 over the
+# memories as the detailed router sees it. M6 stays the top's: the few guides that still end on
+# it are moved down to M5 before the layers are set back for detailed routing.
+proc tc_slice_pre_global_route {} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set_global_routing_layer_adjustment M6 1.0
+}
+
+proc tc_slice_post_global_route {} {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+  set tech [ord::get_db_tech]
+  set m5 [$tech findLayer M5]
+  set m6 [$tech findLayer M6]
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $m6} {
+        continue
+      }
+      set via [$guide getViaLayer]
+      if {$via eq "NULL" || $via eq $m6 || [$via getRoutingLevel] > 5} {
+        set via $m5
+      }
+      odb::dbGuide_create $net $m5 $via [$guide getBox] [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      incr moved
+    }
+  }
+  puts "hooks: $moved route guides moved from M6 to M5"
+}

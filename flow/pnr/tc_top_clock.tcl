@@ -1,0 +1,405 @@
+# trunk cells
+# This file runs at the stage's global level, so it leaves the stage's own variables (corners,
+# reports, level) alone.
+# A slice's registers sit 264 ps (150 ps at the fast corner) behind its clock pin, which its timing
+# view leaves out of the clock arrival at the pin. The taps are lined up with that added.
+set slice_insertion {slow 264.0 fast 150.0}
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc um {value} {
+  expr {round($value * $::dbu)}
+}
+
+# regions along the die, from the slices' outlines
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tc_slice" && [regexp {^u_slice(\d)$} [$inst getName] -> index]} {
+    dict set slices $index $inst
+  }
+}
+if {[dict size $slices] != 4} {
+  error "clock: found [dict size $slices] slices, expected 4"
+}
+set core [$block getCoreArea]
+set bounds [list [$core xMin]]
+foreach index {0 1 2 3} {
+  set box [[dict get $slices $index] getBBox]
+  lappend bounds [$box xMin] [$box xMax]
+}
+lappend bounds [$core xMax]
+set zones [dict create \
+  west [list [lindex $bounds 0] [lindex $bounds 1]] \
+  channel01 [list [lindex $bounds 2] [lindex $bounds 3]] \
+  center [list [lindex $bounds 4] [lindex $bounds 5]] \
+  channel23 [list [lindex $bounds 6] [lindex $bounds 7]] \
+  east [list [lindex $bounds 8] [lindex $bounds 9]]]
+
+proc zone_of {x} {
+  set nearest ""
+  set best inf
+  dict for {zone span} $::zones {
+    lassign $span low high
+    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $zone
+    }
+  }
+  return $nearest
+}
+
+proc zone_middle {zone} {
+  lassign [dict get $::zones $zone] low high
+  expr {($low + $high) / 2}
+}
+
+# buffers on the nearest row site; legalization settles them with the tree
+proc place_buffer {name master x y} {
+  set best inf
+  set chosen ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set right [expr {[$box xMax] - [$master getWidth]}]
+    set dx [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > $right ? $x - $right : 0)}]
+    set dy [expr {abs([$box yMin] - $y)}]
+    if {$dx + $dy < $best} {
+      set best [expr {$dx + $dy}]
+      set chosen $row
+    }
+  }
+  set box [$chosen getBBox]
+  set site [[$chosen getSite] getWidth]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setOrient [$chosen getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc drive {driver name loads} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  return $net
+}
+
+# sinks of the core clock, by region and kind
+# The memories' clock gates are already off the clock. Each region gets a tap for its ungated
+# registers, one for clock gates with a tree of their own behind them and one for small gates,
+# which drive their registers directly once sized to x4, so that each kind can be lined up with
+# the others by its own delay.
+set direct_limit 16
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set groups {}
+set gated_nets {}
+set registers {}
+set gates {}
+set gate_registers {}
+# A gate whose registers lie in several regions is split into one gate a region, with the same
+# enables. Placement spreads the fill register stage over the whole die, next to each slice's fill
+# pins, and from a single gate the tree builder ran a 520 ps branch to the west end.
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set by_zone {}
+  foreach load [$gated getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      dict lappend by_zone [zone_of [lindex [[$load getInst] getLocation] 0]] $load
+    }
+  }
+  set home [zone_of [lindex [$inst getLocation] 0]]
+  dict for {zone loads} $by_zone {
+    if {$zone eq $home} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set copy [place_buffer [$inst getName]_$zone [$inst getMaster] [expr {round($sum_x / [llength $loads])}] \
+      [expr {round($sum_y / [llength $loads])}]]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect $clock_net
+    foreach load $loads {
+      $load disconnect
+    }
+    set net [odb::dbNet_create $block [$gated getName]_$zone]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $loads {
+      $load connect $net
+    }
+  }
+}
+
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[string match ICG* [$master getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach load [$gated getITerms] {
+      if {[$load getIoType] eq "INPUT"} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] <= $direct_limit} {
+      set group [zone_of $x]_small_gates
+      regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor
+      $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavor]
+    } else {
+      set group [zone_of $x]_gates
+      lappend gated_nets [$gated getName]
+      dict set gates [$inst getName] $inst
+      foreach load $loads {
+        dict set gate_registers [[$load getInst] getName] [$inst getName]
+      }
+    }
+    foreach load $loads {
+      dict set registers [[$load getInst] getName] $group
+    }
+  } else {
+    set group [zone_of $x]_registers
+    dict set registers [$inst getName] $group
+  }
+  dict lappend groups $group $iterm
+}
+foreach iterms [dict values $groups] {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+}
+
+# trunk
+# It runs a few rows below the north edge. Feed buffers carry the clock from the pin to the
+# center region, whose buffer drives the west and east halves of the trunk.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_y [expr {[[[dict get $slices 0] getBBox] yMax] - 8 * $row_height}]
+set center_low [lindex [dict get $zones center] 0]
+set center_high [lindex [dict get $zones center] 1]
+set pin_y [[$clock_port getBBox] yMin]
+
+set feed_west [place_buffer clk_trunk_feed_west $trunk_master [expr {[$core xMin] + [um 4]}] $pin_y]
+[$feed_west findITerm A] connect $clock_net
+set feed_channel [place_buffer clk_trunk_feed_channel $trunk_master [zone_middle channel01] $trunk_y]
+set feed_center [place_buffer clk_trunk_feed_center $trunk_master [expr {$center_low + [um 6]}] $trunk_y]
+set trunk_center [place_buffer clk_trunk_center $trunk_master [zone_middle center] $trunk_y]
+set trunk_west [place_buffer clk_trunk_west $trunk_master [expr {$center_low + [um 3]}] $trunk_y]
+set trunk_east [place_buffer clk_trunk_east $trunk_master [expr {$center_high - [um 3]}] $trunk_y]
+set trunk_channel01 [place_buffer clk_trunk_channel01 $trunk_master [zone_middle channel01] \
+  [expr {$trunk_y - 2 * $row_height}]]
+set trunk_channel23 [place_buffer clk_trunk_channel23 $trunk_master [zone_middle channel23] $trunk_y]
+
+set nodes [dict create west [drive $feed_west clk_trunk_feed0 [list [$feed_channel findITerm A]]]]
+drive $feed_channel clk_trunk_feed1 [list [$feed_center findITerm A]]
+drive $feed_center clk_trunk_feed2 [list [$trunk_center findITerm A]]
+dict set nodes center [drive $trunk_center clk_trunk_center [list [$trunk_west findITerm A] [$trunk_east findITerm A]]]
+dict set nodes center_west [drive $trunk_west clk_trunk_west [list [$trunk_channel01 findITerm A]]]
+dict set nodes center_east [drive $trunk_east clk_trunk_east [list [$trunk_channel23 findITerm A]]]
+dict set nodes channel01 [drive $trunk_channel01 clk_trunk_channel01 {}]
+dict set nodes channel23 [drive $trunk_channel23 clk_trunk_channel23 {}]
+
+# taps
+# Slices 1 and 2 tap the trunk at the center region's edges and slices 0 and 3 in the channels,
+# each with its own buffer a few rows below its clock pin. A region's tap stands at the middle of
+# its sinks and is fed from the nearest trunk node.
+set taps {}
+set tap_nets {}
+foreach {index node x} [list 0 channel01 [zone_middle channel01] 1 center_west [expr {$center_low + [um 1]}] \
+                           2 center_east [expr {$center_high - [um 1]}] 3 channel23 [zone_middle channel23]] {
+  set tap [place_buffer clk_tap_slice$index $tap_master $x [expr {$trunk_y + 4 * $row_height}]]
+  [$tap findITerm A] connect [dict get $nodes $node]
+  drive $tap clk_tap_slice$index [list [[dict get $slices $index] findITerm clk]]
+  dict set taps slice$index $tap
+}
+set region_nodes {west west channel01 channel01 center center channel23 channel23 east channel23}
+dict for {group iterms} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  set tap [place_buffer clk_tap_$group $tap_master [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+  regexp {^([a-z0-9]+)_} $group -> zone
+  [$tap findITerm A] connect [dict get $nodes [dict get $region_nodes $zone]]
+  drive $tap clk_tap_$group $iterms
+  dict set taps $group $tap
+  lappend tap_nets clk_tap_$group
+}
+puts "clock: trunk of 8 buffers, [dict size $taps] taps, [llength $gated_nets] gated nets"
+
+# trees below the taps, the gates and the fabric clock
+# The net names go in as one string, because those of the gates hold escaped brackets.
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets fab_clk]] -root_buf $root_buffer \
+  -buf_list $clock_buffers -sink_clustering_enable
+set_propagated_clock [all_clocks]
+
+# mean arrival of the registers of each tap (or gate), and of a slice's registers behind its pin,
+# in ps at each corner
+proc arrivals {owners {slices 1}} {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {![dict exists $owners $name]} {
+      continue
+    }
+    set owner [dict get $owners $name]
+    dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+      dict lappend sums [list $owner $corner] [expr {$seconds * 1e12}]
+    }
+  }
+  set result {}
+  dict for {key values} $sums {
+    lassign $key owner corner
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set result $owner $corner [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [llength $values]]
+  }
+  if {$slices} {
+    foreach index {0 1 2 3} {
+      set pin [get_pins u_slice$index/clk]
+      dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+        set value [expr {$seconds * 1e12 + [dict get $::slice_insertion $corner]}]
+        dict set result slice$index $corner [list $value $value $value 1]
+      }
+    }
+  }
+  return $result
+}
+
+# delay ahead of a tap or a gate, a buffer at a time at the head of its chain
+set chains [dict map {group tap} $taps {list}]
+set inputs [dict map {group tap} $taps {list $tap A}]
+proc add_delay {unit} {
+  set chain [dict get $::chains $unit]
+  if {[llength $chain]} {
+    set head [lindex $chain 0]
+    set input [$head findITerm A]
+  } else {
+    lassign [dict get $::inputs $unit] head pin
+    set input [$head findITerm $pin]
+  }
+  set node [$input getNet]
+  lassign [$head getLocation] x y
+  set name clk_delay_[regsub -all {[^A-Za-z0-9]+} $unit _]_[llength $chain]
+  set buffer [place_buffer $name $::delay_master [expr {$x - [um 0.5]}] $y]
+  $input disconnect
+  [$buffer findITerm A] connect $node
+  drive $buffer $name [list $input]
+  dict set ::chains $unit [linsert $chain 0 $buffer]
+}
+
+proc remove_delay {unit} {
+  set chain [dict get $::chains $unit]
+  set head [lindex $chain 0]
+  set node [[$head findITerm A] getNet]
+  set net [[$head findITerm Y] getNet]
+  if {[llength $chain] > 1} {
+    set input [[lindex $chain 1] findITerm A]
+  } else {
+    lassign [dict get $::inputs $unit] inst pin
+    set input [$inst findITerm $pin]
+  }
+  $input disconnect
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $net
+  $input connect $node
+  dict set ::chains $unit [lrange $chain 1 end]
+}
+
+# line the taps up on the latest, at the slow corner
+# The first round assumes 15 ps a buffer, and two more correct with what each chain gave.
+estimate_parasitics -placement
+set before [arrivals $registers]
+set target [tcl::mathfunc::max {*}[lmap {group timing} $before {lindex [dict get $timing slow] 0}]]
+set now $before
+for {set round 0} {$round < 3} {incr round} {
+  dict for {group timing} $now {
+    set mean [lindex [dict get $timing slow] 0]
+    set chain [llength [dict get $chains $group]]
+    set step 15.0
+    if {$chain > 0} {
+      set step [expr {max(5.0, ($mean - [lindex [dict get $before $group slow] 0]) / $chain)}]
+    }
+    set count [expr {round(($target - $mean) / $step)}]
+    for {set i 0} {$i < min($count, 40 - $chain)} {incr i} {
+      add_delay $group
+    }
+    for {set i 0} {$i < min(-$count, $chain)} {incr i} {
+      remove_delay $group
+    }
+  }
+  estimate_parasitics -placement
+  set now [arrivals $registers]
+}
+
+# gates with trees, each on the same target
+# A gate whose registers come early gets delay ahead of its clock pin. Later ones keep their tree.
+dict for {name inst} $gates {
+  dict set chains $name {}
+  dict set inputs $name [list $inst CLK]
+}
+set gate_before [arrivals $gate_registers 0]
+dict for {name timing} $gate_before {
+  set count [expr {int(($target - [lindex [dict get $timing slow] 0]) / 15.0)}]
+  for {set i 0} {$i < min($count, 20)} {incr i} {
+    add_delay $name
+  }
+}
+estimate_parasitics -placement
+
+# trunk report
+proc report_taps {file} {
+  set arrivals [arrivals $::registers]
+  set channel [open $file w]
+  puts $channel [format "%-20s %8s %6s %10s %10s %10s %10s" tap sinks delays "slow mean" "slow min" "slow max" "fast mean"]
+  foreach group [lsort [dict keys $arrivals]] {
+    lassign [dict get $arrivals $group slow] mean least most count
+    set chain [llength [dict get $::chains $group]]
+    puts $channel [format "%-20s %8d %6d %10.1f %10.1f %10.1f %10.1f" $group $count $chain $mean $least $most \
+      [lindex [dict get $arrivals $group fast] 0]]
+  }
+  puts $channel "slice rows count the slice's own 264 ps (slow) and 150 ps (fast) behind its pin"
+  set means [lmap {name timing} [arrivals $::gate_registers 0] {lindex [dict get $timing slow] 0}]
+  set delayed 0
+  set buffers 0
+  dict for {name inst} $::gates {
+    set chain [llength [dict get $::chains $name]]
+    incr delayed [expr {$chain > 0}]
+    incr buffers $chain
+  }
+  puts $channel [format "gates with trees %d, %d of them behind %d delay buffers, their registers' mean from %.1f to %.1f ps (slow)" \
+    [dict size $::gates] $delayed $buffers [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  close $channel
+  puts [exec cat $file]
+}
+report_taps $reports/cts_trunk.rpt

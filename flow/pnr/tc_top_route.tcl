@@ -1,0 +1,33 @@
+# detailed route passes and antenna rounds
+# The router stops after three passes and one antenna round, so that the stage ends in bounded time.
+# The markers that the later passes would have cleared are reported instead.
+proc tc_top_read {} {
+  set ::route_iterations 3
+  set ::antenna_rounds 1
+}
+
+# global route
+# Over a slice the abstract blocks M1 to M5, so M6 carries every east-west wire there and M7 every
+# north-south one. Neither is derated, since the top's cells put little local wiring on them. A
+# region adjustment of 0.15 on M6 outside the slices gave the router five times M6's resources
+# (-401.83% reduction), so the adjustment is left at 0 over the whole die. The router gets a
+# bounded number of congestion passes and writes its report, and the overflow that is left is
+# for the detailed router.
+proc tc_top_pre_global_route {} {
+  foreach layer {M6 M7} {
+    set_global_routing_layer_adjustment $layer 0
+  }
+  global_route -congestion_iterations 6 -allow_congestion -congestion_report_file $::reports/route_congestion.rpt \
+    -verbose
+  tc_top_skip_next global_route
+}
+
+# repair in bounded time on global-route wires
+proc tc_top_pre_repair {} {
+  tc_top_skip_next repair_timing 2
+}
+
+proc tc_top_post_repair {} {
+  set minutes [expr {[info exists ::env(TOP_SETUP_MINUTES)] ? $::env(TOP_SETUP_MINUTES) : 10}]
+  tc_top_repair $minutes 0 $::hold_margin
+}
