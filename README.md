@@ -12,40 +12,43 @@ scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arra
 ![tc_slice after detailed routing, Slice clock tree and routing](runs/img/tc_slice_final.png)
 
 The design is **not signed off**. Both levels are placed at full size on their designed
-floorplans. The slice is routed to GDS and has had a whole sign-off run in every mode (SIGNOFF
-FAIL: routing, DRC, LVS, slack and electrical open, the other checks passing), but its detailed
-route still holds 6,607 markers. The top is not routed. The figures below come from the runs
-named in each row; `runs/runs.rst` gives their commits and build folders, and `runs/signoff.csv`
-the slice's sign-off figures. `bash .ci/run` passed its 12 steps on a clean clone of commit
-021c15b in 20 minutes with 6 threads (29 minutes with the default 4 on commit 1481e77).
+floorplans. The slice has GDS from its routed database of 06:22 and one whole sign-off run in every
+mode (SIGNOFF FAIL: routing, DRC, LVS, slack and electrical open, the other checks passing). A
+reroute with congestion relief cut the router's markers from 6,607 to 899 but lost setup on the
+wires, and was not carried to GDS. The top has its own clock trunk and a global route, but its
+detailed route was stopped in its second pass, so it has no GDS. The figures below come from the
+runs named in each row; `runs/runs.rst` gives their build folders, and `runs/signoff.csv` the
+slice's sign-off figures. The RTL figures are from commit 0c7afa2. `bash .ci/run` passed its 12
+steps on a clean clone of commit 021c15b in 20 minutes with 6 threads; the run on commit ff510ab
+is recorded under What is open.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sustained throughput | at least 850 quads per kilocycle | 888 (reference model 917) | bench `test=workload`, commit cc7338d | met |
-| throughput, four lines a quad | reported | 707 | bench `test=workload4`, commit cc7338d | reported |
-| hit latency | at most 16 cycles | 13 (two-beat read; 12 for one line) | bench `test=latency`, commit cc7338d | met |
-| BIST length | at most 20,000 core cycles | 10,278 | bench `test=bist`, commit cc7338d | met |
-| testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, commit 044c55f | met |
+| sustained throughput | at least 850 quads per kilocycle | 888 (reference model 914) | bench `test=workload`, commit 0c7afa2 | met |
+| throughput, four lines a quad | reported | 705 | bench `test=workload4`, commit 0c7afa2 | reported |
+| hit latency | at most 16 cycles without contention | 15 (two-beat read; 14 for one line); 17 when four lines of the last quad share a slice (counted as contention, design review row g) | bench `test=latency`, commit 0c7afa2 | met as specified; row g open |
+| BIST length | at most 20,000 core cycles | 10,281 | bench `test=bist`, commit 0c7afa2 | met |
+| testbench | every run passes | 12 of 12 runs pass | `signoff run --only bench`, commit 0c7afa2 | met |
 | coverage | lines and branches | 100% and 100% at both levels | CI on clean clones of commits 188ecd0 and 1481e77 (three exclusions with reasons) | met |
-| mutants | 85% of all, 70% of control | slice 29 of 30 (96.7%), control 19 of 20; top 28 of 30 (93.3%, two more proven equivalent), control 18 of 20 | CI on clean clones of commits 188ecd0 and 1481e77 | met |
+| mutants | 85% of all, 70% of control | slice 29 of 30 (96.7%), control 19 of 20 (commit 1481e77); top 29 of 30 (96.7%), control 19 of 20 on the top's timing changes | CI on a clean clone of commit 1481e77; `signoff run --only coverage,mutants` on the RTL of commit 43b9b8e (`runs/placement_top_4.rst`) | met |
 | slice cells | about 26,000 (ceiling 52,000) | 38,926 (ORFS, 5,034 flops) | slice synthesis, commit 86f3949 | within the ceiling |
-| top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 62,799 (16,470 flops); 60,645 before the scoreboard change | top synthesis, commits 899b5b5 and 86f3949 | open: over the ceiling |
+| top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
 | slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -90.2 ps at SS (53 endpoints), hold -5.7 ps at FF (one endpoint); shift met; clock skew 64 ps, port skew 34 ps | whole `signoff run` on the routed slice | open |
-| slice routing and GDS | clean detailed route, DRC and LVS | 6,607 router markers after 7 passes; 353 deck markers beyond a stock block; 141 shorts in LVS | whole `signoff run` on the routed slice | open |
-| top setup at placement | within 5% of 909 ps (-45 ps) | -310.1 ps (TNS -287.8 ns), 22,817 overflowing edges, with the placement script of 00:21; -433.0 ps with the current script and the scoreboard change (-577.6 ps without it) | top placements, `runs/placement_top_2.rst`, `runs/placement_top_3.rst` | open |
+| slice routing and GDS | clean detailed route, DRC and LVS | 6,607 router markers after 7 passes, 353 deck markers beyond a stock block and 141 shorts in LVS (GDS of 06:22); reroute of 11:28: 899 markers after 15 passes, not carried to GDS | whole `signoff run` on the routed slice; `runs/route_slice.rst` | open |
+| top setup at placement | within 5% of 909 ps (-45 ps) | -55.1 ps (TNS -0.06 ns) on the final RTL with the buffer-tree rebuild from a copy of the scripts; -79.0 ps with the committed scripts; -433.0 ps before the timing changes | `runs/placement_top_4.rst`, `runs/placement_top_5.rst` | open by 10 ps |
 | macro-path margin | 40 ps beyond the common target | slice 49.5 ps (final, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
-| port-register clock arrival | within 30 ps of the mean | slice 49.4 ps (fill registers, final); top 108.9 ps | `make targets-clock-ports-LEVEL` | open |
+| port-register clock arrival | within 30 ps of the mean | slice 49.4 ps (fill registers, final of 06:22); top 126.0 ps on its own trunk | `make targets-clock-ports-LEVEL`, `runs/route_top.rst` | open |
 | SLVT share | at most 35% per level | slice 0.2%, top 2.0% | `make targets-slvt-LEVEL` | met |
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 219 | `scripts/check_floorplan.tcl`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um, but 387 and 42 logic cells in them | `make targets-channels-tc_top` | open |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | slice 0.40% with the workload (sign-off) and 0.59% with BIST activity (final); top 4.61% with BIST activity (placement estimate) | `signoff run`, `make targets-ir-bist-LEVEL` | slice met, top open |
 | netlist simulations | scan shift, four-state, top BIST | slice scan shift and four-state pass on the final netlist; top BIST passes on placed netlists | `make netlist-sims` targets | open until the top is routed |
 | slice power | reported | 23.1 mW with the workload (0.80 mW leakage) | whole `signoff run` on the routed slice | reported |
-| top routing, GDS, flat timing on extracted parasitics | | not reached | | open |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | own trunk built; global route 390,996 overflow (router total); detailed route stopped in its second pass (418,330 violations after the first) | `runs/route_top.rst` | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -92,24 +95,28 @@ the scripts that it sources changes.
 
 ## What is open
 
-- The slice is routed, but not cleanly: 6,607 router markers, 353 DRC markers and 141 shorts
-  remain at the bank pin edges and the column tops, where global routing overflowed 5,300 gcell
-  edges. Bank read data meets the lane multiplexer there, and the line counters spill out of the
-  north strip (`runs/route_slice.rst`). Extracted setup misses by 90 ps at SS on 53 endpoints.
-- The top misses setup by 310 ps at placement. The worst paths are the scoreboard's queue-write
-  chain, the distributor's first cycle and the clock-gate enables after the tree; placement
-  alone cannot close them. Its global route overflows over the slices, where the 512-bit fill
-  bus takes most of M6. The top's own clock trunk is not built (`runs/placement_top_2.rst`,
-  `runs/route_top.rst`).
-- The current placement script places the top about 270 ps worse than the script of 00:21 did.
-  The loss appears at the first setup repair. A run without the 60 ps setup margin read the
-  same (-432 ps), so the cause lies elsewhere in the script's changes and has not been found. The next worst top paths run from `ret_ready` through the
-  return port's unregistered `port_free` into the return queue (-433 ps) and from `staged_slot`
-  into the queue (-365 ps).
-- The top's own logic is 31% over what the size check allows.
-- The top's slot-array paths, the port-register arrival at both levels and the top's IR drop with
-  BIST activity miss their targets on estimated parasitics.
-- Flat timing and the top's own target checks and BIST simulation have run only on placed and
-  clock-tree databases, because the top is not routed.
-- RTL freeze is not declared: the top's scoreboard and distributor still need the changes that
-  its placement calls for.
+- The top's detailed route does not converge. Global route overflows over the slices, where only
+  M6 runs east-west, mostly along the slices' south and north edges where their fill and lookup
+  pins sit. The fill register stage and the lookup and return registers are not held in the center
+  region, and the fill bus is not yet sent in two beats (`runs/route_top.rst`). With no routed top
+  there is no top GDS, no whole sign-off run of the top, no flat timing on extracted parasitics and
+  no BIST simulation on the final top netlist.
+- The top's setup at placement is -55.1 ps on the final RTL with a buffer-tree rebuild that is not
+  yet in the committed placement stage, against the target of -45 ps; the miss is one fill bus to
+  slice 0 (`runs/placement_top_5.rst`). The own trunk was run only on the older netlist, with the
+  port registers up to 126 ps off the mean and the west groups early at the fast corner.
+- The slice's reroute (899 markers) lost setup on global-route wires (-436.4 ps), from the column
+  buffers of the new slice hooks, which drive a whole column's fill enable from one BUFx4f. The
+  eco stage (`flow/pnr/eco.tcl`) has never run, and the Makefile's slice final stage now reads its
+  database. The signed-off slice GDS is still the one of 06:22 (`runs/route_slice.rst`).
+- A quad whose four lines fall in one slice returns in 17 cycles, 15 before the top's timing
+  changes (design review row g). The specification counts lines that share a slice as contention
+  for its lookup link; carrying the wave number through the slice would bring the case back to 16.
+- RTL freeze is not declared: row g calls for an RTL change to the slice's ports.
+- The top's own logic is 35% over what the size check allows.
+- The top's slot-array paths, its IR drop with BIST activity and its channel logic miss their
+  targets on estimated parasitics.
+- The hand-off views have no typical-corner Liberty for the slice, which the top's sign-off
+  configuration names.
+- The CI run on commit ff510ab was started at the end of the session; its result is in the next
+  commit's message if it finished.
