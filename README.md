@@ -19,8 +19,8 @@ wires, and was not carried to GDS. The top has its own clock trunk and a global 
 detailed route was stopped in its second pass, so it has no GDS. The figures below come from the
 runs named in each row; `runs/runs.rst` gives their build folders, and `runs/signoff.csv` the
 slice's sign-off figures. The RTL figures are from commit 0c7afa2. `bash .ci/run` passed its 12
-steps on a clean clone of commit 021c15b in 20 minutes with 6 threads; the run on commit ff510ab
-is recorded under What is open.
+steps on a clean clone of commit ff510ab, the last commit with flow content, in 19 minutes with
+12 threads.
 
 ## Targets and results
 
@@ -118,5 +118,3 @@ the scripts that it sources changes.
   targets on estimated parasitics.
 - The hand-off views have no typical-corner Liberty for the slice, which the top's sign-off
   configuration names.
-- The CI run on commit ff510ab was started at the end of the session; its result is in the next
-  commit's message if it finished.
