@@ -118,7 +118,7 @@ final-top: $(BUILD)/tc_top/final.odb
 # GDS, netlist and SPEF come from the final stage. Abstract, Liberty for each corner, netlist and
 # SDC are written here, one openroad session a corner, because with both corners loaded the fast
 # view takes the slow clock-to-output.
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 
 $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb FORCE
 	$(call stamp,$(BUILD)/$*/final.odb flow/pnr/views.tcl flow/pnr/libraries.tcl constraints/$*.flow.sdc,$(TOOLS))

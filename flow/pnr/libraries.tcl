@@ -15,7 +15,7 @@ foreach vt {R L SL} {
 set corners [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                         OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
@@ -39,7 +39,7 @@ foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
 if {$::env(LEVEL) eq "tc_top"} {
   read_lef $::env(SLICE_LEF)
   foreach corner $corners {
-    set view [string map {_slow. _fast.} $::env(SLICE_LIB)]
+    set view [string map [list _slow. _$corner.] $::env(SLICE_LIB)]
     if {$corner eq "slow" || ![file exists $view]} {
       set view $::env(SLICE_LIB)
     }

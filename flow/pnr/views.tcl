@@ -11,7 +11,8 @@ set ::clock_tree_built 1
 read_sdc_without_drivers $::env(SDC) $out_dir/${level}_views_$corner.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $out_dir/final_$corner.spef
+# ASAP7 has one set of extraction rules, so the typical view reads the slow corner's extraction.
+read_spef $out_dir/final_[expr {$corner eq "typical" ? "slow" : $corner}].spef
 hook read
 
 # timing view of this corner
