@@ -71,6 +71,7 @@ foreach net [$block getNets] {
   }
 }
 
+hook pre_global_route
 global_route -start_incremental
 hook pre_repair
 

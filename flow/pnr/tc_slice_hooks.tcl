@@ -83,10 +83,13 @@ proc tc_slice_post_global_place {} {
 # loads in the column away from the driver are given a buffer of their own in the north strip
 # above that column, just clear of the read band, so the net reaches them from the north. Clock
 # nets are left to the tree.
+# The buffer is sized for the wire down the column, one step per 30 um to its farthest load: a
+# BUFx4f that drove the fill enable 65 um down a column took 511 ps on global-route wires.
 proc tc_slice_split_crossings {} {
   set geometry [tc_slice_geometry]
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set masters [lmap name {BUFx4f BUFx6f BUFx12f} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
   set halo [dict get $geometry halo]
   set above [expr {[dict get $geometry strip] + 2 * $halo}]
   set band [$block findRegion bank_read]
@@ -96,6 +99,7 @@ proc tc_slice_split_crossings {} {
     }
   }
   set split 0
+  set sizes {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
       continue
@@ -135,8 +139,13 @@ proc tc_slice_split_crossings {} {
         continue
       }
       lassign [dict get $geometry $side] low high
-      set name [$net getName]
-      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set x [expr {($low + $high) / 2}]
+      set reach 0
+      foreach iterm [dict get $loads $side] {
+        lassign [$iterm getAvgXY] found load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $above))}]
+      }
+      set master [lindex $masters [expr {min(2, int($reach / (30.0 * $dbu)))}]]
       set branch [odb::dbNet_create $block "column_${side}_${split}_net"]
       set buffer [odb::dbInst_create $block $master "column_${side}_${split}_buffer"]
       [$buffer findITerm A] connect $net
@@ -145,17 +154,22 @@ proc tc_slice_split_crossings {} {
         $iterm disconnect
         $iterm connect $branch
       }
-      $buffer setLocation [expr {($low + $high) / 2}] $above
+      $buffer setLocation $x $above
       $buffer setPlacementStatus PLACED
+      dict incr sizes [$master getName]
       incr split
     }
   }
-  puts "hooks: $split column buffers for nets that span both columns"
+  puts "hooks: $split column buffers for nets that span both columns ($sizes)"
   global_connect
 }
 
+# Only the place stage splits. The later stages legalize after their last repair, so a buffer
+# added there would go unsized and untimed.
 proc tc_slice_pre_detail_place {} {
-  tc_slice_split_crossings
+  if {[file rootname [file tail $::env(OUT)]] eq "place"} {
+    tc_slice_split_crossings
+  }
 }
 
 # clock arrival at each register's clock pin, in ps, by corner
@@ -408,12 +422,15 @@ proc tc_slice_pre_repair {} {
 # route of 06:22). With M6 named as the top layer and given no capacity, it counts M5 over the
 # memories as the detailed router sees it. M6 stays the top's: the few guides that still end on
 # it are moved down to M5 before the layers are set back for detailed routing.
+# The layers stay up to M6 through repair and the incremental route after legalization. Set back
+# before them, the nets that repair touched were rerouted without M5 over the banks, and one
+# column buffer's net went round the east end of the slice (198 um for 65 um, -436 ps).
 proc tc_slice_pre_global_route {} {
   set_routing_layers -signal M2-M6 -clock M4-M6
   set_global_routing_layer_adjustment M6 1.0
 }
 
-proc tc_slice_post_global_route {} {
+proc tc_slice_pre_detail_route {} {
   set_routing_layers -signal M2-M5 -clock M4-M5
   set tech [ord::get_db_tech]
   set m5 [$tech findLayer M5]

@@ -2,8 +2,23 @@
 # The top's steps for a stage stand in tc_top_STAGE.tcl beside this file, named after the stage's
 # database, and define that stage's hook procs.
 set stage_hooks [file join $::pnr_dir tc_top_[file rootname [file tail $::env(OUT)]].tcl]
-if {[file rootname [file tail $::env(OUT)]] in {cts route final} && [file exists $stage_hooks]} {
+if {[file rootname [file tail $::env(OUT)]] in {place cts route final} && [file exists $stage_hooks]} {
   source $stage_hooks
+}
+
+# global routing over the slices
+# The global router takes about half of M6 away over a block whose obstructions end on M5 (M6
+# resources 1,681,060 with the slices as blocks, 2,521,902 with them typed as core cells, on the
+# same placement), and the top then overflowed 390,996 where it overflows 3,221. The detailed
+# router sees M6 over a slice free. The slice is therefore typed as a core cell while the global
+# router runs, and as a block again before anything is placed or timed.
+rename ::global_route ::tc_top_block_global_route
+proc ::global_route args {
+  set master [[ord::get_db] findMaster tc_slice]
+  $master setType CORE
+  set status [catch {uplevel 1 [list ::tc_top_block_global_route {*}$args]} result options]
+  $master setType BLOCK
+  return -options $options $result
 }
 
 # commands run by a hook in place of the stage's own

@@ -1,8 +1,8 @@
 # detailed route passes and antenna rounds
-# The router stops after three passes and one antenna round, so that the stage ends in bounded time.
-# The markers that the later passes would have cleared are reported instead.
+# With M6 counted over the slices the global route is nearly clean, so the router gets ten passes
+# and one antenna round, which bounds the stage's time.
 proc tc_top_read {} {
-  set ::route_iterations 3
+  set ::route_iterations 10
   set ::antenna_rounds 1
 }
 
