@@ -5,3 +5,20 @@
 proc tc_top_pre_repair {} {
   rsz::fully_rebuffer NULL
 }
+
+# congestion estimate in bounded time
+# With the stage's 30 congestion passes the top's estimate had not ended after 45 minutes, each
+# pass slower than the last. The next global route, the estimate's, gets 6 passes, as the route
+# stage does.
+proc tc_top_post_detail_place {} {
+  rename ::global_route ::tc_top_place_global_route
+  proc ::global_route args {
+    set index [lsearch -exact $args -congestion_iterations]
+    if {$index >= 0} {
+      lset args [expr {$index + 1}] 6
+    }
+    rename ::global_route ""
+    rename ::tc_top_place_global_route ::global_route
+    uplevel 1 [list ::global_route {*}$args]
+  }
+}
