@@ -27,7 +27,10 @@ proc tc_top_pre_repair {} {
   tc_top_skip_next repair_timing 2
 }
 
+# Hold repair on global-route wires had not ended its first pass over 11,516 endpoints after 30
+# minutes, so hold is left to the clock tree stage's repair and to the routed database.
 proc tc_top_post_repair {} {
   set minutes [expr {[info exists ::env(TOP_SETUP_MINUTES)] ? $::env(TOP_SETUP_MINUTES) : 10}]
+  set ::env(TOP_HOLD_REPAIR) 0
   tc_top_repair $minutes 0 $::hold_margin
 }
