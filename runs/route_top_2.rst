@@ -1,0 +1,99 @@
+Top route with M6 counted over the slices
+=========================================
+
+The top's earlier global routes overflowed by hundreds of thousands of gcell edges over the
+slices, and its detailed route did not converge (see Top clock tree and global route). These
+runs found the cause in the global router's model of a hardened block and took the top from
+the final RTL's netlist through placement, clock tree and routing in ``build/tc_top`` with 8
+threads, against the slice views of the 06:22 database (``build/slice_views_0622``).
+
+The global router's capacity over a block
+-----------------------------------------
+
+The net spans of the placed top (``build/p3/place.odb``, final RTL, 64,868 cells) put 1,050 to
+1,510 nets across each point over a slice, against 2,354 M6 tracks in the slice's height. The
+router's guides on the older top showed M6 over the slices at 4.4 to 6.8 wires a gcell on
+average, against 8.9 tracks. Yet the router counted only about 4 tracks a gcell there. Its
+resource table, read on the same placement with every adjustment at 0, showed where M6 went:
+
+============================================== ============ ============
+placement as read by the global router          M6           M7
+============================================== ============ ============
+slices as blocks, supply straps removed         1,681,060    2,680,759
+slices removed                                  2,690,622    2,680,759
+slices typed as core cells, straps removed      2,690,622    2,680,759
+============================================== ============ ============
+
+The slice's abstract has no shape on M6, so the router's loss of M6 comes from its handling of
+a block master, not from the layout. The detailed router sees M6 over a slice free. The slice's
+global-route guides still reach every slice pin on its own layer when the slice is typed as a
+core cell (39 pins sampled, none without a guide on the pin's layer).
+
+The top's hook file now types the slice's master as a core cell for each call of the global
+router and sets it back to a block before anything else runs. On the placement of
+``build/p3`` with the route stage's layer adjustments and 6 congestion passes:
+
+===================== =============== ===============
+layer                 slices as       slices as core
+                      blocks          cells
+===================== =============== ===============
+M2                    30,295          104
+M4                    47,070          895
+M6                    104,391         2,007
+total overflow        182,132         3,221
+M6 usage              72.3%           48.4%
+runtime               over 10 min     2 min 56 s
+===================== =============== ===============
+
+Placement
+---------
+
+``make place-top`` placed the final RTL's netlist (commit 43b9b8e, 64,868 cells, 17,609 scan
+flops in 76 chains) on the floorplan that its regions give: a die of 652.320 x 150.660 um, a
+center region of 150.336 um at about 51.5% of its free area, and 42.4% of the whole free area.
+The placement stage now rebuilds the buffer trees before repair (``rsz::fully_rebuffer``, from
+the placement study) and its estimate runs 6 congestion passes. The database was written at
+15:57; the estimate that follows it, still with 30 passes, had run 19 of them in 36 minutes and
+was stopped, so that stage's summary was not written. The same figures were read from the
+database in a separate session (3 threads, the placement stage's layer adjustments, 6 passes):
+
+======================================================= ==================
+figure                                                  placement
+======================================================= ==================
+worst setup slack, placement parasitics (ps)            -55.1
+total negative slack (ns)                               -0.06
+worst setup slack on global-route wires (ps)            -321.5
+global route overflow, M6 and M7 derated by 0.15        25,963
+======================================================= ==================
+
+The worst paths at placement are the fill bus from the fill register stage to slice 0
+(``u_l2_port/fl_data[436]`` to ``u_slice0``). On global-route wires they lose another 270 ps.
+
+Clock tree
+----------
+
+The stage built the top's own trunk (``flow/pnr/tc_top_clock.tcl``) on the final netlist and
+ran the bounded repair. At the slow corner every tap's mean lies within 21 ps of the slices'
+registers, at 649 to 670 ps. At the fast corner the west end is 37 to 43 ps early, as before::
+
+   tap                 sinks  slow mean  slow min  slow max  fast mean
+   center_gates        10228      654.7     634.1     713.4      412.0
+   west_gates           1004      654.5     650.9     659.0      378.4
+   slice0                  1      648.9     648.9     648.9      420.5
+
+================================================ ============ ============
+figure (placement parasitics)                    slow         fast
+================================================ ============ ============
+worst setup slack before repair (ps)             -270.7       n/a
+worst setup slack after repair and legalization  -169.0       +123.9
+worst hold slack (ps)                            -115.9       -39.7
+register clock arrival spread (ps)               86.8         59.2
+port register arrival spread (ps)                77.2         51.5
+================================================ ============ ============
+
+Before repair the worst paths ran into the clock gates of slice 0's return entries, whose gated
+trees take the enable's time. Sizing brought setup to -110.2 ps. Hold repair found 13,811
+endpoints, inserted 8,311 buffers and stopped at its buffer limit (RSZ-0060), and legalizing
+them cost 59 ps of setup. The worst hold misses are the scan inputs into chain heads behind the
+latest gated trees (up to 713 ps against a mean of 607 ps) and return-entry to scoreboard paths
+across gated trees (-52.4 ps). The gated trees' spread, not the trunk, sets both.
