@@ -34,3 +34,19 @@ proc tc_top_post_repair {} {
   set ::env(TOP_HOLD_REPAIR) 0
   tc_top_repair $minutes 0 $::hold_margin
 }
+
+# restart from the global-route database
+# That database keeps no route guides (DRT-0626 on a restart), so a restart routes globally once
+# more on its repaired placement.
+proc tc_top_pre_detail_route {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]] > 0} {
+      return
+    }
+  }
+  foreach layer {M6 M7} {
+    set_global_routing_layer_adjustment $layer 0
+  }
+  global_route -congestion_iterations 6 -allow_congestion -congestion_report_file $::reports/route_congestion.rpt \
+    -verbose
+}
