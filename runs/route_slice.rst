@@ -286,3 +286,118 @@ scan inputs and routes the nets it changed), the final stage, extraction, GDS, v
 the target checks and the netlist simulations. No figure in this section is extracted or judged
 by sign-off. The remaining markers need the eco stage's detailed route, and the column tops need
 the line counters kept out of the east column, which a partial blockage could not do.
+
+Column buffers and the route after repair
+-----------------------------------------
+
+These runs took the same netlist (39,261 cells at placement) through the route stage again in
+``build/tc_slice`` with 6 threads. ``make route-slice`` started at 15:36 and ran floorplan,
+placement and clock tree again, because the typical corner added to the libraries script had
+changed every stage's stamp. Its route stage was stopped in its first detailed pass once its
+global-route slack had been read. The route stage then ran again at 16:25 on that clock-tree
+database by its own command line, and so did the eco, final and views stages. The second edit of
+the hook file changed every stage's stamp once more, and make would have placed the slice anew,
+although the procedures changed by that edit are called only by the route and eco stages.
+
+Causes
+~~~~~~
+
+In the route of 11:28 the fill enable's column buffer (``column_east_14_buffer``, a BUFx4f in
+the north strip) drove one repair buffer 65 um down the east column, but its global route ran
+198 um: east along the strip, down the 1 um gap between bank 3 and the slice's east edge, and back
+west under the bank. The hook set the layers back to M2 to M5 straight after the first global
+route, so every net that repair or legalization touched was routed again without M5 over the
+banks. The address bit ``bank_address[4]`` lost 44.5 ps on its column buffer the same way.
+
+In the run of 15:36 the layers stayed up to M6 through repair, and the column nets kept their
+short routes, but setup on global-route wires still read -270.1 ps and hold -113.0 ps, where
+repair had left +21.7 ps::
+
+   setup repair: 553 endpoints, WNS -95.8 -> +21.7
+   hold repair: 708 endpoints, WNS -112.8 -> -33.9, 19 hold buffers
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
+
+No clock buffer had moved. The incremental route after legalization rips up nets in overflowing
+gcells, clock nets among them, and it sent the clock root 319 um for a span of 89 um without its
+non-default rule. ``clkbuf_1_0_0_clk`` then took 178 ps against 39 ps for its twin, and the
+latest register clock arrival rose from 368 ps before repair to 477 ps, at
+``u_line_counters/counts[776]``, the start of the worst setup path.
+
+Fixes
+~~~~~
+
+- Column buffers are sized by the distance to their farthest load: BUFx4f up to 30 um, BUFx6f up
+  to 60 um and BUFx12f beyond (28 of the 30). Only the place stage splits nets, because a buffer
+  added after a later stage's repair would go unsized.
+- The layers stay up to M6, with M6 at no capacity, until the detailed route. The M6 guides are
+  moved to M5 and the layers set back in ``pre_detail_route``, in the route and eco stages. The
+  eco stage now calls the ``pre_global_route`` hook before its incremental route.
+- The clock nets' guides are kept after the first global route and put back before the detailed
+  route, on every clock net whose pins have not moved. In the run of 16:25 that held for 735 of
+  747, and the clock guides came back from 24,064 to 22,688 um.
+- The eco stage's port loop was one bracket short (``invalid character "]"``), which stopped its
+  first run at 18:17. The corrected script ran at 18:23 and at 18:38 (see Results).
+
+Results
+~~~~~~~
+
+The global route and repair of 16:25 repeated those of the run of 15:36, and the hook then put
+the clock guides back::
+
+   Total          1322153        570999           43.19%             6 /  5 / 2503
+   hooks: 735 of 747 clock nets on their first guides, clock guides 22688 um, were 24064 um
+
+The route stage's own summary still reads -270.1 ps and -113.0 ps, because it is taken on the
+incremental route's wires before the hook puts the clock guides back. Extraction of the routed
+database is the figure that counts here. The detailed router stopped at its 15th pass with 875
+markers, 95 minutes after it started (16.4 GB at its peak)::
+
+   21765 4983 4208 1729 1455 1335 1295 1264 1205 1188 1148 1101 1061 960 875
+
+Of those, 772 are shorts and 767 lie on M4. 559 name a bank read data net and 360 the macro of
+bank 1 or bank 3, so most lie at the pin edges and supply rings of the east column's banks. The
+router's peak is over the 12 GB that the slice's runs may take on the shared machine.
+
+================================================ ================= =================
+figure                                           route of 11:28    route of 16:25
+================================================ ================= =================
+global-route overflow (total, 15 passes)         2,516             2,503
+column buffers                                   30 BUFx4f         28 BUFx12f, 2 BUFx6f
+fill enable's column buffer, slow corner (ps)    511 (global       194 (extracted)
+                                                 route)
+setup / hold on global-route wires (ps)          -436.4 / -47.0    -270.1 / -113.0 (before
+                                                                   the clock guides returned)
+router markers, pass 0 / 3 / last                21,339 / 1,867 /  21,765 / 1,729 /
+                                                 899 (pass 14)     875 (pass 14)
+detailed route time, peak memory                 99 min, 17.0 GB   95 min, 16.4 GB
+setup / hold after extraction, slow (ps)         not extracted     -169.6 / +25.2
+setup / hold after extraction, fast (ps)         not extracted     -28.5 / -19.7
+================================================ ================= =================
+
+The extracted figures come from the final stage, run at 18:55 on the route stage's database
+(``build/tc_slice/reports/final_summary.rpt``, flow constraints). Two path families remain at
+the slow corner. The worst starts at ``u_line_counters/counts[776]``, clocked at 334 ps against
+230 ps at its capture register, and its AO22x1 takes 398 ps behind a 0.89 ns input slew from a
+BUFx2 (the slice's worst slew).
+The fill enable from ``fl_valid`` reaches the east column's fill registers 165 ps late. It still
+climbs the west column, crosses the north strip and comes down the east column, 194 ps on the
+column buffer's wire alone.
+
+The eco stage has not produced a database. Its run at 18:38 buffered 599 input ports that reached
+logic or a delay cell without a buffer (512 of them ``fl_data``), then repaired on the extracted
+wires, setup from -169.6 to -149.4 ps over 226 endpoints and hold from -9.4 to +10.0 ps with 78
+buffers. Its detailed route of the 1,011 cleared nets then counted far more markers than the
+whole slice had held, and its memory rose past the level's share::
+
+   Completing 60% with 1307008 violations.
+   elapsed time = 00:07:14, memory = 19371.54 (MB).
+
+It was stopped at 18:55, so that fill, GDS, views and sign-off could run on the route stage's
+database. An earlier run at 18:23 had been stopped at 18:33 in the same pass, when the machine's
+free memory fell to 1.5 GB. Why the router counts so many markers on a database that held 875
+is not known yet. The final and views stages read ``route.odb`` directly.
+
+Not run: the eco stage to its end, and with it the repair that it would have carried to GDS.
+The floorplan, placement and clock-tree databases are those of 15:36, and a rebuild by make will
+redo every stage. No figure of this section is judged by sign-off. The sign-off figures are in
+Slice sign-off run (Whole run on the slice routed at 16:25).

@@ -80,3 +80,90 @@ lvs                          141 shorts (traced from the cells' pins; ASAP7 has 
 The worst setup path runs from ``u_lookup_queue/port_valid`` to the line counters'
 ``compare_counts``, a north-strip path that the detours around the congested column tops
 lengthen. None of these figures is clean sign-off, because the route itself is not.
+
+Whole run on the slice routed at 16:25
+--------------------------------------
+
+The slice was routed again at 16:25 (Slice clock tree and routing, Column buffers and the route
+after repair) with 875 router markers left after 15 passes. Its eco stage did not finish, so the
+final stage filled and extracted the route stage's database and merged its GDS at 18:55, and the
+three timing views followed. The whole run, every check in every mode, started at 18:58 with 6
+jobs and took 19 minutes::
+
+   signoff run -j 6 signoff/tc_slice.toml --out build/checks/signoff-slice
+
+   SIGNOFF FAIL tc_slice (not signed off): 21 passed; failed: drc, clocks, record; open: routing,
+   lvs, slack, electrical
+
+drc fails only because its pending row has nothing left under it. The deck ran its 258 rules on
+39 of the 192 windows and found no marker beyond the 11 classes that stock blocks break too
+(11,880 markers, not judged). record fails because ``runs/signoff.csv`` still holds the figures
+of 06:26.
+
+=========== ======= ========================================================================
+check       result  figures
+=========== ======= ========================================================================
+bench       pass    888 quads per kilocycle, hit latency 15 cycles, BIST 10,281 cycles
+gatesim     pass    24 of 24
+mutants     pass
+equiv, rtl  pass    compared with scan_en and test_mode low
+power       pass    23.4 mW with the workload, 0.81 mW leakage
+ir          pass    0.42% (2.96 mV)
+routing     open    338 shorted nets; 973 markers by rule, 830 of them M4 shorts
+drc         fail    no marker beyond a stock block's classes; the pending row must go
+lvs         open    12 shorts (traced from the cells' pins; ASAP7 has no LVS deck), 0 opens
+slack       open    see below
+clocks      fail    port skew 101 ps at SS, 94 ps at TT, 89 ps at FF (limit 45.45 ps) in func
+                    and bist; clock slew and tree pass
+electrical  open    slew over 0.32 ns on 158 pins at SS, 126 at TT, 123 at FF, in every mode
+record      fail    hit latency, cell area, setup slack and wire length differ from the
+                    recorded run
+=========== ======= ========================================================================
+
+lock, design, coverage, size, structure, crossings, placement, macros, grid, corners,
+parasitics, sdc, constrained and exceptions pass. antenna, frozen, rebuilt, levels, goals and
+faults have nothing to judge.
+
+==================== ========================== ========================== =====================
+slack (ps)           func                       bist                       shift
+==================== ========================== ========================== =====================
+setup, SS            -169.6 (294 endpoints)     -169.6 (323 endpoints)     met
+setup, TT            -83.0 (256 endpoints)      -83.0 (256 endpoints)      met
+setup, FF            -42.7 (141 endpoints)      -42.7 (141 endpoints)      met
+hold, FF             -6.9 (2 endpoints)         -6.9 (2 endpoints)         -6.9 (2 endpoints)
+==================== ========================== ========================== =====================
+
+The worst setup path at SS runs from ``u_line_counters/counts[776]`` to
+``u_line_counters/compare_counts[11]``. Its launch clock arrives 104 ps after the capture clock,
+and one AO22x1 takes 398 ps behind a 0.89 ns input slew, the worst slew of the slice. At TT and FF the worst
+paths run from ``fl_valid`` to the east column's fill registers (-164.7 ps at SS), through the
+column buffer's 194 ps wire down the east column. The hold misses are ``scan_in[3]`` to
+``u_fill_arbiter/u_read_queue/entries[3][17]`` and one path inside the miss table. The port
+registers of the read queue (``u_fill_arbiter/u_read_queue/entries``) are clocked 101 ps after
+the mean at SS, which breaks the port skew bound and the hold of the scan path alike.
+
+This database keeps fewer shorts than that of 06:22 (12 against 141 in the
+traced GDS, 338 against 2,046 shorted nets), but setup is 79 ps worse at SS. The eco stage's
+repair on the extracted wires (-149.4 ps, hold +10.0 ps) did not reach this database.
+
+The project's own checks of the slice ran afterwards on the same databases,
+``make targets-tc_slice TARGET_STAGE=final`` and the slice's netlist simulations (build/targets and
+build/sim). The top's parts of ``make targets`` and of the netlist simulations need the top's final
+netlist and parasitics, which do not exist yet, so they were not run.
+
+====================================== ======= ===================================================
+check                                  result  figure
+====================================== ======= ===================================================
+starting and placed utilization        pass    53.7% and 52.4% of the free area (target 54%)
+SLVT share                             pass    0.5% (limit 35%)
+memory paths, func, SS                 pass    91.7 ps against the 40 ps margin
+scan chains                            pass    28 chains, 5,034 flops, longest 180 (limit 300)
+channels                               pass    widest plain channel 2.16 um (limit 12 um)
+static drop with BIST activity         pass    0.856% against the level's 1.0% share
+port registers, clock-tree database    fail    35.5 ps from the mean (bound 30 ps): rt_* 35.5,
+                                               fl_* 32.4, ms_* 31.4
+scan shift through every chain         pass    SCAN PASS on the final netlist
+scan shift with chain 5 cut            pass    failed as it must (SCAN FAIL chain 5)
+four-state run after reset             pass    XCHECK PASS
+four-state run with a forced unknown   pass    failed as it must
+====================================== ======= ===================================================

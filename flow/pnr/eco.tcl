@@ -83,7 +83,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [lmap iterm [[$bterm getNet] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   if {[llength $loads] == 0 || [[$bterm getNet] getSigType] eq "CLOCK"} {

@@ -146,6 +146,9 @@ proc tc_slice_split_crossings {} {
         set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $above))}]
       }
       set master [lindex $masters [expr {min(2, int($reach / (30.0 * $dbu)))}]]
+      while {[$block findInst "column_${side}_${split}_buffer"] ne "NULL"} {
+        incr split
+      }
       set branch [odb::dbNet_create $block "column_${side}_${split}_net"]
       set buffer [odb::dbInst_create $block $master "column_${side}_${split}_buffer"]
       [$buffer findITerm A] connect $net
@@ -160,7 +163,7 @@ proc tc_slice_split_crossings {} {
       incr split
     }
   }
-  puts "hooks: $split column buffers for nets that span both columns ($sizes)"
+  puts "hooks: [tcl::mathop::+ 0 {*}[dict values $sizes]] column buffers for nets that span both columns ($sizes)"
   global_connect
 }
 
@@ -430,7 +433,66 @@ proc tc_slice_pre_global_route {} {
   set_global_routing_layer_adjustment M6 1.0
 }
 
+# clock nets on their first route
+# The incremental route after repair rips up nets in the overflowing gcells, clock nets among
+# them. It sent the clock root 319 um for a span of 89 um and dropped its rule, and registers
+# below it were clocked up to 110 ps later (-270 ps setup, -113 ps hold on global-route wires
+# against +21.7 ps after repair). The clock nets' guides are kept after the first route, and
+# every clock net whose pins have not moved gets them back before the detailed route.
+proc tc_slice_clock_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    {*}[[$iterm getInst] getLocation]}]
+}
+
+proc tc_slice_post_global_route {} {
+  set ::tc_slice_clock_guides {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set guides [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested]}]
+      dict set ::tc_slice_clock_guides [$net getName] [list [tc_slice_clock_pins $net] $guides]
+    }
+  }
+}
+
+proc tc_slice_clock_guide_length {} {
+  set length 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      foreach guide [$net getGuides] {
+        set length [expr {$length + max([[$guide getBox] dx], [[$guide getBox] dy])}]
+      }
+    }
+  }
+  expr {$length / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc tc_slice_restore_clock_guides {} {
+  set block [ord::get_db_block]
+  set before [tc_slice_clock_guide_length]
+  set restored 0
+  dict for {name saved} $::tc_slice_clock_guides {
+    lassign $saved pins guides
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength $guides] == 0 || [tc_slice_clock_pins $net] ne $pins} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      odb::dbGuide_create $net {*}$guide
+    }
+    incr restored
+  }
+  puts [format "hooks: %d of %d clock nets on their first guides, clock guides %.0f um, were %.0f um" $restored \
+    [dict size $::tc_slice_clock_guides] [tc_slice_clock_guide_length] $before]
+}
+
 proc tc_slice_pre_detail_route {} {
+  if {[info exists ::tc_slice_clock_guides]} {
+    tc_slice_restore_clock_guides
+  }
   set_routing_layers -signal M2-M5 -clock M4-M5
   set tech [ord::get_db_tech]
   set m5 [$tech findLayer M5]
