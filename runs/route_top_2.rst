@@ -97,3 +97,36 @@ endpoints, inserted 8,311 buffers and stopped at its buffer limit (RSZ-0060), an
 them cost 59 ps of setup. The worst hold misses are the scan inputs into chain heads behind the
 latest gated trees (up to 713 ps against a mean of 607 ps) and return-entry to scoreboard paths
 across gated trees (-52.4 ps). The gated trees' spread, not the trunk, sets both.
+
+Route stage
+-----------
+
+The route stage started at 17:15 on the clock-tree database. Its global route, with the slices
+typed as core cells and M6 and M7 undivided, overflowed 911 gcell edges::
+
+   M2    703532   251638   35.77%   2 / 0 / 38
+   M4    862472   350003   40.58%   3 / 0 / 144
+   M6   2521902  1210272   47.99%   4 / 0 / 283
+   M7   2395391   282774   11.80%   1 / 3 / 192
+   Total                            10 / 9 / 911
+
+Setup on global-route wires read -350.0 ps (TNS -201.1 ns) before repair. The worst paths are
+the fill bus to slice 0, whose segments on global-route wires take 240 to 300 ps each::
+
+   301.5 1112.1 v place35837/Y (BUFx12f_ASAP7_75t_SL)
+   181.4 1464.2 v u_slice0/fl_data[480] (tc_slice)
+  -358.1   slack (VIOLATED)
+
+Bounded sizing brought it to -202.9 ps (TNS -154.4 ns). Hold repair then found 11,516
+endpoints at -141.0 ps, most of them scan inputs (SI) of flops whose chain neighbors sit on
+another gated tree, and had not finished its first pass after 30 minutes. The stage was stopped
+and started again at 17:55 without hold repair on global-route wires (``TOP_SETUP_MINUTES=8``
+on the command line, against the default of 10), so hold is left for the routed database.
+
+The detailed router of that run reached 30% of its first pass (17,856 violations, 26 GB) when the
+kernel's out-of-memory killer ended it at 18:33, while a slice ECO (19 GB) and a clean-clone CI
+run shared the machine. The restart from the global-route database found no route guides in it
+(DRT-0626), so a restart now routes globally once more on the repaired placement (911 overflow
+again, 7 minutes). Its detailed router, alone on the machine at 37 GB, counted::
+
+   pass 0   64,703 violations (35 minutes)

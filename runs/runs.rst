@@ -29,6 +29,10 @@ placement, baseline   tc_top         detailed place  -577.6    -575.2  n/a      
 placement, refill     tc_top         detailed place  -433.0    -446.8  n/a       n/a     placement_top_3.rst
 placement, 07:45      tc_top         global route    -650.4    -524.5  539,678   13,158  route_top.rst
 own trunk, 10:22      tc_top         clock tree      -764.4    -785.6  n/a       n/a     route_top.rst
+route stage, 16:25    tc_slice       final, GDS      -169.6    -32.7   2,503     5,324   route_slice.rst
+placement, 15:57      tc_top         detailed place  -55.1     -0.06   25,963    n/a     route_top_2.rst
+clock tree, 17:12     tc_top         clock tree      -169.0    n/a     n/a       n/a     route_top_2.rst
+route stage, 18:16    tc_top         global route    -202.9    -154.4  911       n/a     route_top_2.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,

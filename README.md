@@ -12,15 +12,18 @@ scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arra
 ![tc_slice after detailed routing, Slice clock tree and routing](runs/img/tc_slice_final.png)
 
 The design is **not signed off**. Both levels are placed at full size on their designed
-floorplans. The slice has GDS from its routed database of 06:22 and one whole sign-off run in every
-mode (SIGNOFF FAIL: routing, DRC, LVS, slack and electrical open, the other checks passing). A
-reroute with congestion relief cut the router's markers from 6,607 to 899 but lost setup on the
-wires, and was not carried to GDS. The top has its own clock trunk and a global route, but its
-detailed route was stopped in its second pass, so it has no GDS. The figures below come from the
-runs named in each row; `runs/runs.rst` gives their build folders, and `runs/signoff.csv` the
-slice's sign-off figures. The RTL figures are from commit 0c7afa2. `bash .ci/run` passed its 12
-steps on a clean clone of commit ff510ab, the last commit with flow content, in 19 minutes with
-12 threads.
+floorplans. The slice has GDS from its routed database of 16:25, three timing views and one whole
+sign-off run in every mode (SIGNOFF FAIL: 21 checks pass, DRC and port skew fail, routing, LVS,
+slack and electrical stay open with their figures in `signoff/pending`). The top is placed and
+has its own clock trunk and a global route with 911 overflowing gcell edges, down from 390,996
+once the global router counts M6 over the slices (`runs/route_top_2.rst`). Its detailed route was
+still running when these figures were committed, so the top has no GDS and no whole sign-off
+run yet. The figures below come from the runs named in each row; `runs/runs.rst` gives their build
+folders, and `runs/signoff.csv` the slice's sign-off figures. The RTL figures are from commit
+0c7afa2. `bash .ci/run` passed its 12 steps on a clean clone of commit ff510ab in 19 minutes with
+12 threads. A clean-clone run of commit bea60eb was stopped after a few minutes to give the top's
+detailed route the machine's memory, so the flow changes made since ff510ab (the top's stage files
+and the stage stamps) have not been through CI.
 
 ## Targets and results
 
@@ -37,18 +40,18 @@ steps on a clean clone of commit ff510ab, the last commit with flow content, in 
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
-| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -90.2 ps at SS (53 endpoints), hold -5.7 ps at FF (one endpoint); shift met; clock skew 64 ps, port skew 34 ps | whole `signoff run` on the routed slice | open |
-| slice routing and GDS | clean detailed route, DRC and LVS | 6,607 router markers after 7 passes, 353 deck markers beyond a stock block and 141 shorts in LVS (GDS of 06:22); reroute of 11:28: 899 markers after 15 passes, not carried to GDS | whole `signoff run` on the routed slice; `runs/route_slice.rst` | open |
-| top setup at placement | within 5% of 909 ps (-45 ps) | -55.1 ps (TNS -0.06 ns) on the final RTL with the buffer-tree rebuild from a copy of the scripts; -79.0 ps with the committed scripts; -433.0 ps before the timing changes | `runs/placement_top_4.rst`, `runs/placement_top_5.rst` | open by 10 ps |
-| macro-path margin | 40 ps beyond the common target | slice 49.5 ps (final, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
-| port-register clock arrival | within 30 ps of the mean | slice 49.4 ps (fill registers, final of 06:22); top 126.0 ps on its own trunk | `make targets-clock-ports-LEVEL`, `runs/route_top.rst` | open |
-| SLVT share | at most 35% per level | slice 0.2%, top 2.0% | `make targets-slvt-LEVEL` | met |
+| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -169.6 ps at SS (294 endpoints), -83.0 ps at TT, -42.7 ps at FF; hold -6.9 ps at FF (two scan paths, also in shift); port skew 101.2 ps at SS against 45.45 ps | whole `signoff run` on the route of 16:25 (`runs/signoff_slice.rst`) | open |
+| slice routing and GDS | clean detailed route, DRC and LVS | 875 router markers after 15 passes, 338 shorted nets, 12 shorts in LVS; no deck marker beyond a stock block's classes in the 39 of 192 windows that the deck drew | whole `signoff run` on the route of 16:25; `runs/route_slice.rst` | routing and LVS open, DRC passes |
+| top setup at placement | within 5% of 909 ps (-45 ps) | -55.1 ps (TNS -0.06 ns) on the final RTL with the buffer-tree rebuild, now in the placement stage; -321.5 ps on global-route wires | `make place-top` of 15:57, `runs/route_top_2.rst` | open by 10 ps |
+| macro-path margin | 40 ps beyond the common target | slice 91.7 ps (final of 16:25, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
+| port-register clock arrival | within 30 ps of the mean | slice 35.5 ps (clock-tree database of 15:36), 101.2 ps port skew at sign-off; top spread 77.2 ps at SS on its own trunk (clock tree of 17:12) | `make targets-tc_slice`, `runs/route_top_2.rst` | open |
+| SLVT share | at most 35% per level | slice 0.5% (final of 16:25), top 2.0% (placement) | `make targets-slvt-LEVEL` | met |
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 219 | `scripts/check_floorplan.tcl`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um, but 387 and 42 logic cells in them | `make targets-channels-tc_top` | open |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | slice 0.40% with the workload (sign-off) and 0.59% with BIST activity (final); top 4.61% with BIST activity (placement estimate) | `signoff run`, `make targets-ir-bist-LEVEL` | slice met, top open |
-| netlist simulations | scan shift, four-state, top BIST | slice scan shift and four-state pass on the final netlist; top BIST passes on placed netlists | `make netlist-sims` targets | open until the top is routed |
-| slice power | reported | 23.1 mW with the workload (0.80 mW leakage) | whole `signoff run` on the routed slice | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | own trunk built; global route 390,996 overflow (router total); detailed route stopped in its second pass (418,330 violations after the first) | `runs/route_top.rst` | open |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | slice 0.42% with the workload (sign-off of the route of 16:25) and 0.59% with BIST activity (final of 06:22); top 4.61% with BIST activity (placement estimate) | `signoff run`, `make targets-ir-bist-LEVEL` | slice met, top open |
+| netlist simulations | scan shift, four-state, top BIST | slice scan shift and four-state pass on the final netlist of 16:25, and their bad inputs fail; top BIST passes on placed netlists only | `make netlist-sims` targets | open until the top is routed |
+| slice power | reported | 23.4 mW with the workload | whole `signoff run` on the route of 16:25 | reported |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | own trunk on the final netlist: setup -169.0 ps, hold -115.9 ps after the tree (8,311 hold buffers); global route 911 overflow, setup -202.9 ps on its wires; detailed route 64,703 violations after its first pass, still running | `runs/route_top_2.rst` | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -95,26 +98,27 @@ the scripts that it sources changes.
 
 ## What is open
 
-- The top's detailed route does not converge. Global route overflows over the slices, where only
-  M6 runs east-west, mostly along the slices' south and north edges where their fill and lookup
-  pins sit. The fill register stage and the lookup and return registers are not held in the center
-  region, and the fill bus is not yet sent in two beats (`runs/route_top.rst`). With no routed top
-  there is no top GDS, no whole sign-off run of the top, no flat timing on extracted parasitics and
-  no BIST simulation on the final top netlist.
-- The top's setup at placement is -55.1 ps on the final RTL with a buffer-tree rebuild that is not
-  yet in the committed placement stage, against the target of -45 ps; the miss is one fill bus to
-  slice 0 (`runs/placement_top_5.rst`). The own trunk was run only on the older netlist, with the
-  port registers up to 126 ps off the mean and the west groups early at the fast corner.
-- The slice's reroute (899 markers) lost setup on global-route wires (-436.4 ps), from the column
-  buffers of the new slice hooks, which drive a whole column's fill enable from one BUFx4f. The
-  eco stage (`flow/pnr/eco.tcl`) has never run, and the Makefile's slice final stage now reads its
-  database. The signed-off slice GDS is still the one of 06:22 (`runs/route_slice.rst`).
-- A quad whose four lines fall in one slice returns in 17 cycles, 15 before the top's timing
-  changes (design review row g). The specification counts lines that share a slice as contention
-  for its lookup link; carrying the wave number through the slice would bring the case back to 16.
-- RTL freeze is not declared: row g calls for an RTL change to the slice's ports.
+- The top's detailed route had not finished when these figures were committed (64,703 violations
+  after its first pass, `runs/route_top_2.rst`). Until it does, the top has no GDS, no whole
+  sign-off run, no flat timing on extracted parasitics and no BIST simulation on its final
+  netlist.
+- The top's timing. The fill bus from the fill register stage to slice 0 takes 240 to 300 ps a
+  segment on global-route wires (-202.9 ps after repair). The gated trees of the own trunk spread
+  the registers' clock arrivals over 87 ps at SS, which gave 13,811 hold misses after the tree,
+  8,311 hold buffers and -115.9 ps of hold that remains, and the return entries' clock-gate
+  enables lose their trees' delay.
+- The slice's route leaves 875 router markers and 12 LVS shorts at the bank read-data pin edges
+  and the column tops, and misses setup by 169.6 ps at SS (line counters), hold by 6.9 ps at FF and
+  port skew by 56 ps. The eco stage (`flow/pnr/eco.tcl`) repaired setup to -149.4 ps and hold to
+  +10.0 ps, but its detailed route counted over a million markers in its first pass and was
+  stopped, so its database is not in the GDS.
+- RTL freeze is not declared. The runs call for RTL changes that were not made: a register copy
+  of the fill bus for the west slices, or the fill bus in two 256-bit beats as the specification's
+  floorplan section allows; earlier return-entry clock-gate enables; and the wave number carried
+  through the slice (design review row g, where a quad whose four lines fall in one slice
+  returns in 17 cycles, counted by the specification as contention). The outline today is a
+  slice of 111.456 x 150.120 um and a top die of 652.320 x 150.660 um (floorplan of 15:35).
 - The top's own logic is 35% over what the size check allows.
 - The top's slot-array paths, its IR drop with BIST activity and its channel logic miss their
   targets on estimated parasitics.
-- The hand-off views have no typical-corner Liberty for the slice, which the top's sign-off
-  configuration names.
+- The sign-off deck ran on 39 of the slice die's 192 windows, as the command draws them.
