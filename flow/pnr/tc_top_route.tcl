@@ -1,9 +1,11 @@
 # detailed route passes and antenna rounds
 # With M6 counted over the slices the global route is nearly clean, so the router gets ten passes
 # and one antenna round, which bounds the stage's time.
+# A first pass of the whole top takes 35 minutes and 36 GB, and the second one was at a fifth after
+# 13 minutes, so TOP_ROUTE_PASSES and TOP_ANTENNA_ROUNDS can bound a run by hand.
 proc tc_top_read {} {
-  set ::route_iterations 10
-  set ::antenna_rounds 1
+  set ::route_iterations [expr {[info exists ::env(TOP_ROUTE_PASSES)] ? $::env(TOP_ROUTE_PASSES) : 10}]
+  set ::antenna_rounds [expr {[info exists ::env(TOP_ANTENNA_ROUNDS)] ? $::env(TOP_ANTENNA_ROUNDS) : 1}]
 }
 
 # global route
