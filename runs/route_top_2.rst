@@ -130,3 +130,11 @@ run shared the machine. The restart from the global-route database found no rout
 again, 7 minutes). Its detailed router, alone on the machine at 37 GB, counted::
 
    pass 0   64,703 violations (35 minutes)
+   pass 1   55,423 violations at 20% of the pass (13 minutes, 36 GB)
+
+At that rate the ten passes would have taken most of a day, so the run was stopped at 20:09 and
+the stage started once more from the global-route database with one pass and no antenna round
+(``TOP_ROUTE_PASSES=1 TOP_ANTENNA_ROUNDS=0``), to give the top a routed database, a GDS and a
+whole sign-off run in this session. Its markers are those of a first pass, and the cause of the
+violations (pin access at the slices' edge pins or wiring in the center region) was not yet read
+from the router's report.
