@@ -138,3 +138,7 @@ the stage started once more from the global-route database with one pass and no 
 whole sign-off run in this session. Its markers are those of a first pass, and the cause of the
 violations (pin access at the slices' edge pins or wiring in the center region) was not yet read
 from the router's report.
+
+The router counts its passes from 0, so ``-droute_end_iter 1`` runs a second pass as well. The run
+repeated the first pass exactly (64,703 violations after 47 minutes, 35 GB) and went on into the
+second.
