@@ -20,10 +20,7 @@ once the global router counts M6 over the slices (`runs/route_top_2.rst`). Its d
 still running when these figures were committed, so the top has no GDS and no whole sign-off
 run yet. The figures below come from the runs named in each row; `runs/runs.rst` gives their build
 folders, and `runs/signoff.csv` the slice's sign-off figures. The RTL figures are from commit
-0c7afa2. `bash .ci/run` passed its 12 steps on a clean clone of commit ff510ab in 19 minutes with
-12 threads. A clean-clone run of commit bea60eb was stopped after a few minutes to give the top's
-detailed route the machine's memory, so the flow changes made since ff510ab (the top's stage files
-and the stage stamps) have not been through CI.
+0c7afa2. `bash .ci/run` passed its 12 steps on a clean clone of commit 56a8109 in 23 minutes with 3 threads, beside the top's detailed route.
 
 ## Targets and results
 
