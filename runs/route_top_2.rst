@@ -142,3 +142,32 @@ from the router's report.
 The router counts its passes from 0, so ``-droute_end_iter 1`` runs a second pass as well. The run
 repeated the first pass exactly (64,703 violations after 47 minutes, 35 GB) and went on into the
 second.
+
+Its second pass ended at 22:18 with 23,951 violations, and the stage wrote 22,950 markers
+(end-of-line keep-outs, shorts, metal and end-of-line spacing, cut spacing) and found no antenna
+violation. ``make final-top`` then filled, extracted and merged the GDS with the slice of 16:25
+(``SLICE_VIEWS`` naming ``build/tc_slice``, whose pins match the 06:22 abstract exactly) in four
+minutes::
+
+   slow: worst setup slack (ps) -467.5, worst hold slack (ps) -125.6
+   fast: worst setup slack (ps) -54.5, worst hold slack (ps) -96.7
+   standard cells 82855, area (um2) 13368, utilization of the free area 50.3%
+   SLVT 5.7%, LVT 44.9%, RVT 49.4%
+
+The worst setup paths remain the fill bus to slice 0 (``u_l2_port/fl_data[491]`` to
+``u_slice0``, -467.5 ps), and the worst hold paths the scan inputs into chain heads behind the
+latest gated trees (``scan_in[13]``, -125.6 ps). The GDS carries every router marker above.
+
+.. image:: img/tc_top_final.png
+
+================================================ =================== ===================
+figure                                           route of 2026-12-24 this run
+                                                 morning (older RTL)
+================================================ =================== ===================
+global route overflow                            390,996             911
+detailed route violations                        418,330 after pass 0 64,703 / 22,950
+                                                                     after passes 0 / 1
+detailed route memory                            38 GB               38 GB
+GDS                                              none                build/tc_top/final.gds
+setup / hold at SS, extracted (ps)               n/a                 -467.5 / -125.6
+================================================ =================== ===================

@@ -33,6 +33,7 @@ route stage, 16:25    tc_slice       final, GDS      -169.6    -32.7   2,503    
 placement, 15:57      tc_top         detailed place  -55.1     -0.06   25,963    n/a     route_top_2.rst
 clock tree, 17:12     tc_top         clock tree      -169.0    n/a     n/a       n/a     route_top_2.rst
 route stage, 18:16    tc_top         global route    -202.9    -154.4  911       n/a     route_top_2.rst
+final, 22:19          tc_top         final, GDS      -467.5    n/a     911       13,368  route_top_2.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,

@@ -11,14 +11,15 @@ scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arra
 
 ![tc_slice after detailed routing, Slice clock tree and routing](runs/img/tc_slice_final.png)
 
+![tc_top after its second detailed-route pass, with the four slices (blue M6 east-west, pink M7 north-south)](runs/img/tc_top_final.png)
+
 The design is **not signed off**. Both levels are placed at full size on their designed
 floorplans. The slice has GDS from its routed database of 16:25, three timing views and one whole
 sign-off run in every mode (SIGNOFF FAIL: 21 checks pass, DRC and port skew fail, routing, LVS,
-slack and electrical stay open with their figures in `signoff/pending`). The top is placed and
-has its own clock trunk and a global route with 911 overflowing gcell edges, down from 390,996
-once the global router counts M6 over the slices (`runs/route_top_2.rst`). Its detailed route was
-still running when these figures were committed, so the top has no GDS and no whole sign-off
-run yet. The figures below come from the runs named in each row; `runs/runs.rst` gives their build
+slack and electrical stay open with their figures in `signoff/pending`). The top is placed, has
+its own clock trunk, a global route with 911 overflowing gcell edges (down from 390,996 once the
+global router counts M6 over the slices) and a GDS from two detailed-route passes with 22,950
+router markers, setup -467.5 ps and hold -125.6 ps at SS (`runs/route_top_2.rst`). The figures below come from the runs named in each row; `runs/runs.rst` gives their build
 folders, and `runs/signoff.csv` the slice's sign-off figures. The RTL figures are from commit
 0c7afa2. `bash .ci/run` passed its 12 steps on a clean clone of commit 56a8109 in 23 minutes with 3 threads, beside the top's detailed route.
 
@@ -48,7 +49,7 @@ folders, and `runs/signoff.csv` the slice's sign-off figures. The RTL figures ar
 | static IR drop | 1.0% slice, 2.0% top, 3% together | slice 0.42% with the workload (sign-off of the route of 16:25) and 0.59% with BIST activity (final of 06:22); top 4.61% with BIST activity (placement estimate) | `signoff run`, `make targets-ir-bist-LEVEL` | slice met, top open |
 | netlist simulations | scan shift, four-state, top BIST | slice scan shift and four-state pass on the final netlist of 16:25, and their bad inputs fail; top BIST passes on placed netlists only | `make netlist-sims` targets | open until the top is routed |
 | slice power | reported | 23.4 mW with the workload | whole `signoff run` on the route of 16:25 | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | own trunk on the final netlist: setup -169.0 ps, hold -115.9 ps after the tree (8,311 hold buffers); global route 911 overflow, setup -202.9 ps on its wires; detailed route 64,703 violations after its first pass, still running | `runs/route_top_2.rst` | open |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | own trunk on the final netlist: setup -169.0 ps, hold -115.9 ps after the tree (8,311 hold buffers); global route 911 overflow, setup -202.9 ps on its wires; two detailed-route passes, 22,950 markers; GDS with setup -467.5 ps and hold -125.6 ps at SS, -54.5 ps and -96.7 ps at FF (final of 22:19) | `runs/route_top_2.rst` | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -95,10 +96,9 @@ the scripts that it sources changes.
 
 ## What is open
 
-- The top's detailed route had not finished when these figures were committed (64,703 violations
-  after its first pass, `runs/route_top_2.rst`). Until it does, the top has no GDS, no whole
-  sign-off run, no flat timing on extracted parasitics and no BIST simulation on its final
-  netlist.
+- The top's detailed route does not converge in bounded time: 64,703 violations after its first
+  pass and 22,950 after its second (about an hour each at 38 GB), and its GDS carries them
+  (`runs/route_top_2.rst`).
 - The top's timing. The fill bus from the fill register stage to slice 0 takes 240 to 300 ps a
   segment on global-route wires (-202.9 ps after repair). The gated trees of the own trunk spread
   the registers' clock arrivals over 87 ps at SS, which gave 13,811 hold misses after the tree,
