@@ -9,8 +9,6 @@ they complete. It is built as two levels: `tc_slice` (hardened once, placed four
 scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arrays). Memory BIST
 (March C-) covers all 32 macros, and scan chains stay inside one slice or the top.
 
-![tc_slice after detailed routing, Slice clock tree and routing](runs/img/tc_slice_final.png)
-
 ![tc_top after its second detailed-route pass, with the four slices (blue M6 east-west, pink M7 north-south)](runs/img/tc_top_final.png)
 
 The design is **not signed off**. Both levels are placed at full size on their designed
