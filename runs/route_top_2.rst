@@ -171,3 +171,27 @@ detailed route memory                            38 GB               38 GB
 GDS                                              none                build/tc_top/final.gds
 setup / hold at SS, extracted (ps)               n/a                 -467.5 / -125.6
 ================================================ =================== ===================
+
+Flat timing
+-----------
+
+``make targets-flat`` read the final netlists of both levels (``build/tc_top/final.v`` of 22:19
+and ``build/tc_slice/final.v`` of 16:25) with each level's extracted SPEF, propagated clocks
+and each mode's constraints, at 22:25 (4 threads). At the slow corner:
+
+======= ================ ============== =============== ===================================
+mode    setup (ps)       hold (ps)      across slices   unconstrained endpoints
+                                        setup / hold
+======= ================ ============== =============== ===================================
+func    -703.7           -151.0         -703.7 / -72.9  0
+bist    -703.7           -152.3         -703.7 / -72.9  1,168
+======= ================ ============== =============== ===================================
+
+By interface in func, the fill pins (``fl_*``, 2,080 pins) take the worst setup, -703.7 ps from
+``u_l2_port/fl_data[491]`` to slice 0's fill registers, and the return pins (``rt_*``) the worst
+hold across a slice boundary, -72.9 ps. The slices' registers arrive at 517.7 ps (slices 0 and
+3) and 575.1 ps (slices 1 and 2) against the top's mean of 615.4 ps, because the top's trunk
+was balanced to the 06:22 slice's internal delay and the routed slice of 16:25 is faster. Of the
+top's SPEF, 12,242 lines name a node of a clock-delay net whose buffer has the net's own name
+(``clk_delay_...``), and the reader takes them as missing pins (STA-1652), so those nets lose part
+of their parasitics. Shift mode and the fast corner had not been reported when this was written.
