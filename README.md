@@ -47,7 +47,7 @@ folders, and `runs/signoff.csv` the slice's sign-off figures. The RTL figures ar
 | static IR drop | 1.0% slice, 2.0% top, 3% together | slice 0.42% with the workload (sign-off of the route of 16:25) and 0.59% with BIST activity (final of 06:22); top 4.61% with BIST activity (placement estimate) | `signoff run`, `make targets-ir-bist-LEVEL` | slice met, top open |
 | netlist simulations | scan shift, four-state, top BIST | slice scan shift and four-state pass on the final netlist of 16:25, and their bad inputs fail; top BIST passes on placed netlists only | `make netlist-sims` targets | open until the top is routed |
 | slice power | reported | 23.4 mW with the workload | whole `signoff run` on the route of 16:25 | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | own trunk on the final netlist: setup -169.0 ps, hold -115.9 ps after the tree (8,311 hold buffers); global route 911 overflow, setup -202.9 ps on its wires; two detailed-route passes, 22,950 markers; GDS with setup -467.5 ps and hold -125.6 ps at SS, -54.5 ps and -96.7 ps at FF (final of 22:19) | `runs/route_top_2.rst` | open |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | own trunk on the final netlist: setup -169.0 ps, hold -115.9 ps after the tree (8,311 hold buffers); global route 911 overflow, setup -202.9 ps on its wires; two detailed-route passes, 22,950 markers; GDS with setup -467.5 ps and hold -125.6 ps at SS, -54.5 ps and -96.7 ps at FF (final of 22:19); flat timing of both final netlists at SS: setup -703.7 ps, hold -151.0 ps in func | `runs/route_top_2.rst`, `make targets-flat` | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
