@@ -194,4 +194,29 @@ hold across a slice boundary, -72.9 ps. The slices' registers arrive at 517.7 ps
 was balanced to the 06:22 slice's internal delay and the routed slice of 16:25 is faster. Of the
 top's SPEF, 12,242 lines name a node of a clock-delay net whose buffer has the net's own name
 (``clk_delay_...``), and the reader takes them as missing pins (STA-1652), so those nets lose part
-of their parasitics. Shift mode and the fast corner had not been reported when this was written.
+of their parasitics. The other runs, at 22:32 to 22:41:
+
+======= ======= ================ ============== =============== ===================================
+mode    corner  setup (ps)       hold (ps)      across slices   unconstrained endpoints
+                                                setup / hold
+======= ======= ================ ============== =============== ===================================
+shift   slow    +362.9           -271.9         +5,348 / -20.9  20,838
+func    fast    -210.6           -96.7          -210.6 / -18.0  0
+bist    fast    -210.6           -54.7          -210.6 / -18.0  1,168
+shift   fast    +603.7           -209.9         +5,681 / -17.5  20,838
+======= ======= ================ ============== =============== ===================================
+
+Netlist simulations on the final top
+------------------------------------
+
+``make bist-top-netlist`` and the top's parts of ``make netlist-sims`` did not compile the final
+top netlist in Icarus::
+
+   build/tc_top/final.v:82956: error: 'clk_trunk_east' has already been declared in this scope.
+   build/tc_top/final.v:67175:      : It was declared here as a net.
+
+The trunk script (``flow/pnr/tc_top_clock.tcl``) gives each trunk, tap and delay net the name of
+the buffer that drives it, which a netlist cannot hold and which also causes the SPEF reader's
+STA-1652 warnings above. The nets need names of their own, with a new clock tree and route; that
+was not done in this session. The slice's scan shift of the same run passed (``SCAN PASS``). The
+whole sign-off run of the top (``build/checks/signoff-top``) had not ended when this was written.

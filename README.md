@@ -45,7 +45,7 @@ folders, and `runs/signoff.csv` the slice's sign-off figures. The RTL figures ar
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 219 | `scripts/check_floorplan.tcl`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um, but 387 and 42 logic cells in them | `make targets-channels-tc_top` | open |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | slice 0.42% with the workload (sign-off of the route of 16:25) and 0.59% with BIST activity (final of 06:22); top 4.61% with BIST activity (placement estimate) | `signoff run`, `make targets-ir-bist-LEVEL` | slice met, top open |
-| netlist simulations | scan shift, four-state, top BIST | slice scan shift and four-state pass on the final netlist of 16:25, and their bad inputs fail; top BIST passes on placed netlists only | `make netlist-sims` targets | open until the top is routed |
+| netlist simulations | scan shift, four-state, top BIST | slice scan shift and four-state pass on the final netlist of 16:25, and their bad inputs fail; the final top netlist does not compile in Icarus, because the trunk's nets carry their buffers' names, so the top's runs on it did not run (BIST passed on placed netlists only) | `make netlist-sims` targets | open until the top is routed |
 | slice power | reported | 23.4 mW with the workload | whole `signoff run` on the route of 16:25 | reported |
 | top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | own trunk on the final netlist: setup -169.0 ps, hold -115.9 ps after the tree (8,311 hold buffers); global route 911 overflow, setup -202.9 ps on its wires; two detailed-route passes, 22,950 markers; GDS with setup -467.5 ps and hold -125.6 ps at SS, -54.5 ps and -96.7 ps at FF (final of 22:19); flat timing of both final netlists at SS: setup -703.7 ps, hold -151.0 ps in func | `runs/route_top_2.rst`, `make targets-flat` | open |
 
@@ -97,6 +97,10 @@ the scripts that it sources changes.
 - The top's detailed route does not converge in bounded time: 64,703 violations after its first
   pass and 22,950 after its second (about an hour each at 38 GB), and its GDS carries them
   (`runs/route_top_2.rst`).
+- The top's own clock trunk names each of its nets after the buffer that drives it, so the final
+  top netlist does not compile in Icarus and the top's SPEF loses those nets' nodes. The top's
+  BIST, scan shift and four-state simulations on its final netlist did not run, and its whole
+  sign-off run had not ended when these figures were committed.
 - The top's timing. The fill bus from the fill register stage to slice 0 takes 240 to 300 ps a
   segment on global-route wires (-202.9 ps after repair). The gated trees of the own trunk spread
   the registers' clock arrivals over 87 ps at SS, which gave 13,811 hold misses after the tree,
