@@ -99,8 +99,10 @@ the scripts that it sources changes.
   (`runs/route_top_2.rst`).
 - The top's own clock trunk names each of its nets after the buffer that drives it, so the final
   top netlist does not compile in Icarus and the top's SPEF loses those nets' nodes. The top's
-  BIST, scan shift and four-state simulations on its final netlist did not run, and its whole
-  sign-off run had not ended when these figures were committed.
+  BIST, scan shift and four-state simulations on its final netlist did not run, and its first whole
+  sign-off run had not ended when these figures were committed (`runs/signoff_top.rst`: Yosys
+  cannot read the final netlist, LVS counts 776 shorts, and the top's synthesized netlist fails
+  the gate-level bench on an assertion in slice 0's lookup queue).
 - The top's timing. The fill bus from the fill register stage to slice 0 takes 240 to 300 ps a
   segment on global-route wires (-202.9 ps after repair). The gated trees of the own trunk spread
   the registers' clock arrivals over 87 ps at SS, which gave 13,811 hold misses after the tree,
