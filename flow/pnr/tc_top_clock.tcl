@@ -81,8 +81,9 @@ proc place_buffer {name master x y} {
   return $inst
 }
 
+# A net named like its buffer cannot stand in a Verilog netlist beside it, so nets take a suffix.
 proc drive {driver name loads} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   foreach load $loads {
@@ -248,7 +249,7 @@ dict for {group iterms} $groups {
   [$tap findITerm A] connect [dict get $nodes [dict get $region_nodes $zone]]
   drive $tap clk_tap_$group $iterms
   dict set taps $group $tap
-  lappend tap_nets clk_tap_$group
+  lappend tap_nets clk_tap_${group}_net
 }
 puts "clock: trunk of 8 buffers, [dict size $taps] taps, [llength $gated_nets] gated nets"
 
