@@ -97,8 +97,9 @@ the scripts that it sources changes.
 - The top's detailed route does not converge in bounded time: 64,703 violations after its first
   pass and 22,950 after its second (about an hour each at 38 GB), and its GDS carries them
   (`runs/route_top_2.rst`).
-- The top's own clock trunk names each of its nets after the buffer that drives it, so the final
-  top netlist does not compile in Icarus and the top's SPEF loses those nets' nodes. The top's
+- The top's own clock trunk named each of its nets after the buffer that drives it, so the final
+  top netlist does not compile in Icarus and the top's SPEF loses those nets' nodes. The trunk
+  script now gives the nets a suffix, but no clock tree has been built with it yet. The top's
   BIST, scan shift and four-state simulations on its final netlist did not run, and its first whole
   sign-off run had not ended when these figures were committed (`runs/signoff_top.rst`: Yosys
   cannot read the final netlist, LVS counts 776 shorts, and the top's synthesized netlist fails
