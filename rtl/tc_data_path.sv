@@ -136,8 +136,19 @@ module tc_data_path
   assign empty = !bank_read && !bank_write && !select_valid && !rt_valid;
 
   // checks
-  one_operation: assert property (@(posedge clk) disable iff (!rst_n) !(next_read && next_write));
-  lane_order: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // the state is random until the first reset, so the checks start after rst_n is first seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_operation: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(next_read && next_write));
+  lane_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !next_read || next_beat[0]);
+`endif
 
 endmodule

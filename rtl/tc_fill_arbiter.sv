@@ -393,11 +393,22 @@ module tc_fill_arbiter
   assign empty = (fill_state == FILL_EMPTY) && !release_pending && (queue_count == '0) && !second_pending && !fl_credit;
 
   // checks
-  fill_only_with_credit: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // the state is random until the first reset, so the checks start after rst_n is first seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  fill_only_with_credit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !fl_valid || fill_state == FILL_EMPTY);
-  credits_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  credits_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credits <= CREDIT_BITS'(RETURN_CREDITS));
-  one_grant: assert property (@(posedge clk) disable iff (!rst_n)
+  one_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $countones({second_pending, grant_fill, grant_waiter, grant_head, grant_direct}) <= 1);
+`endif
 
 endmodule

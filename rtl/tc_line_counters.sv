@@ -212,20 +212,32 @@ module tc_line_counters
   assign decrement_count = counts[decrement_row];
   assign victim_count = counts[victim_row];
 
-  no_wrap_up: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks
+`ifndef SYNTHESIS
+  // the state is random until the first reset, so the checks start after rst_n is first seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_wrap_up: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(pending && !(decrement && decrement_row == pending_row) && !(load && load_row == pending_row)) || (pending_count != 4'd15));
-  no_wrap_down: assert property (@(posedge clk) disable iff (!rst_n)
+  no_wrap_down: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(decrement && !(pending && decrement_row == pending_row)) || (decrement_count != 4'd0));
-  no_increment_on_load: assert property (@(posedge clk) disable iff (!rst_n)
+  no_increment_on_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(load && pending && pending_row == load_row));
-  load_on_idle_line: assert property (@(posedge clk) disable iff (!rst_n)
+  load_on_idle_line: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !load || (counts[load_row] == 4'd0 && !(decrement && decrement_row == load_row)));
-  fill_after_last_read: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_after_last_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !fill_write || (victim_count == 4'd0 && !(pending && pending_row == victim_row)));
-  set_matches_current: assert property (@(posedge clk) disable iff (!rst_n)
+  set_matches_current: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !compare_valid || pending_ways == ((pending && pending_row[7:2] == compare_set) ? WAYS'(1) << pending_row[1:0] : '0));
-  compare_counts_current: assert property (@(posedge clk) disable iff (!rst_n)
+  compare_counts_current: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !compare_valid || compare_counts == counts[compare_set * WAYS +: WAYS]);
-  one_increment: assert property (@(posedge clk) disable iff (!rst_n) !(hit_increment && join_increment));
+  one_increment: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(hit_increment && join_increment));
+`endif
 
 endmodule

@@ -204,9 +204,20 @@ module tc_lookup_queue
   assign empty = !port_valid && (queue_count == '0) && (replay_count == '0) && !lk_credit;
 
   // checks
-  replay_set_held: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // the state is random until the first reset, so the checks start after rst_n is first seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  replay_set_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     replay_count == '0 || replay_head_set == replay_head_line[SET_BITS-1:0]);
-  lookup_set_held: assert property (@(posedge clk) disable iff (!rst_n)
+  lookup_set_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(queue_count != '0 || port_valid) || lookup_head_set == lookup_head_line[SET_BITS-1:0]);
+`endif
 
 endmodule

@@ -281,8 +281,19 @@ module tc_miss_table
   assign entry_freed = release_valid;
 
   // the outcomes against their definitions
-  one_outcome: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // the state is random until the first reset, so the checks start after rst_n is first seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_outcome: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !compare_valid || $countones({hit_accept, join_entry, allocate, replay}) == 1);
+`endif
 
   // waiter store
   logic [ENTRY_BITS-1:0]      waiter_entry [WAITER_ENTRIES];
@@ -425,17 +436,19 @@ module tc_miss_table
     end
   end
 
-  one_entry_per_line: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  one_entry_per_line: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !allocate || table_match == '0);
-  miss_joins_at_once: assert property (@(posedge clk) disable iff (!rst_n)
+  miss_joins_at_once: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(miss && table_match != '0) || (match == table_match));
-  join_when_possible: assert property (@(posedge clk) disable iff (!rst_n)
+  join_when_possible: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(miss && any_match && !match_full && waiter_free) || (join_entry));
-  no_waiter_wrap: assert property (@(posedge clk) disable iff (!rst_n)
+  no_waiter_wrap: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !join_entry || entry_count[match_index] != 4'd15);
-  no_join_after_valid_set: assert property (@(posedge clk) disable iff (!rst_n)
+  no_join_after_valid_set: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !join_entry || !(release_valid && release_index == match_index));
-  fill_names_waiting_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_names_waiting_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !fill_accept || fill_waiting);
+`endif
 
 endmodule

@@ -81,9 +81,20 @@ module tc_queue #(
   assign next_head = (count_kept == '0) ? push_data[PEEK_BITS-1:0] : next_stored;
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // the state is random until the first reset, so the checks start after rst_n is first seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && count == ($clog2(DEPTH+1))'(DEPTH)));
-  one_head: assert property (@(posedge clk) disable iff (!rst_n) $onehot(read_lines));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 0));
+  one_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot(read_lines));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && count == 0));
+`endif
 
 endmodule

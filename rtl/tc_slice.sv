@@ -534,7 +534,18 @@ module tc_slice
   end
 
   // checks
-  no_lookup_during_bist: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // the state is random until the first reset, so the checks start after rst_n is first seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_lookup_during_bist: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !bist_active || !issue_valid && !fl_valid);
+`endif
 
 endmodule

@@ -114,7 +114,18 @@ module tc_slice_bist
   end
 
   // checks
-  engines_idle_when_inactive: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // the state is random until the first reset, so the checks start after rst_n is first seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  engines_idle_when_inactive: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     active || (!bank_running && !tag_running));
+`endif
 
 endmodule

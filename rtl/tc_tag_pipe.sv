@@ -139,8 +139,19 @@ module tc_tag_pipe
   assign tag_write_mask = tag_write_row[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // checks
-  one_way_hits: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // the state is random until the first reset, so the checks start after rst_n is first seen low
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_way_hits: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !compare_valid || (hit_ways & (hit_ways - 1'b1)) == '0);
-  no_reserve_of_invalid_set: assert property (@(posedge clk) disable iff (!rst_n) !(reserve && validate));
+  no_reserve_of_invalid_set: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(reserve && validate));
+`endif
 
 endmodule
