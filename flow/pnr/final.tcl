@@ -28,6 +28,22 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 hook read
 
+# A Verilog module holds nets and instances in one name space, so a net named like an instance
+# takes a _net suffix, as the top's clock script now names its trunk nets. Databases routed before
+# that change carry such nets; renaming changes no wire.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "final: net $name shares its name with an instance, and ${name}_net exists"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed that shared an instance's name"
+
 # fill
 hook pre_fill
 filler_placement $fill_masters
