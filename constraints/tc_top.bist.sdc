@@ -58,19 +58,44 @@ set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_
 # scan_in and scan_out carry data only while the tester shifts, at the 10 ns shift period with the
 # 3.0 ns budget of every shift port. Here scan_en is low (the testbench fails any functional run
 # in which it rises), so nothing reads scan_in and scan_out shows a functional flop that no one
-# samples. Their paths get 11 core cycles (9,999 ps), the
-# shift period, and keep the hold check at the launching edge. The hold count is in cycles of the
-# chain flop's clock, because the fab_clk chain's ports are timed from clk.
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set test_outputs [get_ports scan_out*]
+# samples. Their paths get the shift period, 11 core cycles (9,999 ps) or 4 fabric cycles, and keep
+# the hold check at the launching edge. The chain of the fab_clk flops in tc_ahb_regs is timed
+# from fab_clk. Before the chains are stitched no scan_out has a register behind it.
+set fabric_scan {}
+foreach port [get_ports scan_out*] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    if {[string match u_ahb_regs/* [get_full_name $start]]} {
+      regexp {\[(\d+)\]$} [get_full_name $port] -> index
+      lappend fabric_scan "scan_in\[$index\]" "scan_out\[$index\]"
+      break
+    }
+  }
+}
+set core_scan_inputs [lmap port [get_ports scan_in*] {expr {[get_full_name $port] in $fabric_scan ? [continue] : $port}}]
+set core_scan_outputs [lmap port [get_ports scan_out*] {expr {[get_full_name $port] in $fabric_scan ? [continue] : $port}}]
+set test_inputs [concat [get_ports {scan_en test_mode}] $core_scan_inputs]
 set_input_delay {*}$core -max 3000 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 3000 $test_outputs
-set_output_delay {*}$core -min 0 $test_outputs
-set_multicycle_path -setup 11 -from [get_ports scan_in*]
-set_multicycle_path -hold -end 10 -from [get_ports scan_in*]
-set_multicycle_path -setup 11 -to $test_outputs
-set_multicycle_path -hold 10 -to $test_outputs
+set_output_delay {*}$core -max 3000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_multicycle_path -setup 11 -from $core_scan_inputs
+set_multicycle_path -hold -end 10 -from $core_scan_inputs
+set_multicycle_path -setup 11 -to $core_scan_outputs
+set_multicycle_path -hold 10 -to $core_scan_outputs
+foreach name $fabric_scan {
+  set port [get_ports $name]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$fabric -max 3000 $port
+    set_input_delay {*}$fabric -min 0 $port
+    set_multicycle_path -setup 4 -from $port
+    set_multicycle_path -hold -end 3 -from $port
+  } else {
+    set_output_delay {*}$fabric -max 3000 $port
+    set_output_delay {*}$fabric -min 0 $port
+    set_multicycle_path -setup 4 -to $port
+    set_multicycle_path -hold 3 -to $port
+  }
+}
 
 # resets
 # rst_n and fab_rst_n assert asynchronously and are released through tc_reset_sync. They are bounded

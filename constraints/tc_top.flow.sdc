@@ -52,19 +52,45 @@ set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_
 # test ports
 # scan_in and scan_out carry data only while the tester shifts, and scan_en and test_mode change
 # only between shifts. The tester works at the 10 ns shift period with the 3.0 ns budget of every
-# shift port, so their paths get 11 core cycles (9,999 ps) here and keep the hold check at the
-# launching edge. The hold count is in cycles of the chain flop's clock, because the fab_clk
-# chain's ports are timed from clk. The chain paths between scan flops stay at the core period.
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set test_outputs [get_ports scan_out*]
+# shift port, so their paths get the shift period, 11 core cycles (9,999 ps) or 4 fabric cycles,
+# and keep the hold check at the launching edge. The chain of the fab_clk flops in tc_ahb_regs is
+# timed from fab_clk. The chain paths between scan flops stay at the core period. Before the
+# chains are stitched no scan_out has a register behind it.
+set fabric_scan {}
+foreach port [get_ports scan_out*] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    if {[string match u_ahb_regs/* [get_full_name $start]]} {
+      regexp {\[(\d+)\]$} [get_full_name $port] -> index
+      lappend fabric_scan "scan_in\[$index\]" "scan_out\[$index\]"
+      break
+    }
+  }
+}
+set core_scan_inputs [lmap port [get_ports scan_in*] {expr {[get_full_name $port] in $fabric_scan ? [continue] : $port}}]
+set core_scan_outputs [lmap port [get_ports scan_out*] {expr {[get_full_name $port] in $fabric_scan ? [continue] : $port}}]
+set test_inputs [concat [get_ports {scan_en test_mode}] $core_scan_inputs]
 set_input_delay {*}$core -max 3000 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 3000 $test_outputs
-set_output_delay {*}$core -min 0 $test_outputs
+set_output_delay {*}$core -max 3000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
 set_multicycle_path -setup 11 -from $test_inputs
 set_multicycle_path -hold -end 10 -from $test_inputs
-set_multicycle_path -setup 11 -to $test_outputs
-set_multicycle_path -hold 10 -to $test_outputs
+set_multicycle_path -setup 11 -to $core_scan_outputs
+set_multicycle_path -hold 10 -to $core_scan_outputs
+foreach name $fabric_scan {
+  set port [get_ports $name]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$fabric -max 3000 $port
+    set_input_delay {*}$fabric -min 0 $port
+    set_multicycle_path -setup 4 -from $port
+    set_multicycle_path -hold -end 3 -from $port
+  } else {
+    set_output_delay {*}$fabric -max 3000 $port
+    set_output_delay {*}$fabric -min 0 $port
+    set_multicycle_path -setup 4 -to $port
+    set_multicycle_path -hold 3 -to $port
+  }
+}
 
 # resets
 # rst_n and fab_rst_n assert asynchronously at the clear pins of the tc_reset_sync flops, which

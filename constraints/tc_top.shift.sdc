@@ -27,10 +27,26 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival fab_clk]
 
+# scan ports of the fabric chain
+# The chain of the fab_clk flops in tc_ahb_regs shifts on fab_clk, so its two ports take their
+# delays from that clock. Before the chains are stitched no scan_out has a register behind it.
+set fabric_scan {}
+foreach port [get_ports scan_out*] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    if {[string match u_ahb_regs/* [get_full_name $start]]} {
+      regexp {\[(\d+)\]$} [get_full_name $port] -> index
+      lappend fabric_scan "scan_in\[$index\]" "scan_out\[$index\]"
+      break
+    }
+  }
+}
+
 # core ports
 # The resets are plain tester inputs here, because test_mode bypasses their synchronizers.
 set core_inputs [get_ports -filter "direction == input" {rst_n scan_en test_mode scan_in* req_* ret_* l2_*}]
 set core_outputs [get_ports -filter "direction == output" {scan_out* req_* ret_* l2_*}]
+set core_inputs [lmap port $core_inputs {expr {[get_full_name $port] in $fabric_scan ? [continue] : $port}}]
+set core_outputs [lmap port $core_outputs {expr {[get_full_name $port] in $fabric_scan ? [continue] : $port}}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
@@ -39,6 +55,10 @@ set_output_delay {*}$core -min 0 $core_outputs
 # fabric ports
 set fabric_inputs [get_ports -filter "direction == input" {fab_rst_n ahb_*}]
 set fabric_outputs [get_ports -filter "direction == output" ahb_*]
+foreach name $fabric_scan {
+  lappend fabric_inputs {*}[get_ports -quiet -filter "direction == input" $name]
+  lappend fabric_outputs {*}[get_ports -quiet -filter "direction == output" $name]
+}
 set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
