@@ -64,7 +64,9 @@ foreach inst [$block getInsts] {
     lappend memory_clocks $iterm
   }
 }
+set memory_roots {}
 foreach iterm $memory_clocks {
+  dict set memory_roots $iterm [$iterm getNet]
   $iterm disconnect
 }
 puts "cts: [llength $memory_clocks] memory clock gates and pins taken off the tree"
@@ -85,17 +87,50 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A memory's clock is hung only on a leaf that its old clock net reaches through buffers alone.
+# Hung on the nearest leaf of any kind, 14 of the top's 16 slot-array gates took the gated clock
+# of a return entry or a scoreboard wave, and the final netlist returned zeros.
+proc buffered_from {net root} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getId] == [$root getId]} {
+      return 1
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if {[$driver isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return 0
+    }
+    set net $next
+  }
+  return 0
+}
+
 foreach iterm $memory_clocks {
   lassign [[$iterm getInst] getLocation] x y
+  set root [dict get $memory_roots $iterm]
   set nearest {}
-  set best inf
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $net
+  set judged {}
+  foreach leaf [lsort -real -index 3 [lmap leaf $leaves {
+      lassign $leaf leaf_x leaf_y
+      list {*}$leaf [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    }]] {
+    lassign $leaf leaf_x leaf_y net distance
+    set id [$net getId]
+    if {![dict exists $judged $id]} {
+      dict set judged $id [buffered_from $net $root]
     }
+    if {[dict get $judged $id]} {
+      set nearest $net
+      break
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf of [$root getName] for [[$iterm getInst] getName]"
   }
   foreach driver [$nearest getITerms] {
     set buffer [$driver getInst]

@@ -71,6 +71,19 @@ global_placement -timing_driven -routability_driven -density $density -pad_left 
   -pad_right $padding
 hook post_global_place
 
+# one tie cell for each load, beside it
+# Synthesis leaves one tie cell for every constant, and at the top a single TIEHI held 513
+# write-mask pins across the center region at a 0.87 ns slew.
+foreach vt {R L SL} {
+  foreach {cell pin} {TIEHIx1 H TIELOx1 L} {
+    set lib_cell [lindex [get_lib_cells -quiet */${cell}_ASAP7_75t_$vt] 0]
+    if {$lib_cell ne ""} {
+      set library [get_name [get_property $lib_cell library]]
+      repair_tie_fanout -separation 0 $library/${cell}_ASAP7_75t_$vt/$pin
+    }
+  }
+}
+
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/fanout_split.tcl
 

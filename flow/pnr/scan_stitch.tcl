@@ -138,6 +138,18 @@ if {$assigned > $chain_count} {
   error "scan: [dict size $domains] clocks need more than $chain_count chains"
 }
 
+# Within a chain, the flops of one clock gate follow each other, in the order in which the gates
+# first appear along the curve. Taken in plain curve order, the top's chains stepped between the
+# fill buffer's gated trees at almost every flop, and hold repair put 7,730 buffers on those scan
+# inputs, 4,717 of them in the 16 um east end.
+proc by_clock_net {flops} {
+  set grouped {}
+  foreach flop $flops {
+    dict lappend grouped [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  concat {*}[dict values $grouped]
+}
+
 # cut each clock's ordered flops into its chains
 set chains {}
 dict for {clock flops} $domains {
@@ -151,7 +163,7 @@ dict for {clock flops} $domains {
     if {$last - $first + 1 > $chain_limit} {
       puts "scan: a $clock chain of [expr {$last - $first + 1}] flops is over the limit of $chain_limit"
     }
-    lappend chains [list $clock [lrange $ordered $first $last]]
+    lappend chains [list $clock [by_clock_net [lrange $ordered $first $last]]]
   }
 }
 

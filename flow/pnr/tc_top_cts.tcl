@@ -17,8 +17,11 @@ proc tc_top_post_cts {} {
 }
 
 # repair in bounded time, after the stage's electrical repair
+# The platform bars the HB delay cells with every other x0.67 cell. Freed for hold repair, one of
+# them stands for two to four BUFx2 on the l2_ input paths, whose hold repair filled the east end.
 proc tc_top_pre_cts_repair {} {
   tc_top_skip_next repair_timing 2
+  unset_dont_use {HB*xp67_ASAP7_75t_*}
 }
 
 proc tc_top_post_cts_repair {} {

@@ -22,3 +22,16 @@ proc tc_top_post_detail_place {} {
     uplevel 1 [list ::global_route {*}$args]
   }
 }
+
+# The fill register stage stood fixed in its column through global placement. Released, it can be
+# sized and legalized with the rest.
+proc tc_top_post_global_place {} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^u_l2_port/(fl_data|u_fill_gate/)} [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  puts "hooks: $released fill stage cells released after global placement"
+}
