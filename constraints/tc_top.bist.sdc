@@ -25,6 +25,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# constant slice outputs
+# A slice has eight miss entries, so it ties ms_entry[5:3] low, and its timing view has no arc
+# for them.
+set_case_analysis 0 [get_pins {u_slice*/ms_entry[3] u_slice*/ms_entry[4] u_slice*/ms_entry[5]}]
+
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -34,6 +34,9 @@ placement, 15:57      tc_top         detailed place  -55.1     -0.06   25,963   
 clock tree, 17:12     tc_top         clock tree      -169.0    n/a     n/a       n/a     route_top_2.rst
 route stage, 18:16    tc_top         global route    -202.9    -154.4  911       n/a     route_top_2.rst
 final, 22:19          tc_top         final, GDS      -467.5    n/a     911       13,368  route_top_2.rst
+final, 23:20          tc_top         final, GDS      -544.8    -302.6  911       13,368  signoff_top.rst
+placement, 00:27      tc_top         detailed place  -142.8    -3.26   n/a       n/a     route_top_3.rst
+clock tree, 00:52     tc_top         clock tree      -217.4    -26.6   n/a       n/a     route_top_3.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -73,3 +76,9 @@ is before hold repair, at placement parasitics.
 The row of 11:28 is the slice rebuilt from the current RTL with the level's hooks: placement,
 clock tree and route stages only, 899 router markers after 15 passes, WNS on global-route wires
 after repair (not extracted).
+
+The final of 23:20 is the route of 22:18 through the final stage again, with the trunk's nets
+renamed, so its extraction reads every trunk net. The top rows from 00:27 on ran in
+``/var/cache/jadeite-tc/top6`` with the mended flow (fill register stage in the center region,
+tie cells split, chains grouped by clock net, delay cells for hold, slot-array clocks on ungated
+leaves) against the slice views of 16:25.

@@ -1,37 +1,79 @@
 Top sign-off, first whole run
 =============================
 
-``signoff run -j 6 signoff/tc_top.toml --out build/checks/signoff-top`` started at 22:23 on the
-top's final database of 22:19 (two detailed-route passes, 22,950 router markers), with the slice
-of 16:25 as its hardened block. The run had not ended when this record was committed, so DRC,
-routing, clocks, crossings of the layout and the verdict are missing here. The checks that had
-reported by then:
+``signoff run -j 6 signoff/tc_top.toml --out build/checks/signoff-top`` ran from 23:23 to 00:50 on
+the top's final database of 23:20, with the slice of 16:25 as its hardened block. That database
+is the route of 22:18 (two detailed-route passes, 22,950 router markers) through the final stage
+once more, which now renames each net that carries an instance's name (262 trunk, tap and delay
+nets of the own clock trunk), so that Yosys, Icarus and the SPEF reader take the final netlist.
+The run's inputs were those of commit 38b06fb, with that final stage. SIGNOFF FAIL: 12 checks
+pass.
 
 ======================= ======== ===================================================================
 check                   result   figure or cause
 ======================= ======== ===================================================================
-lock, design            pass
+lock, design, bench     pass     bench 16 of 16 items
+coverage, mutants       pass     two survivors listed in the notes (slice BIST engine resets)
 placement, grid         pass
-coverage, bench         pass     16 of 16 bench items
-corners, macros         pass
+macros, corners         pass
+parasitics, sdc         pass
+goals                   pass
 size                    open     58,875 cells against 48,000 (buffers and ties aside)
-lvs                     open     776 shorts in the traced GDS, from the unfinished detailed route
-slack                   open     41 of 66 items pass; setup -467.5 ps at SS (fill bus to slice 0),
-                                 hold -121.4 ps at SS in bist (scan inputs), -96.7 ps at FF
-electrical              fail     slew over 0.32 ns on 1,055 pins at SS (slot array 3's BIST
-                                 multiplexers), one scan output 1.1 fF over its capacitance limit
-parasitics              fail     219 of 84,058 loaded nets without full parasitics, all of them
-                                 nets of the own trunk named after their buffers
-rtl, structure,         error    Yosys cannot read the final netlist: ``Cannot add cell
-crossings, equiv,                \\clk_delay_center_gates_0 because a signal with the same name was
-power, ir                        already created``
-gatesim                 fail     the final netlist fails to build for the same reason; the
-                                 synthesized netlist fails every bench run on an assertion in slice
-                                 0's lookup queue (``tc_queue.sv:86``, ``one_head``)
+gatesim                 open     every run on the synthesized netlist stops at the slice's
+                                 ``one_head`` assertion at the first clock edge (power-up state
+                                 judged before reset); the final netlist was not reached
+equiv                   fail     14 registers and 14 macro inputs differ from the synthesized
+                                 netlist: the slot arrays' clock gates
+rtl                     fail     the same 14 gates and 3 registers differ; 6,217 registers are
+                                 unmatched, and ``l2_req_data[0]`` and ``[47]`` unmatched
+power, ir               error    the workload fails on the final netlist at cycle 275 (returned
+                                 texels read zero)
+structure               fail     31 unread inputs not listed (``ahb_trans[0]``, ``ahb_wdata[31:2]``)
+crossings               fail     ``ms_entry[5:3]`` of each slice (tied low, no timing arc) and the
+                                 fab_clk chain's ``scan_out[75]`` timed from clk
+constrained             fail     24 unconstrained registers behind ``ms_entry[5:3]``
+exceptions              fail     2 exceptions without a reason found in the shift SDC; 24 of 64 match
+                                 no path in any mode (the scan-port multicycles and the reset bounds
+                                 of the func and bist SDCs among them)
+electrical              fail     slew over 0.32 ns on 1,055 pins at SS, worst 0.870 ns on the
+                                 write-mask pins that one TIEHI cell drives (513 loads)
+slack                   open     setup -544.8 ps at SS (fill bus register in the east end to
+                                 slice 0), hold -86.1 ps at SS on scan inputs
+clocks                  open     port skew 176.7 ps at SS, clock-pin slew 95.3 ps at TT
+routing, drc, lvs       open     the route's markers: 776 shorts in LVS; the deck drew 212 of 1,056
+                                 windows
+levels                  fail     the slice's report predates the RTL checks' change
+record                  error    no row for tc_top in ``runs/signoff.csv``
 ======================= ======== ===================================================================
 
-Two faults of the project's own make most of the errors. The top's trunk script gives each
-trunk, tap and delay net the name of the buffer that drives it, so no Verilog reader takes the
-final netlist and the extraction loses those nets. And the top's synthesized netlist fails the
-bench on the slice's lookup-queue assertion at the gate level, which the slice's own gate-level
-runs pass (24 of 24); its cause was not read in this session and it stays listed as a miss.
+Causes
+------
+
+The slot arrays' clock gates are cut from the clock before the tree is built and hung afterwards
+on the nearest register's leaf net. For 14 of the 16 gates that register sat behind a gated clock
+(a return entry, a scoreboard wave), so each slot array was clocked only when that other gate
+opened. The equivalence check found it, the workload on the final netlist returned zeros, and the
+project's own four-state run (``XCHECK FAIL returned texels differ from the fill``) and the BIST
+run on the final netlist (result ``XX000000``, the slot arrays' bits unknown) failed with it. The
+clock tree stage now takes only a leaf that the gate's old clock net reaches through buffers.
+
+The fill bus registers stood in the east end, next to the fill buffer that feeds their
+multiplexer, 600 um from slice 0's fill pins; nothing held them in the center region that the
+floorplan sized for them. The gate-level assertion failure comes from the slices' reset copy,
+which is a plain flop in the top and powers up at random, so the slice's checks judged
+power-up state at the first clock edge; the checks now start once reset has been seen.
+
+The east end held 4,558 of the route's 7,730 hold buffers, on the ``l2_fill_data`` inputs, whose
+hold at the input budget's 0 ps needs 60 ps or more through the derated clock to the fill
+buffer's gated trees. Another 1,987 buffers stood on scan inputs between flops of different
+gated trees.
+
+Own checks on the same netlists
+-------------------------------
+
+``make -k netlist-sims`` (23:24 to 00:35): the scan shift passes through all 188 chains of the
+top with its four slices (``SCAN PASS``) and the broken-chain case fails as it must; the slice's
+four-state run passes; the top's four-state run and its BIST run fail, as above, and so the
+four-state check's bad-input case could not be told from the good one on this netlist.
+``make targets-flat`` read the readable SPEF: func setup -757.7 ps and hold -86.1 ps at SS, with
+across-slice hold -1.5 ps (the earlier -72.9 ps came from the trunk nets' lost parasitics).

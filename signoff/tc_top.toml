@@ -103,12 +103,6 @@ from = ["u_bist_ctrl*bist_result*"]
 reason = "BIST result, stable while BIST done is high and captured a fab cycle after the synchronized done"
 
 [[crossing]]
-scheme = "static"
-from = ["u_slice*.ms_entry[3]", "u_slice*.ms_entry[4]", "u_slice*.ms_entry[5]"]
-to = ["u_l2_port.g_miss[*].g_entry[*].entry"]
-reason = "a slice has eight miss entries, so a tie cell drives the upper three of the six miss id bits low and the slice's timing view has no arc for them"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "fab_rst_n"]
 modes = ["func", "bist"]

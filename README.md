@@ -11,15 +11,21 @@ scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arra
 
 ![tc_top after its second detailed-route pass, with the four slices (blue M6 east-west, pink M7 north-south)](runs/img/tc_top_final.png)
 
-The design is **not signed off**. Both levels are placed at full size on their designed
-floorplans. The slice has GDS from its routed database of 16:25, three timing views and one whole
-sign-off run in every mode (SIGNOFF FAIL: 21 checks pass, DRC and port skew fail, routing, LVS,
-slack and electrical stay open with their figures in `signoff/pending`). The top is placed, has
-its own clock trunk, a global route with 911 overflowing gcell edges (down from 390,996 once the
-global router counts M6 over the slices) and a GDS from two detailed-route passes with 22,950
-router markers, setup -467.5 ps and hold -125.6 ps at SS (`runs/route_top_2.rst`). The figures below come from the runs named in each row; `runs/runs.rst` gives their build
-folders, and `runs/signoff.csv` the slice's sign-off figures. The RTL figures are from commit
-0c7afa2. `bash .ci/run` passed its 12 steps on a clean clone of commit 56a8109 in 23 minutes with 3 threads, beside the top's detailed route.
+The design is **not signed off**, and the RTL is frozen at commit cdb76fd (`runs/rtl_freeze.rst`).
+Both levels are placed at full size on their designed floorplans and have GDS. The slice has its
+routed database of 16:25, three timing views and one whole sign-off run in every mode (SIGNOFF
+FAIL: 21 checks pass, DRC and port skew fail, routing, LVS, slack and electrical stay open with
+their figures in `signoff/pending`). The top's route of 22:18 (two detailed-route passes, 22,950
+router markers) went through the whole sign-off run once its final netlist could be read
+(`runs/signoff_top.rst`, SIGNOFF FAIL: 12 checks pass). That run found two faults of the flow in
+that layout: 14 of the 16 slot arrays' clock gates hung on gated clocks, so the final netlist
+returns zeros, and the 512 fill bus registers placed in the east end, 600 um from slice 0
+(setup -544.8 ps at SS). Both are mended in the flow, with the tie cells, the scan chain order and
+the hold buffers that the run also showed; the top's next run (`runs/route_top_3.rst`) was
+placed, given its clock tree and routed globally with them. The figures below come from the runs
+named in each row; `runs/runs.rst` gives their build folders. The RTL figures are from commit
+0c7afa2, whose function the later RTL commits keep. `bash .ci/run` passed its 12 steps on a clean
+clone of commit f261978 in 24 minutes with 3 threads.
 
 ## Targets and results
 
@@ -38,16 +44,16 @@ folders, and `runs/signoff.csv` the slice's sign-off figures. The RTL figures ar
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
 | slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -169.6 ps at SS (294 endpoints), -83.0 ps at TT, -42.7 ps at FF; hold -6.9 ps at FF (two scan paths, also in shift); port skew 101.2 ps at SS against 45.45 ps | whole `signoff run` on the route of 16:25 (`runs/signoff_slice.rst`) | open |
 | slice routing and GDS | clean detailed route, DRC and LVS | 875 router markers after 15 passes, 338 shorted nets, 12 shorts in LVS; no deck marker beyond a stock block's classes in the 39 of 192 windows that the deck drew | whole `signoff run` on the route of 16:25; `runs/route_slice.rst` | routing and LVS open, DRC passes |
-| top setup at placement | within 5% of 909 ps (-45 ps) | -55.1 ps (TNS -0.06 ns) on the final RTL with the buffer-tree rebuild, now in the placement stage; -321.5 ps on global-route wires | `make place-top` of 15:57, `runs/route_top_2.rst` | open by 10 ps |
+| top setup at placement | within 5% of 909 ps (-45 ps) | -142.8 ps (TNS -3.26 ns) with ideal clocks, the fill register stage placed in the center region and tie cells split; -55.1 ps before, with the fill registers in the east end, which routed to -544.8 ps | placement of 00:27 (`runs/route_top_3.rst`), `make place-top` of 15:57 | open |
 | macro-path margin | 40 ps beyond the common target | slice 91.7 ps (final of 16:25, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
 | port-register clock arrival | within 30 ps of the mean | slice 35.5 ps (clock-tree database of 15:36), 101.2 ps port skew at sign-off; top spread 77.2 ps at SS on its own trunk (clock tree of 17:12) | `make targets-tc_slice`, `runs/route_top_2.rst` | open |
 | SLVT share | at most 35% per level | slice 0.5% (final of 16:25), top 2.0% (placement) | `make targets-slvt-LEVEL` | met |
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 219 | `scripts/check_floorplan.tcl`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um, but 387 and 42 logic cells in them | `make targets-channels-tc_top` | open |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | slice 0.42% with the workload (sign-off of the route of 16:25) and 0.59% with BIST activity (final of 06:22); top 4.61% with BIST activity (placement estimate) | `signoff run`, `make targets-ir-bist-LEVEL` | slice met, top open |
-| netlist simulations | scan shift, four-state, top BIST | slice scan shift and four-state pass on the final netlist of 16:25, and their bad inputs fail; the final top netlist does not compile in Icarus, because the trunk's nets carry their buffers' names, so the top's runs on it did not run (BIST passed on placed netlists only) | `make netlist-sims` targets | open until the top is routed |
+| netlist simulations | scan shift, four-state, top BIST | slice scan shift and four-state pass on the final netlist of 16:25, and their bad inputs fail; on the final top netlist of 23:20 the scan shift passes through all 188 chains and its broken-chain case fails, but the four-state run and the BIST run fail, because the slot arrays are clocked through other gates (BIST result `XX000000`) | `make -k netlist-sims` of 23:24 (`runs/signoff_top.rst`) | open until the top is routed again |
 | slice power | reported | 23.4 mW with the workload | whole `signoff run` on the route of 16:25 | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | own trunk on the final netlist: setup -169.0 ps, hold -115.9 ps after the tree (8,311 hold buffers); global route 911 overflow, setup -202.9 ps on its wires; two detailed-route passes, 22,950 markers; GDS with setup -467.5 ps and hold -125.6 ps at SS, -54.5 ps and -96.7 ps at FF (final of 22:19); flat timing of both final netlists at SS: setup -703.7 ps, hold -151.0 ps in func | `runs/route_top_2.rst`, `make targets-flat` | open |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18: two detailed-route passes, 22,950 markers, 776 LVS shorts; final of 23:20 setup -544.8 ps and hold -97.5 ps at SS, -116.8 ps and -96.4 ps at FF; flat timing of both final netlists at SS in func: setup -757.7 ps, hold -86.1 ps, across slices -1.5 ps; next run: clock tree -217.4 ps and +9.0 ps at SS with 3,427 hold buffers (8,311 before), global route 878 overflow | `runs/signoff_top.rst`, `make targets-flat` of 23:23, `runs/route_top_3.rst` | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -94,33 +100,35 @@ the scripts that it sources changes.
 
 ## What is open
 
-- The top's detailed route does not converge in bounded time: 64,703 violations after its first
-  pass and 22,950 after its second (about an hour each at 38 GB), and its GDS carries them
-  (`runs/route_top_2.rst`).
-- The top's own clock trunk named each of its nets after the buffer that drives it, so the final
-  top netlist does not compile in Icarus and the top's SPEF loses those nets' nodes. The trunk
-  script now gives the nets a suffix, but no clock tree has been built with it yet. The top's
-  BIST, scan shift and four-state simulations on its final netlist did not run, and its first whole
-  sign-off run had not ended when these figures were committed (`runs/signoff_top.rst`: Yosys
-  cannot read the final netlist, LVS counts 776 shorts, and the top's synthesized netlist fails
-  the gate-level bench on an assertion in slice 0's lookup queue).
-- The top's timing. The fill bus from the fill register stage to slice 0 takes 240 to 300 ps a
-  segment on global-route wires (-202.9 ps after repair). The gated trees of the own trunk spread
-  the registers' clock arrivals over 87 ps at SS, which gave 13,811 hold misses after the tree,
-  8,311 hold buffers and -115.9 ps of hold that remains, and the return entries' clock-gate
-  enables lose their trees' delay.
+- The top's sign-off run of the route of 22:18 fails on the slot arrays' clock gates (equiv, rtl,
+  power, ir, the top's four-state and BIST runs). The flow is mended and the next run
+  (`runs/route_top_3.rst`) carries the fix, but its layout has not yet been through sign-off.
+- The rtl check also leaves 6,217 of the top's registers unmatched between the RTL and the
+  synthesized netlist, and `l2_req_data[0]` and `[47]` unmatched; the equivalence of the final
+  and synthesized netlists holds apart from the slot gates.
+- The exceptions check finds 24 of 64 exceptions matching no path in any mode, among them the
+  scan-port multicycles of the func and bist SDCs, although sta times paths under them
+  (`scan_in[5]` to a chain flop's scan input, 9,952 ps required); the cause is not yet read. It
+  also finds two exceptions in the shift SDC without a reason, where a comment stands right above.
+- The top's detailed route does not converge in bounded time (about an hour a pass at 38 GB;
+  22,950 markers after two passes in the route of 22:18), most of the markers in the center
+  region's north half and the channels.
+- Top timing after the clock tree of 00:52: setup -217.4 ps at SS, from a slot BIST compare path,
+  the fill bits whose output inverter stands far from its register (30 of 512; the placement stage
+  now moves them, not yet run), the return entries' clock gates, the L2 request path and the
+  return entries of slices 0 and 3, which the placer put in the die's end regions. Register clock
+  arrivals spread 142.9 ps at SS.
+- Slew over 0.32 ns on 1,055 top pins and a port skew of 176.7 ps at SS in the route of 22:18.
 - The slice's route leaves 875 router markers and 12 LVS shorts at the bank read-data pin edges
   and the column tops, and misses setup by 169.6 ps at SS (line counters), hold by 6.9 ps at FF and
-  port skew by 56 ps. The eco stage (`flow/pnr/eco.tcl`) repaired setup to -149.4 ps and hold to
-  +10.0 ps, but its detailed route counted over a million markers in its first pass and was
-  stopped, so its database is not in the GDS.
-- RTL freeze is not declared. The runs call for RTL changes that were not made: a register copy
-  of the fill bus for the west slices, or the fill bus in two 256-bit beats as the specification's
-  floorplan section allows; earlier return-entry clock-gate enables; and the wave number carried
-  through the slice (design review row g, where a quad whose four lines fall in one slice
-  returns in 17 cycles, counted by the specification as contention). The outline today is a
-  slice of 111.456 x 150.120 um and a top die of 652.320 x 150.660 um (floorplan of 15:35).
+  port skew by 56 ps. The eco stage (`flow/pnr/eco.tcl`) did not yet produce a database, so
+  `make final-slice` cannot rebuild the slice from the committed scripts.
+- The slice's sign-off report predates the RTL checks' change, so the top's levels check fails;
+  `runs/signoff.csv` has rows for the slice written from its report of 16:25 by a script that is
+  now removed, and none for the top, so both need a run with `--record`.
 - The top's own logic is 35% over what the size check allows.
+- Two mutants survive in the slice's BIST engine (reset conditions, survivors 14 and 98 of the
+  top's run); they need better tests.
 - The top's slot-array paths, its IR drop with BIST activity and its channel logic miss their
   targets on estimated parasitics.
-- The sign-off deck ran on 39 of the slice die's 192 windows, as the command draws them.
+- The sign-off deck ran on 39 of the slice die's 192 windows and 212 of the top's 1,056.
