@@ -77,3 +77,13 @@ four-state run passes; the top's four-state run and its BIST run fail, as above,
 four-state check's bad-input case could not be told from the good one on this netlist.
 ``make targets-flat`` read the readable SPEF: func setup -757.7 ps and hold -86.1 ps at SS, with
 across-slice hold -1.5 ps (the earlier -72.9 ps came from the trunk nets' lost parasitics).
+
+Constraint checks after the fixes
+---------------------------------
+
+``signoff run -j 4 signoff/tc_top.toml --only structure,crossings,constrained,exceptions`` on the
+same final database, with the SDCs that time the fabric chain's scan ports from fab_clk and hold
+the slices' tied ``ms_entry[5:3]`` at 0, and the unread AHB inputs listed, ran from 01:27 to
+02:17: structure 7 of 7, crossings 10 of 10, constrained 26 of 26 and exceptions 3 of 3 pass
+(the fourth item only asked for the pending row to go). The whole run's exceptions check had
+read the SDCs of commit 38b06fb.

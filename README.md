@@ -106,10 +106,9 @@ the scripts that it sources changes.
 - The rtl check also leaves 6,217 of the top's registers unmatched between the RTL and the
   synthesized netlist, and `l2_req_data[0]` and `[47]` unmatched; the equivalence of the final
   and synthesized netlists holds apart from the slot gates.
-- The exceptions check finds 24 of 64 exceptions matching no path in any mode, among them the
-  scan-port multicycles of the func and bist SDCs, although sta times paths under them
-  (`scan_in[5]` to a chain flop's scan input, 9,952 ps required); the cause is not yet read. It
-  also finds two exceptions in the shift SDC without a reason, where a comment stands right above.
+- The exceptions check of the run of 23:23 read the SDCs of commit 38b06fb. With the current SDCs,
+  structure, crossings, constrained and exceptions pass on the same final netlist
+  (`signoff run --only structure,crossings,constrained,exceptions` of 01:27).
 - The top's detailed route does not converge in bounded time (about an hour a pass at 38 GB;
   22,950 markers after two passes in the route of 22:18), most of the markers in the center
   region's north half and the channels.
