@@ -21,6 +21,9 @@ hook read
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# the final stage's fill comes out, and goes back in when that stage runs again
+remove_fillers
+
 proc buffered_from {net root} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[$net getId] == [$root getId]} {
@@ -125,6 +128,13 @@ global_route -end_incremental -allow_congestion
 puts "eco: $moved memory clock gates moved, [dict size $touched] nets to route again"
 if {$moved == 0} {
   error "eco: no memory clock gate hangs on a gated leaf"
+}
+
+# The reconnected netlist can be simulated ahead of the route.
+if {[info exists ::env(ECO_NETLIST)]} {
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(ECO_NETLIST)
+  puts "eco: netlist written to $::env(ECO_NETLIST), no route"
+  exit
 }
 
 detailed_route -output_drc $reports/memory_clock_eco_drc.rpt -droute_end_iter $passes -verbose 1
