@@ -68,7 +68,7 @@ stage_extra_floorplan := scan_insert.tcl pin_slots.tcl %_floorplan.tcl %_grid.tc
 stage_extra_place := scan_stitch.tcl fanout_split.tcl %_place.tcl
 stage_extra_cts := %_cts.tcl %_clock.tcl
 stage_extra_route := %_route.tcl
-stage_extra_eco := %_eco.tcl
+stage_extra_eco := %_eco.tcl extract.tcl
 stage_extra_final := %_final.tcl
 stage_scripts = $(wildcard $(addprefix flow/pnr/,$(2).tcl libraries.tcl $(subst %,$(1),$(stage_extra_$(2))) \
                   $(1)_hooks.tcl))

@@ -37,6 +37,7 @@ final, 22:19          tc_top         final, GDS      -467.5    n/a     911      
 final, 23:20          tc_top         final, GDS      -544.8    -302.6  911       13,368  signoff_top.rst
 placement, 00:27      tc_top         detailed place  -142.8    -3.26   n/a       n/a     route_top_3.rst
 clock tree, 00:52     tc_top         clock tree      -217.4    -26.6   n/a       n/a     route_top_3.rst
+eco stage, 02:16      tc_slice       final, GDS      -75.9     -0.3    2,503     5,334   eco_slice.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -82,3 +83,8 @@ renamed, so its extraction reads every trunk net. The top rows from 00:27 on ran
 ``/var/cache/jadeite-tc/top6`` with the mended flow (fill register stage in the center region,
 tie cells split, chains grouped by clock net, delay cells for hold, slot-array clocks on ungated
 leaves) against the slice views of 16:25.
+
+The eco row is the route stage's database of 16:25 after the eco stage, in a build folder of its
+own with 6 threads: extracted slack from the whole sign-off run on its final database (func, SS),
+3,585 router markers, and the overflow of the route stage's global route, which the eco stage
+does not redo.

@@ -11,9 +11,10 @@ set top_layer [expr {$level eq "tc_slice" ? "M5" : "M7"}]
 set displacement [expr {$level eq "tc_top" ? {100 20} : {27 27}}]
 set setup_margin 10
 set hold_margin 10
-# A detailed-route pass on the whole slice takes 3 to 5 minutes even with few markers, so the ECO
-# stops after two. The final stage extracts and times the result.
-set eco_iterations 1
+# The router keeps every wire that the ECO leaves in place, so its passes work on the route stage's
+# markers as well as on the changed nets. A pass on the slice takes 4 to 9 minutes.
+set tree_iterations 0
+set eco_iterations 5
 set antenna_rounds 3
 
 read_db $::env(IN)
@@ -28,15 +29,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # parasitics of the routed wires
-# ASAP7 has one set of extraction rules, so both corners read the same extraction.
-define_process_corner -ext_model_index 0 X
-proc extract_corners {tag} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+# Extraction rewrites the routed wires, and a detailed route later in the same session counted
+# over 800,000 markers in its first pass on a slice that held 875. Each extraction therefore runs
+# in an openroad session of its own, on a database written for it. ASAP7 has one set of
+# extraction rules, so both corners read the same extraction.
+proc extract_corners {database tag} {
+  set spef $::reports/eco_$tag.spef
+  exec env IN=$database OUT=$spef openroad -no_init -threads [ord::thread_count] -exit \
+    [file join $::pnr_dir extract.tcl] > $::reports/eco_extract_$tag.log 2>@1
   foreach corner $::corners {
-    write_spef $::reports/eco_${tag}_$corner.spef
-  }
-  foreach corner $::corners {
-    read_spef -corner $corner $::reports/eco_${tag}_$corner.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -51,42 +53,183 @@ proc slack_summary {tag} {
   return $lines
 }
 
-extract_corners before
+proc count_markers {file} {
+  set markers 0
+  if {[file exists $file]} {
+    set drc [open $file]
+    foreach line [split [read $drc] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $drc
+  }
+  return $markers
+}
+
+# cells and connections ahead of a round of edits
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+proc start_round {} {
+  set ::placed {}
+  foreach inst [$::block getInsts] {
+    dict set ::placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set ::connections {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::connections [$net getName] [net_pins $net]
+    }
+  }
+  hook pre_global_route
+  global_route -start_incremental
+}
+
+# legalize and route a round of edits
+# Only new and resized cells move: every other cell is locked while they are legalized. The nets
+# whose pins changed, or whose cells were resized or moved, lose their wires and are routed again.
+# The router keeps every other wire.
+proc finish_round {tag iterations} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::placed $name]
+        && [dict get $::placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  hook pre_detail_place
+  detailed_placement -max_displacement $::displacement
+  hook post_detail_place
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::placed $name]
+        || [dict get $::placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set changed [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  set cleared 0
+  dict for {name flag} $changed {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: $tag: [dict size $changed] nets changed, $cleared routed nets cleared for the router"
+  # No congestion report here: with -end_incremental the router wrote it under a garbled file name.
+  global_route -end_incremental -allow_congestion
+  if {[dict size $changed] == 0} {
+    return 0
+  }
+
+  hook pre_detail_route
+  route_detailed $tag [expr {min(1, $iterations)}]
+  if {$iterations > 1} {
+    route_detailed $tag $iterations
+  }
+  hook post_detail_route
+  return [dict size $changed]
+}
+
+# detailed route of a round
+# The router can stop with DRT-1231 (a pin without access point) on a net that the round did not
+# touch, once a later pass rips it up near a changed cell. The net's wire is then cleared and the
+# route run again. Its first two passes, which rip up only nets with markers, run as a call of
+# their own, so that such a stop loses only the passes after them.
+proc route_detailed {tag iterations} {
+  set log $::reports/eco_${tag}_route.log
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set command [list detailed_route -output_drc $::reports/eco_${tag}_drc.rpt -droute_end_iter $iterations \
+      -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
+      return
+    }
+    set source [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $source]]
+    close $source
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: $tag: no access point at $pin, wire of [$net getName] cleared"
+    }
+  }
+  error "eco: $tag: the detailed route stopped on DRT-1231 four times"
+}
+
+# buffer tree edits
+# A level may rebuild branches of the clock tree, or of other buffer trees, that the routed wires
+# showed to be late. They are routed before the extraction that the repair reads, so that it
+# times their new wires.
+set eco_db $::env(OUT)
+set tree_db [file rootname $eco_db]_trees.odb
+start_round
+hook tree_edit
+set tree_markers ""
+if {[finish_round trees $tree_iterations] > 0} {
+  set tree_markers [count_markers $reports/eco_trees_drc.rpt]
+  write_db $tree_db
+} else {
+  set tree_db $::env(IN)
+}
+
+extract_corners $tree_db before
 set summary [slack_summary before]
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold_before.rpt
 
-# cells and connections before the edits
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
-set connections {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
-
-hook pre_global_route
-global_route -start_incremental
+start_round
 hook pre_repair
 
+# repair on extracted parasitics
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+hook post_repair
+
 # ports that reach logic without a buffer
-# Scan stitching connects the free scan_in bits after the ports were buffered, so those bits
-# drive a flop's scan input straight from the pin.
+# Scan stitching connects the free scan_in bits after the ports were buffered, and repair may
+# take a port's buffer out, so every input is checked once the repair is done. A delay cell
+# counts as the port's buffer.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
     continue
   }
   set loads [lmap iterm [[$bterm getNet] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 0 || [[$bterm getNet] getSigType] eq "CLOCK"} {
     continue
   }
-  if {[llength $loads] == 0 || [[$bterm getNet] getSigType] eq "CLOCK"} {
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   set name [$bterm getName]
@@ -96,88 +239,27 @@ foreach bterm [$block getBTerms] {
   puts "eco: $name buffered"
 }
 
-# repair on extracted parasitics
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-hook post_repair
-
-# Only new and resized cells move: every other cell is locked while they are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-      && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-hook pre_detail_place
-detailed_placement -max_displacement $displacement
-hook post_detail_place
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# nets to route again: those whose pins changed, or whose cells were resized or moved
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        dict set changed [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set changed $name 1
-  }
-}
-set rerouted 0
-dict for {name flag} $changed {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: [dict size $changed] nets changed, $rerouted routed nets cleared for the router"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-
-# detailed route of the cleared nets and of the markers left by the route stage
-hook pre_detail_route
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1
-hook post_detail_route
+set changed [finish_round repair $eco_iterations]
 for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
   repair_antennas -iterations 3
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1
+  detailed_route -output_drc $reports/eco_repair_drc.rpt -droute_end_iter $eco_iterations -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.rpt
+write_db $eco_db
+set markers [count_markers $reports/eco_repair_drc.rpt]
 
-write_db $::env(OUT)
+# timing of the routed result
+extract_corners $eco_db after
+lappend summary {*}[slack_summary after]
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_setup_after.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold_after.rpt
 
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc [open $reports/eco_drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $drc
-}
 set report [open $reports/eco_summary.rpt w]
 puts $report [format "level %s" $level]
 puts $report [join $summary \n]
-puts $report [format "nets changed %d, detailed route violations %d" [dict size $changed] $markers]
+if {$tree_markers ne ""} {
+  puts $report [format "tree edits routed, detailed route violations %d" $tree_markers]
+}
+puts $report [format "nets changed %d, detailed route violations %d" $changed $markers]
 close $report
 puts [exec cat $reports/eco_summary.rpt]

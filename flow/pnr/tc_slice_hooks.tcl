@@ -514,3 +514,190 @@ proc tc_slice_pre_detail_route {} {
   }
   puts "hooks: $moved route guides moved from M6 to M5"
 }
+
+# clock branches across the banks
+# The tree builder clusters by distance and does not see that no layer crosses the banks below the
+# north strip. Its routed branches from one column to the other climb to the strip and come down
+# again, about 140 um for 45 um in its estimate, and the registers below them were clocked up to
+# 125 ps after the mean (routed slice of 16:25), and so were the strip's branches fed from below
+# them. Each clock buffer that lies below such a crossing and outside its driver's column (in the
+# other column or in the strip) is hung on the nearest buffer of the same tree level in its own
+# region that lies below none, so that every path keeps its number of stages. A buffer whose
+# region has no such buffer stays: a
+# twin buffer given to the east column's lower half was routed round the congested column top
+# (180 um, 137 ps), later than the branch it replaced.
+proc tc_slice_route_length {geometry from to} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set from_side [tc_slice_side $geometry $from_x $from_y]
+  set to_side [tc_slice_side $geometry $to_x $to_y]
+  set strip [dict get $geometry strip]
+  if {$from_side in {west east} && $to_side in {west east} && $from_side ne $to_side} {
+    return [expr {2 * $strip - $from_y - $to_y + abs($from_x - $to_x)}]
+  }
+  expr {abs($from_x - $to_x) + abs($from_y - $to_y)}
+}
+
+proc tc_slice_clock_columns {} {
+  set geometry [tc_slice_geometry]
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  # tree levels of the buffers from the clock port, and the buffers below a crossing
+  set levels {}
+  set crossed {}
+  set frontier [list [list [[$block findBTerm clk] getNet] "" 0]]
+  for {set level 1} {[llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net driver above
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+            || [dict exists $levels $inst] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        dict set levels $inst $level
+        set below $above
+        if {$driver ne ""} {
+          lassign [$driver getLocation] driver_x driver_y
+          lassign [$inst getLocation] x y
+          if {[tc_slice_route_length $geometry [list $driver_x $driver_y] [list $x $y]]
+              > abs($driver_x - $x) + abs($driver_y - $y)} {
+            set below 1
+          }
+        }
+        dict set crossed $inst $below
+        lappend next [list [$output getNet] $inst $below]
+      }
+    }
+    set frontier $next
+  }
+
+  # Only buffers that clock no register take a moved branch, so that no leaf drives another.
+  set branches {}
+  set places {}
+  dict for {inst level} $levels {
+    set branch 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+          && ![string match ICG* [$master getName]]} {
+        set branch 0
+      }
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set places $inst [list $x $y [tc_slice_side $geometry $x $y]]
+    if {$branch} {
+      dict set branches $inst 1
+    }
+  }
+
+  set moves {}
+  dict for {driver level} $levels {
+    lassign [dict get $places $driver] driver_x driver_y driver_side
+    if {$driver_side ni {west east} || ![dict get $crossed $driver]} {
+      continue
+    }
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $levels $load]} {
+        continue
+      }
+      lassign [dict get $places $load] x y side
+      if {$side eq $driver_side || $side ni {west east north}} {
+        continue
+      }
+      set best ""
+      set best_length [tc_slice_route_length $geometry [list $driver_x $driver_y] [list $x $y]]
+      set length $best_length
+      dict for {other flag} $branches {
+        lassign [dict get $places $other] other_x other_y other_side
+        if {[dict get $levels $other] != $level || $other_side ne $side || [dict get $crossed $other]} {
+          continue
+        }
+        set other_length [tc_slice_route_length $geometry [list $other_x $other_y] [list $x $y]]
+        if {$other_length < $best_length} {
+          set best $other
+          set best_length $other_length
+        }
+      }
+      if {$best ne ""} {
+        lappend moves [list $iterm $best $length $best_length]
+      }
+    }
+  }
+
+  foreach move $moves {
+    lassign $move iterm best length best_length
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "hooks: %s hung on %s, %.0f um for %.0f um" [[$iterm getInst] getName] [$best getName] \
+      [expr {$best_length / double($dbu)}] [expr {$length / double($dbu)}]]
+  }
+  puts "hooks: [llength $moves] clock buffers hung in their own region"
+}
+
+# buffer trees of the input ports
+# Repair after placement left port trees that run away from the port and back. The fill enable
+# entered at the east edge, went to a buffer 66 um west, down the west column and up again, and
+# reached the east column's buffer after 253 um and three buffers (-182 ps at fl_valid). A buffer
+# of a port's tree whose wire path from the port buffer is over three times its distance to it is
+# hung on the port buffer's net. The tree's buffers do not invert, so every load keeps its value.
+proc tc_slice_port_trees {} {
+  set geometry [tc_slice_geometry]
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $port_net eq "NULL"
+        || [$port_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set loads [lmap iterm [$port_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    set root_net [[$root findITerm Y] getNet]
+    set root_place [$root getLocation]
+    set frontier [list [list $root 0]]
+    while {[llength $frontier] > 0} {
+      set next {}
+      foreach entry $frontier {
+        lassign $entry driver path
+        set driver_place [$driver getLocation]
+        foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+              || [[$inst findITerm Y] getNet] eq "NULL"} {
+            continue
+          }
+          set place [$inst getLocation]
+          set length [expr {$path + [tc_slice_route_length $geometry $driver_place $place]}]
+          set root_length [tc_slice_route_length $geometry $root_place $place]
+          if {$driver ne $root && 3 * $root_length < $length} {
+            $iterm disconnect
+            $iterm connect $root_net
+            puts [format "hooks: %s hung on %s, %.0f um for %.0f um" [$inst getName] [$root getName] \
+              [expr {$root_length / double($dbu)}] [expr {$length / double($dbu)}]]
+            set length $root_length
+            incr moved
+          }
+          lappend next [list $inst $length]
+        }
+      }
+      set frontier $next
+    }
+  }
+  puts "hooks: $moved port tree buffers hung on their port's buffer"
+}
+
+proc tc_slice_tree_edit {} {
+  tc_slice_clock_columns
+  tc_slice_port_trees
+}

@@ -1,0 +1,127 @@
+Slice eco stage
+===============
+
+The eco stage (``flow/pnr/eco.tcl``) takes the slice's routed database, repairs timing on its
+extracted wires and routes again only the nets that it changed. These runs took the route stage's
+database of 16:25 (875 router markers) through it, in a build folder of their own with 6 threads.
+The floorplan, placement, clock-tree and route databases and their stamps were copied from
+``build/tc_slice``, so make was given every upstream stage with ``-o`` to keep it from placing the
+slice again after the hook edits::
+
+   make -o build/tc_slice/synth.v ... -o build/tc_slice/route.odb eco-slice THREADS=6
+   make (the same -o list) -o build/tc_slice/eco.odb final-slice views-slice THREADS=6
+
+Cause of the million markers
+----------------------------
+
+Each run of 18:23 and 18:38 was stopped in the first detailed-route pass::
+
+   Completing 30% with 815721 violations.
+   Completing 60% with 1307008 violations.
+
+Single-pass detailed routes on the route stage's database, each changing one thing, found the
+cause:
+
+============================================================ ==================================
+change before ``detailed_route -droute_end_iter 0``          markers
+============================================================ ==================================
+none                                                         884 after the pass
+wires of 16 nets destroyed                                   407 at 40%
+the same, inside ``global_route -start/-end_incremental``    407 at 40%, guides unchanged
+wires of 842 nets across the slice destroyed                 710 at 40%
+599 port buffers inserted and legalized (1,198 nets)         36,187 after the pass
+``extract_parasitics`` only                                  843,183 at 30%
+============================================================ ==================================
+
+The router keeps the wires that it finds and routes only the nets without one, so clearing wires
+is safe. Extraction is not: it rewrites the routed wires (the final stage already writes its
+database ahead of extraction for that reason), and the router then counts nearly every net. The
+eco stage now extracts in an openroad session of its own (``flow/pnr/extract.tcl``), on the
+database that the session will go on routing.
+
+The 599 port buffers were not needed. Sign-off's port check passed on the route stage's database
+(0 ports meet logic with no buffer), because a delay cell there counts as the port's buffer, and
+the inserted buffers were legalized between bank 0's pins and its supply rings, where nearly all
+36,187 markers lay. A port is now buffered only where its load is neither a buffer nor a delay
+cell, which is none on this database.
+
+Clock and port trees
+--------------------
+
+Timing on the extracted route of 16:25 named two causes besides the slew of the line-counter net.
+The clock tree builder had clustered across the banks: five buffers of the east column drove
+leaves in the west column, whose wires climbed to the strip and came down the other column (121
+to 156 um by the hook's estimate), and two more drove leaves in the north strip. Those leaves
+arrived at 331 to 393 ps against a mean of 286 ps, and one of them clocks the read queue's port
+registers (the 101 ps port skew). The fill
+enable entered at the east edge and reached the east column's buffer through three buffers and
+253 um, by way of the west column.
+
+The eco stage now routes tree edits ahead of the extraction that the repair reads. The slice's
+hook hangs each clock buffer that lies below a crossing of the banks, and outside its driver's
+column, on the nearest buffer of the same level in its own region (21 of them), and a port tree's
+buffer whose path from the port buffer is over three times its distance to it on the port
+buffer's net (4, among them the fill enable's column buffer). Two earlier versions were stopped:
+one hung the east column's lower half on the strip's level-1 buffer, whose net then ran to 36 fF
+and 110 ps; a twin buffer above the east column was routed 180 um round the congested column top
+(137 ps). The lower half of the east column stays on its branch across the banks.
+
+The router stopped once with DRT-1231 (no access point at
+``u_miss_table/waiter_lanes[0][56]$_DFFE_PP_/SE``, a net that the repair did not touch) in its
+third pass. The stage now clears such a net's wire and routes again, and runs the first two passes
+as a call of their own. No such stop came in the kept run.
+
+Results
+-------
+
+The kept run started at 01:20 and wrote its database at 02:16::
+
+   hooks: 21 clock buffers hung in their own region
+   hooks: 4 port tree buffers hung on their port's buffer
+   eco: trees: 20 nets changed, 20 routed nets cleared for the router
+   setup repair: WNS -140.0 -> -19.8 ps (flow constraints, SS); 78 hold buffers
+   eco: repair: 706 nets changed, 615 routed nets cleared for the router
+   markers by pass: 1105 (trees) / 9136 2706 (first call) / 4245 4245 4245 3844 3685 3585
+
+The whole sign-off run on its final database ran with 4 jobs in
+``/var/cache/jadeite-tc/slice_build/checks/signoff-slice`` (20 passed; failed drc, record; open
+routing, lvs, slack, clocks, electrical). record failed on the figures of 16:25; the sign-off
+command writes that file itself with ``--record``, which this run did not use, so the recorded
+figures stay to be renewed.
+
+========================================= ========================= =========================
+figure (sign-off, func)                    route of 16:25            eco of 02:16
+========================================= ========================= =========================
+setup SS                                   -169.6 ps, 294 endpoints  -75.9 ps, 10 endpoints
+setup TT / FF                              -83.0 / -42.7 ps          met / met
+hold FF                                    -6.9 ps                   met (+9.1 ps flow)
+port-register skew SS (limit 45.45 ps)     101.2 ps                  46.7 ps, 6 registers
+slew over 0.32 ns, SS                      158 pins                  84 pins
+capacitance                                met                       1 pin (23.5 of 23.04 fF)
+router markers                             875                       3,585
+shorted nets (routing check)               338                       346
+LVS shorts (traced)                        12                        18
+DRC beyond a stock block's classes         none                      2 (M4.S.2)
+========================================= ========================= =========================
+
+The abstract written from the new final database is identical to ``build/tc_slice/tc_slice.lef``,
+PIN sections and all, so the top's placement stands.
+
+The worst setup path is still ``u_line_counters/counts[776]`` to ``compare_counts``: its launch
+clock came 28 ps earlier, but the BUFx2 ``u_line_counters/place4149`` still drives three AO22 gates
+60 um north on one wire (0.869 ns at their pins, 357 ps in the first AO22). repair_design counted
+36 slew violations on the extracted wires and left this net. The added markers lie mostly at the
+east column's top, bank read data against line-counter nets. The router's second call starts its
+pass schedule again, and its first pass took the 2,706 markers of the first call back up to 4,245.
+
+A further router call of eight passes on the eco database alone, with no edit, started at 03:10
+and stopped in its first pass (401 markers at 40%) with DRT-1231 at
+``u_line_counters/counts[715]$_SDFF_PN0_/SE``, so such pins remain in the eco database and a later
+round must expect the retry.
+
+Not run or unchecked: the project's own target checks and netlist simulations on the new final
+database; the congestion-report option that the committed stage drops from its incremental
+global route (with ``-end_incremental`` the router wrote the report under a garbled file name)
+was in the kept run. The next steps are a single router call of the repair round with the retry,
+so that the pass schedule is not restarted, a split of the line-counter net at the column top, and
+hold repair that does not move the cells it leaves.
