@@ -12,10 +12,10 @@ scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arra
 ![tc_top after its second detailed-route pass, with the four slices (blue M6 east-west, pink M7 north-south)](runs/img/tc_top_final.png)
 
 The design is **not signed off**, and the RTL is frozen at commit cdb76fd (`runs/rtl_freeze.rst`).
-Both levels are placed at full size on their designed floorplans and have GDS. The slice has its
-routed database of 16:25, three timing views and one whole sign-off run in every mode (SIGNOFF
-FAIL: 21 checks pass, DRC and port skew fail, routing, LVS, slack and electrical stay open with
-their figures in `signoff/pending`). The top's route of 22:18 (two detailed-route passes, 22,950
+Both levels are placed at full size on their designed floorplans and have GDS. The slice's
+eco stage now runs to its end, and its final database of 02:16 has three timing views and one
+whole sign-off run in every mode (SIGNOFF FAIL: 20 checks pass, DRC and record fail, routing,
+LVS, slack, clocks and electrical stay open with their figures in `signoff/pending`). The top's route of 22:18 (two detailed-route passes, 22,950
 router markers) went through the whole sign-off run once its final netlist could be read
 (`runs/signoff_top.rst`, SIGNOFF FAIL: 12 checks pass). That run found two faults of the flow in
 that layout: 14 of the 16 slot arrays' clock gates hung on gated clocks, so the final netlist
@@ -42,8 +42,8 @@ clone of commit f261978 in 24 minutes with 3 threads.
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
-| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -169.6 ps at SS (294 endpoints), -83.0 ps at TT, -42.7 ps at FF; hold -6.9 ps at FF (two scan paths, also in shift); port skew 101.2 ps at SS against 45.45 ps | whole `signoff run` on the route of 16:25 (`runs/signoff_slice.rst`) | open |
-| slice routing and GDS | clean detailed route, DRC and LVS | 875 router markers after 15 passes, 338 shorted nets, 12 shorts in LVS; no deck marker beyond a stock block's classes in the 39 of 192 windows that the deck drew | whole `signoff run` on the route of 16:25; `runs/route_slice.rst` | routing and LVS open, DRC passes |
+| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -75.9 ps at SS (10 endpoints, a line-counter net whose BUFx2 drives 60 um up the east column), met at TT and FF; hold met; port skew 46.7 ps at SS against 45.45 ps (6 registers); -169.6 ps at SS and 101.2 ps of port skew before the eco stage | whole `signoff run` on the eco of 02:16 (`runs/eco_slice.rst`) | open |
+| slice routing and GDS | clean detailed route, DRC and LVS | eco of 02:16: 3,585 router markers, 346 shorted nets, 18 shorts in LVS, two M4 spacing markers beyond a stock block's classes; the route of 16:25 before it had 875 markers and 12 LVS shorts | whole `signoff run` on the eco of 02:16 | open |
 | top setup at placement | within 5% of 909 ps (-45 ps) | -142.8 ps (TNS -3.26 ns) with ideal clocks, the fill register stage placed in the center region and tie cells split; -55.1 ps before, with the fill registers in the east end, which routed to -544.8 ps | placement of 00:27 (`runs/route_top_3.rst`), `make place-top` of 15:57 | open |
 | macro-path margin | 40 ps beyond the common target | slice 91.7 ps (final of 16:25, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
 | port-register clock arrival | within 30 ps of the mean | slice 35.5 ps (clock-tree database of 15:36), 101.2 ps port skew at sign-off; top spread 77.2 ps at SS on its own trunk (clock tree of 17:12) | `make targets-tc_slice`, `runs/route_top_2.rst` | open |
@@ -118,13 +118,12 @@ the scripts that it sources changes.
   return entries of slices 0 and 3, which the placer put in the die's end regions. Register clock
   arrivals spread 142.9 ps at SS.
 - Slew over 0.32 ns on 1,055 top pins and a port skew of 176.7 ps at SS in the route of 22:18.
-- The slice's route leaves 875 router markers and 12 LVS shorts at the bank read-data pin edges
-  and the column tops, and misses setup by 169.6 ps at SS (line counters), hold by 6.9 ps at FF and
-  port skew by 56 ps. The eco stage (`flow/pnr/eco.tcl`) did not yet produce a database, so
-  `make final-slice` cannot rebuild the slice from the committed scripts.
-- The slice's sign-off report predates the RTL checks' change, so the top's levels check fails;
-  `runs/signoff.csv` has rows for the slice written from its report of 16:25 by a script that is
-  now removed, and none for the top, so both need a run with `--record`.
+- The slice's eco stage now runs to its end (`runs/eco_slice.rst`): setup -75.9 ps at SS and port
+  skew 46.7 ps remain, and its incremental routes raised the router markers from 875 to 3,585
+  and the LVS shorts from 12 to 18, at the bank read-data pin edges and the column tops.
+- The slice's sign-off report (eco of 02:16) predates the RTL checks' change, so the top's levels
+  check fails; `runs/signoff.csv` has rows for the slice written from its report of 16:25 by a
+  script that is now removed, and none for the top, so both need a run with `--record`.
 - The top's own logic is 35% over what the size check allows.
 - Two mutants survive in the slice's BIST engine (reset conditions, survivors 14 and 98 of the
   top's run); they need better tests.
