@@ -87,3 +87,25 @@ the slices' tied ``ms_entry[5:3]`` at 0, and the unread AHB inputs listed, ran f
 02:17: structure 7 of 7, crossings 10 of 10, constrained 26 of 26 and exceptions 3 of 3 pass
 (the fourth item only asked for the pending row to go). The whole run's exceptions check had
 read the SDCs of commit 38b06fb.
+
+Memory clock ECO
+----------------
+
+``flow/pnr/memory_clock_eco.tcl`` on the final database of 23:20 moves the 14 slot-array clock
+gates from their gated leaf nets to the nearest leaf of ``clk_tap_center_registers`` (9 nets to
+route again). Its netlist, written before the route (``ECO_NETLIST``), was simulated with the
+slice's final netlist by ``make bist-top-netlist xcheck-top xcheck-unknown-top`` at 03:05:
+
+======================================== ================================================
+run                                      result
+======================================== ================================================
+BIST from the AHB port                   ``BIST PASS``: done 10,300 core cycles after the
+                                         CONTROL write, result 00000000, no unknown control
+                                         output
+four-state run                           ``XCHECK PASS``: 2 L2 requests answered, the wave
+                                         returned, no unknown control output
+four-state run, bad input                fails as it must (1 unknown control output sample)
+======================================== ================================================
+
+The same runs on the netlist before the ECO failed (result ``XX000000``, returned texels that
+differ from the fill).
