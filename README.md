@@ -9,7 +9,7 @@ they complete. It is built as two levels: `tc_slice` (hardened once, placed four
 scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arrays). Memory BIST
 (March C-) covers all 32 macros, and scan chains stay inside one slice or the top.
 
-![tc_top after its second detailed-route pass, with the four slices (blue M6 east-west, pink M7 north-south)](runs/img/tc_top_final.png)
+![tc_top after the memory clock ECO on its route of 22:18, with the four slices (blue M6 east-west, pink M7 north-south)](runs/img/tc_top_final.png)
 
 The design is **not signed off**, and the RTL is frozen at commit cdb76fd (`runs/rtl_freeze.rst`).
 Both levels are placed at full size on their designed floorplans and have GDS. The slice's
@@ -22,7 +22,9 @@ that layout: 14 of the 16 slot arrays' clock gates hung on gated clocks, so the 
 returns zeros, and the 512 fill bus registers placed in the east end, 600 um from slice 0
 (setup -544.8 ps at SS). Both are mended in the flow, with the tie cells, the scan chain order and
 the hold buffers that the run also showed; the top's next run (`runs/route_top_3.rst`) was
-placed, given its clock tree and routed globally with them. The figures below come from the runs
+placed, given its clock tree and routed globally with them. The route of 22:18 itself was mended
+by a memory clock ECO (final of 04:20, 23,737 router markers), on whose netlist the top's BIST
+and four-state runs pass, and its whole sign-off run was started at 04:21. The figures below come from the runs
 named in each row; `runs/runs.rst` gives their build folders. The RTL figures are from commit
 0c7afa2, whose function the later RTL commits keep. `bash .ci/run` passed its 12 steps on a clean
 clone of commit f261978 in 24 minutes with 3 threads.
