@@ -26,8 +26,8 @@ placed, given its clock tree and routed globally with them. The route of 22:18 i
 by a memory clock ECO (final of 04:20, 23,737 router markers), on whose netlist the top's BIST
 and four-state runs pass, and its whole sign-off run was started at 04:21. The figures below come from the runs
 named in each row; `runs/runs.rst` gives their build folders. The RTL figures are from commit
-0c7afa2, whose function the later RTL commits keep. `bash .ci/run` passed its 12 steps on a clean
-clone of commit f261978 in 24 minutes with 3 threads.
+0c7afa2, whose function the later RTL commits keep. `bash .ci/run` passed its 12 steps on a clean clone of commit 6be56c7 in 23 minutes with 3
+threads.
 
 ## Targets and results
 
