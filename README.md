@@ -53,7 +53,7 @@ threads.
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 219 | `scripts/check_floorplan.tcl`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um, but 387 and 42 logic cells in them | `make targets-channels-tc_top` | open |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | slice 0.42% with the workload (sign-off of the route of 16:25) and 0.59% with BIST activity (final of 06:22); top 4.61% with BIST activity (placement estimate) | `signoff run`, `make targets-ir-bist-LEVEL` | slice met, top open |
-| netlist simulations | scan shift, four-state, top BIST | on the final netlists of 04:20 (top, after the memory clock ECO) and 02:16 (slice): the scan shift passes through all 188 chains and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passed on the ECO's netlist before its route (result 00000000, and the no-fault bad input fails) | `make -k netlist-sims` of 04:22, `runs/signoff_top.rst` | top BIST on the final netlist still running at this commit |
+| netlist simulations | scan shift, four-state, top BIST | on the final netlists of 04:20 (top, after the memory clock ECO) and 02:16 (slice): the scan shift passes through all 188 chains and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes on the final netlist (result 00000000, no unknown control output), and on the ECO's netlist before its route the no-fault bad input fails | `make -k netlist-sims` of 04:22, `runs/signoff_top.rst` | met except the fault-injection runs, still running at this commit |
 | slice power | reported | 23.4 mW with the workload | whole `signoff run` on the route of 16:25 | reported |
 | top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 02:16 in func: setup -759.1 ps and hold -90.3 ps at SS, -259.6 ps and -96.2 ps at FF, across slices -1.1 ps at SS; next run: clock tree -217.4 ps and +9.0 ps at SS with 3,427 hold buffers (8,311 before), global route 878 overflow | `runs/signoff_top.rst`, `make targets-flat` of 04:22, `runs/route_top_3.rst` | open |
 
