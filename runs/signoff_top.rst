@@ -109,3 +109,34 @@ four-state run, bad input                fails as it must (1 unknown control out
 
 The same runs on the netlist before the ECO failed (result ``XX000000``, returned texels that
 differ from the fill).
+
+Second whole run
+----------------
+
+``signoff run -j 6 signoff/tc_top.toml --record --out build/checks/signoff-top`` ran from 04:21 to
+05:50 on the final of 04:20 (the memory clock ECO on the route of 22:18, 23,737 router markers),
+with the slice's eco of 02:16 as its hardened block and the constraints and configuration of
+commit 6be56c7. SIGNOFF FAIL: 16 checks pass, and gatesim, equiv, rtl, power, ir and record fail
+only because their pending rows found nothing to cover, so the rows are removed.
+
+======================= ======== ===================================================================
+check                   result   figure or cause
+======================= ======== ===================================================================
+gatesim                 pass     24 of 24 runs, synthesized and final netlists
+equiv, rtl              pass     apart from the pending rows
+power                   pass     165.0 mW with the workload (127.8 mW of it in the macros, each
+                                 slice counted with its own 23.3 mW)
+ir                      pass     1.785% static drop against the top's 2.0%
+structure, crossings    pass
+constrained, exceptions pass
+slack                   open     setup -546.6 ps at SS (fill bus to slice 0), hold -90.3 ps at SS
+clocks                  open     port skew 176.7 ps at SS, clock-pin slew 95.3 ps at TT
+electrical              open     1,052 slew pins at SS (the single TIEHI of the old placement)
+routing, drc, lvs       open     the route's markers, 769 LVS shorts
+size                    open     58,875 cells against 48,000
+levels                  open     the slice's report predates the RTL checks' change
+======================= ======== ===================================================================
+
+The run wrote the top's rows of ``runs/signoff.csv`` (``--record``). The BIST fault runs on the
+final netlist (``make -k netlist-sims`` of 04:22) catch a stuck bit in slice 1's bank 2 on result
+bit 8 and pass; the remaining fault runs had not ended at this commit.

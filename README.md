@@ -23,8 +23,10 @@ returns zeros, and the 512 fill bus registers placed in the east end, 600 um fro
 (setup -544.8 ps at SS). Both are mended in the flow, with the tie cells, the scan chain order and
 the hold buffers that the run also showed; the top's next run (`runs/route_top_3.rst`) was
 placed, given its clock tree and routed globally with them. The route of 22:18 itself was mended
-by a memory clock ECO (final of 04:20, 23,737 router markers), on whose netlist the top's BIST
-and four-state runs pass, and its whole sign-off run was started at 04:21. The figures below come from the runs
+by a memory clock ECO (final of 04:20, 23,737 router markers). Its whole sign-off run of 04:21
+(SIGNOFF FAIL, 16 checks pass) passes gatesim, equiv, rtl, power (165.0 mW) and IR drop (1.785%
+against 2.0%), and leaves slack, clocks, electrical, routing, DRC, LVS, size and levels open
+(`runs/signoff_top.rst`); the top's BIST and four-state runs pass on its netlist. The figures below come from the runs
 named in each row; `runs/runs.rst` gives their build folders. The RTL figures are from commit
 0c7afa2, whose function the later RTL commits keep. `bash .ci/run` passed its 12 steps on a clean clone of commit 6be56c7 in 23 minutes with 3
 threads.
@@ -52,9 +54,9 @@ threads.
 | SLVT share | at most 35% per level | slice 0.5% (final of 16:25), top 2.0% (placement) | `make targets-slvt-LEVEL` | met |
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 219 | `scripts/check_floorplan.tcl`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um, but 387 and 42 logic cells in them | `make targets-channels-tc_top` | open |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | slice 0.42% with the workload (sign-off of the route of 16:25) and 0.59% with BIST activity (final of 06:22); top 4.61% with BIST activity (placement estimate) | `signoff run`, `make targets-ir-bist-LEVEL` | slice met, top open |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.42% (eco of 02:16), top 1.785% (final of 04:20), together 2.21%; with BIST activity slice 0.59% (final of 06:22) and top 4.61% (placement estimate) | whole `signoff run` of each level, `make targets-ir-bist-LEVEL` | workload met; BIST activity open at the top |
 | netlist simulations | scan shift, four-state, top BIST | on the final netlists of 04:20 (top, after the memory clock ECO) and 02:16 (slice): the scan shift passes through all 188 chains and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes on the final netlist (result 00000000, no unknown control output), and on the ECO's netlist before its route the no-fault bad input fails | `make -k netlist-sims` of 04:22, `runs/signoff_top.rst` | met except the fault-injection runs, still running at this commit |
-| slice power | reported | 23.4 mW with the workload | whole `signoff run` on the route of 16:25 | reported |
+| power | reported | slice 23.3 mW, top 165.0 mW (each slice counted with its own run) with the workload | whole `signoff run` of each level | reported |
 | top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 02:16 in func: setup -759.1 ps and hold -90.3 ps at SS, -259.6 ps and -96.2 ps at FF, across slices -1.1 ps at SS; next run: clock tree -217.4 ps and +9.0 ps at SS with 3,427 hold buffers (8,311 before), global route 878 overflow | `runs/signoff_top.rst`, `make targets-flat` of 04:22, `runs/route_top_3.rst` | open |
 
 Every miss stands in `signoff/pending` with its figure.
@@ -102,12 +104,9 @@ the scripts that it sources changes.
 
 ## What is open
 
-- The top's sign-off run of the route of 22:18 fails on the slot arrays' clock gates (equiv, rtl,
-  power, ir, the top's four-state and BIST runs). The flow is mended and the next run
-  (`runs/route_top_3.rst`) carries the fix, but its layout has not yet been through sign-off.
-- The rtl check also leaves 6,217 of the top's registers unmatched between the RTL and the
-  synthesized netlist, and `l2_req_data[0]` and `[47]` unmatched; the equivalence of the final
-  and synthesized netlists holds apart from the slot gates.
+- The top's routed layout is still the route of 22:18 (fill registers in the east end, -546.6 ps
+  at SS). The next run (`runs/route_top_3.rst`, fill stage in the center region) reached global
+  route at -333.7 ps on its wires and was not detailed-routed, since timing there is not near met.
 - The exceptions check of the run of 23:23 read the SDCs of commit 38b06fb. With the current SDCs,
   structure, crossings, constrained and exceptions pass on the same final netlist
   (`signoff run --only structure,crossings,constrained,exceptions` of 01:27).
@@ -124,8 +123,9 @@ the scripts that it sources changes.
   skew 46.7 ps remain, and its incremental routes raised the router markers from 875 to 3,585
   and the LVS shorts from 12 to 18, at the bank read-data pin edges and the column tops.
 - The slice's sign-off report (eco of 02:16) predates the RTL checks' change, so the top's levels
-  check fails; `runs/signoff.csv` has rows for the slice written from its report of 16:25 by a
-  script that is now removed, and none for the top, so both need a run with `--record`.
+  check stays open; `runs/signoff.csv` has the top's rows from the run of 04:21 (`--record`) and
+  rows for the slice written from its report of 16:25 by a script that is now removed, so the
+  slice needs a run with `--record`.
 - The top's own logic is 35% over what the size check allows.
 - Two mutants survive in the slice's BIST engine (reset conditions, survivors 14 and 98 of the
   top's run); they need better tests.
