@@ -12,7 +12,7 @@ LEVELS := tc_slice tc_top
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 .PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top cts-slice cts-top \
-        abstract-slice route-slice route-top eco-slice final-slice final-top views-slice views-top bench model ci signoff early-slice \
+        abstract-slice route-slice route-top eco-slice reroute-slice final-slice final-top views-slice views-top bench model ci signoff early-slice \
         early-top clean FORCE
 FORCE:
 
@@ -97,12 +97,14 @@ $(BUILD)/tc_top/floorplan.stamp: $(SLICE_VIEWS)
 # The eco stage repairs the last timing and slew misses on extracted parasitics and routes the
 # nets it changed. The slice's final stage reads its database in place of the route stage's.
 $(eval $(call pnr_stage,eco,route.odb))
+# The reroute stage runs the detailed router's whole pass schedule once on the eco database.
+$(eval $(call pnr_stage,reroute,eco.odb))
 
-$(BUILD)/tc_slice/final.stamp: $(BUILD)/tc_slice/eco.odb FORCE
-	$(call stamp,$(BUILD)/tc_slice/eco.odb $(call stage_scripts,tc_slice,final) constraints/tc_slice.flow.sdc,$(TOOLS))
+$(BUILD)/tc_slice/final.stamp: $(BUILD)/tc_slice/reroute.odb FORCE
+	$(call stamp,$(BUILD)/tc_slice/reroute.odb $(call stage_scripts,tc_slice,final) constraints/tc_slice.flow.sdc,$(TOOLS))
 
 $(BUILD)/tc_slice/final.odb: $(BUILD)/tc_slice/final.stamp
-	LEVEL=tc_slice IN=$(BUILD)/tc_slice/eco.odb OUT=$@ SDC=constraints/tc_slice.flow.sdc \
+	LEVEL=tc_slice IN=$(BUILD)/tc_slice/reroute.odb OUT=$@ SDC=constraints/tc_slice.flow.sdc \
 	  openroad -no_init -threads $(THREADS) -exit flow/pnr/final.tcl > $(BUILD)/tc_slice/final.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/tc_slice/final.log; exit 1; }
 
@@ -115,6 +117,7 @@ cts-top: $(BUILD)/tc_top/cts.odb
 route-slice: $(BUILD)/tc_slice/route.odb
 route-top: $(BUILD)/tc_top/route.odb
 eco-slice: $(BUILD)/tc_slice/eco.odb
+reroute-slice: $(BUILD)/tc_slice/reroute.odb
 final-slice: $(BUILD)/tc_slice/final.odb
 final-top: $(BUILD)/tc_top/final.odb
 

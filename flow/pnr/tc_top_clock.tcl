@@ -338,18 +338,36 @@ proc remove_delay {unit} {
 }
 
 # line the taps up on the latest, at the slow corner
-# The first round assumes 15 ps a buffer, and two more correct with what each chain gave.
+# The first round assumes 15 ps a buffer, and two more correct with what each chain gave. A tap
+# of gates with trees is lined up by its latest gate, since delay can make a gate later but never
+# earlier: lined up by their mean, the registers of the latest gates came up to 90 ps after the
+# rest (tree of 00:52).
 estimate_parasitics -placement
 set before [arrivals $registers]
-set target [tcl::mathfunc::max {*}[lmap {group timing} $before {lindex [dict get $timing slow] 0}]]
+set excess {}
+dict for {name timing} [arrivals $gate_registers 0] {
+  set group [zone_of [lindex [[dict get $gates $name] getLocation] 0]]_gates
+  set late [expr {[lindex [dict get $timing slow] 0] - [lindex [dict get $before $group slow] 0]}]
+  if {![dict exists $excess $group] || $late > [dict get $excess $group]} {
+    dict set excess $group $late
+  }
+}
+proc lined_arrival {group timing} {
+  set mean [lindex [dict get $timing slow] 0]
+  if {[dict exists $::excess $group]} {
+    set mean [expr {$mean + [dict get $::excess $group]}]
+  }
+  return $mean
+}
+set target [tcl::mathfunc::max {*}[lmap {group timing} $before {lined_arrival $group $timing}]]
 set now $before
 for {set round 0} {$round < 3} {incr round} {
   dict for {group timing} $now {
-    set mean [lindex [dict get $timing slow] 0]
+    set mean [lined_arrival $group $timing]
     set chain [llength [dict get $chains $group]]
     set step 15.0
     if {$chain > 0} {
-      set step [expr {max(5.0, ($mean - [lindex [dict get $before $group slow] 0]) / $chain)}]
+      set step [expr {max(5.0, ($mean - [lined_arrival $group [dict get $before $group]]) / $chain)}]
     }
     set count [expr {round(($target - $mean) / $step)}]
     for {set i 0} {$i < min($count, 40 - $chain)} {incr i} {
@@ -400,6 +418,8 @@ proc report_taps {file} {
   }
   puts $channel [format "gates with trees %d, %d of them behind %d delay buffers, their registers' mean from %.1f to %.1f ps (slow)" \
     [dict size $::gates] $delayed $buffers [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  puts $channel [format "target %.1f ps (slow), gate taps lined up by their latest gate: %s" $::target \
+    [join [lmap {group late} $::excess {format "%s +%.1f" $group $late}] {, }]]
   close $channel
   puts [exec cat $file]
 }

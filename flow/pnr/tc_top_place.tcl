@@ -49,4 +49,58 @@ proc tc_top_post_global_place {} {
     }
   }
   puts "hooks: $released fill stage cells released after global placement, $moved output inverters moved beside them"
+  tc_top_recall_from_ends
+}
+
+# logic of the center region drawn into the die's end regions
+# Slice 0's pins face its channel with slice 1, and slice 3's its channel with slice 2. With the
+# channels kept plain, the rows nearest those pins are the end regions' (110 um off, against
+# 121 um to the center region), and global placement of 00:27 put the return crossbar's back
+# entries of slices 0 and 3 there (1,084 and 1,070 flops), so that their buses ran from the
+# slice's pins to the die's end and back over two slices to the center region, and their clock
+# gates were split by region. The floorplan counts them in the center region. After global
+# placement every cell in an end region that belongs to neither end's units moves into the center
+# region, mirrored about the region's edge into a 24 um strip along it, so that the cells keep
+# their order; repair and legalization follow. The ports' buffers stay.
+proc tc_top_recall_from_ends {} {
+  set block [ord::get_db_block]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tc_slice" && [regexp {^u_slice(\d)$} [$inst getName] -> index]} {
+      dict set slices $index [$inst getBBox]
+    }
+  }
+  set west_edge [[dict get $slices 0] xMin]
+  set east_edge [[dict get $slices 3] xMax]
+  set center_low [[dict get $slices 1] xMax]
+  set center_high [[dict get $slices 2] xMin]
+  set core [$block getCoreArea]
+  # The strips at the center region's edges are 24 um wide, which keeps them clear of the slot
+  # arrays.
+  set strip [expr {24 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set west_scale [expr {double($strip) / ($west_edge - [$core xMin])}]
+  set east_scale [expr {double($strip) / ([$core xMax] - $east_edge)}]
+  set recalled {west 0 east 0}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[regexp {^(input|output)\d+$} $name]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width <= $west_edge && ![regexp {^u_(ahb_regs|bist_ctrl|reset_sync)/} $name]} {
+      set x [expr {$center_low + round($west_scale * ($west_edge - $x - $width))}]
+      dict incr recalled west
+    } elseif {$x >= $east_edge && (![regexp {^u_l2_port/} $name] || [regexp {^u_l2_port/fl_(data|entry)} $name])} {
+      set x [expr {$center_high - round($east_scale * ($x - $east_edge)) - $width}]
+      dict incr recalled east
+    } else {
+      continue
+    }
+    $inst setLocation $x $y
+  }
+  puts "hooks: [dict get $recalled west] cells recalled from the west end and [dict get $recalled east] from the east end into the center region"
 }
