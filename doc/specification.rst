@@ -943,6 +943,12 @@ least width of 16 um. The west end's units take 99 um2, and its 20 um are set by
 clock and test pins along the west edge. The floorplan script prints these figures, and the
 region's utilization after placement confirms them.
 
+The end regions are the free rows nearest to the pins of slices 0 and 3, which face the plain
+channels. Global placement therefore draws the outer slices' return entries into them. After
+global placement every cell in an end region that belongs to neither end's units is moved into a
+24 um strip along the near edge of the center region, mirrored about that edge, and placed
+there by legalization.
+
 Layers and buses
 ~~~~~~~~~~~~~~~~
 
@@ -989,8 +995,10 @@ register. ``fab_clk`` has a tree of its own from its pin.
 
 A slice's registers sit 264 ps (150 ps at the fast corner) behind its clock pin. Delay buffers
 ahead of each tap line up the mean clock arrival of each group's registers, and of each slice's
-registers behind its pin, with the latest group at the slow corner. A gate with a tree whose
-registers come at least 15 ps earlier than that gets delay buffers ahead of its own clock pin.
+registers behind its pin, with the latest group at the slow corner. A tap of gates with trees is
+lined up by its latest gate rather than by its mean, since delay can make a gate later but never
+earlier. A gate with a tree whose registers come at least 15 ps earlier than the target then gets
+delay buffers ahead of its own clock pin.
 
 Power and IR drop
 -----------------

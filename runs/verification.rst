@@ -41,6 +41,42 @@ counter) and slice 108 (a replay entry never outlasts the top's four quiet cycle
 undefined while ``ret_valid`` is low. Top 14, 99 and 110 were traced to states that no input
 reaches.
 
+Survivors in the slice's BIST
+-----------------------------
+
+The top's run of 04:21 (final of 04:20) left 14 and 98, both in the slice's BIST. Top 14 removes
+the reset of slice 3's ``ctl_bist_done`` in ``tc_slice_bist``. After a core reset that follows a
+finished BIST, the slice keeps done high until the next ``ctl_bist_start``, against the interface
+specification (section Slice links), where done and the fail bits hold until the next start or
+reset. No port of ``tc_top`` changes: ``tc_bist_ctrl`` waits in BIST_RESTART until every
+engine's done has fallen, which the next start brings about in any case, so that state lasts
+about three cycles longer and the BIST ends in the same cycle. Copies of the RTL with the
+mutation, run through resets, bist, bist_fault, backpressure and reset_sweep from an all-ones and
+a random start, passed with every ``tc_top`` port trace equal to the unmutated design's, although
+the mutated state was reached (done held through 248 reset cycles). A monitor of the slice
+control ports at each slice instance caught the fault in reset_sweep::
+
+   BENCH FAIL at 28144.458 ns (cycle 30962): slice 0: ctl_bist_done high in the cycle after its rst_n was low
+
+It is not part of the bench, because the bench may not reach inside the design::
+
+   fail bench/inside: 28 places where the bench reaches inside the design: tb/tc_tb.sv:228 dut.u_slice3, ...
+
+and the flattened gate-level netlists name the slices ``u_u_slice0`` to ``u_u_slice3``, so the
+references do not elaborate there. Top 14 stays a survivor, within the bar. It is a weakness of
+the top's bench, which sees the slice's control links only through their effect on the top's
+ports.
+
+Top 98 holds ``final_pipe`` of slice 0's bank engine in ``tc_bist_engine`` out of its clear on
+reset and start. It is seen at no port, the slice's own included. A final operation issued just
+before a slice reset enters the two-stage pipe at the reset's first edge and has left it by the
+third, while the reset holds done low, and the shortest core reset is 16 cycles (specification,
+section Minimum reset lengths). A start reaches the engine only from ``ctl_bist_start``, which
+the top sends to an idle slice whose last BIST has ended, or as the start of the second pass, one
+cycle after done and so after the final operation has left the pipe. The pipe is then empty, and
+the clear changes nothing. The mutant check's proof from a start of zeros did not finish within
+its time, so it counts 98 as a survivor. Both bars are met with them (29 of 30 and 19 of 20).
+
 Coverage
 --------
 

@@ -127,8 +127,10 @@ the scripts that it sources changes.
   rows for the slice written from its report of 16:25 by a script that is now removed, so the
   slice needs a run with `--record`.
 - The top's own logic is 35% over what the size check allows.
-- Two mutants survive in the slice's BIST engine (reset conditions, survivors 14 and 98 of the
-  top's run); they need better tests.
+- Two mutants survive in the slice's BIST (top 14 and 98, `runs/verification.rst`): 14 leaves
+  a slice's `ctl_bist_done` high through a core reset, which changes no port of the top, and 98
+  is seen at no port. A monitor of the slice's control ports caught 14, but the bench may not
+  reach inside the design, so the top's bench sees the slice links only through the top's ports.
 - The top's slot-array paths, its IR drop with BIST activity and its channel logic miss their
   targets on estimated parasitics.
 - The sign-off deck ran on 39 of the slice die's 192 windows and 212 of the top's 1,056.
