@@ -69,6 +69,14 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
+# reset synchronizers
+# With test_mode high, the output gate of every tc_reset_sync passes the reset port and blocks the
+# second stage, and the first stage feeds only the second, so no endpoint reads either flop in shift
+# mode. Their removal check is cut for that reason, and their recovery check against the 3.0 ns
+# budget stays. The tester also holds both resets steady while it shifts.
+set_false_path -hold -from [get_ports {rst_n fab_rst_n}] \
+  -to [get_cells {u_reset_sync/stage* u_ahb_regs/u_core_reset_sync/stage* u_ahb_regs/u_fab_reset_sync/stage*}]
+
 # command crossing, fab_clk to clk
 # cmd_req is synchronized in tc_bist_ctrl and cmd_code is held while it is high, so the paths are
 # bounded by one core period, without a hold check.

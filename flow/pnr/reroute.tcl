@@ -13,6 +13,7 @@ file mkdir $reports
 # marker. The router can stop with DRT-1231 (a pin without access point) on a net next to a
 # ripped-up one: that net's wire is cleared and the call run again.
 set passes [expr {[info exists ::env(REROUTE_PASSES)] ? $::env(REROUTE_PASSES) : 30}]
+# An antenna round routes only the diodes' nets anew, with a short schedule.
 set antenna_rounds 2
 
 read_db $::env(IN)
@@ -69,7 +70,7 @@ set markers [count_markers $reports/reroute_whole_drc.rpt]
 puts "reroute: $markers markers after $passes passes"
 for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
   repair_antennas -iterations 3
-  route_all antenna$round $passes
+  route_all antenna$round [expr {min($passes, 8)}]
   set markers [count_markers $reports/reroute_antenna${round}_drc.rpt]
   puts "reroute: $markers markers after antenna round $round"
 }

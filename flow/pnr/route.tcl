@@ -90,7 +90,10 @@ hook pre_detail_route
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 hook post_detail_route
 
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+if {![info exists detail_antenna_rounds]} {
+  set detail_antenna_rounds $antenna_rounds
+}
+for {set round 0} {$round < $detail_antenna_rounds && [check_antennas] > 0} {incr round} {
   repair_antennas -iterations 3
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }

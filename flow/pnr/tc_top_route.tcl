@@ -6,6 +6,9 @@
 proc tc_top_read {} {
   set ::route_iterations [expr {[info exists ::env(TOP_ROUTE_PASSES)] ? $::env(TOP_ROUTE_PASSES) : 10}]
   set ::antenna_rounds [expr {[info exists ::env(TOP_ANTENNA_ROUNDS)] ? $::env(TOP_ANTENNA_ROUNDS) : 1}]
+  # Each antenna round after the detailed route routes the whole top again, so it is bounded apart.
+  set ::detail_antenna_rounds [expr {[info exists ::env(TOP_DETAIL_ANTENNA_ROUNDS)] ? \
+    $::env(TOP_DETAIL_ANTENNA_ROUNDS) : $::antenna_rounds}]
 }
 
 # global route

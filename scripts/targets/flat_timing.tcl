@@ -34,7 +34,29 @@ note "clocks $::env(CLOCKS)"
 
 suppress_msg 1212
 source [file dirname [info script]]/corner.tcl
+
+# clock gate views
+# The kit's ICG cells have a falling-only CLK to GCLK arc under the condition ENA + !ENA*SE. Once
+# case analysis holds ENA or SE at 1 (the return port register's gate in bist, every gate in shift),
+# OpenSTA takes that condition as true, disables the unconditional arc and passes no rising edge, so
+# the gated registers go unclocked. A run-time copy of each such view drops the condition.
+set liberty_copies [file dirname $::env(REPORT)]/liberty_$corner
+set gate_views 0
 foreach library $corner_libraries {
+  if {[file extension $library] eq ".lib"} {
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count > 0} {
+      file mkdir $liberty_copies
+      set library $liberty_copies/[file tail $library]
+      set handle [open $library w]
+      puts -nonewline $handle $text
+      close $handle
+      incr gate_views $count
+    }
+  }
   read_liberty $library
 }
 # The slice is read last, so that its netlist replaces any stub of it in the top's.
@@ -51,6 +73,10 @@ foreach cell [get_cells *] {
 if {[llength $slices] != 4} {
   refuse "the top holds [llength $slices] slice instances, not 4"
 }
+if {$gate_views == 0 && [llength [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]] > 0} {
+  refuse "the design holds ICG cells, but no clock gate view had its conditional arc"
+}
+note "$gate_views conditional clock gate arcs dropped in $liberty_copies"
 
 read_spef $::env(TOP_SPEF)
 foreach slice $slices {
@@ -85,8 +111,7 @@ close $handle
 note "$carried lines of $slice_sdc applied in each slice"
 
 # endpoints that the constraints leave untimed
-# They are counted and listed but not judged here: a scan flop's D pin is untimed in shift mode by
-# design, and each level's own run judges its constraints.
+# They are counted and listed but not judged here, because each level's own run judges its constraints.
 set setup_check [file rootname $::env(REPORT)]_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints > $setup_check
 set unconstrained 0
