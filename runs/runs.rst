@@ -38,6 +38,10 @@ final, 23:20          tc_top         final, GDS      -544.8    -302.6  911      
 placement, 00:27      tc_top         detailed place  -142.8    -3.26   n/a       n/a     route_top_3.rst
 clock tree, 00:52     tc_top         clock tree      -217.4    -26.6   n/a       n/a     route_top_3.rst
 eco stage, 02:16      tc_slice       final, GDS      -75.9     -0.3    2,503     5,334   eco_slice.rst
+global route, 01:38   tc_top         global route    -333.7    n/a     878       n/a     route_top_3.rst
+placement, 06:29      tc_top         detailed place  -40.3     -1.05   n/a       n/a     route_top_4.rst
+clock tree, 07:21     tc_top         clock tree      -144.7    -13.1   n/a       n/a     route_top_4.rst
+global route, 08:36   tc_top         global route    -156.0    -1.3    6,305     n/a     route_top_4.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -88,3 +92,8 @@ The eco row is the route stage's database of 16:25 after the eco stage, in a bui
 own with 6 threads: extracted slack from the whole sign-off run on its final database (func, SS),
 3,585 router markers, and the overflow of the route stage's global route, which the eco stage
 does not redo.
+
+The top rows from 06:29 on ran in ``/var/cache/jadeite-tc/top7`` against the slice views of the
+eco of 02:16, with the outer slices' return entries recalled from the end regions after global
+placement. Their global route row gives the router's total overflow (GRT-0096) and slack on
+global-route wires after the stage's repair; its detailed route was stopped.

@@ -60,8 +60,8 @@ proc tc_top_post_global_place {} {
 # slice's pins to the die's end and back over two slices to the center region, and their clock
 # gates were split by region. The floorplan counts them in the center region. After global
 # placement every cell in an end region that belongs to neither end's units moves into the center
-# region, mirrored about the region's edge into a 24 um strip along it, so that the cells keep
-# their order; repair and legalization follow. The ports' buffers stay.
+# region, mirrored about the region's edge and spread over the near half of it, so that the
+# cells keep their order; repair and legalization follow. The ports' buffers stay.
 proc tc_top_recall_from_ends {} {
   set block [ord::get_db_block]
   set slices {}
@@ -75,9 +75,9 @@ proc tc_top_recall_from_ends {} {
   set center_low [[dict get $slices 1] xMax]
   set center_high [[dict get $slices 2] xMin]
   set core [$block getCoreArea]
-  # The strips at the center region's edges are 24 um wide, which keeps them clear of the slot
-  # arrays.
-  set strip [expr {24 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  # Each end's cells spread over the near half of the center region. Strips 24 um wide, clear of
+  # the slot arrays, overflowed 2,000 gcell edges at global route (route of 08:22).
+  set strip [expr {($center_high - $center_low) / 2}]
   set west_scale [expr {double($strip) / ($west_edge - [$core xMin])}]
   set east_scale [expr {double($strip) / ([$core xMax] - $east_edge)}]
   set recalled {west 0 east 0}

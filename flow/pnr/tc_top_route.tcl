@@ -19,12 +19,28 @@ proc tc_top_read {} {
 # bounded number of congestion passes and writes its report, and the overflow that is left is
 # for the detailed router.
 proc tc_top_pre_global_route {} {
+  tc_top_drop_leaf_ndr
   foreach layer {M6 M7} {
     set_global_routing_layer_adjustment $layer 0
   }
   global_route -congestion_iterations 6 -allow_congestion -congestion_report_file $::reports/route_congestion.rpt \
     -verbose
   tc_top_skip_next global_route
+}
+
+# clock rules only on the trunk
+# The tree builder gives each tree's root nets double spacing. With the center region's trees
+# crowded, the global router of 07:25 disabled that rule one net per round of its overflow passes
+# (GRT-0273), 16 rounds in 55 minutes against 3 before, so only the trunk and tap nets keep it.
+proc tc_top_drop_leaf_ndr {} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![string match clk_t* [$net getName]]} {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "hooks: double spacing taken off $dropped clock nets below the taps"
 }
 
 # repair in bounded time on global-route wires
@@ -49,6 +65,7 @@ proc tc_top_pre_detail_route {} {
       return
     }
   }
+  tc_top_drop_leaf_ndr
   foreach layer {M6 M7} {
     set_global_routing_layer_adjustment $layer 0
   }

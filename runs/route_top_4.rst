@@ -1,0 +1,79 @@
+Top with the return entries recalled from the end regions
+=========================================================
+
+The placement of 00:27 (``runs/route_top_3.rst``) had the return crossbar's back entries of
+slices 0 and 3 in the die's end regions: 1,084 and 1,070 flops with their gates and muxes, whose
+buses ran from the slice's pins to the die's end and back over two slices to the center region.
+Slices 0 and 3 face the plain channels with their pins, and with the channels under soft
+blockages the nearest free rows to those pins were the end regions' (110 um off, against 121 um
+to the center region). These runs take the same synthesized netlist (64,868 cells, the RTL of
+commit cdb76fd) against the slice's views of its eco of 02:16, in
+``/var/cache/jadeite-tc/top7`` and ``top8``.
+
+Placement
+---------
+
+After global placement, every cell in an end region that belongs to neither end's units is moved
+into the center region, mirrored about the region's edge, and legalization places it there. The
+run of 06:29 (``top7``) moved 6,275 cells from the west end and 4,866 from the east end into
+24 um strips along the center region's edges. The inverter behind each fill register's QN was
+moved beside it in the same hook.
+
+======================================== =================== ===================
+figure (SS, ideal clocks)                placement of 00:27  placement of 06:29
+======================================== =================== ===================
+worst setup slack (ps)                   -142.8              -40.3
+total negative slack (ns)                -3.26               -1.05
+worst setup slack on global-route wires  -106.0              -52.7
+======================================== =================== ===================
+
+The worst paths of 06:29 are the BIST controller's hold of requests into the scoreboard
+(-40.3 ps) and ``l2_fill_valid`` into the L2 port's fill order registers (-37.9 ps), which global
+placement put in the center region at (380, 142) um while the pin stands at the east edge's south
+end.
+
+Clock tree
+----------
+
+A tap of gates with trees is now lined up by its latest gate. A test on the placement of 00:27
+(``/var/cache/jadeite-tc/ctstest2``) moved the slot BIST compare, the return entries' gate enables
+and the L2 request path out of the worst list (-274.9 ps before repair against -432.5 ps). The
+tree on the placement of 06:29:
+
+================================================ ============== ==============
+figure (placement parasitics)                    tree of 00:52  tree of 07:21
+================================================ ============== ==============
+worst setup slack after repair, SS (ps)          -217.4         -144.7
+total negative slack after repair (ns)           -26.6          -13.1
+worst hold slack, SS / FF (ps)                   +9.0 / -23.3   -0.1 / -25.4
+hold buffers                                     3,427          4,069
+register clock arrival spread, SS (ps)           142.9          120.7
+port register arrival spread, SS (ps)            86.9           58.6
+================================================ ============== ==============
+
+The latest gate still came 65 ps after the tap's mean in the trunk report (715.1 ps against a
+target of 649.5 ps), so the lining-up did not act as intended on that gate; the cause was not
+found. The worst paths after repair are ``l2_fill_valid`` into the fill order registers
+(-144.7 ps) and the core reset synchronizer's output into the return port's clock gate enable
+(-131.2 ps). That gate's clock pin sits at 407 ps, about 260 ps ahead of its 515 registers, and
+the reset comes from the west end through seven buffers (420 ps) behind a west tap with 21 delay
+buffers.
+
+Global route
+------------
+
+The first global route (07:25) disabled the double spacing of one clock net per round of its
+overflow passes (GRT-0273), 16 rounds in 55 minutes against three in the run before, and was
+stopped. The route stage now takes that rule off the clock nets below the taps (214 nets) before
+its global route, which then took 6.5 minutes::
+
+   M2     703675    282799   40.19%   7 / 0 / 1105
+   M4     862472    391152   45.35%   7 / 0 / 3175
+   M6    2521902   1366812   54.20%  13 / 0 / 1985
+   Total 8331605   3221201   38.66%  31 / 5 / 6305
+
+Setup on global-route wires went from -235.8 ps to -156.0 ps in the stage's repair, hold -41.3 ps
+(against -333.7 ps and -175.5 ps in the run before). The overflow of 6,305 gcell edges (878 in
+the run before) lies mostly in the 24 um strip at the west edge of the center region (about
+2,000 of it at x 260 to 280 um), where the recalled cells were packed. The detailed route was
+stopped in its pin access step, since a route with that overflow is not worth its two hours.
