@@ -990,7 +990,9 @@ middle of its sinks, fed from the nearest trunk node.
      - built to the gates, which are sized to x4 and drive their registers directly
 
 A gate whose registers lie in more than one region is split into one gate for each region, with
-the same enables. The memories' clock gates hang one level above the leaf net of their nearest
+the same enables, and a gate with more than 128 registers into gates of at most 128 along its
+registers' longer extent, each beside its share. A gate's enable is checked at its clock pin,
+which stands ahead of its whole tree, so a shallower tree leaves the enable path more time. The memories' clock gates hang one level above the leaf net of their nearest
 register. ``fab_clk`` has a tree of its own from its pin.
 
 A slice's registers sit 264 ps (150 ps at the fast corner) behind its clock pin. Delay buffers

@@ -125,3 +125,21 @@ global route (with ``-end_incremental`` the router wrote the report under a garb
 was in the kept run. The next steps are a single router call of the repair round with the retry,
 so that the pass schedule is not restarted, a split of the line-counter net at the column top, and
 hold repair that does not move the cells it leaves.
+
+Reroute stage
+-------------
+
+The eco stage's router calls run five passes each and start the router's pass schedule again, so
+the later passes, which rip up with rising costs, never ran on the eco database. A reroute stage
+(``flow/pnr/reroute.tcl``) now runs the router once with its schedule up to a given pass on the
+eco database's wires and guides, clearing a net's wire and calling again on DRT-1231. A run of 30
+passes from 06:40 (6 threads) stopped the router on DRT-1231 once, went on, and was stopped in its
+17th pass at 08:16 to free memory for the top's detailed route::
+
+   markers by pass: 1297 1277 1271 1266 1240 1236 1232 1226 1219 1219 1209 1187 1149 1101 1055
+
+Its passes grew from 2 to 13 minutes. The kept run (08:24, 8 passes) ended at 1,232 markers
+(1,081 of them M4 shorts), against 3,585 on the eco database. They lie at the east column's top,
+as before, and 530 of their sources are VDD or VSS against bank read data at the banks' M4 pins,
+which rerouting does not clear. The final stage ran on its database at 08:57: setup -75.0 ps and
+hold +29.0 ps at SS, hold +9.1 ps at FF (flow constraints, extracted).

@@ -57,6 +57,7 @@ proc zone_middle {zone} {
 }
 
 # buffers on the nearest row site; legalization settles them with the tree
+set placed_origins {}
 proc place_buffer {name master x y} {
   set best inf
   set chosen ""
@@ -74,11 +75,43 @@ proc place_buffer {name master x y} {
   set site [[$chosen getSite] getWidth]
   set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
   set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  # The tree builder lost sinks that stood on one point (copies of gates whose registers
+  # interleave), so no two cells placed here share an origin.
+  while {[dict exists $::placed_origins "$x [$box yMin]"]} {
+    set x [expr {$x + $site}]
+  }
+  dict set ::placed_origins "$x [$box yMin]" 1
   set inst [odb::dbInst_create $::block $master $name]
   $inst setOrient [$chosen getOrient]
   $inst setLocation $x [$box yMin]
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+proc place_buffer_move {inst x y} {
+  set master [$inst getMaster]
+  set best inf
+  set chosen ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set right [expr {[$box xMax] - [$master getWidth]}]
+    set dx [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > $right ? $x - $right : 0)}]
+    set dy [expr {abs([$box yMin] - $y)}]
+    if {$dx + $dy < $best} {
+      set best [expr {$dx + $dy}]
+      set chosen $row
+    }
+  }
+  set box [$chosen getBBox]
+  set site [[$chosen getSite] getWidth]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  while {[dict exists $::placed_origins "$x [$box yMin]"]} {
+    set x [expr {$x + $site}]
+  }
+  dict set ::placed_origins "$x [$box yMin]" 1
+  $inst setOrient [$chosen getOrient]
+  $inst setLocation $x [$box yMin]
 }
 
 # A net named like its buffer cannot stand in a Verilog netlist beside it, so nets take a suffix.
@@ -149,6 +182,74 @@ foreach iterm [$clock_net getITerms] {
     }
   }
 }
+
+# large gates split by position
+# A gate's clock pin stands ahead of its whole tree, and its enable is checked there. Behind the
+# return port's gate (515 registers) the tree took 260 ps, so the core reset's path into its enable
+# missed by 131 ps (tree of 07:21). A gate with more registers than the limit is split along its
+# registers' longer extent into gates of at most that many, each beside its share, with the same
+# enables.
+set gate_limit 128
+set split_gates 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$gated getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      lassign [[$load getInst] getLocation] x y
+      lappend loads [list $load $x $y]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= $gate_limit} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set parts [expr {int(ceil($count / double($gate_limit)))}]
+  set size [expr {int(ceil($count / double($parts)))}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set share [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $share {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set copy [place_buffer [$inst getName]_part$part [$inst getMaster] [expr {round($sum_x / [llength $share])}] \
+      [expr {round($sum_y / [llength $share])}]]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect $clock_net
+    set net [odb::dbNet_create $block [$gated getName]_part$part]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $share {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+  }
+  set share [lrange $loads 0 [expr {$size - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $share {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    place_buffer_move $inst [expr {round($sum_x / [llength $share])}] [expr {round($sum_y / [llength $share])}]
+  }
+  incr split_gates
+}
+puts "clock: $split_gates gates over $gate_limit registers split by position"
 
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]

@@ -49,7 +49,9 @@ proc tc_top_post_global_place {} {
     }
   }
   puts "hooks: $released fill stage cells released after global placement, $moved output inverters moved beside them"
-  tc_top_recall_from_ends
+  if {![info exists ::env(TOP_RECALL_ENDS)] || $::env(TOP_RECALL_ENDS)} {
+    tc_top_recall_from_ends
+  }
 }
 
 # logic of the center region drawn into the die's end regions
