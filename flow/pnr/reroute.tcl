@@ -12,7 +12,9 @@ file mkdir $reports
 # given pass, on the eco database's wires and guides; the router keeps every wire without a
 # marker. The router can stop with DRT-1231 (a pin without access point) on a net next to a
 # ripped-up one: that net's wire is cleared and the call run again.
-set passes [expr {[info exists ::env(REROUTE_PASSES)] ? $::env(REROUTE_PASSES) : 30}]
+# Eight passes took the slice's eco database from 3,585 to 1,232 markers in 35 minutes; in a longer
+# run the 16th pass stood at 1,055, and the passes had grown from 2 to 13 minutes.
+set passes [expr {[info exists ::env(REROUTE_PASSES)] ? $::env(REROUTE_PASSES) : 8}]
 # An antenna round routes only the diodes' nets anew, with a short schedule.
 set antenna_rounds 2
 
