@@ -167,3 +167,31 @@ scan shift with chain 5 cut            pass    failed as it must (SCAN FAIL chai
 four-state run after reset             pass    XCHECK PASS
 four-state run with a forced unknown   pass    failed as it must
 ====================================== ======= ===================================================
+
+Run on the reroute stage's final of 08:57
+-----------------------------------------
+
+The whole run of 09:10 (4 jobs, ``--record``, in ``build/checks/signoff-slice``) took the final
+database written from the reroute stage (8 router passes on the eco database of 02:16) and wrote
+the slice's rows of ``runs/signoff.csv``::
+
+   SIGNOFF FAIL tc_slice (not signed off): 21 passed; failed: drc; open: routing, lvs, slack,
+   clocks, electrical
+
+DRC failed only because its pending row had nothing left to cover: the two M4.S.2 markers of
+the eco database are gone, and the row was removed. Against the eco database's run:
+
+======================================== ========================= =========================
+figure (sign-off, func)                  eco of 02:16              reroute, final of 08:57
+======================================== ========================= =========================
+setup SS                                 -75.9 ps, 10 endpoints    -75.0 ps, 10 endpoints
+hold FF                                  met                       met (+9.1 ps flow)
+port-register skew SS (limit 45.45 ps)   46.7 ps, 6 registers      46.7 ps, 6 registers
+slew over 0.32 ns, SS                    84 pins                   84 pins
+router markers                           3,585                     1,232
+shorted nets (routing check)             346                       329
+LVS shorts (traced)                      18                        12
+DRC beyond a stock block's classes       2 (M4.S.2)                none
+======================================== ========================= =========================
+
+The LVS shorts still join VDD and VSS through bank read data at the banks' M4 pins.
