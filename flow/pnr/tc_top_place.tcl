@@ -62,8 +62,8 @@ proc tc_top_post_global_place {} {
 # slice's pins to the die's end and back over two slices to the center region, and their clock
 # gates were split by region. The floorplan counts them in the center region. After global
 # placement every cell in an end region that belongs to neither end's units moves into the center
-# region, mirrored about the region's edge and spread over the near half of it, so that the
-# cells keep their order; repair and legalization follow. The ports' buffers stay.
+# region, mirrored about the region's edge and spread over the near half of it above the slot
+# arrays, so that the cells keep their order; repair and legalization follow. The ports' buffers stay.
 proc tc_top_recall_from_ends {} {
   set block [ord::get_db_block]
   set slices {}
@@ -77,9 +77,19 @@ proc tc_top_recall_from_ends {} {
   set center_low [[dict get $slices 1] xMax]
   set center_high [[dict get $slices 2] xMin]
   set core [$block getCoreArea]
-  # Each end's cells spread over the near half of the center region. Strips 24 um wide, clear of
-  # the slot arrays, overflowed 2,000 gcell edges at global route (route of 08:22).
+  # Each end's cells spread over the near half of the center region, above the slot arrays. In
+  # strips 24 um wide they stood at 95% of the rows (route of 08:22), and spread over the slot
+  # arrays' band too, they were legalized into the few rows around the arrays, whose M4 then
+  # overflowed (placement of 08:41).
   set strip [expr {($center_high - $center_low) / 2}]
+  set band_low 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      set band_low [expr {max($band_low, [[$inst getBBox] yMax])}]
+    }
+  }
+  set band_low [expr {$band_low + round(2 * 0.27 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set band_scale [expr {double([$core yMax] - $band_low) / ([$core yMax] - [$core yMin])}]
   set west_scale [expr {double($strip) / ($west_edge - [$core xMin])}]
   set east_scale [expr {double($strip) / ([$core xMax] - $east_edge)}]
   set recalled {west 0 east 0}
@@ -102,6 +112,7 @@ proc tc_top_recall_from_ends {} {
     } else {
       continue
     }
+    set y [expr {$band_low + round($band_scale * ($y - [$core yMin]))}]
     $inst setLocation $x $y
   }
   puts "hooks: [dict get $recalled west] cells recalled from the west end and [dict get $recalled east] from the east end into the center region"

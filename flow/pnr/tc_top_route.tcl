@@ -15,15 +15,15 @@ proc tc_top_read {} {
 # Over a slice the abstract blocks M1 to M5, so M6 carries every east-west wire there and M7 every
 # north-south one. Neither is derated, since the top's cells put little local wiring on them. A
 # region adjustment of 0.15 on M6 outside the slices gave the router five times M6's resources
-# (-401.83% reduction), so the adjustment is left at 0 over the whole die. The router gets a
-# bounded number of congestion passes and writes its report, and the overflow that is left is
-# for the detailed router.
+# (-401.83% reduction), so the adjustment is left at 0 over the whole die. The router gets 15
+# congestion passes (6 left 6,786 of overflow in the route of 10:18) and writes its report, and
+# the overflow that is left is for the detailed router.
 proc tc_top_pre_global_route {} {
   tc_top_drop_leaf_ndr
   foreach layer {M6 M7} {
     set_global_routing_layer_adjustment $layer 0
   }
-  global_route -congestion_iterations 6 -allow_congestion -congestion_report_file $::reports/route_congestion.rpt \
+  global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $::reports/route_congestion.rpt \
     -verbose
   tc_top_skip_next global_route
 }
@@ -69,6 +69,6 @@ proc tc_top_pre_detail_route {} {
   foreach layer {M6 M7} {
     set_global_routing_layer_adjustment $layer 0
   }
-  global_route -congestion_iterations 6 -allow_congestion -congestion_report_file $::reports/route_congestion.rpt \
+  global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $::reports/route_congestion.rpt \
     -verbose
 }

@@ -46,18 +46,18 @@ threads.
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
-| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -75.9 ps at SS (10 endpoints, a line-counter net whose BUFx2 drives 60 um up the east column), met at TT and FF; hold met; port skew 46.7 ps at SS against 45.45 ps (6 registers); -169.6 ps at SS and 101.2 ps of port skew before the eco stage | whole `signoff run` on the eco of 02:16 (`runs/eco_slice.rst`) | open |
-| slice routing and GDS | clean detailed route, DRC and LVS | eco of 02:16: 3,585 router markers, 346 shorted nets, 18 shorts in LVS, two M4 spacing markers beyond a stock block's classes; the route of 16:25 before it had 875 markers and 12 LVS shorts | whole `signoff run` on the eco of 02:16 | open |
-| top setup at placement | within 5% of 909 ps (-45 ps) | -142.8 ps (TNS -3.26 ns) with ideal clocks, the fill register stage placed in the center region and tie cells split; -55.1 ps before, with the fill registers in the east end, which routed to -544.8 ps | placement of 00:27 (`runs/route_top_3.rst`), `make place-top` of 15:57 | open |
+| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -75.0 ps at SS (10 endpoints, a line-counter net whose BUFx2 drives 60 um up the east column), met at TT and FF; hold met; port skew 46.7 ps at SS against 45.45 ps (6 registers); -169.6 ps at SS and 101.2 ps of port skew before the eco stage | whole `signoff run` of 09:10 on the final of 08:57 (`runs/signoff_slice.rst`) | open |
+| slice routing and GDS | clean detailed route, DRC and LVS | final of 08:57 (eco stage, then 8 reroute passes): 1,232 router markers (1,081 M4 shorts), 329 shorted nets, 12 shorts in LVS (VDD to VSS through bank read data at the banks' M4 pins), DRC clean beyond a stock block's classes; 3,585 markers and 18 LVS shorts on the eco database, 875 and 12 on the route of 16:25 | whole `signoff run` of 09:10 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`) | open |
+| top setup at placement | within 5% of 909 ps (-45 ps) | -40.3 ps (TNS -1.05 ns) with ideal clocks, the outer slices' return entries recalled from the end regions into 24 um strips of the center region, which then overflowed at global route; -52.3 ps without the recall (placement of 09:20); -142.8 ps before the fill inverter and recall changes | placement of 06:29 (`runs/route_top_4.rst`) | met at placement, open on global-route wires |
 | macro-path margin | 40 ps beyond the common target | slice 91.7 ps (final of 16:25, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
 | port-register clock arrival | within 30 ps of the mean | slice 35.5 ps (clock-tree database of 15:36), 101.2 ps port skew at sign-off; top spread 77.2 ps at SS on its own trunk (clock tree of 17:12) | `make targets-tc_slice`, `runs/route_top_2.rst` | open |
 | SLVT share | at most 35% per level | slice 0.5% (final of 16:25), top 2.0% (placement) | `make targets-slvt-LEVEL` | met |
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 219 | `scripts/check_floorplan.tcl`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um, but 387 and 42 logic cells in them | `make targets-channels-tc_top` | open |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.42% (eco of 02:16), top 1.785% (final of 04:20), together 2.21%; with BIST activity slice 0.59% (final of 06:22) and top 4.61% (placement estimate) | whole `signoff run` of each level, `make targets-ir-bist-LEVEL` | workload met; BIST activity open at the top |
-| netlist simulations | scan shift, four-state, top BIST | on the final netlists of 04:20 (top, after the memory clock ECO) and 02:16 (slice): the scan shift passes through all 188 chains and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes on the final netlist (result 00000000, no unknown control output), and on the ECO's netlist before its route the no-fault bad input fails | `make -k netlist-sims` of 04:22, `runs/signoff_top.rst` | met except the fault-injection runs, still running at this commit |
+| netlist simulations | scan shift, four-state, top BIST | on the final netlists of 04:20 (top, after the memory clock ECO) and 08:57 (slice): the scan shift passes through all 28 slice and 188 top chains and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must | `make -k -j3 netlist-sims` of 09:22 | met |
 | power | reported | slice 23.3 mW, top 165.0 mW (each slice counted with its own run) with the workload | whole `signoff run` of each level | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 02:16 in func: setup -759.1 ps and hold -90.3 ps at SS, -259.6 ps and -96.2 ps at FF, across slices -1.1 ps at SS; next run: clock tree -217.4 ps and +9.0 ps at SS with 3,427 hold buffers (8,311 before), global route 878 overflow | `runs/signoff_top.rst`, `make targets-flat` of 04:22, `runs/route_top_3.rst` | open |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 08:57, every gated register timed, in func and bist: setup -759.3 ps and hold -90.3 ps at SS, -259.8 ps and -96.2 ps at FF, across slices -1.2 ps at SS, no endpoint unconstrained; later runs reached global route only: -156.0 ps on its wires with 6,305 overflow (return entries recalled into 24 um strips), -259.1 ps with 6,786 without the recall | `runs/signoff_top.rst`, `make targets-flat` of 10:00, `runs/route_top_4.rst` | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
