@@ -12,23 +12,29 @@ scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arra
 ![tc_top after the memory clock ECO on its route of 22:18, with the four slices (blue M6 east-west, pink M7 north-south)](runs/img/tc_top_final.png)
 
 The design is **not signed off**, and the RTL is frozen at commit cdb76fd (`runs/rtl_freeze.rst`).
-Both levels are placed at full size on their designed floorplans and have GDS. The slice's
-eco stage now runs to its end, and its final database of 02:16 has three timing views and one
-whole sign-off run in every mode (SIGNOFF FAIL: 20 checks pass, DRC and record fail, routing,
-LVS, slack, clocks and electrical stay open with their figures in `signoff/pending`). The top's route of 22:18 (two detailed-route passes, 22,950
-router markers) went through the whole sign-off run once its final netlist could be read
-(`runs/signoff_top.rst`, SIGNOFF FAIL: 12 checks pass). That run found two faults of the flow in
-that layout: 14 of the 16 slot arrays' clock gates hung on gated clocks, so the final netlist
-returns zeros, and the 512 fill bus registers placed in the east end, 600 um from slice 0
-(setup -544.8 ps at SS). Both are mended in the flow, with the tie cells, the scan chain order and
-the hold buffers that the run also showed; the top's next run (`runs/route_top_3.rst`) was
-placed, given its clock tree and routed globally with them. The route of 22:18 itself was mended
-by a memory clock ECO (final of 04:20, 23,737 router markers). Its whole sign-off run of 04:21
-(SIGNOFF FAIL, 16 checks pass) passes gatesim, equiv, rtl, power (165.0 mW) and IR drop (1.785%
-against 2.0%), and leaves slack, clocks, electrical, routing, DRC, LVS, size and levels open
-(`runs/signoff_top.rst`); the top's BIST and four-state runs pass on its netlist. The figures below come from the runs
-named in each row; `runs/runs.rst` gives their build folders. The RTL figures are from commit
-0c7afa2, whose function the later RTL commits keep. `bash .ci/run` passed its 12 steps on a clean clone of commit 6be56c7 in 23 minutes with 3
+Both levels are placed at full size on their designed floorplans and have GDS.
+
+The slice's final database of 08:57 comes from its eco stage and a reroute stage of eight router
+passes (1,232 router markers, against 3,585 after the eco stage). Its whole sign-off run of 09:10
+(`runs/signoff_slice.rst`, SIGNOFF FAIL: 21 checks pass) wrote the slice's rows of
+`runs/signoff.csv`, and leaves routing, LVS (12 shorts, VDD to VSS through bank read data at the
+banks' M4 pins), slack (-75.0 ps at SS), clocks (port skew 46.7 ps) and electrical open.
+
+The top's layout of record is still its route of 22:18 mended by a memory clock ECO (final of
+04:20, 23,737 router markers, setup -546.6 ps at SS from the fill bus registers in the east end).
+Its whole sign-off run of 04:21 (`runs/signoff_top.rst`, SIGNOFF FAIL: 16 checks pass) passes
+gatesim, equiv, rtl, power (165.0 mW) and IR drop (1.785% against 2.0%) and leaves slack, clocks,
+electrical, routing, DRC, LVS, size and levels open. The scan shift, four-state and BIST netlist
+simulations pass on the final netlists of both levels, and flat timing now times every gated
+register in every mode. The top's later runs (`runs/route_top_3.rst`, `runs/route_top_4.rst`)
+move the fill register stage to the center region, recall the outer slices' return entries from
+the end regions and split large clock gates; they reach -40.3 ps at placement and -156.0 ps on
+global-route wires, but their global routes overflow by over 6,000 gcell edges in the center
+region, so none was detailed-routed.
+
+The figures below come from the runs named in each row; `runs/runs.rst` gives their build
+folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep.
+`bash .ci/run` passed its 12 steps on a clean clone of commit 6be56c7 in 23 minutes with 3
 threads.
 
 ## Targets and results
@@ -105,27 +111,24 @@ the scripts that it sources changes.
 ## What is open
 
 - The top's routed layout is still the route of 22:18 (fill registers in the east end, -546.6 ps
-  at SS). The next run (`runs/route_top_3.rst`, fill stage in the center region) reached global
-  route at -333.7 ps on its wires and was not detailed-routed, since timing there is not near met.
-- The exceptions check of the run of 23:23 read the SDCs of commit 38b06fb. With the current SDCs,
-  structure, crossings, constrained and exceptions pass on the same final netlist
-  (`signoff run --only structure,crossings,constrained,exceptions` of 01:27).
-- The top's detailed route does not converge in bounded time (about an hour a pass at 38 GB;
-  22,950 markers after two passes in the route of 22:18), most of the markers in the center
-  region's north half and the channels.
-- Top timing after the clock tree of 00:52: setup -217.4 ps at SS, from a slot BIST compare path,
-  the fill bits whose output inverter stands far from its register (30 of 512; the placement stage
-  now moves them, not yet run), the return entries' clock gates, the L2 request path and the
-  return entries of slices 0 and 3, which the placer put in the die's end regions. Register clock
-  arrivals spread 142.9 ps at SS.
-- Slew over 0.32 ns on 1,055 top pins and a port skew of 176.7 ps at SS in the route of 22:18.
-- The slice's eco stage now runs to its end (`runs/eco_slice.rst`): setup -75.9 ps at SS and port
-  skew 46.7 ps remain, and its incremental routes raised the router markers from 875 to 3,585
-  and the LVS shorts from 12 to 18, at the bank read-data pin edges and the column tops.
-- The slice's sign-off report (eco of 02:16) predates the RTL checks' change, so the top's levels
-  check stays open; `runs/signoff.csv` has the top's rows from the run of 04:21 (`--record`) and
-  rows for the slice written from its report of 16:25 by a script that is now removed, so the
-  slice needs a run with `--record`.
+  at SS, 23,737 router markers, 769 LVS shorts, slew over 0.32 ns on 1,055 pins, port skew
+  176.7 ps). Its later runs reach global route only (`runs/route_top_4.rst`): the center region
+  holds the return crossbar, scoreboard, distributor and fill stage above eight slot arrays, and
+  whether the outer slices' return entries stay in the end regions (no recall) or are moved into
+  the center region, its global route overflows by over 6,000 gcell edges (M4 and M6). The last
+  run (placement of 10:31) spreads the recalled cells above the slot arrays.
+- Top timing after its latest clock trees: setup -137.4 to -144.7 ps at SS, from `l2_fill_valid`
+  into the L2 port's fill order registers, which global placement puts in the center region
+  (about 400 um from the pin), and the core reset into the return port's clock gate enable.
+  Register clock arrivals spread 111 to 121 ps at SS; the latest gate of a tap is not moved up
+  by the trunk script as intended.
+- The top's detailed route has never converged in bounded time (about an hour a pass at 38 GB).
+- The slice's final of 08:57 keeps 1,232 router markers and 12 LVS shorts at the banks' M4 read
+  data pins, where wires meet the supply; rerouting does not clear them. Setup -75.0 ps at SS on
+  one line-counter net, port skew 46.7 ps and 84 slew pins remain.
+- The top's levels check passes only on a signed-off slice.
+- Flat timing (`make targets-flat` of 10:00) shows, besides the top's own misses, a shift-mode
+  hold miss of -90.3 ps on a scan link from a gated to an ungated branch.
 - The top's own logic is 35% over what the size check allows.
 - Two mutants survive in the slice's BIST (top 14 and 98, `runs/verification.rst`): 14 leaves
   a slice's `ctl_bist_done` high through a core reset, which changes no port of the top, and 98
