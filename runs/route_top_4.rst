@@ -77,3 +77,52 @@ Setup on global-route wires went from -235.8 ps to -156.0 ps in the stage's repa
 the run before) lies mostly in the 24 um strip at the west edge of the center region (about
 2,000 of it at x 260 to 280 um), where the recalled cells were packed. The detailed route was
 stopped in its pin access step, since a route with that overflow is not worth its two hours.
+
+Spreading the recalled cells
+----------------------------
+
+Cell area per 10 um column of the clock tree database of 08:57 (the placement of 06:29 with the
+split gates below) showed the cause: 752 um2 in the 780 um2 north half of the column at x 260 um,
+678 um2 in its south half, against 450 to 550 um2 elsewhere in the center region. Two more
+placements took the same global placement (it repeats exactly) with other recalls:
+
+========================================= ====================== ==========================
+placement                                 global route overflow  worst setup, SS (ps)
+========================================= ====================== ==========================
+08:41, spread over the near half, all y   12,213 (M4 8,772)      estimate stopped, GRT-0229
+09:20, no recall (entries in the ends)    6,786 (M6 3,606)       -296.8 after the tree
+========================================= ====================== ==========================
+
+Spread over the whole near half, the cells that kept a low y were legalized into the few rows
+around the slot arrays, and M4 overflowed south of the arrays (x 260 to 380 um, y below 30 um).
+The stage's own congestion estimate then stopped with GRT-0229 (a vertical edge at usage
+65,535), so that run's global route was taken in a separate session on its placed database. The
+run without the recall had the return port's gate split into a west-end copy, whose enable from
+the core reset missed by 296.8 ps after the tree; its global route overflowed as much as the
+recall's (these two totals come from six congestion passes each, with the clock rules taken off,
+and are not comparable to the 878 of the run of 01:38, whose router ran three rounds of passes
+while it took the rules off one net at a time). The recall now compresses the cells' y into the
+rows above the slot arrays as well (placement of 10:31), and the route stage's global route gets
+15 congestion passes.
+
+Large clock gates
+-----------------
+
+A gate with more than 128 registers is now split along its registers' longer extent into gates
+of at most 128, each beside its share (35 gates on this netlist). The first test lost five gate
+copies' clock pins in the tree builder: copies of gates whose registers interleave (the four fill
+entries) stood on one origin, so the trunk script now never places two cells on one origin. On
+the placement of 06:29 (``/var/cache/jadeite-tc/ctstest3``):
+
+================================================ ============== ==============
+figure (placement parasitics)                    tree of 07:21  split gates
+================================================ ============== ==============
+worst setup slack after repair, SS (ps)          -144.7         -137.4
+worst hold slack, SS / FF (ps)                   -0.1 / -25.4   +6.3 / -27.5
+hold buffers                                     4,069          3,784
+register clock arrival spread, SS (ps)           120.7          111.4
+port register arrival spread, SS (ps)            58.6           40.8
+================================================ ============== ==============
+
+The core reset's path into the return port's gate enable left the worst list; ``l2_fill_valid``
+into the fill order registers remains at -137.4 ps.
