@@ -42,6 +42,12 @@ global route, 01:38   tc_top         global route    -333.7    n/a     878      
 placement, 06:29      tc_top         detailed place  -40.3     -1.05   n/a       n/a     route_top_4.rst
 clock tree, 07:21     tc_top         clock tree      -144.7    -13.1   n/a       n/a     route_top_4.rst
 global route, 08:36   tc_top         global route    -156.0    -1.3    6,305     n/a     route_top_4.rst
+placement, 08:41      tc_top         detailed place  n/a       n/a     12,213    n/a     route_top_4.rst
+clock tree, 08:57     tc_top         clock tree      -137.4    -30.5   n/a       n/a     route_top_4.rst
+placement, 09:20      tc_top         detailed place  -52.3     -1.40   n/a       n/a     route_top_4.rst
+clock tree, 10:15     tc_top         clock tree      -296.8    n/a     n/a       n/a     route_top_4.rst
+global route, 10:25   tc_top         global route    -259.1    -13.9   6,786     n/a     route_top_4.rst
+reroute, 08:57        tc_slice       final, GDS      -75.0     n/a     n/a       5,334   signoff_slice.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -97,3 +103,10 @@ The top rows from 06:29 on ran in ``/var/cache/jadeite-tc/top7`` against the sli
 eco of 02:16, with the outer slices' return entries recalled from the end regions after global
 placement. Their global route row gives the router's total overflow (GRT-0096) and slack on
 global-route wires after the stage's repair; its detailed route was stopped.
+
+The placement of 08:41 (``top8``) and the one of 09:20 (``top9``, no recall) took the same global
+placement as 06:29; the overflow of 08:41 is from a global route of its placed database in a
+separate session (its own estimate stopped with GRT-0229). The clock tree of 08:57 is the placement
+of 06:29 with split clock gates (``/var/cache/jadeite-tc/ctstest3``). The global route of 10:25 is
+before the end of its repair; its detailed route was not started. The reroute row is the slice's
+final database after the reroute stage, extracted slack from its whole sign-off run of 09:10.
