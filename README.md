@@ -124,13 +124,12 @@ the scripts that it sources changes.
   by the trunk script as intended.
 - The top's detailed route has never converged in bounded time (about an hour a pass at 38 GB).
 - The slice's final of 08:57 keeps 1,232 router markers and 12 LVS shorts at the banks' M4 read
-  data pins, where wires meet the supply; rerouting does not clear them. The marker clusters lie
-  where a pair of the core grid's M5 straps (offset 1.5 um, pitch 5.4 um) stands within 2 um of a
-  bank's pin edge (x 71.7 to 72.0 um beside bank 1 at 73.5 um, 93.3 to 93.6 um at bank 3), and
-  the straps' M2 to M5 via stacks put M4 pads in the pins' access path. That cause is read from
-  the marker locations and the grid script; a grid that keeps the straps off the pin edges has
-  not been tried. Setup -75.0 ps at SS on
-  one line-counter net, port skew 46.7 ps and 84 slew pins remain.
+  data pins, where wires meet VDD and VSS shapes on M4 (530 of the markers' sources); rerouting
+  does not clear them. Taking out the grid's 583 vias within 2.2 um of the memories' pin edges
+  before the reroute left the router's first pass at the same 1,297 markers (run of 10:47,
+  stopped), so the shapes in the way are the memories' own M4 supply pins, which cross the whole
+  macro, rather than the grid's via stacks. Setup -75.0 ps at SS on one line-counter net, port
+  skew 46.7 ps and 84 slew pins remain.
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 10:00) shows, besides the top's own misses, a shift-mode
   hold miss of -90.3 ps on a scan link from a gated to an ungated branch.
