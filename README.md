@@ -34,7 +34,7 @@ region, so none was detailed-routed.
 
 The figures below come from the runs named in each row; `runs/runs.rst` gives their build
 folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep.
-`bash .ci/run` passed its 12 steps on a clean clone of commit 6be56c7 in 23 minutes with 3
+`bash .ci/run` passed its 12 steps on a clean clone of commit 83a3594 in 26 minutes with 3
 threads.
 
 ## Targets and results
@@ -127,8 +127,8 @@ the scripts that it sources changes.
   data pins, where wires meet VDD and VSS shapes on M4 (530 of the markers' sources); rerouting
   does not clear them. Taking out the grid's 583 vias within 2.2 um of the memories' pin edges
   before the reroute left the router's first pass at the same 1,297 markers (run of 10:47,
-  stopped), so the shapes in the way are the memories' own M4 supply pins, which cross the whole
-  macro, rather than the grid's via stacks. Setup -75.0 ps at SS on one line-counter net, port
+  stopped), which points to the memories' own M4 supply pins, which cross the whole macro, rather
+  than the grid's via stacks (not checked shape by shape). Setup -75.0 ps at SS on one line-counter net, port
   skew 46.7 ps and 84 slew pins remain.
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 10:00) shows, besides the top's own misses, a shift-mode
