@@ -128,8 +128,8 @@ the scripts that it sources changes.
   does not clear them. Taking out the grid's 583 vias within 2.2 um of the memories' pin edges
   before the reroute left the router's first pass at the same 1,297 markers (run of 10:47,
   stopped), which points to the memories' own M4 supply pins, which cross the whole macro, rather
-  than the grid's via stacks (not checked shape by shape). Setup -75.0 ps at SS on one line-counter net, port
-  skew 46.7 ps and 84 slew pins remain.
+  than the grid's via stacks (not checked shape by shape). Setup -75.0 ps at SS on one
+  line-counter net, port skew 46.7 ps and 84 slew pins remain.
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 10:00) shows, besides the top's own misses, a shift-mode
   hold miss of -90.3 ps on a scan link from a gated to an ungated branch.
