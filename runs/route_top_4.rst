@@ -126,3 +126,26 @@ port register arrival spread, SS (ps)            58.6           40.8
 
 The core reset's path into the return port's gate enable left the worst list; ``l2_fill_valid``
 into the fill order registers remains at -137.4 ps.
+
+Recall above the slot arrays
+----------------------------
+
+The placement of 10:31 (``/var/cache/jadeite-tc/top10``) recalls the end regions' cells into the
+near half of the center region and compresses their height into the rows above the slot arrays.
+The north half of the center region then holds 470 to 670 um2 of cells in each 10 um column
+(60% to 86% of its rows), against 96% in the 24 um strip of 06:29. With the split gates:
+
+================================================ ============== ==============
+figure                                           run of 06:29   run of 10:31
+================================================ ============== ==============
+worst setup slack at placement, ideal (ps)       -40.3          -37.6
+the same on the estimate's global-route wires    -52.7          -43.3
+estimate overflow, congested gcell edges         21,490         19,846
+clock tree: worst setup / hold slack, SS (ps)    -137.4 / +6.3  -133.1 / +13.6
+clock tree: worst hold slack, FF (ps)            -27.5          -29.4
+register / port register spread, SS (ps)         111.4 / 40.8   124.0 / 66.7
+hold buffers                                     3,784          3,535
+================================================ ============== ==============
+
+The clock tree of 06:29 here is the split-gate test of 08:57. After the tree of 11:01 only
+``l2_fill_valid`` into the L2 port's fill order registers misses by more than 100 ps.
