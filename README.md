@@ -54,7 +54,7 @@ threads.
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
 | slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -75.0 ps at SS (10 endpoints, a line-counter net whose BUFx2 drives 60 um up the east column), met at TT and FF; hold met; port skew 46.7 ps at SS against 45.45 ps (6 registers); -169.6 ps at SS and 101.2 ps of port skew before the eco stage | whole `signoff run` of 09:10 on the final of 08:57 (`runs/signoff_slice.rst`) | open |
 | slice routing and GDS | clean detailed route, DRC and LVS | final of 08:57 (eco stage, then 8 reroute passes): 1,232 router markers (1,081 M4 shorts), 329 shorted nets, 12 shorts in LVS (VDD to VSS through bank read data at the banks' M4 pins), DRC clean beyond a stock block's classes; 3,585 markers and 18 LVS shorts on the eco database, 875 and 12 on the route of 16:25 | whole `signoff run` of 09:10 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`) | open |
-| top setup at placement | within 5% of 909 ps (-45 ps) | -40.3 ps (TNS -1.05 ns) with ideal clocks, the outer slices' return entries recalled from the end regions into 24 um strips of the center region, which then overflowed at global route; -52.3 ps without the recall (placement of 09:20); -142.8 ps before the fill inverter and recall changes | placement of 06:29 (`runs/route_top_4.rst`) | met at placement, open on global-route wires |
+| top setup at placement | within 5% of 909 ps (-45 ps) | -37.6 ps (TNS -1.27 ns) with ideal clocks, the outer slices' return entries recalled from the end regions into the center region above the slot arrays; -40.3 ps with the recall into 24 um strips, which then overflowed at global route; -52.3 ps without the recall; -142.8 ps before the fill inverter and recall changes | placement of 10:31 (`runs/route_top_4.rst`) | met at placement, open on global-route wires |
 | macro-path margin | 40 ps beyond the common target | slice 91.7 ps (final of 16:25, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
 | port-register clock arrival | within 30 ps of the mean | slice 35.5 ps (clock-tree database of 15:36), 101.2 ps port skew at sign-off; top spread 77.2 ps at SS on its own trunk (clock tree of 17:12) | `make targets-tc_slice`, `runs/route_top_2.rst` | open |
 | SLVT share | at most 35% per level | slice 0.5% (final of 16:25), top 2.0% (placement) | `make targets-slvt-LEVEL` | met |
