@@ -149,3 +149,16 @@ hold buffers                                     3,784          3,535
 
 The clock tree of 06:29 here is the split-gate test of 08:57. After the tree of 11:01 only
 ``l2_fill_valid`` into the L2 port's fill order registers misses by more than 100 ps.
+
+Its global route (11:21, 15 congestion passes, 30 minutes) overflowed 2,135 gcell edges, against
+6,305 and 6,786 in the runs with six passes::
+
+   M2     703274    311284   44.26%   4 / 0 / 111
+   M4     862472    408950   47.42%   7 / 0 / 526
+   M6    2521902   1338577   53.08%  10 / 0 / 1474
+   Total 8331204   3267712   39.22%  25 / 2 / 2135
+
+The overflow now lies in the center region's south band, among the slot arrays and below them
+toward the return pins (x 280 to 400 um, y below 50 um), and no longer in the north half. The
+stage went on to its repair and its detailed route of two passes, which had not ended at this
+commit.
