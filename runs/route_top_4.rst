@@ -160,5 +160,5 @@ Its global route (11:21, 15 congestion passes, 30 minutes) overflowed 2,135 gcel
 
 The overflow now lies in the center region's south band, among the slot arrays and below them
 toward the return pins (x 280 to 400 um, y below 50 um), and no longer in the north half. The
-stage went on to its repair and its detailed route of two passes, which had not ended at this
-commit.
+stage went on to its repair on those wires and a detailed route of two passes, which had not
+ended at this commit.
