@@ -160,5 +160,8 @@ Its global route (11:21, 15 congestion passes, 30 minutes) overflowed 2,135 gcel
 
 The overflow now lies in the center region's south band, among the slot arrays and below them
 toward the return pins (x 280 to 400 um, y below 50 um), and no longer in the north half. The
-stage went on to its repair on those wires and a detailed route of two passes, which had not
-ended at this commit.
+stage's repair on those wires reached -117.7 ps of setup (hold -113.6 ps, which the stage leaves
+to the routed database). After legalization and the incremental global route its reports read
+-243.5 ps, from fill bit 48 to slice 0 (the fill column stands at x 328 um and slice 0's fill pins
+at 38 to 113 um on its south edge), and hold -114.4 ps on the ``l2_fill_data`` inputs. The
+detailed route of two passes started at 12:24 and had not ended at this commit.

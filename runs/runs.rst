@@ -49,6 +49,7 @@ clock tree, 10:15     tc_top         clock tree      -296.8    n/a     n/a      
 global route, 10:25   tc_top         global route    -259.1    -13.9   6,786     n/a     route_top_4.rst
 placement, 10:56      tc_top         detailed place  -37.6     -1.27   n/a       n/a     route_top_4.rst
 clock tree, 11:20     tc_top         clock tree      -133.1    n/a     n/a       n/a     route_top_4.rst
+global route, 12:18   tc_top         global route    -243.5    n/a     2,135     n/a     route_top_4.rst
 reroute, 08:57        tc_slice       final, GDS      -75.0     n/a     n/a       5,334   signoff_slice.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
