@@ -164,4 +164,14 @@ stage's repair on those wires reached -117.7 ps of setup (hold -113.6 ps, which 
 to the routed database). After legalization and the incremental global route its reports read
 -243.5 ps, from fill bit 48 to slice 0 (the fill column stands at x 328 um and slice 0's fill pins
 at 38 to 113 um on its south edge), and hold -114.4 ps on the ``l2_fill_data`` inputs. The
-detailed route of two passes started at 12:24 and had not ended at this commit.
+detailed route started at 12:24. Its first pass took 33 minutes (peak 40.8 GB, 10 threads) and
+left 148,223 violations, against 64,703 after the first pass of the route of 22:18::
+
+   Short         M2 13,225   M3 6,404   M4 7,463   M5 1,774   M6 4,471
+   eolKeepOut    M2 25,916   M3 10,384  M4 16,760  M5 3,814   M6 3,170
+
+Most of them are local (M2 to M4) in the center region, whose north half now holds 60% to 86% of
+its rows in cells, which the global route's 2,135 overflow did not show. The route was stopped
+in its second pass, since that pass would not have ended within the session. With the recall,
+the center region holds more logic than routes at this density; the end regions, which global
+placement used for the outer slices' return entries, have about 4,000 um2 free.

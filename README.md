@@ -117,8 +117,10 @@ the scripts that it sources changes.
   whether the outer slices' return entries stay in the end regions (no recall) or are moved into
   the center region, its global route overflowed by over 6,000 gcell edges (M4 and M6) with six
   congestion passes. The last run (placement of 10:31) spreads the recalled cells above the slot
-  arrays; with 15 passes its global route overflows 2,135 edges, in the slot arrays' band, and the
-  stage (repair on its wires, then two detailed-route passes) was still running at this commit.
+  arrays; with 15 passes its global route overflows 2,135 edges, in the slot arrays' band, but the
+  first detailed-route pass left 148,223 violations (64,703 in the route of 22:18), mostly local
+  on M2 to M4 in the center region, and the route was stopped. The center region cannot take the
+  recalled logic at a routable density.
 - Top timing after its latest clock trees: setup -137.4 to -144.7 ps at SS, from `l2_fill_valid`
   into the L2 port's fill order registers, which global placement puts in the center region
   (about 400 um from the pin), and the core reset into the return port's clock gate enable.
