@@ -944,10 +944,10 @@ clock and test pins along the west edge. The floorplan script prints these figur
 region's utilization after placement confirms them.
 
 The end regions are the free rows nearest to the pins of slices 0 and 3, which face the plain
-channels. Global placement therefore draws the outer slices' return entries into them. After
-global placement every cell in an end region that belongs to neither end's units is moved into a
-24 um strip along the near edge of the center region, mirrored about that edge, and placed
-there by legalization.
+channels. Global placement therefore draws the outer slices' return entries into them, and they
+stay there. Moved into the center region after global placement, they brought its rows to a
+density at which the first detailed-route pass left more than twice the violations, so that move
+is only an option of the placement stage.
 
 Layers and buses
 ~~~~~~~~~~~~~~~~

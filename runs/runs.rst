@@ -50,6 +50,7 @@ global route, 10:25   tc_top         global route    -259.1    -13.9   6,786    
 placement, 10:56      tc_top         detailed place  -37.6     -1.27   n/a       n/a     route_top_4.rst
 clock tree, 11:20     tc_top         clock tree      -133.1    n/a     n/a       n/a     route_top_4.rst
 global route, 12:18   tc_top         global route    -243.5    n/a     2,135     n/a     route_top_4.rst
+detailed route, 13:00 tc_top         pass 0 of 2     n/a       n/a     148,223   n/a     route_top_4.rst
 reroute, 08:57        tc_slice       final, GDS      -75.0     n/a     n/a       5,334   signoff_slice.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
@@ -111,5 +112,5 @@ The placement of 08:41 (``top8``) and the one of 09:20 (``top9``, no recall) too
 placement as 06:29; the overflow of 08:41 is from a global route of its placed database in a
 separate session (its own estimate stopped with GRT-0229). The clock tree of 08:57 is the placement
 of 06:29 with split clock gates (``/var/cache/jadeite-tc/ctstest3``). The global route of 10:25 is
-before the end of its repair; its detailed route was not started. The rows of 10:56 and 11:20 ran in ``top10`` with the recall above the slot arrays. The reroute row is the slice's
+before the end of its repair; its detailed route was not started. The rows of 10:56 to 13:00 ran in ``top10``; the detailed-route row gives the router's violations after its first pass, where the other rows give overflow with the recall above the slot arrays. The reroute row is the slice's
 final database after the reroute stage, extracted slack from its whole sign-off run of 09:10.

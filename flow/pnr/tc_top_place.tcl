@@ -49,7 +49,9 @@ proc tc_top_post_global_place {} {
     }
   }
   puts "hooks: $released fill stage cells released after global placement, $moved output inverters moved beside them"
-  if {![info exists ::env(TOP_RECALL_ENDS)] || $::env(TOP_RECALL_ENDS)} {
+  # The recall is off unless asked for: with it, the first detailed-route pass of the run of 10:31
+  # left 148,223 violations, against 64,703 with the return entries in the end regions.
+  if {[info exists ::env(TOP_RECALL_ENDS)] && $::env(TOP_RECALL_ENDS)} {
     tc_top_recall_from_ends
   }
 }
