@@ -121,8 +121,8 @@ the scripts that it sources changes.
   first detailed-route pass left 148,223 violations (64,703 in the route of 22:18), mostly local
   on M2 to M4 in the center region, and the route was stopped. The center region cannot take the
   recalled logic at a routable density, so the placement stage now leaves the return entries in
-  the end regions unless `TOP_RECALL_ENDS=1` is set; that setting has not been routed with the
-  split clock gates and 15 congestion passes.
+  the end regions unless `TOP_RECALL_ENDS=1` is set; that default has not yet been taken through
+  global and detailed route with the split clock gates and 15 congestion passes.
 - Top timing after its latest clock trees: setup -137.4 to -144.7 ps at SS, from `l2_fill_valid`
   into the L2 port's fill order registers, which global placement puts in the center region
   (about 400 um from the pin), and the core reset into the return port's clock gate enable.
