@@ -34,7 +34,7 @@ region, so none was detailed-routed.
 
 The figures below come from the runs named in each row; `runs/runs.rst` gives their build
 folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep.
-`bash .ci/run` passed its 12 steps on a clean clone of commit 83a3594 in 26 minutes with 3
+`bash .ci/run` passed its 12 steps on a clean clone of commit b354f68 in 25 minutes with 3
 threads.
 
 ## Targets and results
