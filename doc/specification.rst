@@ -876,7 +876,9 @@ north and south edges. From west to east the die holds:
 
 Slices 2 and 3 are mirrored, so every slice's lookup, return, miss and control pins face the
 center. The request pins sit on the north edge above the center region and the return pins on the
-south edge below it. L2 pins are on the east edge, and AHB-Lite, clocks, resets and test pins on
+south edge below it. L2 pins are on the east edge, the fill data at its south end, then the fill
+valid, id and credit, and the requests at its north end, level with the fill order logic that
+placement puts in the center region's north half. AHB-Lite, clocks, resets and test pins are on
 the west edge. The channels are plain and within the 12 um limit. Soft placement blockages keep
 logic out of them, so that only repeaters of the wires over the slices are legalized there.
 
@@ -947,7 +949,8 @@ The end regions are the free rows nearest to the pins of slices 0 and 3, which f
 channels. Global placement therefore draws the outer slices' return entries into them, and they
 stay there. Moved into the center region after global placement, they brought its rows to a
 density at which the first detailed-route pass left more than twice the violations, so that move
-is only an option of the placement stage.
+is only an option of the placement stage. Only the return port's and the slot BIST's cells are
+always moved back into the center region, since their pins and the slot arrays stand there.
 
 Layers and buses
 ~~~~~~~~~~~~~~~~
@@ -989,10 +992,12 @@ middle of its sinks, fed from the nearest trunk node.
    * - clock gates with 16 registers or fewer
      - built to the gates, which are sized to x4 and drive their registers directly
 
-A gate whose registers lie in more than one region is split into one gate for each region, with
-the same enables, and a gate with more than 128 registers into gates of at most 128 along its
-registers' longer extent, each beside its share. A gate's enable is checked at its clock pin,
-which stands ahead of its whole tree, so a shallower tree leaves the enable path more time. The memories' clock gates hang one level above the leaf net of their nearest
+A gate whose registers lie in more than one region first moves to the region of its largest share.
+A share of at most 64 registers in another region moves into the gate's region, and a larger one
+gets a copy of the gate with the same enables. A gate with more than 64 registers is then split
+into gates of at most 64 along its registers' longer extent, each beside its share. A gate's
+enable is checked at its clock pin, which stands ahead of its whole tree, so a shallower tree
+leaves the enable path more time, and a copy far from the enable logic leaves it less. The memories' clock gates hang one level above the leaf net of their nearest
 register. ``fab_clk`` has a tree of its own from its pin.
 
 A slice's registers sit 264 ps (150 ps at the fast corner) behind its clock pin. Delay buffers

@@ -140,7 +140,12 @@ set gates {}
 set gate_registers {}
 # A gate whose registers lie in several regions is split into one gate a region, with the same
 # enables. Placement spreads the fill register stage over the whole die, next to each slice's fill
-# pins, and from a single gate the tree builder ran a 520 ps branch to the west end.
+# pins, and from a single gate the tree builder ran a 520 ps branch to the west end. A gate first
+# moves to its largest share.
+set stray_limit 64
+set moved_strays 0
+set stray_origins {}
+set stray_site [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -154,8 +159,54 @@ foreach iterm [$clock_net getITerms] {
     }
   }
   set home [zone_of [lindex [$inst getLocation] 0]]
+  set largest $home
+  dict for {zone loads} $by_zone {
+    if {![dict exists $by_zone $largest] || [llength $loads] > [llength [dict get $by_zone $largest]]} {
+      set largest $zone
+    }
+  }
+  if {$largest ne $home && [$inst getPlacementStatus] ne "FIRM"} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load [dict get $by_zone $largest] {
+      lassign [[$load getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength [dict get $by_zone $largest]]
+    place_buffer_move $inst [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    set home $largest
+  }
   dict for {zone loads} $by_zone {
     if {$zone eq $home} {
+      continue
+    }
+    # A copy's enable comes from the gate's own region and is checked ahead of the copy's tree, so
+    # a few registers there are moved home instead. Copies of 33 and 19 registers in the end
+    # regions missed by 698 and 481 ps before repair (tree of 14:23).
+    # They keep their distance from the region's edge, folded into 20 um, and never share an
+    # origin, since the tree builder loses sinks that stand on one point.
+    if {[llength $loads] <= $stray_limit} {
+      lassign [dict get $::zones $home] low high
+      foreach load $loads {
+        set register [$load getInst]
+        lassign [$register getLocation] x y
+        set width [[$register getMaster] getWidth]
+        if {$x < $low} {
+          set x [expr {$low + [um 1] + ($low - $x) % [um 20]}]
+          set step $stray_site
+        } else {
+          set x [expr {$high - [um 1] - $width - ($x - $high) % [um 20]}]
+          set step [expr {-$stray_site}]
+        }
+        set x [expr {$x - $x % $stray_site}]
+        while {[dict exists $stray_origins "$x $y"]} {
+          set x [expr {$x + $step}]
+        }
+        dict set stray_origins "$x $y" 1
+        $register setLocation $x $y
+        incr moved_strays
+      }
       continue
     }
     set sum_x 0.0
@@ -183,13 +234,16 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+puts "clock: $moved_strays registers moved into their gate's region"
+
 # large gates split by position
 # A gate's clock pin stands ahead of its whole tree, and its enable is checked there. Behind the
 # return port's gate (515 registers) the tree took 260 ps, so the core reset's path into its enable
 # missed by 131 ps (tree of 07:21). A gate with more registers than the limit is split along its
 # registers' longer extent into gates of at most that many, each beside its share, with the same
-# enables.
-set gate_limit 128
+# enables. At 128 the gates' taps still stood 220 ps ahead of the registers, and the return
+# entries' enables missed by 125 ps after the tree of 10:15.
+set gate_limit 64
 set split_gates 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -375,7 +429,11 @@ proc arrivals {owners {slices 1}} {
       continue
     }
     set owner [dict get $owners $name]
-    dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival clk]} {
+      error "clock: no arrival of clk at $name ($owner)"
+    }
+    dict for {corner seconds} [dict get $arrival clk] {
       dict lappend sums [list $owner $corner] [expr {$seconds * 1e12}]
     }
   }

@@ -40,7 +40,11 @@ place_pins_on_slots [concat [dict get $lane_data 1] [dict get $lane_data 3]] M5 
   [edge_slots M5 south [expr {$middle + $control_half}] $center_high 1]
 
 # L2 on M4 along the east edge, requests to the north and fills below
-set l2_pins [lreverse [port_bits {l2_req_* l2_fill_*}]]
+# The fill valid, id and credit stand between the fill data and the requests, at the height of
+# the fill order logic. At the edge's south end, l2_fill_valid ran 270 um to that logic and missed
+# by 125 ps after the tree of 10:15.
+set l2_pins [concat [lreverse [port_bits l2_fill_data]] [port_bits {l2_fill_id l2_fill_valid l2_fill_credit}] \
+  [lreverse [port_bits l2_req_*]]]
 place_pins_on_slots $l2_pins M4 east [edge_slots M4 east 0.5 [expr {$die_height - 0.5}] 2]
 
 # AHB, clocks, resets and test on M4 along the west edge

@@ -49,11 +49,50 @@ proc tc_top_post_global_place {} {
     }
   }
   puts "hooks: $released fill stage cells released after global placement, $moved output inverters moved beside them"
+  tc_top_return_port_home
   # The recall is off unless asked for: with it, the first detailed-route pass of the run of 10:31
   # left 148,223 violations, against 64,703 with the return entries in the end regions.
   if {[info exists ::env(TOP_RECALL_ENDS)] && $::env(TOP_RECALL_ENDS)} {
     tc_top_recall_from_ends
   }
+}
+
+# return port and slot BIST in the center region
+# Global placement of 09:20 put 141 of the return port's cells, 28 of its output registers among
+# them, in the west end beside slice 0's return entries. The copy of their clock gate there took
+# its enable from the core reset through the center region and missed by 297 ps after the tree.
+# That of 13:55 put parts of the slot BIST's compare tree there, which then ran from the return
+# registers to the west end and back three times (-241 ps). Both units' cells in an end region are
+# mirrored into the center region about the two slices, ahead of repair and legalization.
+proc tc_top_return_port_home {} {
+  set block [ord::get_db_block]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tc_slice" && [regexp {^u_slice(\d)$} [$inst getName] -> index]} {
+      dict set slices $index [$inst getBBox]
+    }
+  }
+  set west_edge [[dict get $slices 0] xMin]
+  set east_edge [[dict get $slices 3] xMax]
+  set center_low [[dict get $slices 1] xMax]
+  set center_high [[dict get $slices 2] xMin]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_(ret_port|slot_bist)/} [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width <= $west_edge} {
+      $inst setLocation [expr {$center_low + ($west_edge - $x - $width)}] $y
+    } elseif {$x >= $east_edge} {
+      $inst setLocation [expr {$center_high - ($x - $east_edge) - $width}] $y
+    } else {
+      continue
+    }
+    incr moved
+  }
+  puts "hooks: $moved return port and slot BIST cells moved from the end regions into the center region"
 }
 
 # logic of the center region drawn into the die's end regions

@@ -60,6 +60,7 @@ proc tc_top_post_repair {} {
 # That database keeps no route guides (DRT-0626 on a restart), so a restart routes globally once
 # more on its repaired placement.
 proc tc_top_pre_detail_route {} {
+  tc_top_wait_for_memory
   foreach net [[ord::get_db_block] getNets] {
     if {[llength [$net getGuides]] > 0} {
       return
@@ -71,4 +72,25 @@ proc tc_top_pre_detail_route {} {
   }
   global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $::reports/route_congestion.rpt \
     -verbose
+}
+
+# memory for the detailed route
+# Its first pass takes about 40 GB at the top. On a shared machine TOP_DETAIL_WAIT_GB holds the
+# stage here until that much memory is available.
+proc tc_top_wait_for_memory {} {
+  if {![info exists ::env(TOP_DETAIL_WAIT_GB)]} {
+    return
+  }
+  set started [clock seconds]
+  while 1 {
+    set meminfo [open /proc/meminfo]
+    set text [read $meminfo]
+    close $meminfo
+    regexp {MemAvailable:\s+(\d+)} $text -> available
+    if {$available >= $::env(TOP_DETAIL_WAIT_GB) * 1048576} {
+      break
+    }
+    after 60000
+  }
+  puts "hooks: waited [expr {([clock seconds] - $started) / 60}] minutes for $::env(TOP_DETAIL_WAIT_GB) GB of memory"
 }
