@@ -888,8 +888,10 @@ Slice
 A slice is 111.456 x 150.12 um. Its height follows from the block's 4.5 to 1 outline, and its
 width from the 54% starting utilization on the synthesized netlist. The four banks stand in one
 row along the south edge in the order 0, 2, 1, 3 from west to east, so that each pair that shares
-a return lane faces one 20.1 um logic column: banks 0 and 2 face the west column and banks 1 and 3
-the east column (banks 0 and 1 are placed R180, banks 2 and 3 MX). The tag arrays stand at the
+a return lane faces one logic column: banks 0 and 2 face the west column and banks 1 and 3
+the east column (banks 0 and 1 are placed R180, banks 2 and 3 MX). The east column is 23.4 um
+wide and the west one 16.9 um, since the read data of banks 1 and 3 and the line counters' nets
+climb through the east column's top into the north strip. The tag arrays stand at the
 west end of the north strip, which runs from 86.4 um to the north edge. The banks block M1 to M4,
 so east-west traffic inside the slice runs in the north strip. The bank read data and the lane
 multiplexer are fenced into a band of 20 rows along the bottom of the north strip, east of the tag

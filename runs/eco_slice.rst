@@ -143,3 +143,41 @@ Its passes grew from 2 to 13 minutes. The kept run (08:24, 8 passes) ended at 1,
 as before, and 530 of their sources are VDD or VSS against bank read data at the banks' M4 pins,
 which rerouting does not clear. The final stage ran on its database at 08:57: setup -75.0 ps and
 hold +29.0 ps at SS, hold +9.1 ps at FF (flow constraints, extracted).
+
+Cause of the bank markers
+-------------------------
+
+The markers of the reroute of 08:24 (``build/tc_slice/reports/reroute_whole_drc.rpt``) lie on
+the banks, not at their pins: 672 on bank 1, 486 on bank 3, 21 on bank 2, 7 on bank 0 and 46
+elsewhere. The bank's LEF obstructs M1 to M4 over the whole macro, and its VDD and VSS straps on
+M4 (0.096 um tall, every 0.384 um) run across it, so any M4 wire inside a bank shorts the
+obstruction and one track in four also a supply strap. The router routes there because its guides
+do, for example::
+
+   bank_read_data[219]  guide  M4 54720 33630 73530 34200 nm (straight across bank 1)
+   bank_read_data[219]  wire   M4 ( 55197 33804 ) ( 74421 * )
+
+The route stage's global route overflowed 1,717 of its 2,503 congested edges on M4, with 1,098
+edges of no capacity inside bank 1 and 463 inside bank 3, and 304 vertical overflows in the east
+column between y 70 and 86 um. Where the east column meets the north strip, 781 nets cross it
+upward, 491 of them line-counter nets and 123 bank read data. The west column has no vertical
+overflow, and every read-data pin has an access point on an M4 track.
+
+Tests in ``/var/cache/jadeite-tc/slicefix`` (4 threads, none of them committed):
+
+============================================================== ===================================
+change                                                         result
+============================================================== ===================================
+the 200 nets inside a memory cleared and routed globally again 3,193 markers after 8 reroute
+against the routed wires, then the reroute stage               passes (1,232 before)
+placement blockage over the east column's top                  global-route overflow 1,892 (2,219)
+east column 3.24 um wider, west column 3.24 um narrower        global-route overflow 419 (2,219),
+(banks 2 and 1 moved west), floorplan and placement            east column vertical overflow 5,
+                                                               floorplan checks pass, placement
+                                                               -32.6 ps (-30.1 ps)
+east column 4.32 um wider                                      overflow 183, but 5 fill pins lie
+                                                               over 12 um from their bank's edge
+============================================================== ===================================
+
+The wider east column moves banks 1 and 2 and their fill pins, so it needs the slice rebuilt from
+its floorplan and the top placed again on the new abstract. It was not taken past global route.

@@ -66,10 +66,17 @@ set blocked [expr {4 * ($bank_width + 2 * $halo) * ($bank_top - $core_bottom) \
 set free_target [expr {($cell_area + $tap_estimate) / $utilization}]
 set die_width [expr {ceil(($free_target + $blocked) / $core_height / (8 * $site_width)) * 8 * $site_width}]
 set column [expr {($die_width - 4 * $bank_width - 4 * $halo) / 2}]
+# The east column takes 3.24 um from the west one, because the read data of banks 1 and 3 and the
+# line counters' nets all climb through its top. At equal widths its vertical tracks ran out there,
+# and the global router sent read data across banks 1 and 3 on M4, where the banks' obstruction
+# and supply straps shorted them (1,232 router markers after the reroute of 08:24).
+set east_widening 3.24
+set west_column [expr {$column - $east_widening}]
+set east_column [expr {$column + $east_widening}]
 puts [format "floorplan: cells %.0f um2, taps about %.0f um2, macros and halos %.0f um2" \
   $cell_area $tap_estimate $blocked]
-puts [format "floorplan: die %.3f x %.3f um, bank columns %.2f um between pin edges" \
-  $die_width $die_height $column]
+puts [format "floorplan: die %.3f x %.3f um, bank columns %.2f and %.2f um between pin edges" \
+  $die_width $die_height $west_column $east_column]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "$core_side $core_bottom [expr {$die_width - $core_side}] $core_top" -site asap7sc7p5t
@@ -87,8 +94,8 @@ source $platform/openRoad/make_tracks.tcl
 # Upside down, the pins meet the M4 tracks when the bank stands 0.024 um off the track pitch.
 set bank_x [list \
   $halo \
-  [expr {$halo + $bank_width + $column}] \
-  [expr {$die_width - $halo - 2 * $bank_width - $column}] \
+  [expr {$halo + $bank_width + $west_column}] \
+  [expr {$die_width - $halo - 2 * $bank_width - $east_column}] \
   [expr {$die_width - $halo - $bank_width}]]
 set bank_orient {R180 MX R180 MX}
 set bank_order {0 2 1 3}
