@@ -181,3 +181,36 @@ east column 4.32 um wider                                      overflow 183, but
 
 The wider east column moves banks 1 and 2 and their fill pins, so it needs the slice rebuilt from
 its floorplan and the top placed again on the new abstract. It was not taken past global route.
+
+Rebuild with the wider east column
+----------------------------------
+
+The slice was rebuilt from its floorplan with the wider east column (commit f7489ab) through
+``make`` in ``/var/cache/jadeite-tc/build_wide`` (the synthesized netlist of the slice of record,
+whose RTL differs from the current files only in simulation checks), 4 threads to the clock tree
+and 8 from the route stage on, and then took the place of ``build/tc_slice``. The slice of 08:57
+is kept in ``/var/cache/jadeite-tc/tc_slice_0857``.
+
+================================================ ==================== ====================
+figure                                           slice of 08:57       wide column, 18:29
+================================================ ==================== ====================
+clock tree: setup / hold at SS (ps)              +40.0 / +11.3        +46.9 / +13.4
+route stage: global-route overflow               2,219 (rerun apart)  512 (M4 510)
+route stage: detailed-route violations           875                  325
+eco stage: setup at SS after repair (ps)         n/a                  -114.3
+after the reroute stage (8 passes)               1,232                315
+of them M4 shorts / with VDD or VSS              1,081 / 530          293 / 147
+final: setup / hold at SS (ps)                   -75.0 / +29.0        -114.3 / +23.4
+final: hold at FF (ps)                           +9.1                 +9.3
+================================================ ==================== ====================
+
+The router's passes in the route stage went 16,794, 3,541, 3,283, 721 and then slowly down to
+325, and the reroute stage took the eco stage's 1,631 to 315. Of those, 178 lie on bank 1, 77 on
+bank 3, 7 on banks 0 and 2 and 53 in the columns and the north strip: read data still crosses
+banks 1 and 3 near their tops (y 50 to 80 um), though a quarter as often.
+
+The three setup misses run from ``u_bist/active`` to bank 1's address pins through a buffer
+chain into which the eco stage's repair put an HB1xp67 delay cell as a slew buffer
+(``load_slew6918``, 171 ps, then 201 ps in the BUFx12f behind it). The slice's repair frees the
+HB cells for hold repair, and ``repair_design`` takes them too. Freeing them only around hold
+repair needs the eco stage and the stages after it again.

@@ -52,6 +52,16 @@ clock tree, 11:20     tc_top         clock tree      -133.1    n/a     n/a      
 global route, 12:18   tc_top         global route    -243.5    n/a     2,135     n/a     route_top_4.rst
 detailed route, 13:00 tc_top         pass 0 of 2     n/a       n/a     148,223   n/a     route_top_4.rst
 reroute, 08:57        tc_slice       final, GDS      -75.0     n/a     n/a       5,334   signoff_slice.rst
+placement, 13:55      tc_top         detailed place  -241.1    -1.91   20,142    12,856  route_top_5.rst
+clock tree, 14:23     tc_top         clock tree      -242.7    n/a     n/a       n/a     route_top_5.rst
+clock tree, 14:40     tc_top         clock tree      -228.5    n/a     n/a       n/a     route_top_5.rst
+placement, 14:23      tc_top         detailed place  -99.0     -1.82   20,156    12,824  route_top_5.rst
+clock tree, 15:22     tc_top         clock tree      -194.9    n/a     n/a       n/a     route_top_5.rst
+global route, 16:25   tc_top         global route    -430.5    n/a     13,342    n/a     route_top_5.rst
+placement, 16:50      tc_top         detailed place  -229.7    -3.47   19,879    12,824  route_top_5.rst
+clock tree, 16:39     tc_slice       clock tree      +46.9     n/a     n/a       n/a     eco_slice.rst
+route, 17:44          tc_slice       detailed route  -149.9    n/a     512       n/a     eco_slice.rst
+final, 18:29          tc_slice       final, GDS      -114.8    n/a     n/a       5,311   signoff_slice.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -114,3 +124,14 @@ separate session (its own estimate stopped with GRT-0229). The clock tree of 08:
 of 06:29 with split clock gates (``/var/cache/jadeite-tc/ctstest3``). The global route of 10:25 is
 before the end of its repair; its detailed route was not started. The rows of 10:56 to 13:00 ran in ``top10``; the detailed-route row gives the router's violations after its first pass, where the other rows give overflow with the recall above the slot arrays. The reroute row is the slice's
 final database after the reroute stage, extracted slack from its whole sign-off run of 09:10.
+
+The top rows from 13:55 on ran in ``/var/cache/jadeite-tc/top11``, ``top11b``, ``top12`` and
+``top13`` against the slice views of the final of 08:57. The clock tree of 14:40 is the share
+move on the placement of 13:55 (``top11b``). The global route row gives the router's total
+overflow and the worst slack on its wires before the stage's repair, in which the run was
+stopped. The placement of 16:50 is the trial with the fill repeaters moved out of the channels,
+not committed; its overflow, like the other placement rows from 13:55, is the placement stage's
+six-pass estimate. The slice rows from 16:39 are the rebuild with the wider east column in
+``/var/cache/jadeite-tc/build_wide``: the route row gives slack on global-route wires after repair,
+the overflow of its global route and 325 detailed-route violations, and the final row
+extracted slack from the whole sign-off run of 18:41 (315 router markers).

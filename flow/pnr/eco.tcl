@@ -212,8 +212,12 @@ start_round
 hook pre_repair
 
 # repair on extracted parasitics
+# The HB delay cells serve hold repair only. Free for the slew repair too, one of them stood in a
+# BIST address chain as a slew buffer (171 ps, setup -114.3 ps at the final of 18:29).
+set_dont_use {HB*xp67_ASAP7_75t_*}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 hook post_repair
 

@@ -14,28 +14,37 @@ scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arra
 The design is **not signed off**, and the RTL is frozen at commit cdb76fd (`runs/rtl_freeze.rst`).
 Both levels are placed at full size on their designed floorplans and have GDS.
 
-The slice's final database of 08:57 comes from its eco stage and a reroute stage of eight router
-passes (1,232 router markers, against 3,585 after the eco stage). Its whole sign-off run of 09:10
-(`runs/signoff_slice.rst`, SIGNOFF FAIL: 21 checks pass) wrote the slice's rows of
-`runs/signoff.csv`, and leaves routing, LVS (12 shorts, VDD to VSS through bank read data at the
-banks' M4 pins), slack (-75.0 ps at SS), clocks (port skew 46.7 ps) and electrical open.
+The slice was rebuilt this session with its east logic column 3.24 um wider, since the global
+router had sent bank read data across banks 1 and 3 on M4 where the east column's top ran out of
+vertical tracks (`runs/eco_slice.rst`). Its final of 18:29 has 315 router markers (1,232 before)
+and its whole sign-off run of 18:41 (`runs/signoff_slice.rst`, SIGNOFF OPEN: 22 checks pass,
+every failing item under its pending row) wrote the slice's rows of `runs/signoff.csv`. Open
+there: routing (313 M4 shorts, 130 shorted nets, read data still crossing banks 1 and 3 near
+their tops), LVS (1 short, against 12), slack (-114.8 ps at SS, the reset input through an
+HB4xp67 hold buffer), clocks (port skew 74.5 ps, against 46.7 ps before) and electrical (72 slew
+pins). The slice of 08:57 stays in the records of the top's runs and of flat timing.
 
 The top's layout of record is still its route of 22:18 mended by a memory clock ECO (final of
 04:20, 23,737 router markers, setup -546.6 ps at SS from the fill bus registers in the east end).
 Its whole sign-off run of 04:21 (`runs/signoff_top.rst`, SIGNOFF FAIL: 16 checks pass) passes
 gatesim, equiv, rtl, power (165.0 mW) and IR drop (1.785% against 2.0%) and leaves slack, clocks,
 electrical, routing, DRC, LVS, size and levels open. The scan shift, four-state and BIST netlist
-simulations pass on the final netlists of both levels, and flat timing now times every gated
-register in every mode. The top's later runs (`runs/route_top_3.rst`, `runs/route_top_4.rst`)
-move the fill register stage to the center region, recall the outer slices' return entries from
-the end regions and split large clock gates; they reach -40.3 ps at placement and -156.0 ps on
-global-route wires, but their global routes overflow by over 6,000 gcell edges in the center
-region, so none was detailed-routed.
+simulations pass on the final netlists of both levels, and flat timing times every gated register
+in every mode. Four later top runs (`runs/route_top_4.rst`, `runs/route_top_5.rst`) stopped
+before a finished detailed route. The latest (placement of 14:23, clock tree of 15:22) keeps the
+return port and the slot BIST in the center region, moves small shares of a clock gate's
+registers into the gate's region and splits gates at 64 registers: its tree reads -194.9 ps and
++7.3 ps at SS (-296.8 ps before), but its global route overflowed 13,342 gcell edges, mostly on M6
+over slice 0 and the channel beside it. The outer slices' return entries then stand in the end
+regions; recalled into the center region, they left a density at which the first detailed-route
+pass had 148,223 violations. Within the outline fixed at RTL freeze this is the top's open limit.
 
 The figures below come from the runs named in each row; `runs/runs.rst` gives their build
-folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep.
-`bash .ci/run` passed its 12 steps on a clean clone of commit b354f68 in 25 minutes with 3
-threads.
+folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep. The
+slice of 18:29 was built with the scripts of commit f7489ab, the top's runs of this session with
+those of commit a444817 (the trial of 16:50 aside), and the top of 04:20 with older ones
+(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit 012d40f
+in 21 minutes with 3 threads.
 
 ## Targets and results
 
@@ -52,9 +61,9 @@ threads.
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
-| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -75.0 ps at SS (10 endpoints, a line-counter net whose BUFx2 drives 60 um up the east column), met at TT and FF; hold met; port skew 46.7 ps at SS against 45.45 ps (6 registers); -169.6 ps at SS and 101.2 ps of port skew before the eco stage | whole `signoff run` of 09:10 on the final of 08:57 (`runs/signoff_slice.rst`) | open |
-| slice routing and GDS | clean detailed route, DRC and LVS | final of 08:57 (eco stage, then 8 reroute passes): 1,232 router markers (1,081 M4 shorts), 329 shorted nets, 12 shorts in LVS (VDD to VSS through bank read data at the banks' M4 pins), DRC clean beyond a stock block's classes; 3,585 markers and 18 LVS shorts on the eco database, 875 and 12 on the route of 16:25 | whole `signoff run` of 09:10 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`) | open |
-| top setup at placement | within 5% of 909 ps (-45 ps) | -37.6 ps (TNS -1.27 ns) with ideal clocks, the outer slices' return entries recalled from the end regions into the center region above the slot arrays; -40.3 ps with the recall into 24 um strips, which then overflowed at global route; -52.3 ps without the recall; -142.8 ps before the fill inverter and recall changes | placement of 10:31 (`runs/route_top_4.rst`) | met at placement, open on global-route wires |
+| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -114.8 ps at SS (9 endpoints, the reset input through an HB4xp67 hold buffer into the bank BIST engine), met at TT and FF; hold met; port skew 74.5 ps at SS against 45.45 ps (145 registers); the slice of 08:57 had -75.0 ps and 46.7 ps | whole `signoff run` of 18:41 on the final of 18:29 (`runs/signoff_slice.rst`) | open |
+| slice routing and GDS | clean detailed route, DRC and LVS | final of 18:29 (wider east column, eco stage, then 8 reroute passes): 315 router markers (293 M4 shorts), 130 shorted nets, 1 short in LVS (VDD to VSS through bank_enable[1] and bank_read_data[160]), DRC clean beyond a stock block's classes; 1,232 markers, 329 shorted nets and 12 LVS shorts in the final of 08:57 | whole `signoff run` of 18:41 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`) | open |
+| top setup at placement | within 5% of 909 ps (-45 ps) | -37.6 ps (TNS -1.27 ns) with ideal clocks, the outer slices' return entries recalled from the end regions into the center region above the slot arrays; -40.3 ps with the recall into 24 um strips, which then overflowed at global route; -52.3 ps without the recall; -99.0 ps with the return entries in the end regions and the return port and slot BIST kept in the center region (placement of 14:23, -39.8 ps on the estimate's global-route wires); -142.8 ps before the fill inverter and recall changes | placements of 10:31 and 14:23 (`runs/route_top_4.rst`, `runs/route_top_5.rst`) | met at placement with the recall, open on global-route wires |
 | macro-path margin | 40 ps beyond the common target | slice 91.7 ps (final of 16:25, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
 | port-register clock arrival | within 30 ps of the mean | slice 35.5 ps (clock-tree database of 15:36), 101.2 ps port skew at sign-off; top spread 77.2 ps at SS on its own trunk (clock tree of 17:12) | `make targets-tc_slice`, `runs/route_top_2.rst` | open |
 | SLVT share | at most 35% per level | slice 0.5% (final of 16:25), top 2.0% (placement) | `make targets-slvt-LEVEL` | met |
@@ -63,7 +72,7 @@ threads.
 | static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.42% (eco of 02:16), top 1.785% (final of 04:20), together 2.21%; with BIST activity slice 0.59% (final of 06:22) and top 4.61% (placement estimate) | whole `signoff run` of each level, `make targets-ir-bist-LEVEL` | workload met; BIST activity open at the top |
 | netlist simulations | scan shift, four-state, top BIST | on the final netlists of 04:20 (top, after the memory clock ECO) and 08:57 (slice): the scan shift passes through all 28 slice and 188 top chains and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must | `make -k -j3 netlist-sims` of 09:22 | met |
 | power | reported | slice 23.3 mW, top 165.0 mW (each slice counted with its own run) with the workload | whole `signoff run` of each level | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 08:57, every gated register timed, in func and bist: setup -759.3 ps and hold -90.3 ps at SS, -259.8 ps and -96.2 ps at FF, across slices -1.2 ps at SS, no endpoint unconstrained; later runs reached global route only: -156.0 ps on its wires with 6,305 overflow (return entries recalled into 24 um strips), -259.1 ps with 6,786 without the recall | `runs/signoff_top.rst`, `make targets-flat` of 10:00, `runs/route_top_4.rst` | open |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 08:57, every gated register timed, in func and bist: setup -759.3 ps and hold -90.3 ps at SS, -259.8 ps and -96.2 ps at FF, across slices -1.2 ps at SS, no endpoint unconstrained; later runs stopped before a finished detailed route: -156.0 ps on global-route wires with 6,305 overflow (return entries recalled into 24 um strips), -259.1 ps with 6,786 without the recall, 13,342 overflow with the return port and slot BIST kept in the center region (global route of 16:25), 148,223 violations after the first detailed-route pass with the recall above the slot arrays | `runs/signoff_top.rst`, `make targets-flat` of 10:00, `runs/route_top_4.rst`, `runs/route_top_5.rst` | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -112,30 +121,32 @@ the scripts that it sources changes.
 
 - The top's routed layout is still the route of 22:18 (fill registers in the east end, -546.6 ps
   at SS, 23,737 router markers, 769 LVS shorts, slew over 0.32 ns on 1,055 pins, port skew
-  176.7 ps). Its later runs reach global route only (`runs/route_top_4.rst`): the center region
-  holds the return crossbar, scoreboard, distributor and fill stage above eight slot arrays, and
-  whether the outer slices' return entries stay in the end regions (no recall) or are moved into
-  the center region, its global route overflowed by over 6,000 gcell edges (M4 and M6) with six
-  congestion passes. The last run (placement of 10:31) spreads the recalled cells above the slot
-  arrays; with 15 passes its global route overflows 2,135 edges, in the slot arrays' band, but the
-  first detailed-route pass left 148,223 violations (64,703 in the route of 22:18), mostly local
-  on M2 to M4 in the center region, and the route was stopped. The center region cannot take the
-  recalled logic at a routable density, so the placement stage now leaves the return entries in
-  the end regions unless `TOP_RECALL_ENDS=1` is set; that default has not yet been taken through
-  global and detailed route with the split clock gates and 15 congestion passes.
-- Top timing after its latest clock trees: setup -137.4 to -144.7 ps at SS, from `l2_fill_valid`
-  into the L2 port's fill order registers, which global placement puts in the center region
-  (about 400 um from the pin), and the core reset into the return port's clock gate enable.
-  Register clock arrivals spread 111 to 121 ps at SS; the latest gate of a tap is not moved up
-  by the trunk script as intended.
+  176.7 ps). Four later attempts stopped before a finished detailed route (`runs/route_top_4.rst`,
+  `runs/route_top_5.rst`). With the outer slices' return entries recalled into the center region,
+  the global route overflowed 2,135 gcell edges with 15 congestion passes, but the first
+  detailed-route pass left 148,223 violations, mostly local on M2 to M4 in the center region.
+  With the entries in the end regions, where the placement stage leaves them by default, the
+  global route of 16:25 overflowed 13,342 edges, mostly on M6 in a low band over slice 0 and its
+  channel, where the fill wires to slice 0's pins meet the entries' outputs to the return port
+  (most likely; the report names only buffer nets there). A trial that kept the fill repeaters
+  out of that band did not lower its overflow. The next attempt has to free the center region
+  for the entries, by moving other logic into the end regions or by sending the fill bus in two
+  beats, since the outline is fixed at RTL freeze.
+- Top timing after its latest clock tree (15:22, placement parasitics): setup -194.9 ps at SS,
+  from the fill bus to the slices, slice 0's return data into its front entries and the L2 port's
+  miss counts into `l2_req_data`. The core reset, the L2 fill order and the return entries' gate
+  enables left the worst list with the L2 pin order, the return port kept in the center region
+  and the gate moves of this session. Register clock arrivals spread 182.8 ps at SS (port
+  registers 76.9 ps).
 - The top's detailed route has never converged in bounded time (about an hour a pass at 38 GB).
-- The slice's final of 08:57 keeps 1,232 router markers and 12 LVS shorts at the banks' M4 read
-  data pins, where wires meet VDD and VSS shapes on M4 (530 of the markers' sources); rerouting
-  does not clear them. Taking out the grid's 583 vias within 2.2 um of the memories' pin edges
-  before the reroute left the router's first pass at the same 1,297 markers (run of 10:47,
-  stopped), which points to the memories' own M4 supply pins, which cross the whole macro, rather
-  than the grid's via stacks (not checked shape by shape). Setup -75.0 ps at SS on one
-  line-counter net, port skew 46.7 ps and 84 slew pins remain.
+- The slice's final of 18:29 keeps 315 router markers and one LVS short: read data of banks 1
+  and 3 still crosses the banks near their tops on M4, where the banks' obstruction and supply
+  straps lie (a quarter as often as with equal columns). Its setup miss (-114.8 ps) runs through
+  an HB4xp67 hold buffer on the reset input, and the flow's constraints also show an HB1xp67
+  that the eco stage's slew repair took as a buffer in a BIST address chain; the eco stage now
+  bars the HB cells until its hold repair (run of that change not finished at the time of
+  writing). Port skew rose to 74.5 ps with the tree's spread. The top has not yet been placed
+  against this slice, whose fill pins of banks 1 and 2 moved with the banks.
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 10:00) shows, besides the top's own misses, a shift-mode
   hold miss of -90.3 ps on a scan link from a gated to an ungated branch.
