@@ -214,3 +214,15 @@ chain into which the eco stage's repair put an HB1xp67 delay cell as a slew buff
 (``load_slew6918``, 171 ps, then 201 ps in the BUFx12f behind it). The slice's repair frees the
 HB cells for hold repair, and ``repair_design`` takes them too. Freeing them only around hold
 repair needs the eco stage and the stages after it again.
+
+The eco stage now bars the HB cells from its slew and setup repair and frees them for its hold
+repair. Run again on the same route database with that change (``/var/cache/jadeite-tc/eco2``,
+6 threads), its setup after repair read -89.4 ps against -114.3 ps (TNS -91 ps against -426 ps),
+the BIST address chain met (+4.8 ps, with a BUFx2 where the HB1xp67 stood), and the reroute stage
+left 308 markers (passes 339, 339, 339, 327, 318, 317, 315, 309, 308). Its final of 19:37 reads
+-89.6 ps and +23.4 ps at SS and +9.3 ps of hold at FF, and replaced the final of 18:29 in
+``build/tc_slice`` (that one is kept in ``/var/cache/jadeite-tc/tc_slice_1829``). While the stamps
+were set for the exchange, ``make`` ran the slice's synthesis, floorplan, placement and clock tree
+again and was stopped in the route stage; the new netlist differs from the old one only in the
+source line numbers of its attributes, and the databases of those stages kept their sizes.
+

@@ -62,6 +62,7 @@ placement, 16:50      tc_top         detailed place  -229.7    -3.47   19,879   
 clock tree, 16:39     tc_slice       clock tree      +46.9     n/a     n/a       n/a     eco_slice.rst
 route, 17:44          tc_slice       detailed route  -149.9    n/a     512       n/a     eco_slice.rst
 final, 18:29          tc_slice       final, GDS      -114.8    n/a     n/a       5,311   signoff_slice.rst
+final, 19:37          tc_slice       final, GDS      -101.4    n/a     n/a       5,311   signoff_slice.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -133,5 +134,6 @@ stopped. The placement of 16:50 is the trial with the fill repeaters moved out o
 not committed; its overflow, like the other placement rows from 13:55, is the placement stage's
 six-pass estimate. The slice rows from 16:39 are the rebuild with the wider east column in
 ``/var/cache/jadeite-tc/build_wide``: the route row gives slack on global-route wires after repair,
-the overflow of its global route and 325 detailed-route violations, and the final row
-extracted slack from the whole sign-off run of 18:41 (315 router markers).
+the overflow of its global route and 325 detailed-route violations, and the final rows
+extracted slack from the whole sign-off runs of 18:41 (315 router markers) and 20:16 (eco stage
+with the HB cells kept for hold repair, 308 markers).

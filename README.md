@@ -16,13 +16,14 @@ Both levels are placed at full size on their designed floorplans and have GDS.
 
 The slice was rebuilt this session with its east logic column 3.24 um wider, since the global
 router had sent bank read data across banks 1 and 3 on M4 where the east column's top ran out of
-vertical tracks (`runs/eco_slice.rst`). Its final of 18:29 has 315 router markers (1,232 before)
-and its whole sign-off run of 18:41 (`runs/signoff_slice.rst`, SIGNOFF OPEN: 22 checks pass,
-every failing item under its pending row) wrote the slice's rows of `runs/signoff.csv`. Open
-there: routing (313 M4 shorts, 130 shorted nets, read data still crossing banks 1 and 3 near
-their tops), LVS (1 short, against 12), slack (-114.8 ps at SS, the reset input through an
-HB4xp67 hold buffer), clocks (port skew 74.5 ps, against 46.7 ps before) and electrical (72 slew
-pins). The slice of 08:57 stays in the records of the top's runs and of flat timing.
+vertical tracks (`runs/eco_slice.rst`). Its final of 19:37, whose eco stage keeps the HB delay
+cells for hold repair only, has 308 router markers (1,232 before), and its whole sign-off run of
+20:16 (`runs/signoff_slice.rst`, SIGNOFF OPEN: 22 checks pass, every failing item under its
+pending row) wrote the slice's rows of `runs/signoff.csv`. Open there: routing (311 M4 shorts,
+129 shorted nets, read data still crossing banks 1 and 3 near their tops), LVS (1 short, against
+12), slack (-101.4 ps at SS, the reset input through an HB4xp67 hold buffer), clocks (port skew
+74.3 ps, against 46.7 ps before) and electrical (67 slew pins). The netlist simulations ran on the
+final of 18:29, which differs from the final of 19:37 only in the eco stage's repair.
 
 The top's layout of record is still its route of 22:18 mended by a memory clock ECO (final of
 04:20, 23,737 router markers, setup -546.6 ps at SS from the fill bus registers in the east end).
@@ -41,7 +42,7 @@ pass had 148,223 violations. Within the outline fixed at RTL freeze this is the 
 
 The figures below come from the runs named in each row; `runs/runs.rst` gives their build
 folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep. The
-slice of 18:29 was built with the scripts of commit f7489ab, the top's runs of this session with
+slice of 19:37 was built with the scripts of commit c0cabbd, the top's runs of this session with
 those of commit a444817 (the trial of 16:50 aside), and the top of 04:20 with older ones
 (`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit 012d40f
 in 21 minutes with 3 threads.
@@ -61,8 +62,8 @@ in 21 minutes with 3 threads.
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
-| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -114.8 ps at SS (9 endpoints, the reset input through an HB4xp67 hold buffer into the bank BIST engine), met at TT and FF; hold met; port skew 74.5 ps at SS against 45.45 ps (145 registers); the slice of 08:57 had -75.0 ps and 46.7 ps | whole `signoff run` of 18:41 on the final of 18:29 (`runs/signoff_slice.rst`) | open |
-| slice routing and GDS | clean detailed route, DRC and LVS | final of 18:29 (wider east column, eco stage, then 8 reroute passes): 315 router markers (293 M4 shorts), 130 shorted nets, 1 short in LVS (VDD to VSS through bank_enable[1] and bank_read_data[160]), DRC clean beyond a stock block's classes; 1,232 markers, 329 shorted nets and 12 LVS shorts in the final of 08:57 | whole `signoff run` of 18:41 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`) | open |
+| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -101.4 ps at SS (7 endpoints, the reset input through an HB4xp67 hold buffer into the bank BIST engine), met at TT and FF; hold met; port skew 74.3 ps at SS against 45.45 ps (145 registers); the slice of 08:57 had -75.0 ps and 46.7 ps | whole `signoff run` of 20:16 on the final of 19:37 (`runs/signoff_slice.rst`) | open |
+| slice routing and GDS | clean detailed route, DRC and LVS | final of 19:37 (wider east column, eco stage, then 8 reroute passes): 308 router markers (311 M4 shorts in the routing check), 129 shorted nets, 1 short in LVS (VDD to VSS through bank_enable[1] and bank_read_data[160]), DRC clean beyond a stock block's classes; 1,232 markers, 329 shorted nets and 12 LVS shorts in the final of 08:57 | whole `signoff run` of 20:16 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`) | open |
 | top setup at placement | within 5% of 909 ps (-45 ps) | -37.6 ps (TNS -1.27 ns) with ideal clocks, the outer slices' return entries recalled from the end regions into the center region above the slot arrays; -40.3 ps with the recall into 24 um strips, which then overflowed at global route; -52.3 ps without the recall; -99.0 ps with the return entries in the end regions and the return port and slot BIST kept in the center region (placement of 14:23, -39.8 ps on the estimate's global-route wires); -142.8 ps before the fill inverter and recall changes | placements of 10:31 and 14:23 (`runs/route_top_4.rst`, `runs/route_top_5.rst`) | met at placement with the recall, open on global-route wires |
 | macro-path margin | 40 ps beyond the common target | slice 91.7 ps (final of 16:25, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
 | port-register clock arrival | within 30 ps of the mean | slice 35.5 ps (clock-tree database of 15:36), 101.2 ps port skew at sign-off; top spread 77.2 ps at SS on its own trunk (clock tree of 17:12) | `make targets-tc_slice`, `runs/route_top_2.rst` | open |
@@ -139,14 +140,12 @@ the scripts that it sources changes.
   and the gate moves of this session. Register clock arrivals spread 182.8 ps at SS (port
   registers 76.9 ps).
 - The top's detailed route has never converged in bounded time (about an hour a pass at 38 GB).
-- The slice's final of 18:29 keeps 315 router markers and one LVS short: read data of banks 1
+- The slice's final of 19:37 keeps 308 router markers and one LVS short: read data of banks 1
   and 3 still crosses the banks near their tops on M4, where the banks' obstruction and supply
-  straps lie (a quarter as often as with equal columns). Its setup miss (-114.8 ps) runs through
-  an HB4xp67 hold buffer on the reset input, and the flow's constraints also show an HB1xp67
-  that the eco stage's slew repair took as a buffer in a BIST address chain; the eco stage now
-  bars the HB cells until its hold repair (run of that change not finished at the time of
-  writing). Port skew rose to 74.5 ps with the tree's spread. The top has not yet been placed
-  against this slice, whose fill pins of banks 1 and 2 moved with the banks.
+  straps lie (a quarter as often as with equal columns). Its setup miss (-101.4 ps) runs through
+  an HB4xp67 hold buffer on the reset input. Port skew rose to 74.3 ps with the tree's spread.
+  The top has not yet been placed against this slice, whose fill pins of banks 1 and 2 moved with
+  the banks.
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 10:00) shows, besides the top's own misses, a shift-mode
   hold miss of -90.3 ps on a scan link from a gated to an ungated branch.
