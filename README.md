@@ -44,8 +44,8 @@ The figures below come from the runs named in each row; `runs/runs.rst` gives th
 folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep. The
 slice of 19:37 was built with the scripts of commit c0cabbd, the top's runs of this session with
 those of commit a444817 (the trial of 16:50 aside), and the top of 04:20 with older ones
-(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit 012d40f
-in 21 minutes with 3 threads.
+(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit 93aaced
+in 20 minutes with 3 threads.
 
 ## Targets and results
 
