@@ -64,7 +64,7 @@ SLICE_FINAL_VIEWS := $(BUILD)/tc_slice/tc_slice.lef $(BUILD)/tc_slice/tc_slice_s
                      $(BUILD)/tc_slice/tc_slice_fast.lib
 SLICE_EARLY_VIEWS := $(BUILD)/tc_slice/early/tc_slice_slow.lef $(BUILD)/tc_slice/early/tc_slice_slow.lib
 SLICE_VIEWS ?= $(SLICE_FINAL_VIEWS)
-stage_extra_floorplan := scan_insert.tcl pin_slots.tcl %_floorplan.tcl %_grid.tcl %_pins.tcl %_fences.tcl
+stage_extra_floorplan := scan_insert.tcl pin_slots.tcl %_floorplan.tcl %_grid.tcl %_pins.tcl %_fences.tcl %_drops.tcl
 stage_extra_place := scan_stitch.tcl fanout_split.tcl %_place.tcl
 stage_extra_cts := %_cts.tcl %_clock.tcl
 stage_extra_route := %_route.tcl

@@ -965,6 +965,15 @@ from the east end along the whole length with a register stage in the center reg
 routing shows overflow on M6 over the inner slices, the fill bus is sent to the slices in two
 256-bit beats.
 
+The slices' fill pins stand along their south edges. Driven as one net for all four slices, each
+fill bit ran along the south edge from one slice's pin to the same pin of its neighbour, and the
+lowest M6 rows over the channels overflowed. The floorplan therefore gives every bit two buffers
+on each side of the center region: one at the center region's edge, which drives the inner
+slice's pin and the second buffer, and one in the channel, which drives the outer slice's pin.
+Both stand at a height of the bit's own, in the band below 84 um, under the outer slices' link
+pins, ordered like the fill registers. Each bit then runs on M6 at that height and drops on M7 to
+its pins. The 2,048 buffers are fixed, and the nets that they drive are kept from repair.
+
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -67,6 +67,104 @@ proc count_markers {file} {
   return $markers
 }
 
+# delay cells that setup pays for
+# Hold repair sizes its delay cells on the wires of its own stage. On the routed wires some hold far
+# more than their paths need (an HB4xp67 on the slice's reset input left 136 ps of hold slack and
+# cost 90 ps of setup in the final of 19:37), so a delay cell on a path within 100 ps of its setup
+# limit takes the smallest cell that still meets hold at every corner. The window is wide because
+# the repeaters and buffers that this stage adds are timed without wires until its route: in the
+# first run with the repeaters, one on the reset input cost 73 ps after the route, behind an
+# HB4xp67 that the setup margin alone had not reached (-85.9 ps).
+proc downsize_delay_cells {} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max 100 -group_path_count 5000 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set iterm [$::block findITerm [get_full_name [get_property $point pin]]]
+      if {$iterm ne "NULL" && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
+        dict set cells [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $cells] {
+    set master [[[$::block findInst $name] getMaster] getName]
+    regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} $master -> size vt
+    set candidates {}
+    for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
+      lappend candidates HB${smaller}xp67_ASAP7_75t_$vt
+    }
+    lappend candidates BUFx2_ASAP7_75t_$vt
+    set kept $master
+    foreach candidate $candidates {
+      replace_cell $name $candidate
+      set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -group_path_count 1]
+      if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < $::hold_margin} {
+        break
+      }
+      set kept $candidate
+    }
+    replace_cell $name $kept
+    if {$kept ne $master} {
+      puts "eco: $name $master to $kept"
+      incr swapped
+    }
+  }
+  puts "eco: [dict size $cells] delay cells on paths within 100 ps of setup, $swapped downsized"
+  return $swapped
+}
+
+# repeaters on slow routed wires
+# repair_design sizes from its own Steiner estimate, and 65 slew misses on wires that the router
+# took around the slice's banks stood through it. Every net whose loads miss the slew limit on the
+# extracted wires gets a buffer for those loads, halfway between its driver and them.
+proc repeat_slow_wires {} {
+  set report $::reports/eco_slew_before.rpt
+  report_check_types -max_slew -violators > $report
+  set loads {}
+  set source [open $report]
+  foreach line [split [read $source] \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [$::block findITerm $name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend loads [[$iterm getNet] getName] $iterm
+  }
+  close $source
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  dict for {name iterms} $loads {
+    set net [$::block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
+    }
+    set box [[$driver getInst] getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 + $x) / 2.0 / $dbu}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2.0 + $y) / 2.0 / $dbu}]
+    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $name] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_slew_$added -net_name eco_slew_net_$added
+    incr added
+  }
+  puts "eco: [dict size $loads] nets with slew misses, $added repeaters"
+}
+
 # cells and connections ahead of a round of edits
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -216,6 +314,8 @@ hook pre_repair
 # BIST address chain as a slew buffer (171 ps, setup -114.3 ps at the final of 18:29).
 set_dont_use {HB*xp67_ASAP7_75t_*}
 repair_design
+repeat_slow_wires
+downsize_delay_cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
@@ -254,6 +354,20 @@ set markers [count_markers $reports/eco_repair_drc.rpt]
 
 # timing of the routed result
 extract_corners $eco_db after
+
+# delay cells once more on the routed repair
+# The repair's own repeaters and buffers were timed without wires, and behind the one on the
+# reset input an HB4xp67 took the slice's reset paths to -86.7 ps (eco run of 23:40), so the
+# delay cells are checked again on the extraction of the routed result and the cells that change
+# get one pass of the router, ahead of the reroute stage's whole schedule.
+start_round
+if {[downsize_delay_cells] > 0} {
+  finish_round late 1
+  write_db $eco_db
+  extract_corners $eco_db late
+} else {
+  global_route -end_incremental -allow_congestion
+}
 lappend summary {*}[slack_summary after]
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_setup_after.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold_after.rpt

@@ -145,6 +145,11 @@ set gate_registers {}
 set stray_limit 64
 set moved_strays 0
 set stray_origins {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    dict set stray_origins [$inst getLocation] 1
+  }
+}
 set stray_site [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -184,24 +189,38 @@ foreach iterm [$clock_net getITerms] {
     # A copy's enable comes from the gate's own region and is checked ahead of the copy's tree, so
     # a few registers there are moved home instead. Copies of 33 and 19 registers in the end
     # regions missed by 698 and 481 ps before repair (tree of 14:23).
-    # They keep their distance from the region's edge, folded into 20 um, and never share an
-    # origin, since the tree builder loses sinks that stand on one point.
+    # They keep their distance from the region's edge, folded into 20 um or the region's width,
+    # and never take another cell's origin, since the tree builder loses sinks that stand on one
+    # point (one register of the request port lost its clock in the tree of the placement of
+    # 22:38). Folded into 20 um, strays for the 19.6 um west end stood left of the die, and the
+    # tree builder put 9,947 buffers on each of eight scoreboard gates.
     if {[llength $loads] <= $stray_limit} {
       lassign [dict get $::zones $home] low high
       foreach load $loads {
         set register [$load getInst]
         lassign [$register getLocation] x y
         set width [[$register getMaster] getWidth]
+        set first [expr {$low + [um 1] + $stray_site - 1 - ($low + [um 1] - 1) % $stray_site}]
+        set last [expr {$high - [um 1] - $width - ($high - [um 1] - $width) % $stray_site}]
+        set span [expr {min([um 20], $last - $first + $stray_site)}]
         if {$x < $low} {
-          set x [expr {$low + [um 1] + ($low - $x) % [um 20]}]
+          set x [expr {$first + ($low - $x) % $span}]
           set step $stray_site
         } else {
-          set x [expr {$high - [um 1] - $width - ($x - $high) % [um 20]}]
+          set x [expr {$last - ($x - $high) % $span}]
           set step [expr {-$stray_site}]
         }
         set x [expr {$x - $x % $stray_site}]
-        while {[dict exists $stray_origins "$x $y"]} {
+        for {set tries 0} {[dict exists $stray_origins "$x $y"]} {incr tries} {
+          if {$tries > ($last - $first) / $stray_site} {
+            error "clock: no free origin for [$register getName] in row $y of region $home"
+          }
           set x [expr {$x + $step}]
+          if {$x > $last} {
+            set x $first
+          } elseif {$x < $first} {
+            set x $last
+          }
         }
         dict set stray_origins "$x $y" 1
         $register setLocation $x $y

@@ -88,3 +88,5 @@ while {$placed < [llength $fill_members]} {
 }
 puts [format "floorplan: %d fill stage cells placed in a column at x %.2f um, rows from y %.2f um" \
   [llength $fill_members] [expr {$band_middle / double($dbu)}] [expr {$band_low / double($dbu)}]]
+
+source [file dirname [info script]]/tc_top_drops.tcl

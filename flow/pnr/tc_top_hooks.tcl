@@ -21,6 +21,25 @@ proc ::global_route args {
   return -options $options $result
 }
 
+# legalization of far repair buffers
+# Repair drops long-wire buffers over the slices, where there are no rows. After the clock tree
+# of 01:21 eight of them found no free site within the stage's reach (DPL-0036), so a failed
+# legalization runs once more with twice the reach across and four times along the rows' height.
+rename ::detailed_placement ::tc_top_block_detailed_placement
+proc ::detailed_placement args {
+  if {![catch {uplevel 1 [list ::tc_top_block_detailed_placement {*}$args]} result options]} {
+    return $result
+  }
+  set index [lsearch -exact $args -max_displacement]
+  if {$index < 0} {
+    return -options $options $result
+  }
+  lassign [lindex $args [expr {$index + 1}]] across along
+  lset args [expr {$index + 1}] [list [expr {2 * $across}] [expr {4 * $along}]]
+  puts "hooks: legalization failed, run again with -max_displacement [lindex $args [expr {$index + 1}]]"
+  uplevel 1 [list ::tc_top_block_detailed_placement {*}$args]
+}
+
 # commands run by a hook in place of the stage's own
 # The generic stages build the tree, route and repair with the slice's options. Where the top has
 # run the command with its own, the stage's next calls of it are passed over.
