@@ -226,3 +226,50 @@ were set for the exchange, ``make`` ran the slice's synthesis, floorplan, placem
 again and was stopped in the route stage; the new netlist differs from the old one only in the
 source line numbers of its attributes, and the databases of those stages kept their sizes.
 
+
+Delay cells, slow wires and the reset input
+-------------------------------------------
+
+The whole sign-off run of 20:16 left the slice's slack at -101.4 ps, from ``rst_n`` through
+``u_bist/u_bank_engine/hold7352`` (HB4xp67, 244 ps at SS) into the bank BIST engine, and 67 slew
+misses. On the final of 19:37 the same path read -89.6 ps in the flow, and its hold slack at FF was
++136.5 ps: hold repair had sized that delay cell on the clock tree stage's wires. The slew misses
+(up to 0.677 ns against 0.32 ns) sit on wires of 40 to 60 um that the router took around the
+banks; ``repair_design`` sizes from its own Steiner estimate and left them as they were (65
+before the eco stage's repair, 67 after).
+
+The eco stage now
+
+- gives every net whose loads miss the slew limit on the extracted wires a BUFx4f for those
+  loads, halfway between the driver and them (``repeat_slow_wires``);
+- swaps each delay cell on a path within 100 ps of its setup limit for the smallest HB cell or
+  BUFx2 that still meets hold at every corner (``downsize_delay_cells``), before its setup
+  repair and once more on the extraction of the routed result, since its own repeaters are timed
+  without wires until then.
+
+The first run with the repeaters (``/var/cache/jadeite-tc/slice_eco3``, 6 threads, downsizing
+only under the 10 ps setup margin) took the slew misses from 67 to 2, but one repeater on the
+reset input cost 73 ps once routed, behind another HB4xp67 (``hold6942``, 163 ps), and the
+reset paths read -85.9 ps after the route (TNS -3.2 ns). Downsizing on that run's final database
+swapped six HB4xp67 cells, ``hold6942`` among them, and took its worst setup slack to -6.8 ps; a run
+with the 100 ps window before the setup repair alone still read -86.7 ps after the route, since the
+repeater was not yet timed with its wire. The late round followed from that.
+
+With the late round (``/var/cache/jadeite-tc/slice_eco4``, 6 threads, on the route database of
+17:37) the stage swapped 15 delay cells before its setup repair and ``hold6942`` after its
+route, added 19 repeaters and 56 hold buffers, and the reroute stage left 314 markers. The final
+of 00:54 took the place of the final of 19:37 in ``build/tc_slice`` (that one is kept in
+``/var/cache/jadeite-tc/tc_slice_1937``); the stamps were written for the new eco, reroute,
+final and views databases without running ``make``.
+
+================================================ ==================== ====================
+figure (flow, extracted)                         final of 19:37       final of 00:54
+================================================ ==================== ====================
+eco stage: setup at SS after its route (ps)      -89.4                +0.2
+eco stage: setup TNS after its route (ps)        -91.1                0.0
+eco stage: slew misses after its route           67                   2
+eco stage: hold at SS / FF (ps)                  +23.4 / +9.3         +23.5 / +9.0
+reroute stage: router markers                    308                  314
+final: setup / hold at SS (ps)                   -89.6 / +23.4        +0.1 / +23.5
+final: hold at FF (ps)                           +9.3                 +9.0
+================================================ ==================== ====================

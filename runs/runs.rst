@@ -63,6 +63,12 @@ clock tree, 16:39     tc_slice       clock tree      +46.9     n/a     n/a      
 route, 17:44          tc_slice       detailed route  -149.9    n/a     512       n/a     eco_slice.rst
 final, 18:29          tc_slice       final, GDS      -114.8    n/a     n/a       5,311   signoff_slice.rst
 final, 19:37          tc_slice       final, GDS      -101.4    n/a     n/a       5,311   signoff_slice.rst
+placement, 21:27      tc_top         detailed place  -33.0     -0.72   18,713    12,705  route_top_6.rst
+placement, 22:05      tc_top         detailed place  -422.8    -7.73   11,541    12,825  route_top_6.rst
+placement, 22:38      tc_top         detailed place  -8.7      -0.08   11,328    13,085  route_top_6.rst
+global route, 22:38   tc_top         global route    n/a       n/a     118       n/a     route_top_6.rst
+clock tree, 01:48     tc_top         clock tree      -84.8     n/a     n/a       n/a     route_top_6.rst
+final, 00:54          tc_slice       final, GDS      +0.06     0       n/a       5,312   signoff_slice.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -137,3 +143,14 @@ six-pass estimate. The slice rows from 16:39 are the rebuild with the wider east
 the overflow of its global route and 325 detailed-route violations, and the final rows
 extracted slack from the whole sign-off runs of 18:41 (315 router markers) and 20:16 (eco stage
 with the HB cells kept for hold repair, 308 markers).
+
+The top rows from 21:27 on ran in ``/var/cache/jadeite-tc/top14``, ``top15`` and ``top16`` against
+the slice views of the final of 19:37: 21:27 without the fill drops, 22:05 with the drops at
+BUFx6f behind the fill stage's INVx1, 22:38 with BUFx12f drops behind INVx8. Their overflow is
+the placement stage's six-pass estimate, and the global route row is the route stage's global
+route settings run on the placement of 22:38 ahead of the clock tree, in a session of its own.
+The clock tree row is the clock tree stage on that placement with the mended clock script
+(placement parasitics).
+The slice's final of 00:54 (``/var/cache/jadeite-tc/slice_eco4``, then ``build/tc_slice``) is the
+eco stage with repeaters on slow wires and downsized delay cells on the route database of 17:37,
+extracted slack from its whole sign-off run of 01:18.

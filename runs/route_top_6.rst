@@ -1,0 +1,130 @@
+Top with the fill drops
+=======================
+
+The global route of 16:25 (``route_top_5.rst``) overflowed 13,342 gcell edges, most of them
+horizontal, below y 25 um, at the two channels. The nets named in its congestion report there are
+fill bits. For example ``net48013`` joined ``u_slice1/fl_data[243]`` at (141.3, 0.27) um,
+``u_slice0/fl_data[243]`` at (19.8, 0.27) um and its driver, a repeater at (336.3, 1.6) um::
+
+   violation type: Horizontal congestion
+       comment: capacity:16 usage:21 overflow:5
+       bbox = (103.7400, 0.0000) - (104.3100, 0.5700) on Layer -
+
+A slice's 512 fill pins stand on its south edge, and 1,019 of the 1,024 nets that reach an inner
+and an outer slice carried the same bit to both, so each Steiner tree joined the two pins along
+the south edge, and all 512 bits of a pair wanted the lowest M6 rows over the channel, where the
+detailed router cannot move them up without M7 jogs that the global router did not make. M7 stood
+at 7.8% in the placement estimate of 14:23, M6 at 82%.
+
+Fill drops
+----------
+
+The floorplan stage now gives every fill bit four buffers: on each side of the center region one
+at the region's edge, which drives the inner slice's pin and the second buffer, and one in the
+channel, which drives the outer slice's pin (``flow/pnr/tc_top_drops.tcl``). Each bit has a row of
+its own below 84 um, ordered like the fill registers, so that it runs on M6 at that height and
+drops on M7 to its pins. The buffers are fixed and their output nets kept from repair. Kept from
+repair themselves, they stopped global placement twice with RSZ-3006 (the placer's repair cannot
+buffer a net ahead of a kept load), so the buffers may be sized.
+
+A first test moved the repeaters of the placement of 14:23 (``top12``) to the drops' places and
+added the outer buffers, then ran the placement stage's global-route estimate (6 passes, the
+slices typed as core cells as in the stages, ``/tmp`` script, not committed):
+
+============================================ ================ ================
+estimate on the placement of 14:23           as placed        with the drops
+============================================ ================ ================
+congested gcell edges, overflow              10,117 / 20,156  10,225 / 11,814
+overflow below y 25 um                       13,520           2,769
+router's total overflow                      87,070           34,658
+M6 usage                                     82.4%            84.5%
+============================================ ================ ================
+
+Placement on the new slice views
+--------------------------------
+
+The slice's fill pins of banks 1 and 2 moved with its wider east column, so the top was placed
+again on the views of the slice's final of 19:37 (``/var/cache/jadeite-tc/top14`` without the
+drops, ``top15`` and ``top16`` with them; 8, 8 and 5 threads).
+
+============================================ ============ ============ ============
+figure (SS, ideal clocks)                    top14        top15        top16
+============================================ ============ ============ ============
+fill drops                                   none         BUFx6f       BUFx12f
+fill stage inverter at the floorplan         INVx1        INVx1        INVx8
+worst setup slack (ps)                       -33.0        -422.8       -8.7
+worst setup slack on global-route wires      -50.3        -134.6       -153.1
+congested gcell edges                        10,217       10,272       10,261
+their overflow                               18,713       11,541       11,328
+overflow below y 25 um                       12,603       2,502        2,598
+router's total overflow                      75,792       23,747       19,097
+============================================ ============ ============ ============
+
+In ``top15`` the worst path on the global-route wires is fill bit 473 to slice 3 (-134.6 ps), of
+which 394.7 ps is the fill stage's INVx1 driving both sides' buffers, about 270 um of wire,
+which the placement's bounded repair did not size. The estimate's own slack (-422.8 ps) takes
+every signal wire at the lower layers' resistance, while the drops' wires run on M6 and M7. The
+floorplan therefore starts those inverters at x8 and the drops at BUFx12f (``top16``). There
+the fill paths left the worst list, which the scoreboard's own paths now lead on the global-route
+wires (-153.1 ps from ``u_return_xbar/event_slot[3]`` through two INVx1 with long wires), paths
+that the later stages' repair works on.
+
+The remaining overflow stands mostly at x 500 to 550 um over the whole height (channel 23, where
+slice 3's link pins and the outer drops meet the L2 fill data from the east end), and at x 100
+to 150 um below y 50 um.
+
+Global route
+------------
+
+The route stage's global route settings (M6 and M7 not derated, 15 congestion passes, the slices
+typed as core cells) on the placement of 22:38 (``top16``), ahead of the clock tree, in a session
+of its own (2 threads, 17 minutes), overflowed 118 gcell edges::
+
+   M2     706294    311574   44.11%   2 / 0 / 6
+   M4     865074    382551   44.22%   1 / 0 / 2
+   M6    2521902   1603163   63.57%   3 / 0 / 106
+   M7    2395391    280086   11.69%   0 / 1 / 4
+   Total 8340230   3384490   40.58%   6 / 1 / 118
+
+against 13,342 in the route stage of 16:25 (after the clock tree, placement of 14:23 without the
+drops) and 2,135 in the best earlier run. What is left stands below y 25 um at the two channels
+(50 and 39 edges). The clock tree adds its nets to this.
+
+Clock tree
+----------
+
+The clock tree stage on the placement of 22:38 (5 threads) met two faults of the clock script
+that earlier placements had not shown:
+
+- One register of the request port (``u_req_port/g_entry[0].quad[22]``) had no clock arrival
+  after the tree, and its clock pin no net: a share of registers moved into its gate's region had
+  taken the origin of another cell, and the tree builder loses a sink that stands on the same
+  point as another (the script kept moved registers only off each other's origins). Moved
+  registers now avoid every placed cell's origin.
+- The next run stood for over an hour in legalization (``ripUpAndReplace``, seen with gdb): the
+  tree builder had put 9,947 buffers on each of eight scoreboard gates (81,244 in all), at x up
+  to 429 mm. Registers moved into the west end, which is 19.6 um wide, were folded into 20 um from
+  its edge, so 65 of them stood left of the die. They are now folded into the region's own width
+  and step only within it.
+
+The third run built the tree as intended. Setup read -308.0 ps before repair (the stage's
+bounded repair rounds) and -62.7 ps after it, hold -41.6 ps at the worse corner, but eight of the
+repair's long-wire buffers found no free site within the stage's reach in its last legalization
+(DPL-0036). A failed legalization at the top now runs once more with twice the reach across the
+rows and four times along them. With that, the fourth run (``cts.odb`` of 01:48) legalized every
+cell (largest move 60.7 um):
+
+================================================ ============== ==============
+figure (placement parasitics)                    top12, 15:22   top16, 01:48
+================================================ ============== ==============
+worst setup slack before repair, SS (ps)         n/a            -308.0
+worst setup slack after repair, SS (ps)          -194.9         -84.8
+worst hold slack, SS / FF (ps)                   +7.3 / -2.1    +7.4 / -44.7
+register clock arrival spread, SS (ps)           182.8          77.6
+port register arrival spread, SS (ps)            76.9           59.6
+================================================ ============== ==============
+
+The worst setup path runs through the scoreboard's wave logic into the return port's tags
+(-84.8 ps), the worst hold paths are the ``l2_fill_data`` inputs into the L2 port's fill entries
+at FF (-44.7 ps), which the route stage's hold repair leaves to the routed database. The fill
+paths left both lists.

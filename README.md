@@ -14,37 +14,47 @@ scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arra
 The design is **not signed off**, and the RTL is frozen at commit cdb76fd (`runs/rtl_freeze.rst`).
 Both levels are placed at full size on their designed floorplans and have GDS.
 
-The slice was rebuilt this session with its east logic column 3.24 um wider, since the global
-router had sent bank read data across banks 1 and 3 on M4 where the east column's top ran out of
-vertical tracks (`runs/eco_slice.rst`). Its final of 19:37, whose eco stage keeps the HB delay
-cells for hold repair only, has 308 router markers (1,232 before), and its whole sign-off run of
-20:16 (`runs/signoff_slice.rst`, SIGNOFF OPEN: 22 checks pass, every failing item under its
-pending row) wrote the slice's rows of `runs/signoff.csv`. Open there: routing (311 M4 shorts,
-129 shorted nets, read data still crossing banks 1 and 3 near their tops), LVS (1 short, against
-12), slack (-101.4 ps at SS, the reset input through an HB4xp67 hold buffer), clocks (port skew
-74.3 ps, against 46.7 ps before) and electrical (67 slew pins). The netlist simulations ran on the
-final of 18:29, which differs from the final of 19:37 only in the eco stage's repair.
+The slice's final of 00:54 (`runs/eco_slice.rst`) meets setup and hold at every corner and in
+every mode: its eco stage now puts a repeater halfway on each routed wire that misses the slew
+limit and swaps delay cells on near-critical paths for the smallest cell that keeps hold, once
+before its repair and once on the extraction of its own route. Its whole sign-off run of 01:18
+(`runs/signoff_slice.rst`, SIGNOFF OPEN: 23 checks pass, every failing item under its pending
+row) wrote the slice's rows of `runs/signoff.csv`. Open there: routing (314 router markers, 317 M4
+shorts, 139 shorted nets, read data still crossing banks 1 and 3 near their tops), LVS (1 short),
+clocks (port skew 73.6 ps) and electrical (2 slew pins, 0.335 ns worst against 0.32 ns). The
+rebuild with the east logic column 3.24 um wider (final of 19:37) had taken the slice's router
+markers from 1,232 to 308.
 
 The top's layout of record is still its route of 22:18 mended by a memory clock ECO (final of
-04:20, 23,737 router markers, setup -546.6 ps at SS from the fill bus registers in the east end).
-Its whole sign-off run of 04:21 (`runs/signoff_top.rst`, SIGNOFF FAIL: 16 checks pass) passes
-gatesim, equiv, rtl, power (165.0 mW) and IR drop (1.785% against 2.0%) and leaves slack, clocks,
-electrical, routing, DRC, LVS, size and levels open. The scan shift, four-state and BIST netlist
-simulations pass on the final netlists of the top of 04:20 and the slice of 18:29, and flat
-timing (run with the slice of 08:57) times every gated register in every mode. Four later top runs (`runs/route_top_4.rst`, `runs/route_top_5.rst`) stopped
-before a finished detailed route. The latest (placement of 14:23, clock tree of 15:22) keeps the
-return port and the slot BIST in the center region, moves small shares of a clock gate's
-registers into the gate's region and splits gates at 64 registers: its tree reads -194.9 ps and
-+7.3 ps at SS (-296.8 ps before), but its global route overflowed 13,342 gcell edges, mostly on M6
-over slice 0 and the channel beside it. The outer slices' return entries then stand in the end
-regions; recalled into the center region, they left a density at which the first detailed-route
-pass had 148,223 violations. Within the outline fixed at RTL freeze this is the top's open limit.
+04:20, 23,737 router markers, setup -546.6 ps at SS from the fill bus registers in the east end),
+built on the slice of 16:25. Its whole sign-off run of 04:21 (`runs/signoff_top.rst`, SIGNOFF FAIL:
+16 checks pass) passes gatesim, equiv, rtl, power (165.0 mW) and IR drop (1.785% against 2.0%)
+and leaves slack, clocks, electrical, routing, DRC, LVS, size and levels open. Flat timing (run
+with the slice of 08:57) times every gated register in every mode.
+
+The top's global-route overflow had one main cause, found in the congestion report of the route
+of 16:25 and removed at the floorplan (`runs/route_top_6.rst`). Every fill bit reached all four slices' fill pins, which stand on the
+slices' south edges, through one net, so the router joined each inner slice's pin to the outer
+slice's same pin along the south edge, and all 512 bits wanted the lowest M6 rows over the
+channels. The floorplan now gives every bit a buffer at the center region's edge and one in the
+channel on each side, at a height of its own below 84 um. On the placement of 22:38, on the views
+of the current slice, the route stage's global route settings overflowed 118 gcell edges, against
+13,342 in the route of 16:25 and 2,135 in the best earlier run, and the placement read -8.7 ps
+with ideal clocks (-153.1 ps on the global-route wires, in the scoreboard). Its clock tree, once
+two faults of the clock script were mended (strays folded outside the 19.6 um west end, which
+made the tree builder put 81,244 buffers on eight gates, and strays on other cells' origins, which
+lost one register's clock), reads -84.8 ps of setup and +7.4 ps of hold at SS and -44.7 ps of
+hold at FF on the `l2_fill_data` inputs (tree of 01:48, placement parasitics), with register
+clock arrivals spread over 77.6 ps at SS against 182.8 ps before. Its route stage had not finished
+when these figures were taken.
 
 The figures below come from the runs named in each row; `runs/runs.rst` gives their build
 folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep. The
-slice of 19:37 was built with the scripts of commit c0cabbd, the top's runs of this session with
-those of commit a444817 (the trial of 16:50 aside), and the top of 04:20 with older ones
-(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit 93aaced
+slice's final of 00:54 was built with the scripts of commit 0fd3750 from the route database of the
+scripts of commit c0cabbd, the top's placements of 21:27 to 22:38 and its clock tree and global
+route on the placement of 22:38 with those of commit 0fd3750 (the placements without the fill
+drops or with their first sizes aside, `runs/route_top_6.rst`), the top's runs of 13:55 to 16:50
+with those of commit a444817, and the top of 04:20 with older ones (`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit 93aaced
 in 20 minutes with 3 threads.
 
 ## Targets and results
@@ -62,9 +72,9 @@ in 20 minutes with 3 threads.
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
-| slice timing, extracted | setup and hold met at SS, TT and FF | func and bist: setup -101.4 ps at SS (7 endpoints, the reset input through an HB4xp67 hold buffer into the bank BIST engine), met at TT and FF; hold met; port skew 74.3 ps at SS against 45.45 ps (145 registers); the slice of 08:57 had -75.0 ps and 46.7 ps | whole `signoff run` of 20:16 on the final of 19:37 (`runs/signoff_slice.rst`) | open |
-| slice routing and GDS | clean detailed route, DRC and LVS | final of 19:37 (wider east column, eco stage, then 8 reroute passes): 308 router markers (311 M4 shorts in the routing check), 129 shorted nets, 1 short in LVS (VDD to VSS through bank_enable[1] and bank_read_data[160]), DRC clean beyond a stock block's classes; 1,232 markers, 329 shorted nets and 12 LVS shorts in the final of 08:57 | whole `signoff run` of 20:16 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`) | open |
-| top setup at placement | within 5% of 909 ps (-45 ps) | -37.6 ps (TNS -1.27 ns) with ideal clocks, the outer slices' return entries recalled from the end regions into the center region above the slot arrays; -40.3 ps with the recall into 24 um strips, which then overflowed at global route; -52.3 ps without the recall; -99.0 ps with the return entries in the end regions and the return port and slot BIST kept in the center region (placement of 14:23, -39.8 ps on the estimate's global-route wires); -142.8 ps before the fill inverter and recall changes | placements of 10:31 and 14:23 (`runs/route_top_4.rst`, `runs/route_top_5.rst`) | met at placement with the recall, open on global-route wires |
+| slice timing, extracted | setup and hold met at SS, TT and FF | func, bist and shift: setup and hold met at every corner (setup +0.06 ps at SS); port skew 73.6 ps at SS against 45.45 ps (145 registers); the final of 19:37 had -101.4 ps through a delay cell on the reset input | whole `signoff run` of 01:18 on the final of 00:54 (`runs/signoff_slice.rst`) | slack met; port skew open |
+| slice routing and GDS | clean detailed route, DRC and LVS | final of 00:54 (wider east column, eco stage with repeaters and downsized delay cells, 8 reroute passes): 314 router markers (317 M4 shorts in the routing check), 139 shorted nets, 1 short in LVS (VDD to VSS through bank_enable[1] and bank_read_data[160]), DRC clean beyond a stock block's classes; 1,232 markers, 329 shorted nets and 12 LVS shorts in the final of 08:57 | whole `signoff run` of 01:18 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`) | open |
+| top setup at placement | within 5% of 909 ps (-45 ps) | -8.7 ps (TNS -0.08 ns) with ideal clocks and the fill drops, -153.1 ps on the estimate's global-route wires (placement of 22:38 on the slice views of 19:37); -33.0 ps and -50.3 ps without the drops (placement of 21:27); -37.6 ps with the outer slices' return entries recalled into the center region above the slot arrays (placement of 10:31) | `runs/route_top_6.rst`, `runs/route_top_4.rst` | met at placement, open on global-route wires |
 | macro-path margin | 40 ps beyond the common target | slice 91.7 ps (final of 16:25, extracted); top 24.5 ps into slot array 4 (placement) | `make targets-macro-paths-LEVEL` | slice met, top open |
 | port-register clock arrival | within 30 ps of the mean | slice 35.5 ps (clock-tree database of 15:36), 101.2 ps port skew at sign-off; top spread 77.2 ps at SS on its own trunk (clock tree of 17:12) | `make targets-tc_slice`, `runs/route_top_2.rst` | open |
 | SLVT share | at most 35% per level | slice 0.5% (final of 16:25), top 2.0% (placement) | `make targets-slvt-LEVEL` | met |
@@ -73,7 +83,7 @@ in 20 minutes with 3 threads.
 | static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.42% (eco of 02:16), top 1.785% (final of 04:20), together 2.21%; with BIST activity slice 0.59% (final of 06:22) and top 4.61% (placement estimate) | whole `signoff run` of each level, `make targets-ir-bist-LEVEL` | workload met; BIST activity open at the top |
 | netlist simulations | scan shift, four-state, top BIST | on the final netlists of 04:20 (top, after the memory clock ECO) and 18:29 (slice, wider east column): the scan shift passes through all 28 slice and 188 top chains and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the slice of 08:57 (run of 09:22) | `make -k -j3 netlist-sims` of 18:52 | met |
 | power | reported | slice 23.3 mW, top 165.0 mW (each slice counted with its own run) with the workload | whole `signoff run` of each level | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 08:57, every gated register timed, in func and bist: setup -759.3 ps and hold -90.3 ps at SS, -259.8 ps and -96.2 ps at FF, across slices -1.2 ps at SS, no endpoint unconstrained; later runs stopped before a finished detailed route: -156.0 ps on global-route wires with 6,305 overflow (return entries recalled into 24 um strips), -259.1 ps with 6,786 without the recall, 13,342 overflow with the return port and slot BIST kept in the center region (global route of 16:25), 148,223 violations after the first detailed-route pass with the recall above the slot arrays | `runs/signoff_top.rst`, `make targets-flat` of 10:00, `runs/route_top_4.rst`, `runs/route_top_5.rst` | open |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 08:57, every gated register timed, in func and bist: setup -759.3 ps and hold -90.3 ps at SS, -259.8 ps and -96.2 ps at FF, across slices -1.2 ps at SS, no endpoint unconstrained; the route stage's global route on the placement of 22:38 with the fill drops, ahead of the clock tree: 118 gcell edges of overflow; later runs stopped before a finished detailed route: -156.0 ps on global-route wires with 6,305 overflow (return entries recalled into 24 um strips), -259.1 ps with 6,786 without the recall, 13,342 overflow with the return port and slot BIST kept in the center region (global route of 16:25), 148,223 violations after the first detailed-route pass with the recall above the slot arrays | `runs/signoff_top.rst`, `make targets-flat` of 10:00, `runs/route_top_4.rst`, `runs/route_top_5.rst`, `runs/route_top_6.rst` | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -122,30 +132,24 @@ the scripts that it sources changes.
 
 - The top's routed layout is still the route of 22:18 (fill registers in the east end, -546.6 ps
   at SS, 23,737 router markers, 769 LVS shorts, slew over 0.32 ns on 1,055 pins, port skew
-  176.7 ps). Four later attempts stopped before a finished detailed route (`runs/route_top_4.rst`,
-  `runs/route_top_5.rst`). With the outer slices' return entries recalled into the center region,
-  the global route overflowed 2,135 gcell edges with 15 congestion passes, but the first
-  detailed-route pass left 148,223 violations, mostly local on M2 to M4 in the center region.
-  With the entries in the end regions, where the placement stage leaves them by default, the
-  global route of 16:25 overflowed 13,342 edges, mostly on M6 in a low band over slice 0 and its
-  channel, where the fill wires to slice 0's pins meet the entries' outputs to the return port
-  (most likely; the report names only buffer nets there). A trial that kept the fill repeaters
-  out of that band did not lower its overflow. The next attempt has to free the center region
-  for the entries, by moving other logic into the end regions or by sending the fill bus in two
-  beats, since the outline is fixed at RTL freeze.
-- Top timing after its latest clock tree (15:22, placement parasitics): setup -194.9 ps at SS,
-  from the fill bus to the slices, slice 0's return data into its front entries and the L2 port's
-  miss counts into `l2_req_data`. The core reset, the L2 fill order and the return entries' gate
-  enables left the worst list with the L2 pin order, the return port kept in the center region
-  and the gate moves of this session. Register clock arrivals spread 182.8 ps at SS (port
-  registers 76.9 ps).
-- The top's detailed route has never converged in bounded time (about an hour a pass at 38 GB).
-- The slice's final of 19:37 keeps 308 router markers and one LVS short: read data of banks 1
+  176.7 ps), built on an older slice. The fill drops took the global route's overflow to 118 gcell
+  edges on the placement of 22:38 (`runs/route_top_6.rst`), whose clock tree of 01:48 is built;
+  its detailed route, the final stage and the top's sign-off on the slice of 00:54 are the next
+  runs.
+  Four earlier attempts stopped before a finished detailed route (`runs/route_top_4.rst`,
+  `runs/route_top_5.rst`); with the drops the outer slices' return entries can stay in the end
+  regions, where the placement stage leaves them.
+- What overflow remains lies below y 25 um at the two channels, and the estimate's congestion
+  at channel 23 (slice 3's link pins, the outer drops and the L2 fill data from the east end)
+  is the highest left.
+- Top timing on the clock tree of 01:48: setup -84.8 ps at SS in the scoreboard's wave logic
+  into the return port, hold -44.7 ps at FF on the `l2_fill_data` inputs.
+- The top's detailed route has never converged in bounded time (about an hour a pass at 38 GB)
+  on the layouts before the fill drops.
+- The slice's final of 00:54 keeps 314 router markers and one LVS short: read data of banks 1
   and 3 still crosses the banks near their tops on M4, where the banks' obstruction and supply
-  straps lie (a quarter as often as with equal columns). Its setup miss (-101.4 ps) runs through
-  an HB4xp67 hold buffer on the reset input. Port skew rose to 74.3 ps with the tree's spread.
-  The top has not yet been placed against this slice, whose fill pins of banks 1 and 2 moved with
-  the banks.
+  straps lie. Port skew is 73.6 ps from the tree's spread (46.7 ps in the final of 08:57), and two
+  pins' slew is up to 0.335 ns against 0.32 ns.
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 10:00) shows, besides the top's own misses, a shift-mode
   hold miss of -90.3 ps on a scan link from a gated to an ungated branch.
