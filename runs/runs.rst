@@ -15,7 +15,7 @@ placement, 20:01      tc_slice       global route    -199      -335.7  0        
 placement, 20:10      tc_top         detailed place  n/a       n/a     n/a       n/a     placement_top.rst
 placement, 22:44      tc_top         detailed place  -740      -4,432  n/a       n/a     placement_top.rst
 placement, 0bffcf4    tc_slice       global route    +1        0       5,547     4,940   placement_slice.rst
-placement, restructure tc_slice      global route    +0.5      0       8,270     n/a     placement_slice.rst
+restructure placement tc_slice       global route    +0.5      0       8,270     n/a     placement_slice.rst
 placement run 1       tc_slice       global route    +59.8     0       9,149     n/a     route_slice.rst
 placement run 5       tc_slice       global route    +64.0     0       6,602     n/a     route_slice.rst
 placement run 8       tc_slice       global route    -228.7    -15.6   90,382    n/a     route_slice.rst

@@ -140,3 +140,36 @@ levels                  open     the slice's report predates the RTL checks' cha
 The run wrote the top's rows of ``runs/signoff.csv`` (``--record``). The BIST fault runs on the
 final netlist (``make -k netlist-sims`` of 04:22) catch a stuck bit in slice 1's bank 2 on result
 bit 8 and pass; the remaining fault runs had not ended at this commit.
+
+Own checks with the slice of 00:54
+----------------------------------
+
+With the slice's final of 00:54 and the top's final of 04:20 (which was built against an older
+slice's views), ``make targets-flat CORNER=slow`` and ``CORNER=fast`` (3 threads, 01:31 to
+01:45) read both netlists with their SPEF:
+
+============ ============================= ============================= =====================
+corner       setup (func and bist)         hold (every mode)             across slice edges
+============ ============================= ============================= =====================
+SS           -753.3 ps                     -90.3 ps                      setup -753.3 ps,
+                                                                         hold -15.0 ps
+FF           -274.1 ps                     -96.2 ps                      setup -274.1 ps,
+                                                                         hold -16.9 ps
+============ ============================= ============================= =====================
+
+No endpoint is unconstrained. The worst setup paths run from the fill bus registers, which that
+top placed in the east end, into slice 0's fill arbiter, so they now count as crossing paths.
+The worst crossing hold paths are ``u_slice2/ctl_idle`` into the top's ``slice_idle[2]``
+(-15.0 ps) and slice 0's return slot into the return crossbar's back entries (-14.4 ps), both
+timed by a top that was repaired against the older slice's views. The worst hold miss
+(-90.3 ps at SS) is a scan link into a register's scan input between a gated and an ungated
+branch of the top (``u_scoreboard/g_wave[30].wave_tag[4]`` into ``in_flight_slot[2]``), timed
+in every mode, as before.
+
+``make -k -j3 netlist-sims`` (01:30 to 02:20) on the same two netlists: the scan shift passes
+through all 28 chains of the slice and all 188 of the top with its four slices, and the
+broken-chain case fails as it must; the four-state runs pass at both levels and their bad inputs
+fail; the top's BIST from the AHB port passes (result 00000000, no unknown control output), the
+fault runs on bits 8, 17 and 29 each show their bit, and the run held to a wrong expectation
+fails. The chain and BIST map (``doc/scan_bist_map.rst``) changed only in the slice netlist's
+hash.

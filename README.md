@@ -29,8 +29,9 @@ The top's layout of record is still its route of 22:18 mended by a memory clock 
 04:20, 23,737 router markers, setup -546.6 ps at SS from the fill bus registers in the east end),
 built on the slice of 16:25. Its whole sign-off run of 04:21 (`runs/signoff_top.rst`, SIGNOFF FAIL:
 16 checks pass) passes gatesim, equiv, rtl, power (165.0 mW) and IR drop (1.785% against 2.0%)
-and leaves slack, clocks, electrical, routing, DRC, LVS, size and levels open. Flat timing (run
-with the slice of 08:57) times every gated register in every mode.
+and leaves slack, clocks, electrical, routing, DRC, LVS, size and levels open. Flat timing with
+the slice of 00:54 (`make targets-flat` of 01:31, `runs/signoff_top.rst`) times every gated
+register in every mode, with no endpoint unconstrained.
 
 The top's global-route overflow had one main cause, found in the congestion report of the route
 of 16:25 and removed at the floorplan (`runs/route_top_6.rst`). Every fill bit reached all four slices' fill pins, which stand on the
@@ -81,9 +82,9 @@ in 20 minutes with 3 threads.
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 219 | `scripts/check_floorplan.tcl`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um, but 387 and 42 logic cells in them | `make targets-channels-tc_top` | open |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.42% (eco of 02:16), top 1.785% (final of 04:20), together 2.21%; with BIST activity slice 0.59% (final of 06:22) and top 4.61% (placement estimate) | whole `signoff run` of each level, `make targets-ir-bist-LEVEL` | workload met; BIST activity open at the top |
-| netlist simulations | scan shift, four-state, top BIST | on the final netlists of 04:20 (top, after the memory clock ECO) and 18:29 (slice, wider east column): the scan shift passes through all 28 slice and 188 top chains and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the slice of 08:57 (run of 09:22) | `make -k -j3 netlist-sims` of 18:52 | met |
+| netlist simulations | scan shift, four-state, top BIST | on the final netlists of 04:20 (top, after the memory clock ECO) and 00:54 (slice): the scan shift passes through all 28 slice and 188 top chains and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the slices of 18:29 and 08:57 | `make -k -j3 netlist-sims` of 01:30 | met |
 | power | reported | slice 23.3 mW, top 165.0 mW (each slice counted with its own run) with the workload | whole `signoff run` of each level | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 08:57, every gated register timed, in func and bist: setup -759.3 ps and hold -90.3 ps at SS, -259.8 ps and -96.2 ps at FF, across slices -1.2 ps at SS, no endpoint unconstrained; the route stage's global route on the placement of 22:38 with the fill drops, ahead of the clock tree: 118 gcell edges of overflow; later runs stopped before a finished detailed route: -156.0 ps on global-route wires with 6,305 overflow (return entries recalled into 24 um strips), -259.1 ps with 6,786 without the recall, 13,342 overflow with the return port and slot BIST kept in the center region (global route of 16:25), 148,223 violations after the first detailed-route pass with the recall above the slot arrays | `runs/signoff_top.rst`, `make targets-flat` of 10:00, `runs/route_top_4.rst`, `runs/route_top_5.rst`, `runs/route_top_6.rst` | open |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 00:54, every gated register timed, in func and bist: setup -753.3 ps and hold -90.3 ps at SS, -274.1 ps and -96.2 ps at FF, across the slice edges setup -753.3 ps (the east-end fill registers into slice 0) and hold -15.0 ps at SS, -16.9 ps at FF, no endpoint unconstrained; the route stage's global route on the placement of 22:38 with the fill drops, ahead of the clock tree: 118 gcell edges of overflow; later runs stopped before a finished detailed route: -156.0 ps on global-route wires with 6,305 overflow (return entries recalled into 24 um strips), -259.1 ps with 6,786 without the recall, 13,342 overflow with the return port and slot BIST kept in the center region (global route of 16:25), 148,223 violations after the first detailed-route pass with the recall above the slot arrays | `runs/signoff_top.rst`, `make targets-flat` of 01:31, `runs/route_top_4.rst`, `runs/route_top_5.rst`, `runs/route_top_6.rst` | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -151,8 +152,10 @@ the scripts that it sources changes.
   straps lie. Port skew is 73.6 ps from the tree's spread (46.7 ps in the final of 08:57), and two
   pins' slew is up to 0.335 ns against 0.32 ns.
 - The top's levels check passes only on a signed-off slice.
-- Flat timing (`make targets-flat` of 10:00) shows, besides the top's own misses, a shift-mode
-  hold miss of -90.3 ps on a scan link from a gated to an ungated branch.
+- Flat timing (`make targets-flat` of 01:31, slice of 00:54, top of 04:20) shows, besides the
+  top's own misses, a hold miss of -90.3 ps on a scan link from a gated to an ungated branch of
+  the top in every mode, and crossing hold misses of up to -16.9 ps at FF against a top that was
+  repaired on an older slice's views.
 - The top's own logic is 35% over what the size check allows.
 - Two mutants survive in the slice's BIST (top 14 and 98, `runs/verification.rst`): 14 leaves
   a slice's `ctl_bist_done` high through a core reset, which changes no port of the top, and 98
