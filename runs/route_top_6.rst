@@ -128,3 +128,27 @@ The worst setup path runs through the scoreboard's wave logic into the return po
 (-84.8 ps), the worst hold paths are the ``l2_fill_data`` inputs into the L2 port's fill entries
 at FF (-44.7 ps), which the route stage's hold repair leaves to the routed database. The fill
 paths left both lists.
+
+Route stage
+-----------
+
+The route stage on the clock tree of 01:48 (10 threads) ran its global route (15 congestion
+passes, 41 minutes) and overflowed 149,772 gcell edges, against 118 on the same placement before
+the tree::
+
+   M2     706978    337760   47.78%   2 / 0 / 236
+   M4     865074    436229   50.43%   4 / 0 / 9150
+   M6    2521902   2043016   81.01%   6 / 0 / 140352
+   Total 8340914   4136936   49.60%  13 / 4 / 149772
+
+M6 demand rose from 1.60 to 2.04 million, and the overflow spreads over x 100 to 250 um at every
+height (over slice 1 and the channel beside it). The nets named there are scoreboard nets such
+as ``u_scoreboard/_01000_``: a wave register at (262, 27) um in the center region's west strip
+drives a repeater in the channel at (136, 27) um on its way to scoreboard logic in the west end.
+Global placement of 22:38 had put 1,579 scoreboard cells and 122 of the request port's in the
+west end (682 and 1 in the placement of 21:27, without the drops), and the clock stage's stray
+rule then moved up to 64 registers a gate into the gate's region (917 in all), splitting the wave
+registers from their logic across two slices. The run was stopped in its repair, before the
+detailed route. The next placement keeps the scoreboard's and the request port's cells in the
+center region after global placement, as it already does for the return port and the slot BIST,
+so that their gates have no shares in the end regions to move.
