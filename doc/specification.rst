@@ -951,8 +951,9 @@ The end regions are the free rows nearest to the pins of slices 0 and 3, which f
 channels. Global placement therefore draws the outer slices' return entries into them, and they
 stay there. Moved into the center region after global placement, they brought its rows to a
 density at which the first detailed-route pass left more than twice the violations, so that move
-is only an option of the placement stage. Only the return port's and the slot BIST's cells are
-always moved back into the center region, since their pins and the slot arrays stand there.
+is only an option of the placement stage. The return port's, the slot BIST's, the scoreboard's and
+the request port's cells are always moved back into the center region, since their pins, the slot
+arrays and the logic that they serve stand there.
 
 Layers and buses
 ~~~~~~~~~~~~~~~~

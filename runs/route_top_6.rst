@@ -149,6 +149,8 @@ Global placement of 22:38 had put 1,579 scoreboard cells and 122 of the request 
 west end (682 and 1 in the placement of 21:27, without the drops), and the clock stage's stray
 rule then moved up to 64 registers a gate into the gate's region (917 in all), splitting the wave
 registers from their logic across two slices. The run was stopped in its repair, before the
-detailed route. The next placement keeps the scoreboard's and the request port's cells in the
-center region after global placement, as it already does for the return port and the slot BIST,
-so that their gates have no shares in the end regions to move.
+detailed route. The placement stage now keeps the scoreboard's and the request port's cells in
+the center region after global placement, as it already did for the return port and the slot
+BIST, so that their gates have no shares in the end regions to move. A run with that change
+(``/var/cache/jadeite-tc/top17``, floorplan to the route stage's global route) was started at
+02:34 and had not finished at the time of this record.

@@ -57,13 +57,16 @@ proc tc_top_post_global_place {} {
   }
 }
 
-# return port and slot BIST in the center region
+# return port, slot BIST, scoreboard and request port in the center region
 # Global placement of 09:20 put 141 of the return port's cells, 28 of its output registers among
 # them, in the west end beside slice 0's return entries. The copy of their clock gate there took
 # its enable from the core reset through the center region and missed by 297 ps after the tree.
 # That of 13:55 put parts of the slot BIST's compare tree there, which then ran from the return
-# registers to the west end and back three times (-241 ps). Both units' cells in an end region are
-# mirrored into the center region about the two slices, ahead of repair and legalization.
+# registers to the west end and back three times (-241 ps). That of 22:38 put 1,579 of the
+# scoreboard's cells and 122 of the request port's there, and the clock stage then moved wave
+# registers into their gates' region, away from that logic: the route stage's global route
+# overflowed 149,772 gcell edges over slice 1. These units' cells in an end region are mirrored
+# into the center region about the two slices, ahead of repair and legalization.
 proc tc_top_return_port_home {} {
   set block [ord::get_db_block]
   set slices {}
@@ -78,7 +81,7 @@ proc tc_top_return_port_home {} {
   set center_high [[dict get $slices 2] xMin]
   set moved 0
   foreach inst [$block getInsts] {
-    if {![regexp {^u_(ret_port|slot_bist)/} [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    if {![regexp {^u_(ret_port|slot_bist|scoreboard|req_port)/} [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -92,7 +95,7 @@ proc tc_top_return_port_home {} {
     }
     incr moved
   }
-  puts "hooks: $moved return port and slot BIST cells moved from the end regions into the center region"
+  puts "hooks: $moved return port, slot BIST, scoreboard and request port cells moved from the end regions into the center region"
 }
 
 # logic of the center region drawn into the die's end regions

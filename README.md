@@ -139,9 +139,10 @@ the scripts that it sources changes.
   176.7 ps), built on an older slice. The fill drops took the global route's overflow to 118 gcell
   edges on the placement of 22:38 (`runs/route_top_6.rst`), but after its clock tree of 01:48 the
   route stage's global route overflowed 149,772, from scoreboard registers split from their logic
-  between the west end and the center region. The next placement keeps the scoreboard's and the
-  request port's cells in the center region, as it does the return port's; then the clock tree,
-  detailed route, final stage and the top's sign-off on the slice of 00:54.
+  between the west end and the center region. The placement stage now keeps the scoreboard's and
+  the request port's cells in the center region, as it does the return port's (not yet run to
+  global route at the time of these figures); then the clock tree, detailed route, final stage and
+  the top's sign-off on the slice of 00:54.
   Four earlier attempts stopped before a finished detailed route (`runs/route_top_4.rst`,
   `runs/route_top_5.rst`); with the drops the outer slices' return entries can stay in the end
   regions, where the placement stage leaves them.
