@@ -58,8 +58,9 @@ slice's final of 00:54 was built with the scripts of commit 0fd3750 from the rou
 scripts of commit c0cabbd, the top's placements of 21:27 to 22:38 and its clock tree and global
 route on the placement of 22:38 with those of commit 0fd3750 (the placements without the fill
 drops or with their first sizes aside, `runs/route_top_6.rst`), the top's runs of 13:55 to 16:50
-with those of commit a444817, and the top of 04:20 with older ones (`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit 93aaced
-in 20 minutes with 3 threads.
+with those of commit a444817, and the top of 04:20 with older ones (`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit f96d519
+in 21 minutes with 3 threads; the commits after it change the top's placement stage, which CI
+does not run, and documents.
 
 ## Targets and results
 
