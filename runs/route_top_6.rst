@@ -151,6 +151,37 @@ rule then moved up to 64 registers a gate into the gate's region (917 in all), s
 registers from their logic across two slices. The run was stopped in its repair, before the
 detailed route. The placement stage now keeps the scoreboard's and the request port's cells in
 the center region after global placement, as it already did for the return port and the slot
-BIST, so that their gates have no shares in the end regions to move. A run with that change
-(``/var/cache/jadeite-tc/top17``, floorplan to the route stage's global route) was started at
-02:34 and had not finished at the time of this record.
+BIST, so that their gates have no shares in the end regions to move.
+
+Scoreboard and request port kept in the center region
+-----------------------------------------------------
+
+The same netlist and views with that change (``/var/cache/jadeite-tc/top17``, 5 threads; the
+global placement repeats that of 22:38) moved 1,855 cells of the four units from the end regions
+into the center region after global placement. The clock stage then moved 214 registers into
+their gates' regions, against 917.
+
+================================================ ============== ==============
+figure                                           top16          top17
+================================================ ============== ==============
+placement: worst setup slack, ideal clocks (ps)  -8.7           -8.7
+placement: on the estimate's global-route wires  -153.1         -145.0
+placement estimate: overflow / router's total    11,328/19,097  11,258/15,110
+clock tree: worst setup / hold at SS (ps)        -84.8 / +7.4   -70.4 / +7.7
+clock tree: worst hold at FF (ps)                -44.7          -42.7
+register / port register spread, SS (ps)         77.6 / 59.6    64.6 / 42.0
+route stage's global route after the tree        149,772        121
+================================================ ============== ==============
+
+The route stage's global route (15 passes, about 30 minutes) on the clock tree of 03:21::
+
+   M2     706223    319550   45.25%   1 / 0 / 3
+   M4     865074    408522   47.22%   1 / 0 / 9
+   M6    2521902   1650328   65.44%   3 / 0 / 102
+   Total 8340159   3631109   43.54%   6 / 2 / 121
+
+This is the first global route of the top after its clock tree that is nearly clean. The worst
+setup paths after the tree run from ``l2_fill_data`` inputs into the L2 port's fill entries
+(-70.4 ps), and the worst hold paths are those inputs at FF (-42.7 ps). The stage's repair on
+the global-route wires and its detailed route had not run when this record was written; the
+detailed route needs about 40 GB and was held back.

@@ -50,17 +50,22 @@ clock arrivals spread over 77.6 ps at SS against 182.8 ps before. The route stag
 route on that tree overflowed 149,772 gcell edges, over slice 1 at every height: global placement
 had put 1,579 scoreboard cells in the west end, and the clock stage's stray rule moved wave
 registers into their gates' region, away from that logic, so their wires cross two slices on M6.
-That run was stopped before its detailed route.
+The placement stage now keeps the scoreboard's and the request port's cells in the center region
+as well. With that, the clock tree of 03:21 reads -70.4 ps and +7.7 ps at SS and -42.7 ps of hold
+at FF (the `l2_fill_data` inputs), register arrivals spread over 64.6 ps, and the route stage's
+global route after the tree overflowed 121 gcell edges, the first nearly clean one after a clock
+tree. Its detailed route has not been run.
 
 The figures below come from the runs named in each row; `runs/runs.rst` gives their build
 folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep. The
 slice's final of 00:54 was built with the scripts of commit 0fd3750 from the route database of the
-scripts of commit c0cabbd, the top's placements of 21:27 to 22:38 and its clock tree and global
-route on the placement of 22:38 with those of commit 0fd3750 (the placements without the fill
-drops or with their first sizes aside, `runs/route_top_6.rst`), the top's runs of 13:55 to 16:50
-with those of commit a444817, and the top of 04:20 with older ones (`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit f96d519
-in 21 minutes with 3 threads; the commits after it change the top's placement stage, which CI
-does not run, and documents.
+scripts of commit c0cabbd. The top's placements of 21:27 to 22:38 and its clock tree and global
+routes on the placement of 22:38 ran with the scripts of commit 0fd3750 (the placements without
+the fill drops or with their first sizes aside, `runs/route_top_6.rst`), its runs of 02:56 to
+03:50 with those of commit 9f8750b, its runs of 13:55 to 16:50 with those of commit a444817, and
+the top of 04:20 with older ones (`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a
+clean clone of commit f96d519 in 21 minutes with 3 threads; the commits after it change the top's
+placement stage, which CI does not run, and documents.
 
 ## Targets and results
 
@@ -88,7 +93,7 @@ does not run, and documents.
 | static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.42% (eco of 02:16), top 1.785% (final of 04:20), together 2.21%; with BIST activity slice 0.59% (final of 06:22) and top 4.61% (placement estimate) | whole `signoff run` of each level, `make targets-ir-bist-LEVEL` | workload met; BIST activity open at the top |
 | netlist simulations | scan shift, four-state, top BIST | on the final netlists of 04:20 (top, after the memory clock ECO) and 00:54 (slice): the scan shift passes through all 28 slice and 188 top chains and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the slices of 18:29 and 08:57 | `make -k -j3 netlist-sims` of 01:30 | met |
 | power | reported | slice 23.3 mW, top 165.0 mW (each slice counted with its own run) with the workload | whole `signoff run` of each level | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 00:54, every gated register timed, in func and bist: setup -753.3 ps and hold -90.3 ps at SS, -274.1 ps and -96.2 ps at FF, across the slice edges setup -753.3 ps (the east-end fill registers into slice 0) and hold -15.0 ps at SS, -16.9 ps at FF, no endpoint unconstrained; the route stage's global route settings on the placement of 22:38 with the fill drops, ahead of the clock tree: 118 gcell edges of overflow, and the route stage's own global route after its clock tree of 01:48: 149,772 (scoreboard registers split from their logic across slices 0 and 1); later runs stopped before a finished detailed route: -156.0 ps on global-route wires with 6,305 overflow (return entries recalled into 24 um strips), -259.1 ps with 6,786 without the recall, 13,342 overflow with the return port and slot BIST kept in the center region (global route of 16:25), 148,223 violations after the first detailed-route pass with the recall above the slot arrays | `runs/signoff_top.rst`, `make targets-flat` of 01:31, `runs/route_top_4.rst`, `runs/route_top_5.rst`, `runs/route_top_6.rst` | open |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 22:18 with the memory clock ECO: 23,737 router markers, 769 LVS shorts; final of 04:20 setup -546.6 ps and hold -94.0 ps at SS, -118.3 ps and -96.2 ps at FF; flat timing with the slice of 00:54, every gated register timed, in func and bist: setup -753.3 ps and hold -90.3 ps at SS, -274.1 ps and -96.2 ps at FF, across the slice edges setup -753.3 ps (the east-end fill registers into slice 0) and hold -15.0 ps at SS, -16.9 ps at FF, no endpoint unconstrained; the route stage's global route settings on the placement of 22:38 with the fill drops, ahead of the clock tree: 118 gcell edges of overflow, the route stage's own global route after its clock tree of 01:48: 149,772 (scoreboard registers split from their logic across slices 0 and 1), and 121 after the clock tree of 03:21 with the scoreboard and request port kept in the center region; later runs stopped before a finished detailed route: -156.0 ps on global-route wires with 6,305 overflow (return entries recalled into 24 um strips), -259.1 ps with 6,786 without the recall, 13,342 overflow with the return port and slot BIST kept in the center region (global route of 16:25), 148,223 violations after the first detailed-route pass with the recall above the slot arrays | `runs/signoff_top.rst`, `make targets-flat` of 01:31, `runs/route_top_4.rst`, `runs/route_top_5.rst`, `runs/route_top_6.rst` | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -137,21 +142,19 @@ the scripts that it sources changes.
 
 - The top's routed layout is still the route of 22:18 (fill registers in the east end, -546.6 ps
   at SS, 23,737 router markers, 769 LVS shorts, slew over 0.32 ns on 1,055 pins, port skew
-  176.7 ps), built on an older slice. The fill drops took the global route's overflow to 118 gcell
-  edges on the placement of 22:38 (`runs/route_top_6.rst`), but after its clock tree of 01:48 the
-  route stage's global route overflowed 149,772, from scoreboard registers split from their logic
-  between the west end and the center region. The placement stage now keeps the scoreboard's and
-  the request port's cells in the center region, as it does the return port's (not yet run to
-  global route at the time of these figures); then the clock tree, detailed route, final stage and
-  the top's sign-off on the slice of 00:54.
+  176.7 ps), built on an older slice. With the fill drops and the scoreboard and request port
+  kept in the center region, the route stage's global route after the clock tree of 03:21
+  overflowed 121 gcell edges (`runs/route_top_6.rst`, `/var/cache/jadeite-tc/top17`). Its
+  detailed route (about 40 GB), the final stage, the views and the top's sign-off on the slice of
+  00:54 are the next runs.
   Four earlier attempts stopped before a finished detailed route (`runs/route_top_4.rst`,
   `runs/route_top_5.rst`); with the drops the outer slices' return entries can stay in the end
   regions, where the placement stage leaves them.
 - What overflow remains lies below y 25 um at the two channels, and the estimate's congestion
   at channel 23 (slice 3's link pins, the outer drops and the L2 fill data from the east end)
   is the highest left.
-- Top timing on the clock tree of 01:48: setup -84.8 ps at SS in the scoreboard's wave logic
-  into the return port, hold -44.7 ps at FF on the `l2_fill_data` inputs.
+- Top timing on the clock tree of 03:21: setup -70.4 ps at SS and hold -42.7 ps at FF, both on
+  the `l2_fill_data` inputs into the L2 port's fill entries.
 - The top's detailed route has never converged in bounded time (about an hour a pass at 38 GB)
   on the layouts before the fill drops.
 - The slice's final of 00:54 keeps 314 router markers and one LVS short: read data of banks 1
