@@ -273,3 +273,8 @@ reroute stage: router markers                    308                  314
 final: setup / hold at SS (ps)                   -89.6 / +23.4        +0.1 / +23.5
 final: hold at FF (ps)                           +9.3                 +9.0
 ================================================ ==================== ====================
+
+A further trial gave the late round repeaters for slow wires as well
+(``/var/cache/jadeite-tc/slice_eco5``, not committed): on the extraction of its route it put one
+repeater on the net of the two slew pins, and its summary after the late round still counted one
+slew miss. It was stopped before the reroute stage and not adopted, so the final of 00:54 stands.
