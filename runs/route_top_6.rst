@@ -182,6 +182,7 @@ The route stage's global route (15 passes, about 30 minutes) on the clock tree o
 
 This is the first global route of the top after its clock tree that is nearly clean. The worst
 setup paths after the tree run from ``l2_fill_data`` inputs into the L2 port's fill entries
-(-70.4 ps), and the worst hold paths are those inputs at FF (-42.7 ps). The stage's repair on
-the global-route wires and its detailed route had not run when this record was written; the
-detailed route needs about 40 GB and was held back.
+(-70.4 ps), and the worst hold paths are those inputs at FF (-42.7 ps). The stage's bounded
+repair on the global-route wires ended at -92.4 ps of setup and -77.0 ps of hold, and its
+database of 04:14 (``route_global.odb``) was written; the detailed route, which needs about 40 GB,
+was held back and the run stopped there.

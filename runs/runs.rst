@@ -71,7 +71,7 @@ clock tree, 01:48     tc_top         clock tree      -84.8     n/a     n/a      
 global route, 02:32   tc_top         global route    n/a       n/a     149,772   n/a     route_top_6.rst
 placement, 02:56      tc_top         detailed place  -8.7      -0.08   11,258    n/a     route_top_6.rst
 clock tree, 03:21     tc_top         clock tree      -70.4     n/a     n/a       n/a     route_top_6.rst
-global route, 03:50   tc_top         global route    n/a       n/a     121       n/a     route_top_6.rst
+global route, 03:50   tc_top         global route    -92.4     n/a     121       n/a     route_top_6.rst
 final, 00:54          tc_slice       final, GDS      +0.06     0       n/a       5,312   signoff_slice.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
@@ -156,7 +156,8 @@ route settings run on the placement of 22:38 ahead of the clock tree, in a sessi
 The clock tree row is the clock tree stage on that placement with the mended clock script
 (placement parasitics), and the global route of 02:32 the route stage's own on that tree (total
 overflow), stopped in its repair. The rows of 02:56 to 03:50 ran in ``top17`` with the
-scoreboard and the request port kept in the center region after global placement.
+scoreboard and the request port kept in the center region after global placement; the global
+route row of 03:50 gives slack on its wires after the stage's repair.
 The slice's final of 00:54 (``/var/cache/jadeite-tc/slice_eco4``, then ``build/tc_slice``) is the
 eco stage with repeaters on slow wires and downsized delay cells on the route database of 17:37,
 extracted slack from its whole sign-off run of 01:18.
