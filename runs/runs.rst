@@ -73,6 +73,9 @@ placement, 02:56      tc_top         detailed place  -8.7      -0.08   11,258   
 clock tree, 03:21     tc_top         clock tree      -70.4     n/a     n/a       n/a     route_top_6.rst
 global route, 03:50   tc_top         global route    -92.4     n/a     121       n/a     route_top_6.rst
 final, 00:54          tc_slice       final, GDS      +0.06     0       n/a       5,312   signoff_slice.rst
+detailed route, 06:44 tc_top         detailed route  n/a       n/a     3,347     n/a     route_top_7.rst
+final, 08:15          tc_top         final, GDS      -172.4    n/a     3,347     14,113  route_top_7.rst
+placement, 08:12      tc_top         detailed place  -8.7      -0.08   11,344    13,042  route_top_7.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -161,3 +164,9 @@ route row of 03:50 gives slack on its wires after the stage's repair.
 The slice's final of 00:54 (``/var/cache/jadeite-tc/slice_eco4``, then ``build/tc_slice``) is the
 eco stage with repeaters on slow wires and downsized delay cells on the route database of 17:37,
 extracted slack from its whole sign-off run of 01:18.
+The detailed route of 06:44 is the route stage restarted on the global-route database of 04:14
+in ``top17`` (12 threads); its overflow column gives the router's markers. The final of 08:15
+is that route through the final stage with the slice of 00:54 (``build/tc_top``), slack from the
+stage's own extraction. The placement of 08:12 ran in ``/var/cache/jadeite-tc/top18`` with the
+end-region cells mirrored three times as far into the center region (5 threads, slice views of
+19:37, as the placement of 02:56); its overflow is the stage's estimate.

@@ -67,7 +67,13 @@ proc tc_top_post_global_place {} {
 # registers into their gates' region, away from that logic: the route stage's global route
 # overflowed 149,772 gcell edges over slice 1. These units' cells in an end region are mirrored
 # into the center region about the two slices, ahead of repair and legalization.
+# Mirrored at their own distance, the 1,855 cells of the placement of 02:56 landed in the center
+# region's first 19.6 um, over cells that global placement had put there: cell area filled 92% of
+# the rows from x 260 to 270 um below y 50 um (25 to 35% beside them), and the detailed route of
+# 06:44 left 1,196 of its 3,347 markers there, on scoreboard nets on M2 to M4. The distance into
+# the center region is therefore stretched by a factor of three, which keeps the cells' order.
 proc tc_top_return_port_home {} {
+  set spread 3
   set block [ord::get_db_block]
   set slices {}
   foreach inst [$block getInsts] {
@@ -87,9 +93,9 @@ proc tc_top_return_port_home {} {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     if {$x + $width <= $west_edge} {
-      $inst setLocation [expr {$center_low + ($west_edge - $x - $width)}] $y
+      $inst setLocation [expr {$center_low + $spread * ($west_edge - $x - $width)}] $y
     } elseif {$x >= $east_edge} {
-      $inst setLocation [expr {$center_high - ($x - $east_edge) - $width}] $y
+      $inst setLocation [expr {$center_high - $spread * ($x - $east_edge) - $width}] $y
     } else {
       continue
     }
