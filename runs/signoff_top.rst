@@ -173,3 +173,108 @@ fail; the top's BIST from the AHB port passes (result 00000000, no unknown contr
 fault runs on bits 8, 17 and 29 each show their bit, and the run held to a wrong expectation
 fails. The chain and BIST map (``doc/scan_bist_map.rst``) changed only in the slice netlist's
 hash.
+
+Third whole run, on the route of 06:44
+--------------------------------------
+
+``signoff run -j 9 signoff/tc_top.toml --record --out build/checks/signoff-top`` ran from 08:20 to
+09:22 on the final of 08:15 (the route of 06:44 with the slices on the current abstract,
+``route_top_7.rst``), with the slice's final of 00:54 as its block and the scripts, constraints
+and configuration of commit c634dbb. SIGNOFF FAIL: 20 checks pass; ir fails, and size, routing,
+drc, lvs, slack, clocks, electrical and levels stay open. A first start on the final of 07:52 was
+stopped after its macro check had failed on the slice abstract of 19:37 in the database.
+
+======================= ======== ===================================================================
+check                   result   figure or cause
+======================= ======== ===================================================================
+macros                  pass     11 of 11, with the slices on the abstract of 00:54
+gatesim, equiv, rtl     pass     24 of 24 simulation runs
+crossings, structure    pass
+constrained, exceptions pass
+power                   pass     174.5 mW with the workload (127.2 mW of it in the macros, each
+                                 slice counted with its own 23.15 mW)
+ir                      fail     3.72% (VDD) and 3.51% (VSS) static drop against the top's 2.0%,
+                                 26.1 mV at a repair buffer in the channel between slices 2 and 3
+                                 at y 85 um; the worst bins lie from x 500 to 540 um and y 50 to
+                                 100 um (25.8 mV), the west channel reads 10.8 mV and the center
+                                 region up to 12.7 mV (1.785% in the final of 04:20, before the
+                                 fill drops put 1,024 BUFx12f into the two channels); not yet
+                                 analysed further
+slack                   open     setup -172.4 ps at SS (slice 3's return data into the return
+                                 crossbar's front entries), 1,389 of 38,816 endpoints, 43.2 ns in
+                                 all; hold -43.0 ps at SS and -78.6 ps at FF on the
+                                 ``l2_fill_data`` inputs into the fill entries (227 endpoints at
+                                 SS); one output, ``l2_req_data[40]``, 2.8 ps short
+clocks                  open     port skew 127.6 ps at SS (``u_l2_port/fl_entry[4]`` at 634.7 ps
+                                 against the mean of 762.3 ps, 12 of 3,458 port registers over),
+                                 133.4 ps at FF; clock-pin slew 276 ps at TT on the scoreboard's
+                                 slot registers (1,269 of 17,615 pins over 60 ps)
+electrical              open     slew over 0.32 ns on 1,254 pins at SS, worst 0.774 ns on the L2
+                                 port's miss entries; 16 outputs over their capacitance limit,
+                                 worst 220 fF against 184.3 fF
+routing                 open     3,654 router markers in the routing check, 848 shorts, no open
+                                 net; the most in the scoreboard's rows at the center region's
+                                 west edge and on the fill drops' M6 rows below 25 um
+drc                     open     177 judged markers in the 212 of 1,056 windows drawn (M4
+                                 spacing 58, V6 spacing 37, M6 spacing 28, V4 13, M5 12, M4
+                                 bends 10), none in a stock block's classes
+lvs                     open     187 shorts in the traced GDS, one of them VDD to VSS through two
+                                 scoreboard nets
+size                    open     58,875 cells against 48,000
+levels                  open     the slice's whole run says OPEN
+======================= ======== ===================================================================
+
+The run wrote the top's rows of ``runs/signoff.csv`` (``--record``): setup -172.4 ps (was
+-546.6 ps), hold -78.6 ps (-96.2 ps), 14,113 um2 of cells, 2.13 m of wire.
+
+Own checks with the route of 06:44
+----------------------------------
+
+``make targets-flat CORNER=slow`` and ``CORNER=fast`` (2 threads, 08:20 to 08:42) on the final
+netlists of 08:15 (top) and 00:54 (slice) with their SPEF:
+
+============ ============================= ============================= =====================
+corner       setup (func and bist)         hold (every mode)             across slice edges
+============ ============================= ============================= =====================
+SS           -189.4 ps                     -70.0 ps                      setup -189.4 ps,
+                                                                         hold -15.0 ps
+FF           +5.0 ps                       -83.4 ps                      setup +137.4 ps,
+                                                                         hold -21.6 ps
+============ ============================= ============================= =====================
+
+No endpoint is unconstrained. The worst setup paths are crossing paths: slice 3's return data
+into the return crossbar's front entries (-189.4 ps), then the fill bus registers into slice 0's
+and slice 1's fill arbiters (-183.4 ps and -167.8 ps). The worst hold paths are the
+``l2_fill_data`` inputs into the L2 port's fill entries (-70.0 ps at SS, -83.4 ps at FF), and
+the worst crossing hold paths slice 1's return data into the return crossbar's back entries
+(-15.0 ps at SS) and slice 1's miss line into the L2 port's miss entries (-21.6 ps at FF). The scan-link hold miss of the top of 04:20 (-90.3 ps) is no longer the worst
+hold path.
+
+``make -k -j3 netlist-sims`` (08:42 to 09:35) on the final netlists of 08:15 and 00:54: the scan
+shift passes through all 28 chains of the slice and all 188 of the top with its four slices
+(longest 234 flops), and the broken-chain case fails as it must; the four-state runs pass at both
+levels and their bad inputs fail; the top's BIST from the AHB port passes (result 00000000, no
+unknown control output, done 10,300 core cycles after the CONTROL write), the fault runs on bits
+8, 17 and 29 each show their bit, and the run held to a wrong expectation fails. The chain and
+BIST map (``doc/scan_bist_map.rst``) was written again from the two netlists.
+
+``make targets-tc_top THREADS=2`` (09:23 to 09:34) on the final of 08:15:
+
+======================= ======== ===================================================================
+target                  result   figure
+======================= ======== ===================================================================
+utilization             pass     45.5% of the free area at the start, 49.0% after placement, the
+                                 center region at 54.6% (limit 65%)
+SLVT share              pass     4.8% (limit 35%)
+macro paths             fail     seven of the eight slot arrays short of the 40 ps margin on
+                                 their inputs, worst -19.9 ps into slot array 7
+scan chains             pass     76 chains, 17,609 flops, longest 234 (limit 300), each on one
+                                 clock; the first run read three chains as mixing clocks, because
+                                 the check traced a clock up 16 cells only and the top's trunk,
+                                 tap and delay buffers put more ahead of some registers; it now
+                                 traces up to 64, and its negative case still fails
+channels                fail     61 logic cells in the channel between slices 2 and 3
+IR with BIST activity   fail     5.52% against the top's 2.0% share
+port registers (tree)   fail     98.7 ps off the mean arrival on ``l2_*``, 39.3 ps on ``ret_*``
+                                 (clock tree of 03:21, placement parasitics)
+======================= ======== ===================================================================

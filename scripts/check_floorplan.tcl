@@ -323,8 +323,12 @@ result [expr {$max_layer == $top_layer && [llength $high_shapes] == 0}] routing_
   "top routing layer M$max_layer (limit M$top_layer), [llength $high_shapes] shapes above it [lrange $high_shapes 0 3]"
 
 # scan chains, traced through the netlist from each free scan_in
+# A register's clock is traced up through buffers, inverters and clock gates to an input port.
+# The top's trunk, tap and delay buffers and its gates' trees put 17 and more cells ahead of some
+# registers (three chains of the final of 08:15 read as unknown at 16), so the trace goes up to
+# 64 cells.
 proc clock_of {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
