@@ -91,8 +91,11 @@ router markers                    3,347
 The worst setup paths run from slice 3's return data into the return crossbar's front entries
 (-172.4 ps), from the fill bus registers into slice 0 (-148.4 ps) and from the L2 port's
 ``send_fill`` into the fill bus registers (-147.2 ps). The worst hold paths are the
-``l2_fill_data`` inputs into the L2 port's fill entries (-78.6 ps at FF), which also miss setup at
-SS, and the scan link into ``u_scoreboard/g_wave[25].wave_tag[1]``.
+``l2_fill_data`` inputs into the L2 port's fill entries (-78.6 ps at FF): at FF the input budget
+counts from a distributor register clocked at 465.2 ps, and the fill entry's gated clock arrives
+at 563.2 ps, behind the east gates' tap and its 89 ps delay buffer (``clk_delay_east_gates_0``).
+At the clock tree of 03:21 these inputs had missed setup at SS too (-70.4 ps); in the final they
+are not among the worst setup paths.
 
 ECO trial
 ---------

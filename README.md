@@ -144,8 +144,9 @@ the scripts that it sources changes.
   views. The fill drops' low rows need another order or more height.
 - Top timing (final of 08:15): setup -172.4 ps at SS on slice 3's return data into the return
   crossbar's front entries and on the fill bus into slice 0, hold -78.6 ps at FF on the
-  `l2_fill_data` inputs, which miss setup at SS as well, so their registers have to move toward
-  the east edge or their budget change. An ECO on the route repaired to -109.2 ps and -49.0 ps,
+  `l2_fill_data` inputs: the fill entries' gated clocks arrive 98 ps after the register that
+  their input budget counts from (the east gates' tap sits behind an 89 ps delay buffer), so
+  their tap has to come earlier. An ECO on the route repaired to -109.2 ps and -49.0 ps,
   but the 5,750 nets that it changed could not be routed again in bounded time; an ECO at the top
   has to change few nets or be followed by the whole pass schedule of the router.
 - Top IR drop 3.72% against 2.0% (channel between slices 2 and 3, where the fill drops stand),
