@@ -198,8 +198,7 @@ ir                      fail     3.72% (VDD) and 3.51% (VSS) static drop against
                                  at y 85 um; the worst bins lie from x 500 to 540 um and y 50 to
                                  100 um (25.8 mV), the west channel reads 10.8 mV and the center
                                  region up to 12.7 mV (1.785% in the final of 04:20, before the
-                                 fill drops put 1,024 BUFx12f into the two channels); not yet
-                                 analysed further
+                                 fill drops put 1,024 BUFx12f into the two channels); see below
 slack                   open     setup -172.4 ps at SS (slice 3's return data into the return
                                  crossbar's front entries), 1,389 of 38,816 endpoints, 43.2 ns in
                                  all; hold -43.0 ps at SS and -78.6 ps at FF on the
@@ -223,6 +222,14 @@ lvs                     open     187 shorts in the traced GDS, one of them VDD t
 size                    open     58,875 cells against 48,000
 levels                  open     the slice's whole run says OPEN
 ======================= ======== ===================================================================
+
+Between y 50 and 100 um the channel between slices 2 and 3 holds 782 repair and wire buffers
+besides its 208 fill drops (399 BUFx3, 131 BUFx6f and 110 BUFx12f from the placement's repair
+among them), against 497 in the west channel, most of them small. Both channels have the same
+grid: the M1 and M2 rails, M5 straps at a 5.4 um pitch (about two pairs across the 10 um channel) and the
+upper straps at 10.8 um, so the east channel's larger buffers draw their current through few
+straps. A denser M5 grid in the channels, or fewer large buffers there, is the next step; neither
+has been tried.
 
 The run wrote the top's rows of ``runs/signoff.csv`` (``--record``): setup -172.4 ps (was
 -546.6 ps), hold -78.6 ps (-96.2 ps), 14,113 um2 of cells, 2.13 m of wire.
