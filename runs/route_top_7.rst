@@ -43,8 +43,8 @@ The whole detailed route took 2 h 05 min and peaked at 40.4 GB. It left 3,347 ma
 Spread of the moved cells
 -------------------------
 
-The placement stage now stretches the mirrored distance threefold, so that the moved cells keep
-their order over the center region's first 59 um. The placement stage with that change
+The placement stage can stretch the mirrored distance (``TOP_HOME_SPREAD``), so that the moved cells
+keep their order over more of the center region. The placement stage with a threefold stretch
 (``/var/cache/jadeite-tc/top18``, 07:52 to 08:21, the same netlist, floorplan, slice views and
 thread count as the placement of 02:56) gives, as cell area over row area in bins of 10 by 25 um
 (the bin from 250 um holds the slice's last 3 um):
@@ -60,7 +60,24 @@ bin (x, y in um)               placement 02:56 placement 08:12
 
 Its slack is -8.7 ps with ideal clocks and -126.8 ps on the estimate's global-route wires
 (-145.0 ps in the placement of 02:56), and the estimate overflows 11,344 gcell edges (11,258).
-Its clock tree and the route stage's global route were started at 08:23 in the same folder.
+Its clock tree (08:23 to 08:40, 5 threads) and the route stage up to its global-route database
+(08:40 to 09:46, 8 threads; stopped ahead of the detailed route) ran in the same folder:
+
+================================================ ============== ==============
+figure                                           top17          top18
+================================================ ============== ==============
+clock tree: worst setup / hold at SS (ps)        -70.4 / +7.7   -59.9 / +9.3
+clock tree: worst hold at FF (ps)                -42.7          -41.8
+register / port register spread, SS (ps)         64.6 / 42.0    88.2 / 55.3
+route stage's global route, overflow             121            157
+global-route wires after the stage: setup (ps)   -100.1         -165.0
+global-route wires after the stage: hold (ps)    -73.5          -81.4
+================================================ ============== ==============
+
+The worst setup paths on the wires of top18 run from the scoreboard's in-flight wave registers
+into the return port's tags (-165.0 ps), which the stretch pulled apart. The stretch therefore
+stays off by default (factor 1, as in the route of 06:44) until a detailed route has shown what
+it gains in markers against that loss.
 
 Final stage
 -----------

@@ -76,6 +76,8 @@ final, 00:54          tc_slice       final, GDS      +0.06     0       n/a      
 detailed route, 06:44 tc_top         detailed route  n/a       n/a     3,347     n/a     route_top_7.rst
 final, 08:15          tc_top         final, GDS      -172.4    n/a     3,347     14,113  route_top_7.rst
 placement, 08:12      tc_top         detailed place  -8.7      -0.08   11,344    13,042  route_top_7.rst
+clock tree, 08:40      tc_top         clock tree      -59.9     n/a     n/a       n/a     route_top_7.rst
+global route, 09:46   tc_top         global route    -165.0    n/a     157       n/a     route_top_7.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -168,5 +170,7 @@ The detailed route of 06:44 is the route stage restarted on the global-route dat
 in ``top17`` (12 threads); its overflow column gives the router's markers. The final of 08:15
 is that route through the final stage with the slice of 00:54 (``build/tc_top``), slack from the
 stage's own extraction. The placement of 08:12 ran in ``/var/cache/jadeite-tc/top18`` with the
-end-region cells mirrored three times as far into the center region (5 threads, slice views of
-19:37, as the placement of 02:56); its overflow is the stage's estimate.
+end-region cells mirrored three times as far into the center region (``TOP_HOME_SPREAD=3``, 5
+threads, slice views of 19:37, as the placement of 02:56); its overflow is the stage's estimate.
+The clock tree of 08:40 and the global route of 09:46 followed on it in the same folder (slack
+of the global route on its wires after the stage's repair and legalization).

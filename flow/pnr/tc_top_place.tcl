@@ -70,10 +70,14 @@ proc tc_top_post_global_place {} {
 # Mirrored at their own distance, the 1,855 cells of the placement of 02:56 landed in the center
 # region's first 19.6 um, over cells that global placement had put there: cell area filled 92% of
 # the rows from x 260 to 270 um below y 50 um (25 to 35% beside them), and the detailed route of
-# 06:44 left 1,196 of its 3,347 markers there, on scoreboard nets on M2 to M4. The distance into
-# the center region is therefore stretched by a factor of three, which keeps the cells' order.
+# 06:44 left 1,196 of its 3,347 markers there, on scoreboard nets on M2 to M4. TOP_HOME_SPREAD
+# stretches the distance into the center region by its factor, which keeps the cells' order. At 3
+# the densest bin fell from 90% to 65% (placement of 08:12), but after the clock tree the route
+# stage's global route read -165.0 ps from the scoreboard's in-flight wave registers into the
+# return port's tags, against -100.1 ps at 1, and overflowed 157 gcell edges against 121, so the
+# factor stays 1 until a detailed route has judged it.
 proc tc_top_return_port_home {} {
-  set spread 3
+  set spread [expr {[info exists ::env(TOP_HOME_SPREAD)] ? $::env(TOP_HOME_SPREAD) : 1}]
   set block [ord::get_db_block]
   set slices {}
   foreach inst [$block getInsts] {

@@ -39,14 +39,17 @@ netlists (`make targets-flat` of 08:20) reads -189.4 ps of setup at SS, from sli
 data into the return crossbar, and -83.4 ps of hold at FF on the `l2_fill_data` inputs, with no
 endpoint unconstrained.
 
-Most of the route's markers have two causes, read from the router's report. The placement stage
-had mirrored 1,855 scoreboard and request-port cells from the west end into the center region's
-first 19.6 um, where cell area then filled 92% of the rows, and 1,196 markers lie there; the
-placement stage now stretches that distance threefold (the densest bin falls to 65% in the
-placement of 08:12, not yet routed). About 1,900 lie on the fill drops' M6 rows below 25 um,
-which the M7 drops of every bit above them cross. An ECO on the route (the eco stage with the
-top's bounded repair) reached -109.2 ps of setup and -49.0 ps of hold, but its 5,750 changed nets
-could not be routed again in bounded time, so it was stopped and not committed.
+Most of the route's markers have two causes, read from the router's report. The placement stage had
+mirrored 1,855 scoreboard and request-port cells from the west end into the center region's first
+19.6 um, where cell area then filled 92% of the rows, and 1,196 markers lie there; the placement
+stage can stretch that distance (`TOP_HOME_SPREAD`): threefold, the densest bin fell to 65%
+(placement of 08:12), but the global route after its clock tree read -165.0 ps on the scoreboard's
+in-flight wave registers into the return port (-100.1 ps without) and overflowed 157 gcell edges
+(121), so the stretch stays off until a detailed route has judged it. About 1,900 lie on the fill
+drops' M6 rows below 25 um, which the M7 drops of every bit above them cross. An ECO on the route
+(the eco stage with the top's bounded repair) reached -109.2 ps of setup and -49.0 ps of hold, but
+its 5,750 changed nets could not be routed again in bounded time, so it was stopped and not
+committed.
 
 The figures below come from the runs named in each row; `runs/runs.rst` gives their build
 folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep. The
@@ -56,7 +59,7 @@ routes on the placement of 22:38 ran with the scripts of commit 0fd3750 (the pla
 the fill drops or with their first sizes aside, `runs/route_top_6.rst`), its runs of 02:56 to
 03:50 and the detailed route of 06:44 (its route stage restarted on the global-route database)
 with those of commit 9f8750b, the final of 08:15 and the sign-off run and flat timing of 08:20
-with those of commit c634dbb, the placement of 08:12 with the spread of that commit, its runs of
+with those of commit c634dbb, the placement of 08:12 with the spread of that commit (now `TOP_HOME_SPREAD=3`), its runs of
 13:55 to 16:50 with those of commit a444817, and the top of 04:20 with older ones
 (`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit f96d519
 in 21 minutes with 3 threads; the commits after it change the top's placement and final stages,
@@ -137,11 +140,11 @@ the scripts that it sources changes.
 
 - The top's route of 06:44 keeps 3,347 router markers (3,654 in the sign-off run, 848 shorts,
   187 LVS shorts): about 1,200 in the scoreboard's cells that the placement stage had packed into
-  the center region's first 19.6 um, and about 1,900 on the fill drops' M6 rows below 25 um. The
-  placement stage now spreads the moved cells threefold (placement of 08:12, clock tree and global
-  route started in `/var/cache/jadeite-tc/top18`); the placement, clock tree, route (about two
-  hours of detailed route at 40 GB) and final stages are to run again on the slice's current
-  views. The fill drops' low rows need another order or more height.
+  the center region's first 19.6 um, and about 1,900 on the fill drops' M6 rows below 25 um. A
+  threefold spread of those cells (`TOP_HOME_SPREAD=3`, `/var/cache/jadeite-tc/top18`: placement
+  of 08:12, clock tree of 08:40, global-route database of 09:46, detailed route not run) eases the
+  density but costs 65 ps on the scoreboard's path into the return port at global route. The fill
+  drops' low rows need another order or more height.
 - Top timing (final of 08:15): setup -172.4 ps at SS on slice 3's return data into the return
   crossbar's front entries and on the fill bus into slice 0, hold -78.6 ps at FF on the
   `l2_fill_data` inputs: the fill entries' gated clocks arrive 98 ps after the register that
