@@ -51,19 +51,19 @@ drops' M6 rows below 25 um, which the M7 drops of every bit above them cross. An
 its 5,750 changed nets could not be routed again in bounded time, so it was stopped and not
 committed.
 
-The figures below come from the runs named in each row; `runs/runs.rst` gives their build
-folders. The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep. The
-slice's final of 00:54 was built with the scripts of commit 0fd3750 from the route database of the
-scripts of commit c0cabbd. The top's placements of 21:27 to 22:38 and its clock tree and global
-routes on the placement of 22:38 ran with the scripts of commit 0fd3750 (the placements without
-the fill drops or with their first sizes aside, `runs/route_top_6.rst`), its runs of 02:56 to
-03:50 and the detailed route of 06:44 (its route stage restarted on the global-route database)
-with those of commit 9f8750b, the final of 08:15 and the sign-off run and flat timing of 08:20
-with those of commit c634dbb, the placement of 08:12 with the spread of that commit (now `TOP_HOME_SPREAD=3`), its runs of
-13:55 to 16:50 with those of commit a444817, and the top of 04:20 with older ones
-(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit f96d519
-in 21 minutes with 3 threads; the commits after it change the top's placement and final stages,
-which CI does not run, and documents.
+The figures below come from the runs named in each row; `runs/runs.rst` gives their build folders.
+The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep. The slice's
+final of 00:54 was built with the scripts of commit 0fd3750 from the route database of the scripts
+of commit c0cabbd. The top's placements of 21:27 to 22:38 and its clock tree and global routes on
+the placement of 22:38 ran with the scripts of commit 0fd3750 (the placements without the fill drops
+or with their first sizes aside, `runs/route_top_6.rst`), its runs of 02:56 to 03:50 and the
+detailed route of 06:44 (its route stage restarted on the global-route database) with those of
+commit 9f8750b, the final of 08:15 and the sign-off run and flat timing of 08:20 with those of
+commit c634dbb, the placement of 08:12 with the spread of that commit (now `TOP_HOME_SPREAD=3`), its
+runs of 13:55 to 16:50 with those of commit a444817, and the top of 04:20 with older ones
+(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit ca6c92a in
+22 minutes with 3 threads (09:37 to 09:59); the commits after it change documents and the top's
+placement stage, which CI does not run.
 
 ## Targets and results
 
