@@ -278,3 +278,33 @@ A further trial gave the late round repeaters for slow wires as well
 (``/var/cache/jadeite-tc/slice_eco5``, not committed): on the extraction of its route it put one
 repeater on the net of the two slew pins, and its summary after the late round still counted one
 slew miss. It was stopped before the reroute stage and not adopted, so the final of 00:54 stands.
+
+Port skew and the loaded clock buffer
+-------------------------------------
+
+In the sign-off run of 01:18, 145 port registers stood more than 45.45 ps after the mean clock
+arrival (port skew 73.6 ps at SS), 137 of them the line counters'. Their clock path runs through
+``clkbuf_3_2_0_clk``, which drove 41 loads (50 fF, 69 ps of slew, 66.5 ps against about 40 ps
+for its peers): the clock stage's port rule had hung 35 leaf buffers on it, and the branches still
+below it arrived late.
+
+A trial gave the eco stage a tree edit that hands the leaf buffers hung on a clock buffer that
+also drives branch buffers to copies of that buffer on its own input net, at most eighteen a copy
+(``/var/cache/jadeite-tc/slice_eco6``, 6 threads, on the route database of 17:37, scripts in its
+``pnr`` folder, not committed). With placement-estimated wires on the final of 00:54 it moved the
+latest register arrival at SS from 316.5 to 294.9 ps. On the extracted wires it did less, read
+with the same latency procedure that the clock stage uses (all 5,034 registers, slow corner):
+
+================================================ ==================== ====================
+register clock arrival at SS (ps)                final of 00:54       trial, after its eco
+================================================ ==================== ====================
+mean / earliest / latest                         256.5 / 216.8 / 330.1 257.9 / 218.7 / 317.7
+registers more than 45 ps after the mean         145                  328
+================================================ ==================== ====================
+
+The edit changed the net of ``clkbuf_1_0_0_clk``, and its new route slowed the branch below
+``clkbuf_3_3_0_clk`` (84.6 ps), which now clocks the line counters' registers 60 ps after the
+mean. The stage's setup before repair read -25.2 ps against -162.3 ps in the eco of 00:54. The
+trial was stopped after its eco stage (2,057 router markers after its repair route), and the
+final of 00:54 stands; the port skew needs the fix at the clock stage, where the tree is built
+and routed whole.
