@@ -295,12 +295,12 @@ also drives branch buffers to copies of that buffer on its own input net, at mos
 latest register arrival at SS from 316.5 to 294.9 ps. On the extracted wires it did less, read
 with the same latency procedure that the clock stage uses (all 5,034 registers, slow corner):
 
-================================================ ==================== ====================
-register clock arrival at SS (ps)                final of 00:54       trial, after its eco
-================================================ ==================== ====================
-mean / earliest / latest                         256.5 / 216.8 / 330.1 257.9 / 218.7 / 317.7
-registers more than 45 ps after the mean         145                  328
-================================================ ==================== ====================
+================================================ ======================= =======================
+register clock arrival at SS (ps)                final of 00:54          trial, after its eco
+================================================ ======================= =======================
+mean / earliest / latest                         256.5 / 216.8 / 330.1   257.9 / 218.7 / 317.7
+registers more than 45 ps after the mean         145                     328
+================================================ ======================= =======================
 
 The edit changed the net of ``clkbuf_1_0_0_clk``, and its new route slowed the branch below
 ``clkbuf_3_3_0_clk`` (84.6 ps), which now clocks the line counters' registers 60 ps after the

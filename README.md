@@ -157,8 +157,11 @@ the scripts that it sources changes.
   scoreboard's slot registers, slew over 0.32 ns on 1,254 pins.
 - The slice's final of 00:54 keeps 314 router markers and one LVS short: read data of banks 1
   and 3 still crosses the banks near their tops on M4, where the banks' obstruction and supply
-  straps lie. Port skew is 73.6 ps from the tree's spread (46.7 ps in the final of 08:57), and two
-  pins' slew is up to 0.335 ns against 0.32 ns.
+  straps lie. Port skew is 73.6 ps (46.7 ps in the final of 08:57): the clock stage's port rule
+  hung 35 leaf buffers on one upper clock buffer, whose own branches, the line counters', then
+  arrive 70 ps after the mean; a tree edit in the eco stage did not mend it on the routed clock
+  nets (`runs/eco_slice.rst`), so the fix belongs in the clock stage. Two pins' slew is up to
+  0.335 ns against 0.32 ns.
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 08:20, slice of 00:54, top of 08:15) shows, besides the
   top's own misses, crossing hold misses of up to -21.6 ps at FF (slice 1's miss line into the L2
