@@ -182,26 +182,34 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # clock arrival at the registers, at each corner
 # Registers on port paths must lie close to the mean arrival, which the port budgets count from.
-# rst_n and the test ports reach every flop and are left out of the port set. The registers are
-# found through the netlist, up to eight gates from each port.
+# As sign-off counts them, they are the registers that a port reaches through logic at any depth,
+# rst_n included; the test ports are held by case analysis and left out.
 set port_registers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] ne "SIGNAL" || $name in {clk rst_n scan_en test_mode} || [string match scan_* $name]} {
+  if {[$bterm getSigType] ne "SIGNAL" || $name in {clk scan_en test_mode} || [string match scan_* $name]} {
     continue
   }
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set frontier [list [$bterm getNet]]
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  set seen {}
+  while {[llength $frontier] > 0} {
     set next {}
     foreach net $frontier {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
       foreach iterm [$net getITerms] {
         if {$input != [$iterm isInputSignal]} {
           continue
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isSequential] && ![$master isBlock]} {
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
           dict set port_registers [$inst getName] 1
           continue
         }

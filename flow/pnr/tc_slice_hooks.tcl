@@ -209,27 +209,39 @@ proc tc_slice_pin_arrival {iterm corner} {
   expr {[dict get $times clk $corner] * 1e12}
 }
 
-# registers on port paths, through up to eight gates as the clock-tree report finds them
+# registers on port paths
+# Sign-off counts every register that a port reaches through logic, at any depth, rst_n included:
+# the reset is synchronous at the slice's flops, so each flop with a reset is on rst_n's port path.
+# Traced through eight gates without rst_n, the set held 933 registers and sign-off's 2,582; the
+# 145 registers over the port-skew bound in the final of 00:54 were all outside it.
 proc tc_slice_port_registers {} {
   set block [ord::get_db_block]
   set registers {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL" || $name in {clk rst_n scan_en test_mode} || [string match scan_* $name]} {
+    if {[$bterm getSigType] ne "SIGNAL" || $name in {clk scan_en test_mode} || [string match scan_* $name]} {
       continue
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     set frontier [list [$bterm getNet]]
-    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set seen {}
+    while {[llength $frontier] > 0} {
       set next {}
       foreach net $frontier {
+        if {[dict exists $seen $net]} {
+          continue
+        }
+        dict set seen $net 1
         foreach iterm [$net getITerms] {
           if {$input != [$iterm isInputSignal]} {
             continue
           }
           set inst [$iterm getInst]
           set master [$inst getMaster]
-          if {[$master isSequential] && ![$master isBlock]} {
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[$master isSequential]} {
             if {![dict exists $registers $inst] || $input} {
               dict set registers $inst [expr {$input ? "input" : "output"}]
             }
@@ -310,10 +322,13 @@ proc tc_slice_memory_clocks {lead tolerance} {
 # port registers near the mean arrival
 # Port budgets count from the mean clock arrival. The fill and lookup registers sit at the ends of
 # long branches and arrived 25 to 50 ps late, which cost hold buffers on every fill bit and broke
-# the 30 ps bound. A leaf whose input-port registers arrive after the mean is hung one level
-# higher, and a leaf whose port registers arrive more than the early bound ahead of it gets a
-# delay buffer in front of those registers.
-proc tc_slice_port_clocks {early} {
+# the 30 ps bound. A leaf whose port registers arrive more than the late bound after the mean is
+# hung one level higher, and a leaf whose port registers arrive more than the early bound ahead of
+# it gets a delay buffer in front of those registers.
+# A buffer takes hung leaves only up to the load cap, the latest leaves first. Without a cap the
+# rule hung 35 leaves on one level-3 buffer (41 loads) in the tree of 00:54; routed, that buffer
+# took 66 ps against its siblings' 40, and every register below it came late (port skew 73.6 ps).
+proc tc_slice_port_clocks {early late cap} {
   set registers [tc_slice_port_registers]
   for {set round 0} {$round < 4} {incr round} {
     set arrivals [tc_slice_arrivals]
@@ -335,7 +350,6 @@ proc tc_slice_port_clocks {early} {
       set net [[ord::get_db_block] findNet $name]
       set worst_late -1e9
       set worst_early 1e9
-      set inputs 0
       foreach member $members {
         lassign $member clock direction
         foreach corner {slow fast} {
@@ -343,30 +357,42 @@ proc tc_slice_port_clocks {early} {
           set worst_late [expr {max($worst_late, $offset)}]
           set worst_early [expr {min($worst_early, $offset)}]
         }
-        if {$direction eq "input"} {
-          incr inputs
-        }
       }
       set source [tc_slice_driver $net]
-      if {$inputs > 0 && $worst_late > 0 && $source ne "NULL"} {
+      if {$worst_late > $late && $source ne "NULL"} {
         set buffer [$source getInst]
         set parent [tc_slice_driver [[$buffer findITerm A] getNet]]
         if {[string match BUF* [[$buffer getMaster] getName]] && $parent ne "NULL" \
               && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
-          lappend lifts [list [$buffer findITerm A] [[[$parent getInst] findITerm A] getNet]]
+          lappend lifts [list [$buffer findITerm A] [[[$parent getInst] findITerm A] getNet] $worst_late]
         }
       } elseif {$worst_early < -$early} {
         lappend delays [list $name [lmap member $members {dict get $::tc_slice_sta_pins [lindex $member 0]}]]
       }
     }
 
-    # Delay buffers go in only once no leaf moves, on the parasitics just estimated, because
-    # insert_buffer refuses parasitics made stale by the moves (EST-0104).
-    foreach lift $lifts {
+    set loads {}
+    set kept {}
+    foreach lift [lsort -real -decreasing -index 2 $lifts] {
       lassign $lift input upper
+      if {![dict exists $loads $upper]} {
+        set count 0
+        foreach iterm [$upper getITerms] {
+          incr count [$iterm isInputSignal]
+        }
+        dict set loads $upper $count
+      }
+      if {[dict get $loads $upper] >= $cap} {
+        continue
+      }
+      dict incr loads $upper
       $input disconnect
       $input connect $upper
+      lappend kept $lift
     }
+    set lifts $kept
+    # Delay buffers go in only once no leaf moves, on the parasitics just estimated, because
+    # insert_buffer refuses parasitics made stale by the moves (EST-0104).
     if {[llength $lifts] == 0} {
       foreach delay $delays {
         lassign $delay name pins
@@ -400,7 +426,7 @@ proc tc_slice_port_clocks {early} {
 # branches below them by up to 15 ps.
 proc tc_slice_post_cts {} {
   tc_slice_memory_clocks 10 6
-  tc_slice_port_clocks 22
+  tc_slice_port_clocks 22 10 10
 }
 
 # delay cells for hold

@@ -7,11 +7,18 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# At a pitch of 5.4 um each 10 um channel held one M5 strap for about 700 repair buffers, and the
+# static drop peaked at its west edge (26.1 mV on the workload, sign-off run on the final of 08:15).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 
 # upper grid, over the slices too
-# M6 stays sparse because it carries the fill bus and the far slices' buses over the slices.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+# M6 carries the fill bus and the far slices' buses over the slices, so its straps stay narrow,
+# but at a pitch of 5.4 um: M6 feeds every M5 strap and each slice's M5 supply pins. The final of
+# 08:15, given this grid in place of M5 at 5.4 um and M6 of 0.288 um at 10.8 um, dropped 24.1 mV
+# in place of 38.6 mV with BIST activity (the project's own IR check), where the slices' feed now
+# binds (24.1 mV, 30.9 before); M6 of 0.288 um at 5.4 um gave 20.6 mV but takes 12.4% of M6's
+# tracks against 7.7%.
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
