@@ -11,10 +11,12 @@ if {$stage ni {cts route final}} {
 set period 909.0
 set bound [expr {min(0.05 * $period, 30.0)}]
 
-# Reset, scan enable and test mode reach thousands of flops by design and carry no budgeted path.
-# A chain's first and last flops are listed but not judged, since the scan ports carry nothing at
-# the functional period.
-set skipped {clk fab_clk rst_n fab_rst_n scan_en test_mode}
+# Scan enable and test mode are held by case analysis in the functional mode and carry no path.
+# rst_n carries a budgeted input path (its input delay is set against the core clock), and the
+# sign-off command counts the registers it reaches, so they are judged too; the fabric reset
+# belongs to the fabric clock. A chain's first and last flops are listed but not judged, since the
+# scan ports carry nothing at the functional period.
+set skipped {clk fab_clk fab_rst_n scan_en test_mode}
 set listed {scan_*}
 
 proc is_register {inst} {

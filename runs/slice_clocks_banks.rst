@@ -1,0 +1,83 @@
+Slice port registers and the banks' M5
+=======================================
+
+Two causes of the slice's open sign-off items were read from the final of 00:54 (the slice of
+record) and a rebuild was run on each fix. Both rebuilds ran through make with a build folder of
+their own (``make BUILD=/var/cache/jadeite-tc/slice7`` and ``slice8``, synthesis copied), 8 and 6
+threads, with the scripts of commit 851f2ca. Neither is adopted: the slice of record stays the
+final of 00:54.
+
+Port skew
+---------
+
+Sign-off's clock check holds every register on a port path within 45.45 ps of the mean clock
+arrival and found 145 of 2,582 over in the final of 00:54 (73.6 ps). The clock stage's port rule
+worked on its own set of port registers, traced through eight gates from every port but rst_n:
+933 registers. Traced at any depth with rst_n, whose input is budgeted against the core clock and
+reaches each flop with a synchronous reset, the set holds 2,554 registers, and all 145 registers
+over the bound lay outside the rule's set (own script on the final's extraction, slow corner,
+with the sign-off command's arrival helper).
+
+The rule also hung every leaf whose port registers came after the mean one level higher, which
+hung 135 leaves in four rounds, 35 of them on one level-3 buffer (41 loads). Routed, that buffer
+took 66 ps against its siblings' 40 ps, and every register below it came late.
+
+Commit 851f2ca traces the port set as sign-off does, hangs a leaf only when its port registers
+come more than 10 ps after the mean, the latest leaves first, and lets no buffer take more than
+10 loads. The project's own port-register check (``scripts/targets/clock_ports.tcl``) now counts
+rst_n's registers too; on the final of 00:54 it reads 73.6 ps (rst_*), the figure sign-off reads.
+
+============================== ================ ================ =================
+clock stage                    leaves hung      spread, all      port registers
+                                                registers (SS)   off the mean (SS)
+============================== ================ ================ =================
+00:54 slice (old rule)         135              88.2 ps          933 counted
+rebuild, 11:03 (new rule)      14               43.8 ps          -19.6 to +15.5 ps
+============================== ================ ================ =================
+
+Placement parasitics, from each clock stage's ``cts_summary.rpt`` and hook lines. On the routed
+rebuild (final of 13:21, its own extraction) no port register lies more than 45.45 ps off the
+mean (own script as above, 0 of 2,554), and the project's own check reads 40.8 ps against its
+30 ps bound (``make targets-clock-ports-tc_slice`` with ``FROM`` set to the rebuild).
+
+M5 over the banks
+-----------------
+
+Most of the 317 M4 shorts of the final of 00:54 lie on read data of banks 1 and 3. The routed
+wire of ``bank_read_data[199]`` (from its DEF in the sign-off run of 01:18) leaves bank 1's pin
+into the east column, climbs on M5, and jogs west on M4 at x 67.9 um, inside bank 1's obstruction,
+to reach M5 tracks over the bank, which it climbs to the north strip. Over a bank M5 leads
+nowhere, since the bank's obstruction covers M1 to M4 over its whole outline and its pins face
+the column. Commit 851f2ca draws an M5 obstruction over each bank after the grid.
+
+The rebuild's route stage ended with 191 router markers (325 in the route stage of the rebuild
+with the wider east column), its eco stage left 1,333 after its own passes and the reroute stage
+145 (314 in the final of 00:54). The markers left are M4 shorts at bank 1's west edge and at the
+top of the east column: the route stage's global route overflowed 1,757 gcell edges, and 1,651
+of the 1,753 edges in its report carry read data of banks 1 and 3, 1,137 of them west of bank 1's
+pin edge, where the router sent read data across bank 1 to the gap between the backs of banks 2
+and 1 (route guides of ``bank_read_data[199]``).
+
+The rebuild's final of 13:21 misses where the final of 00:54 met:
+
+- setup -144.7 ps at SS (TNS -0.6 ns) on ``u_bist/active`` into bank 1's address inputs, through
+  a column buffer whose input wire takes 246 ps and whose output wire 125 ps down the east column;
+- 26 pins over the 0.32 ns slew limit, worst 0.517 ns on line-counter and BIST gates at the top of
+  the east column.
+
+Its eco stage read -140.2 ps before its repair and -144.7 ps after, with 31 slew misses: its
+repeaters and buffers are timed without wires until routed, and with M5 kept off the banks the
+column's wires run longer. A second eco round on the rebuild's routed database was not run in
+this session, because its detailed route (about 16 GB) could not share the machine with the
+top's (40 GB).
+
+Read band split (not kept)
+--------------------------
+
+The read band's one fence let the placer put 46 of the 512 gates that only banks 1 and 3 reach
+west of x 40 um and 100 more west of the east column. A trial split the band at the backs of
+banks 2 and 1, fencing the gates of banks 0 and 2 west and those of banks 1 and 3 east
+(``slice8``, placement of 12:30): the gates of banks 1 and 3 then all stood east of x 50 um, but
+the route stage's global route still overflowed 1,477 gcell edges (1,757 without the split) and
+its detailed route had 395 markers after eleven passes, against 296 at the same pass without the
+split. It was stopped at 13:46 and the split was not committed.
