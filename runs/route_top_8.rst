@@ -17,20 +17,21 @@ Grid variants
 -------------
 
 Each variant replaced the core grid of a copy of the final of 08:15 (``pdngen -ripup``, then the
-grid script with one line changed) and was read by the project's own IR check with BIST activity
-(``scripts/targets/ir_bist.tcl``: typical corner, the final's extraction, each slice at its own
-BIST power of 63.0 mW). Drop in mV on VDD, worst node of each zone (own script on the check's
-voltage file):
+grid script with its M5 line, and for the last two rows its M6 line, changed) and was read by the
+project's own IR check with BIST activity (``scripts/targets/ir_bist.tcl``: typical corner, the
+final's extraction, each slice at its own BIST power of 63.0 mW). Drop in mV on VDD at the worst
+node of each zone (own script on the check's voltage file), the worst drop on VSS, and the
+check's figure in percent:
 
-===================================== ====== ====== ====== ====== ======= ===================
-grid                                  slices ch. 2-3 ch. 0-1 center  VSS     ir_drop_pct
-===================================== ====== ====== ====== ====== ======= ===================
-M5 0.12 at 5.4, M6 0.288 at 10.8      30.9   38.6   38.1   23.5   36.8    5.516
-M5 0.12 at 2.7                        30.9   20.2   19.4   21.3   29.4    4.416
-M5 0.216 at 2.7                       30.9   17.4   16.7   18.9   29.3    4.412
-M5 0.12 at 2.7, M6 0.288 at 5.4       20.6   14.0   15.8   14.9   22.2    3.169
-M5 0.12 at 2.7, M6 0.16 at 5.4        24.1   15.9   16.3   17.6   25.4    3.630
-===================================== ====== ====== ====== ====== ======= ===================
+==================================== ======= ======== ======== ======= ====== ===========
+grid                                 slices  ch. 2-3  ch. 0-1  center  VSS    ir_drop_pct
+==================================== ======= ======== ======== ======= ====== ===========
+M5 0.12 at 5.4, M6 0.288 at 10.8     30.9    38.6     38.1     23.5    36.8   5.516
+M5 0.12 at 2.7                       30.9    20.2     19.4     21.3    29.4   4.416
+M5 0.216 at 2.7                      30.9    17.4     16.7     18.9    29.3   4.412
+M5 0.12 at 2.7, M6 0.288 at 5.4      20.6    14.0     15.8     14.9    22.2   3.169
+M5 0.12 at 2.7, M6 0.16 at 5.4       24.1    15.9     16.3     17.6    25.4   3.630
+==================================== ======= ======== ======== ======= ====== ===========
 
 With M5 at 2.7 um the channels drop half as much, and the slices' own feed through M6 binds.
 M6 feeds both the M5 straps and each slice's M5 supply pins, so halving its pitch helps

@@ -78,6 +78,15 @@ final, 08:15          tc_top         final, GDS      -172.4    n/a     3,347    
 placement, 08:12      tc_top         detailed place  -8.7      -0.08   11,344    13,042  route_top_7.rst
 clock tree, 08:40      tc_top         clock tree      -59.9     n/a     n/a       n/a     route_top_7.rst
 global route, 09:46   tc_top         global route    -165.0    n/a     157       n/a     route_top_7.rst
+placement, 10:52      tc_slice       global route    -32.6     -64.9   1,545     4,985   slice_clocks_banks.rst
+clock tree, 11:03     tc_slice       clock tree      +17.3     n/a     n/a       n/a     slice_clocks_banks.rst
+route, 12:18          tc_slice       detailed route  -175.2    n/a     1,757     n/a     slice_clocks_banks.rst
+final, 13:21          tc_slice       final, GDS      -144.7    -597.9  145       5,259   slice_clocks_banks.rst
+placement, 12:30      tc_slice       global route    -29.6     -58.7   1,896     n/a     slice_clocks_banks.rst
+route, 13:46          tc_slice       pass 11 of 15   n/a       n/a     395       n/a     slice_clocks_banks.rst
+placement, 11:27      tc_top         detailed place  -50.8     -191.8  22,495    13,080  route_top_8.rst
+clock tree, 11:58     tc_top         clock tree      -84.5     n/a     n/a       n/a     route_top_8.rst
+global route, 13:01   tc_top         global route    -89.0     n/a     157       n/a     route_top_8.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -174,3 +183,10 @@ end-region cells mirrored three times as far into the center region (``TOP_HOME_
 threads, slice views of 19:37, as the placement of 02:56); its overflow is the stage's estimate.
 The clock tree of 08:40 and the global route of 09:46 followed on it in the same folder (slack
 of the global route on its wires after the stage's repair and legalization).
+The slice rows from 10:52 ran in ``/var/cache/jadeite-tc/slice7`` (port rule counting rst_n's
+registers, M5 kept off the banks) and those of 12:30 and 13:46 in ``slice8`` (the same with the
+read band split by bank pair, stopped in its route stage's eleventh pass); the route row gives
+slack on global-route wires after repair and the global route's overflow, the final row
+extracted slack from the final stage, TNS in ps and the reroute stage's markers. The top rows
+from 11:27 ran in ``/var/cache/jadeite-tc/top19`` with the M5 and M6 pitches halved, against the
+slice views of the final of 00:54; the global route row gives slack on its wires after repair.

@@ -25,6 +25,18 @@ clocks (port skew 73.6 ps) and electrical (2 slew pins, 0.335 ns worst against 0
 rebuild with the east logic column 3.24 um wider (final of 19:37) had taken the slice's router
 markers from 1,232 to 308.
 
+Two of those items have their causes named (`runs/slice_clocks_banks.rst`). The 145 registers
+over the port-skew bound are all registers that rst_n reaches, which the clock stage's port rule
+left out of its set (933 registers against sign-off's 2,582), and the rule hung 35 leaves on one
+upper clock buffer. Most M4 shorts are read data of banks 1 and 3 that jog on M4 inside a bank to
+climb on the M5 tracks over it. Commit 851f2ca counts rst_n's registers, caps the leaves that a
+buffer takes and keeps signal routes off M5 over the banks. Its rebuild of the slice (final of
+13:21, not adopted) has no register over the port-skew bound and 145 router markers, but misses
+setup by 144.7 ps on the BIST select into bank 1's address and the slew limit on 26 pins (up to
+0.517 ns), on the longer wires of the east column; its eco stage, whose buffers are timed
+without wires until routed, did not mend them, and a second eco round was not run. The slice of
+record therefore stays the final of 00:54, which the committed flow no longer rebuilds.
+
 The top's layout of record is its route of 06:44 (`runs/route_top_7.rst`): the fill drops and the
 scoreboard kept in the center region brought the route stage's global route after the clock tree
 of 03:21 to 121 gcell edges of overflow, and ten detailed-route passes (2 h 05 min, 40 GB) left
@@ -32,8 +44,8 @@ of 03:21 to 121 gcell edges of overflow, and ten detailed-route passes (2 h 05 m
 slice of 00:54, reads -172.4 ps of setup and -57.9 ps of hold at SS and -78.6 ps of hold at FF.
 Its whole sign-off run of 08:20 (`runs/signoff_top.rst`, SIGNOFF FAIL: 20 checks pass) passes
 macros, gatesim, equiv, rtl, crossings, constrained, exceptions and power (174.5 mW), fails IR
-drop (3.72% against 2.0%, in the channel between slices 2 and 3, which the fill drops filled
-with 512 BUFx12f) and leaves size, routing (3,654 markers, 848 shorts), DRC (177 judged
+drop (3.72% against 2.0%, in the channel between slices 2 and 3, where one M5 strap fed about
+900 repair buffers on slice 3's outputs) and leaves size, routing (3,654 markers, 848 shorts), DRC (177 judged
 markers), LVS (187 shorts), slack, clocks, electrical and levels open. Flat timing on the same
 netlists (`make targets-flat` of 08:20) reads -189.4 ps of setup at SS, from slice 3's return
 data into the return crossbar, and -83.4 ps of hold at FF on the `l2_fill_data` inputs, with no
@@ -61,9 +73,10 @@ detailed route of 06:44 (its route stage restarted on the global-route database)
 commit 9f8750b, the final of 08:15 and the sign-off run and flat timing of 08:20 with those of
 commit c634dbb, the placement of 08:12 with the spread of that commit (now `TOP_HOME_SPREAD=3`), its
 runs of 13:55 to 16:50 with those of commit a444817, and the top of 04:20 with older ones
-(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit ca6c92a in
-22 minutes with 3 threads (09:37 to 09:59); the commits after it change documents and the top's
-placement stage, which CI does not run.
+(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit bfcdb42 in
+23 minutes with 3 threads (14:17 to 14:40, beside the top's detailed route). The slice
+rebuild of 13:21 ran the scripts of commit 851f2ca, and the top grid variants and the top
+rebuild (`runs/route_top_8.rst`) those of commits 851f2ca and bfcdb42.
 
 ## Targets and results
 
@@ -81,14 +94,14 @@ placement stage, which CI does not run.
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
 | slice timing, extracted | setup and hold met at SS, TT and FF | func, bist and shift: setup and hold met at every corner (setup +0.06 ps at SS); port skew 73.6 ps at SS against 45.45 ps (145 registers); the final of 19:37 had -101.4 ps through a delay cell on the reset input | whole `signoff run` of 01:18 on the final of 00:54 (`runs/signoff_slice.rst`) | slack met; port skew open |
-| slice routing and GDS | clean detailed route, DRC and LVS | final of 00:54 (wider east column, eco stage with repeaters and downsized delay cells, 8 reroute passes): 314 router markers (317 M4 shorts in the routing check), 139 shorted nets, 1 short in LVS (VDD to VSS through bank_enable[1] and bank_read_data[160]), DRC clean beyond a stock block's classes; 1,232 markers, 329 shorted nets and 12 LVS shorts in the final of 08:57 | whole `signoff run` of 01:18 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`) | open |
+| slice routing and GDS | clean detailed route, DRC and LVS | final of 00:54 (wider east column, eco stage with repeaters and downsized delay cells, 8 reroute passes): 314 router markers (317 M4 shorts in the routing check), 139 shorted nets, 1 short in LVS (VDD to VSS through bank_enable[1] and bank_read_data[160]), DRC clean beyond a stock block's classes; 1,232 markers, 329 shorted nets and 12 LVS shorts in the final of 08:57; 145 router markers in the rebuild with M5 kept off the banks (final of 13:21, not adopted) | whole `signoff run` of 01:18 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`, `runs/slice_clocks_banks.rst`) | open |
 | top setup at placement | within 5% of 909 ps (-45 ps) | -8.7 ps (TNS -0.08 ns) with ideal clocks and the fill drops, -145.0 ps on the estimate's global-route wires (placement of 02:56, the layout of record's), -126.8 ps with the moved cells spread threefold (placement of 08:12); -33.0 ps and -50.3 ps without the drops (placement of 21:27) | `runs/route_top_6.rst`, `runs/route_top_7.rst` | met at placement, open on global-route wires |
 | macro-path margin | 40 ps beyond the common target | slice 91.7 ps (final of 16:25, extracted); top -19.9 ps into slot array 7, seven of eight slot arrays short (final of 08:15, extracted) | `make targets-macro-paths-LEVEL` | slice met, top open |
-| port-register clock arrival | within 30 ps of the mean | slice 35.5 ps (clock-tree database of 15:36), 73.6 ps port skew at sign-off (final of 00:54); top 23.8 ps at SS at its clock tree of 03:21, 127.6 ps port skew at sign-off (final of 08:15, `u_l2_port/fl_entry[4]` early) | `make targets-tc_slice`, `runs/route_top_6.rst`, `runs/signoff_top.rst` | open |
+| port-register clock arrival | within 30 ps of the mean | slice 73.6 ps with rst_n's registers counted (final of 00:54, extracted), 73.6 ps port skew at sign-off; 40.8 ps on the rebuild of 13:21 (not adopted); top 23.8 ps at SS at its clock tree of 03:21, 127.6 ps port skew at sign-off (final of 08:15, `u_l2_port/fl_entry[4]` early) | `make targets-clock-ports-tc_slice`, `runs/slice_clocks_banks.rst`, `runs/route_top_6.rst`, `runs/signoff_top.rst` | open |
 | SLVT share | at most 35% per level | slice 0.5% (final of 16:25), top 4.8% (final of 08:15) | `make targets-slvt-LEVEL` | met |
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 234 (final of 08:15) | `make targets-scan-LEVEL`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um; 61 logic cells between slices 2 and 3 (final of 08:15), 387 and 42 in the placement of 16:50 | `make targets-channels-tc_top` | open |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.69% (final of 00:54, sign-off run of 01:18), top 3.72% (final of 08:15, worst in the channel between slices 2 and 3; 1.785% in the final of 04:20, before the fill drops), together 4.42%; with BIST activity slice 0.59% (final of 06:22) and top 5.52% (final of 08:15) | whole `signoff run` of each level, `make targets-ir-bist-LEVEL` | slice met; top open |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.69% (final of 00:54, sign-off run of 01:18), top 3.72% (final of 08:15, worst in the channel between slices 2 and 3; 1.785% in the final of 04:20, before the fill drops), together 4.42%; with BIST activity slice 0.59% (final of 06:22) and top 5.52% (final of 08:15), 3.63% on that final regridded with the committed M5 and M6 pitches | whole `signoff run` of each level, `make targets-ir-bist-LEVEL`, `runs/route_top_8.rst` | slice met; top open |
 | netlist simulations | scan shift, four-state, top BIST | on the final netlists of 08:15 (top) and 00:54 (slice): the scan shift passes through all 28 slice and 188 top chains (longest 234) and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the tops of 04:20 and earlier | `make -k -j3 netlist-sims` of 08:42 | met |
 | power | reported | slice 23.15 mW, top 174.5 mW (each slice counted with its own run) with the workload | whole `signoff run` of each level (01:18 and 08:20) | reported |
 | top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 06:44 (ten detailed-route passes after a global route of 121 gcell edges of overflow): 3,347 router markers, in the sign-off run 3,654 markers, 848 shorts, no open net, 177 judged DRC markers in 212 of 1,056 windows, 187 LVS shorts; final of 08:15: setup -172.4 ps and hold -57.9 ps at SS, -1.1 ps and -78.6 ps at FF (sign-off: hold -43.0 ps at SS); flat timing with the slice of 00:54, every gated register timed, in func and bist: setup -189.4 ps and hold -70.0 ps at SS, +5.0 ps and -83.4 ps at FF, across the slice edges setup -189.4 ps (slice 3's return data into the return crossbar) and hold -15.0 ps at SS, -21.6 ps at FF, no endpoint unconstrained; the route of 22:18 before it had 23,737 markers and 769 LVS shorts, and flat setup -753.3 ps | `runs/route_top_7.rst`, `runs/signoff_top.rst`, `make targets-flat` of 08:20 | open |
@@ -152,16 +165,20 @@ the scripts that it sources changes.
   their tap has to come earlier. An ECO on the route repaired to -109.2 ps and -49.0 ps,
   but the 5,750 nets that it changed could not be routed again in bounded time; an ECO at the top
   has to change few nets or be followed by the whole pass schedule of the router.
-- Top IR drop 3.72% against 2.0% (channel between slices 2 and 3, where the fill drops stand),
+- Top IR drop 3.72% against 2.0% on the layout of record (channel between slices 2 and 3, one
+  M5 strap for about 900 repair buffers). Commit 851f2ca halves the pitch of the top's M5 and M6
+  straps; regridded, the final of 08:15 read 24.1 mV on VDD with BIST activity against 38.6 mV
+  (own check, `runs/route_top_8.rst`), and the top is being built again on that grid. Also open:
   port skew 127.6 ps (`u_l2_port/fl_entry[4]` early), clock-pin slew 276 ps at TT on the
   scoreboard's slot registers, slew over 0.32 ns on 1,254 pins.
 - The slice's final of 00:54 keeps 314 router markers and one LVS short: read data of banks 1
-  and 3 still crosses the banks near their tops on M4, where the banks' obstruction and supply
-  straps lie. Port skew is 73.6 ps (46.7 ps in the final of 08:57): the clock stage's port rule
-  hung 35 leaf buffers on one upper clock buffer, whose own branches, the line counters', then
-  arrive 70 ps after the mean; a tree edit in the eco stage did not mend it on the routed clock
-  nets (`runs/eco_slice.rst`), so the fix belongs in the clock stage. Two pins' slew is up to
-  0.335 ns against 0.32 ns.
+  and 3 jog on M4 inside the banks to climb on M5 over them. Port skew is 73.6 ps: the registers
+  over the bound are rst_n's, which the clock stage's port rule left out. Two pins' slew is up
+  to 0.335 ns against 0.32 ns. The committed flow mends the port rule and keeps M5 off the banks;
+  its rebuild (final of 13:21, `runs/slice_clocks_banks.rst`) meets the port-skew bound and has
+  145 markers, but misses setup by 144.7 ps and slew on 26 pins on the east column's longer
+  wires, which a second eco round on the routed slice has to mend before it can replace the
+  slice of record.
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 08:20, slice of 00:54, top of 08:15) shows, besides the
   top's own misses, crossing hold misses of up to -21.6 ps at FF (slice 1's miss line into the L2
