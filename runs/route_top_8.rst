@@ -65,4 +65,18 @@ gcell edges (M6 128) against 121 (M6 102).
 
 The route stage waited for 42 GB of free memory before its detailed route, which the machine
 could not give with the stage itself holding 5 GB, so it was stopped and restarted on its
-global-route database (``ROUTE_RESTART=1``, 12 threads) at 13:48.
+global-route database (``ROUTE_RESTART=1``, 12 threads) at 13:48. Its passes left more markers
+than those of the layout of record (restart of 04:36 on the global route of 04:14, 12 threads):
+
+=========== ============= ===============
+pass        rebuild       layout of record
+=========== ============= ===============
+0           82,885        61,884
+1           41,058        29,059
+2           40,530        28,258
+=========== ============= ===============
+
+At about 18 minutes a pass the ten passes would have ended near 17:30, so the route was stopped
+at 15:21 to free the machine for the slice, and the top of record stays the final of 08:15. The
+global-route database (``/var/cache/jadeite-tc/top19/tc_top/route_global.odb``) is kept for a
+restart. Where the added markers lie was not read.

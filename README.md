@@ -168,7 +168,9 @@ the scripts that it sources changes.
 - Top IR drop 3.72% against 2.0% on the layout of record (channel between slices 2 and 3, one
   M5 strap for about 900 repair buffers). Commit 851f2ca halves the pitch of the top's M5 and M6
   straps; regridded, the final of 08:15 read 24.1 mV on VDD with BIST activity against 38.6 mV
-  (own check, `runs/route_top_8.rst`), and the top is being built again on that grid. Also open:
+  (own check, `runs/route_top_8.rst`). A rebuild on that grid reached its global route with 157
+  gcell edges of overflow (121 for the layout of record); its detailed route had 40,530 markers
+  after three passes against 28,258 and was stopped for time. Also open:
   port skew 127.6 ps (`u_l2_port/fl_entry[4]` early), clock-pin slew 276 ps at TT on the
   scoreboard's slot registers, slew over 0.32 ns on 1,254 pins.
 - The slice's final of 00:54 keeps 314 router markers and one LVS short: read data of banks 1
