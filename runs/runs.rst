@@ -84,6 +84,7 @@ route, 12:18          tc_slice       detailed route  -175.2    n/a     1,757    
 final, 13:21          tc_slice       final, GDS      -144.7    -597.9  145       5,259   slice_clocks_banks.rst
 placement, 12:30      tc_slice       global route    -29.6     -58.7   1,896     n/a     slice_clocks_banks.rst
 route, 13:46          tc_slice       pass 11 of 15   n/a       n/a     395       n/a     slice_clocks_banks.rst
+final, 16:46          tc_slice       final, GDS      -102.3    -262.8  163       5,260   slice_clocks_banks.rst
 placement, 11:27      tc_top         detailed place  -50.8     -191.8  22,495    13,080  route_top_8.rst
 clock tree, 11:58     tc_top         clock tree      -84.5     n/a     n/a       n/a     route_top_8.rst
 global route, 13:01   tc_top         global route    -89.0     n/a     157       n/a     route_top_8.rst
@@ -185,7 +186,9 @@ The clock tree of 08:40 and the global route of 09:46 followed on it in the same
 of the global route on its wires after the stage's repair and legalization).
 The slice rows from 10:52 ran in ``/var/cache/jadeite-tc/slice7`` (port rule counting rst_n's
 registers, M5 kept off the banks) and those of 12:30 and 13:46 in ``slice8`` (the same with the
-read band split by bank pair, stopped in its route stage's eleventh pass); the route row gives
+read band split by bank pair, stopped in its route stage's eleventh pass), and the final of 16:46
+in ``slice7b`` (the rebuild's route through the eco stage with its second repair round); the
+route row gives
 slack on global-route wires after repair and the global route's overflow, the final row
 extracted slack from the final stage, TNS in ps and the reroute stage's markers. The top rows
 from 11:27 ran in ``/var/cache/jadeite-tc/top19`` with the M5 and M6 pitches halved, against the

@@ -67,9 +67,34 @@ The rebuild's final of 13:21 misses where the final of 00:54 met:
 
 Its eco stage read -140.2 ps before its repair and -144.7 ps after, with 31 slew misses: its
 repeaters and buffers are timed without wires until routed, and with M5 kept off the banks the
-column's wires run longer. A second eco round on the rebuild's routed database was not run in
-this session, because its detailed route (about 16 GB) could not share the machine with the
-top's (40 GB).
+column's wires run longer.
+
+Second repair round
+-------------------
+
+The eco stage now repairs once more on the extraction of its own route where that still misses
+setup or slew (``repair_design``, repeaters on the nets that miss slew, setup and hold repair),
+and routes the nets that this round changes (commit of this record). The rebuild was taken from
+its route database through the new eco stage, reroute and final
+(``make BUILD=/var/cache/jadeite-tc/slice7b``, 8 threads, databases up to the route copied from
+``slice7`` with their stamps rewritten): the second round put 5 repeaters on slew misses and
+changed 21 nets.
+
+================================ ============ ============ ============ ==============
+final                            setup (SS)   TNS (SS)     slew pins    router markers
+================================ ============ ============ ============ ==============
+00:54, slice of record           +0.06 ps     0            2            314
+13:21, one repair round          -144.7 ps    -597.9 ps    26           145
+16:46, two repair rounds         -102.3 ps    -262.8 ps    6            163
+================================ ============ ============ ============ ==============
+
+(final stage's own extraction and reports; the record's figures from its sign-off run of 01:18.)
+The worst path of the final of 16:46 is the BIST engine's bank-pair select
+(``u_bist/second_pair``) into bank 2's address, 4 endpoints, through two stages of 184 and 138 ps on long wires,
+and its slew misses lie on the BIST engine's gates and a column buffer, up to 0.490 ns. Both rebuilds
+keep the port-skew fix; neither replaces the slice of record, whose setup and slew they miss.
+The BIST controls run from the engine to all four banks' address multiplexers across both
+columns, and their long wires are what the next repair has to buffer.
 
 Read band split (not kept)
 --------------------------

@@ -118,8 +118,8 @@ proc downsize_delay_cells {} {
 # repair_design sizes from its own Steiner estimate, and 65 slew misses on wires that the router
 # took around the slice's banks stood through it. Every net whose loads miss the slew limit on the
 # extracted wires gets a buffer for those loads, halfway between its driver and them.
-proc repeat_slow_wires {} {
-  set report $::reports/eco_slew_before.rpt
+proc repeat_slow_wires {{tag before}} {
+  set report $::reports/eco_slew_$tag.rpt
   report_check_types -max_slew -violators > $report
   set loads {}
   set source [open $report]
@@ -159,7 +159,7 @@ proc repeat_slow_wires {} {
     set y [expr {(([$box yMin] + [$box yMax]) / 2.0 + $y) / 2.0 / $dbu}]
     set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $name] -load_pins $pins \
-      -location [list $x $y] -buffer_name eco_slew_$added -net_name eco_slew_net_$added
+      -location [list $x $y] -buffer_name eco_slew_${tag}_$added -net_name eco_slew_net_${tag}_$added
     incr added
   }
   puts "eco: [dict size $loads] nets with slew misses, $added repeaters"
@@ -369,6 +369,29 @@ if {[downsize_delay_cells] > 0} {
   global_route -end_incremental -allow_congestion
 }
 lappend summary {*}[slack_summary after]
+
+# a second repair on the routed repair's wires
+# The first repair times its repeaters and buffers without wires. With M5 kept off the banks the
+# east column's wires ran longer, and the rebuild of 13:21 came out of this stage 144.7 ps short
+# of setup on the BIST select into bank 1's address, with 31 slew misses on the extraction of its
+# own route. Where that extraction still misses setup or slew, the repair runs once more on it,
+# and the nets that it changes get the router's passes.
+if {[sta::worst_slack -max] < 0 || [sta::max_slew_violation_count] > 0} {
+  start_round
+  set_dont_use {HB*xp67_ASAP7_75t_*}
+  repair_design
+  repeat_slow_wires wires
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use {HB*xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  set rechanged [finish_round wires $eco_iterations]
+  if {$rechanged > 0} {
+    write_db $eco_db
+    set markers [count_markers $reports/eco_wires_drc.rpt]
+    extract_corners $eco_db wires
+  }
+  lappend summary {*}[slack_summary wires]
+}
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_setup_after.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold_after.rpt
 

@@ -33,9 +33,11 @@ climb on the M5 tracks over it. Commit 851f2ca counts rst_n's registers, caps th
 buffer takes and keeps signal routes off M5 over the banks. Its rebuild of the slice (final of
 13:21, not adopted) has no register over the port-skew bound and 145 router markers, but misses
 setup by 144.7 ps on the BIST select into bank 1's address and the slew limit on 26 pins (up to
-0.517 ns), on the longer wires of the east column; its eco stage, whose buffers are timed
-without wires until routed, did not mend them, and a second eco round was not run. The slice of
-record therefore stays the final of 00:54, which the committed flow no longer rebuilds.
+0.517 ns), on the longer wires of the east column, which its eco stage, whose buffers are timed
+without wires until routed, did not mend. The eco stage now repairs a second time on the
+extraction of its own route: on the same route it left -102.3 ps (4 endpoints, the BIST engine's
+bank-pair select into bank 2's address), 6 slew pins and 163 markers (final of 16:46). The slice
+of record therefore stays the final of 00:54, which the committed flow no longer rebuilds.
 
 The top's layout of record is its route of 06:44 (`runs/route_top_7.rst`): the fill drops and the
 scoreboard kept in the center region brought the route stage's global route after the clock tree
@@ -75,7 +77,8 @@ commit c634dbb, the placement of 08:12 with the spread of that commit (now `TOP_
 runs of 13:55 to 16:50 with those of commit a444817, and the top of 04:20 with older ones
 (`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit bfcdb42 in
 23 minutes with 3 threads (14:17 to 14:40, beside the top's detailed route). The slice
-rebuild of 13:21 ran the scripts of commit 851f2ca, and the top grid variants and the top
+rebuild of 13:21 ran the scripts of commit 851f2ca and its final of 16:46 the eco stage of the
+commit that records it, and the top grid variants and the top
 rebuild (`runs/route_top_8.rst`) those of commits 851f2ca and bfcdb42.
 
 ## Targets and results
@@ -179,8 +182,9 @@ the scripts that it sources changes.
   to 0.335 ns against 0.32 ns. The committed flow mends the port rule and keeps M5 off the banks;
   its rebuild (final of 13:21, `runs/slice_clocks_banks.rst`) meets the port-skew bound and has
   145 markers, but misses setup by 144.7 ps and slew on 26 pins on the east column's longer
-  wires, which a second eco round on the routed slice has to mend before it can replace the
-  slice of record.
+  wires; with the eco stage's second repair round (final of 16:46) -102.3 ps, 6 slew pins and
+  163 markers remain, on the BIST controls' long wires to the banks' address multiplexers, which
+  the repair has to buffer before the rebuild can replace the slice of record.
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 08:20, slice of 00:54, top of 08:15) shows, besides the
   top's own misses, crossing hold misses of up to -21.6 ps at FF (slice 1's miss line into the L2
