@@ -88,6 +88,8 @@ final, 16:46          tc_slice       final, GDS      -102.3    -262.8  163      
 placement, 11:27      tc_top         detailed place  -50.8     -191.8  22,495    13,080  route_top_8.rst
 clock tree, 11:58     tc_top         clock tree      -84.5     n/a     n/a       n/a     route_top_8.rst
 global route, 13:01   tc_top         global route    -89.0     n/a     157       n/a     route_top_8.rst
+eco stage, 18:43      tc_slice       eco, routed     +6.6      0       2,810     n/a     slice_clocks_banks.rst
+final, 19:19          tc_slice       final, GDS      +5.6      0       103       5,260   slice_clocks_banks.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -193,3 +195,7 @@ slack on global-route wires after repair and the global route's overflow, the fi
 extracted slack from the final stage, TNS in ps and the reroute stage's markers. The top rows
 from 11:27 ran in ``/var/cache/jadeite-tc/top19`` with the M5 and M6 pitches halved, against the
 slice views of the final of 00:54; the global route row gives slack on its wires after repair.
+The slice rows from 18:43 ran in ``/var/cache/jadeite-tc/slice9``, the route of 12:18 through the
+eco stage with the column buffers moved and the reroute stage's 16 passes; the eco row gives
+slack on the extraction of its own route after its second round and the router's markers, and
+the final of 19:19 is the slice of record.

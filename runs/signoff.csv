@@ -8,18 +8,18 @@ tc_slice,bench_quads_per_kcycle_four_lines,705
 tc_slice,bench_quads_per_kcycle_hits,935
 tc_slice,bench_workload_end_ns,5562
 tc_slice,bench_workload_start_ns,2835
-tc_slice,cell_area_um2,5312.4
+tc_slice,cell_area_um2,5260.16
 tc_slice,core_area_um2,16607
 tc_slice,die_area_um2,16731.8
 tc_slice,excepted_endpoints,0
 tc_slice,exceptions,8
-tc_slice,hold_slack_ns,0.008988
+tc_slice,hold_slack_ns,0.010023
 tc_slice,period_ns,0.909
-tc_slice,power_mw,23.1496
-tc_slice,setup_slack_ns,6.1e-05
+tc_slice,power_mw,23.106
+tc_slice,setup_slack_ns,0.011397
 tc_slice,synth_cells,38843
 tc_slice,timed_endpoints,33656
-tc_slice,wire_length_um,331870
+tc_slice,wire_length_um,327754
 tc_top,bench_bist_cycles,10281
 tc_top,bench_credit_wait_cycles,0
 tc_top,bench_hit_latency_cycles,15

@@ -106,3 +106,63 @@ banks 2 and 1, fencing the gates of banks 0 and 2 west and those of banks 1 and 
 the route stage's global route still overflowed 1,477 gcell edges (1,757 without the split) and
 its detailed route had 395 markers after eleven passes, against 296 at the same pass without the
 split. It was stopped at 13:46 and the split was not committed.
+
+Column buffers fed from their own column
+----------------------------------------
+
+The worst path of the final of 16:46 runs from the BIST engine at the north edge down the east
+column to an AND gate at its foot (16 um), along the strip south of the banks into the west
+column, up that column to its column buffer at 94 um, and down again to bank 2's clock gate at
+16 um (-102.3 ps, own probe on the final's extraction). The place stage hangs a net's loads in the
+far column on a buffer at that column's top, so that the net crosses in the north strip, but the
+repair of the later stages buffers the net on its Steiner tree, straight across the banks, and
+its repeaters were legalized into the south strip and the far column. 12 of the 38 column
+buffers of the route database were then fed from inside their own column, and their nets climbed
+and came down again.
+
+The eco stage's tree edits now move such a buffer to the middle of its driver and its loads,
+inside the column (``tc_slice_column_feeds``), and the reroute stage runs 16 passes in place of
+8, since its eighth pass on the rebuild of 16:46 still took the markers from 177 to 163. The
+rebuild's route database of 12:18 was taken through both again (``make
+BUILD=/var/cache/jadeite-tc/slice9``, 8 threads, databases up to the route copied from ``slice7b``
+with their stamps rewritten). The eco stage moved the 12 buffers; its two repair rounds ended at
++6.6 ps and one slew miss on the extraction of its own route (2,810 markers), and the reroute took
+the markers from 285 after its first pass to 176 after its eighth and 103 after its sixteenth.
+
+================================ ============ ============ ============ ==============
+final                            setup (SS)   hold (FF)    slew pins    router markers
+================================ ============ ============ ============ ==============
+00:54, slice of record before    +0.06 ps     n/a          2            314
+16:46, two repair rounds         -102.3 ps    +6.1 ps      6            163
+19:19, column buffers moved      +5.6 ps      +6.1 ps      3            103
+================================ ============ ============ ============ ==============
+
+(final stage's own extraction and reports.) The final of 19:19 is the slice of record
+(``build/tc_slice``). Its whole sign-off run of 20:02 (``build/checks/signoff-slice``, 6 jobs,
+``--record``) passes slack, clocks, DRC, IR drop (0.68%), macros, equiv and gatesim and leaves
+open:
+
+- routing: 103 items, 82 of them M4 shorts and 45 shorted nets; 70 items lie at x 60 to 70 um
+  inside bank 1, where read data of banks 1 and 3 crosses the bank on M4 to lane-multiplexer
+  gates that placement put at the read band's west end (``bank_read_data[482]`` runs from bank
+  3's pin at x 93.7 um to two gates at x 15 um);
+- LVS: 3 shorts from those markers;
+- electrical: 3 pins over the 0.32 ns slew limit at SS, worst ``scan_out_buffer_25/Y`` at
+  0.3247 ns and two line-counter inputs at 0.3204 ns.
+
+The own checks on it: port registers 41.0 ps off the mean on the extraction (30 ps bound; 30.9
+ps at the clock stage), memory paths 99.2 ps against the 40 ps margin, SLVT 0.3%, 28 chains of at
+most 180 flops, and 1.007% of static drop with BIST activity against the slice's 1.0% share
+(``make targets-tc_slice`` and ``targets-clock-ports-tc_slice TARGET_STAGE=final``).
+
+A touch-up stage after the reroute sized up the drivers of the three nets that miss slew, on the
+extraction of the rerouted wires, and routed their four nets again with eight passes. The
+markers came back to 103, but the line counters' net was routed longer and seven of its loads
+ended at up to 0.333 ns, so the stage was dropped and the final of 19:19 kept. Repair with some
+slew in hand in the eco stage's second round is the next step.
+
+.. image:: img/tc_slice_final_1919.png
+
+The slice's final of 19:19 (the final stage's ``save_image``, scaled to 700 pixels and 64
+colors): banks 0, 2, 1 and 3 along the south edge, the tag arrays in the west of the north
+strip, and M5 (pink) in the two logic columns and the north strip, none of it over the banks.

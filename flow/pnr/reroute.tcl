@@ -13,8 +13,10 @@ file mkdir $reports
 # marker. The router can stop with DRT-1231 (a pin without access point) on a net next to a
 # ripped-up one: that net's wire is cleared and the call run again.
 # Eight passes took the slice's eco database from 3,585 to 1,232 markers in 35 minutes; in a longer
-# run the 16th pass stood at 1,055, and the passes had grown from 2 to 13 minutes.
-set passes [expr {[info exists ::env(REROUTE_PASSES)] ? $::env(REROUTE_PASSES) : 8}]
+# run the 16th pass stood at 1,055, and the passes had grown from 2 to 13 minutes. On the rebuild of
+# 16:46 the eighth pass still took the markers from 177 to 163, at one to two minutes a pass, so
+# the stage runs sixteen.
+set passes [expr {[info exists ::env(REROUTE_PASSES)] ? $::env(REROUTE_PASSES) : 16}]
 # An antenna round routes only the diodes' nets anew, with a short schedule.
 set antenna_rounds 2
 

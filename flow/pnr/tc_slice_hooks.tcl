@@ -723,7 +723,65 @@ proc tc_slice_port_trees {} {
   puts "hooks: $moved port tree buffers hung on their port's buffer"
 }
 
+# column buffers fed from their own column
+# The place stage hangs a net's loads in the far column on a buffer at that column's top, so that
+# the net crosses in the north strip. Later repair buffers the net on its Steiner tree, which runs
+# straight across the banks; legalized, those repeaters carry it along the strip south of the banks
+# and into the far column from below. The column buffer then stands at the end of a climb and a
+# descent: in the rebuild of 16:46 the BIST bank-pair select reached bank 2's clock gate from 43 um
+# up the west column through its column buffer at 94 um and back down to 16 um (-102.3 ps), and
+# 15 of the 38 column buffers were fed from inside their own column. Such a buffer is moved to the
+# middle of its driver and its loads, inside the column, and legalized there.
+proc tc_slice_column_feeds {} {
+  set geometry [tc_slice_geometry]
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^column_(west|east)_\d+_buffer$} [$inst getName] -> side]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {[tc_slice_side $geometry $driver_x $driver_y] ne $side} {
+      continue
+    }
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {set iterm} else continue
+    }]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set load_x 0.0
+    set load_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set load_x [expr {$load_x + $x / double([llength $loads])}]
+      set load_y [expr {$load_y + $y / double([llength $loads])}]
+    }
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {round(($driver_x + $load_x) / 2.0)}]
+    set y [expr {round(($driver_y + $load_y) / 2.0)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "hooks: %s moved from (%.1f, %.1f) to (%.1f, %.1f), between %s and %d loads" [$inst getName] \
+      [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] [[$driver getInst] getName] [llength $loads]]
+    incr moved
+  }
+  puts "hooks: $moved column buffers fed from their own column moved toward their loads"
+}
+
 proc tc_slice_tree_edit {} {
   tc_slice_clock_columns
   tc_slice_port_trees
+  tc_slice_column_feeds
 }

@@ -14,30 +14,24 @@ scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arra
 The design is **not signed off**, and the RTL is frozen at commit cdb76fd (`runs/rtl_freeze.rst`).
 Both levels are placed at full size on their designed floorplans and have GDS.
 
-The slice's final of 00:54 (`runs/eco_slice.rst`) meets setup and hold at every corner and in
-every mode: its eco stage now puts a repeater halfway on each routed wire that misses the slew
-limit and swaps delay cells on near-critical paths for the smallest cell that keeps hold, once
-before its repair and once on the extraction of its own route. Its whole sign-off run of 01:18
-(`runs/signoff_slice.rst`, SIGNOFF OPEN: 23 checks pass, every failing item under its pending
-row) wrote the slice's rows of `runs/signoff.csv`. Open there: routing (314 router markers, 317 M4
-shorts, 139 shorted nets, read data still crossing banks 1 and 3 near their tops), LVS (1 short),
-clocks (port skew 73.6 ps) and electrical (2 slew pins, 0.335 ns worst against 0.32 ns). The
-rebuild with the east logic column 3.24 um wider (final of 19:37) had taken the slice's router
-markers from 1,232 to 308.
+The slice of record is its final of 19:19 (`runs/slice_clocks_banks.rst`). It meets setup and
+hold at every corner and in every mode, and its clock tree holds every port register within
+sign-off's port-skew bound. Its whole sign-off run of 20:02 (SIGNOFF OPEN: every failing item
+stands under its pending row) passes slack, clocks, DRC, IR drop (0.68%), macros, equiv and
+gatesim and wrote the slice's rows of `runs/signoff.csv`. Open there: routing (103 router items,
+82 M4 shorts, 45 shorted nets), LVS (3 shorts from those markers) and electrical (3 pins over the
+0.32 ns slew limit, worst 0.3247 ns). 70 of the routing items lie inside bank 1, where read data
+of banks 1 and 3 crosses the bank on M4 to lane-multiplexer gates that placement put at the read
+band's west end.
 
-Two of those items have their causes named (`runs/slice_clocks_banks.rst`). The 145 registers
-over the port-skew bound are all registers that rst_n reaches, which the clock stage's port rule
-left out of its set (933 registers against sign-off's 2,582), and the rule hung 35 leaves on one
-upper clock buffer. Most M4 shorts are read data of banks 1 and 3 that jog on M4 inside a bank to
-climb on the M5 tracks over it. Commit 851f2ca counts rst_n's registers, caps the leaves that a
-buffer takes and keeps signal routes off M5 over the banks. Its rebuild of the slice (final of
-13:21, not adopted) has no register over the port-skew bound and 145 router markers, but misses
-setup by 144.7 ps on the BIST select into bank 1's address and the slew limit on 26 pins (up to
-0.517 ns), on the longer wires of the east column, which its eco stage, whose buffers are timed
-without wires until routed, did not mend. The eco stage now repairs a second time on the
-extraction of its own route: on the same route it left -102.3 ps (4 endpoints, the BIST engine's
-bank-pair select into bank 2's address), 6 slew pins and 163 markers (final of 16:46). The slice
-of record therefore stays the final of 00:54, which the committed flow no longer rebuilds.
+Three changes made that slice. The clock stage's port rule traces ports as sign-off does, rst_n
+included, and caps the leaves that one buffer takes (commit 851f2ca; the final of 00:54 had 145
+registers over the bound, all of them rst_n's). An M5 obstruction over each bank keeps read data
+off M5 there (same commit; 314 markers in the final of 00:54). The eco stage moves each column
+buffer that the later repair left fed from inside its own column to the middle of its driver and
+loads, where it had stood at the column's top at the end of a climb and a descent (the BIST
+bank-pair select into bank 2's clock gate, -102.3 ps in the rebuild of 16:46), and the reroute
+stage runs 16 passes.
 
 The top's layout of record is its route of 06:44 (`runs/route_top_7.rst`): the fill drops and the
 scoreboard kept in the center region brought the route stage's global route after the clock tree
@@ -67,8 +61,10 @@ committed.
 
 The figures below come from the runs named in each row; `runs/runs.rst` gives their build folders.
 The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep. The slice's
-final of 00:54 was built with the scripts of commit 0fd3750 from the route database of the scripts
-of commit c0cabbd. The top's placements of 21:27 to 22:38 and its clock tree and global routes on
+final of 19:19 was built with the eco and reroute stages of the commit that records it
+(`runs/slice_clocks_banks.rst`) from the route database of 12:18, made with the scripts of commit
+851f2ca, and its sign-off run of 20:02 and own checks ran on that commit's scripts; the earlier
+slice of 00:54 was built with the scripts of commit 0fd3750. The top's placements of 21:27 to 22:38 and its clock tree and global routes on
 the placement of 22:38 ran with the scripts of commit 0fd3750 (the placements without the fill drops
 or with their first sizes aside, `runs/route_top_6.rst`), its runs of 02:56 to 03:50 and the
 detailed route of 06:44 (its route stage restarted on the global-route database) with those of
@@ -96,17 +92,17 @@ rebuild (`runs/route_top_8.rst`) those of commits 851f2ca and bfcdb42.
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
-| slice timing, extracted | setup and hold met at SS, TT and FF | func, bist and shift: setup and hold met at every corner (setup +0.06 ps at SS); port skew 73.6 ps at SS against 45.45 ps (145 registers); the final of 19:37 had -101.4 ps through a delay cell on the reset input | whole `signoff run` of 01:18 on the final of 00:54 (`runs/signoff_slice.rst`) | slack met; port skew open |
-| slice routing and GDS | clean detailed route, DRC and LVS | final of 00:54 (wider east column, eco stage with repeaters and downsized delay cells, 8 reroute passes): 314 router markers (317 M4 shorts in the routing check), 139 shorted nets, 1 short in LVS (VDD to VSS through bank_enable[1] and bank_read_data[160]), DRC clean beyond a stock block's classes; 1,232 markers, 329 shorted nets and 12 LVS shorts in the final of 08:57; 145 router markers in the rebuild with M5 kept off the banks (final of 13:21, not adopted) | whole `signoff run` of 01:18 (`runs/signoff_slice.rst`, `runs/eco_slice.rst`, `runs/slice_clocks_banks.rst`) | open |
+| slice timing, extracted | setup and hold met at SS, TT and FF | func, bist and shift: setup and hold met at every corner (setup +5.6 ps at SS, hold +6.1 ps at FF in the final stage's own extraction); port skew within sign-off's 45.45 ps bound; the final of 00:54 had 73.6 ps of port skew (145 registers over) | whole `signoff run` of 20:02 on the final of 19:19 (`runs/slice_clocks_banks.rst`) | met |
+| slice routing and GDS | clean detailed route, DRC and LVS | final of 19:19 (column buffers moved toward their loads, 16 reroute passes): 103 router markers, in the routing check 82 M4 shorts and 45 shorted nets, 70 of its items inside bank 1 (read data of banks 1 and 3 crossing it on M4), 3 LVS shorts, DRC passes; 314 markers and 1 LVS short in the final of 00:54, 1,232 in the final of 08:57 | whole `signoff run` of 20:02 (`runs/slice_clocks_banks.rst`, `runs/eco_slice.rst`) | open |
 | top setup at placement | within 5% of 909 ps (-45 ps) | -8.7 ps (TNS -0.08 ns) with ideal clocks and the fill drops, -145.0 ps on the estimate's global-route wires (placement of 02:56, the layout of record's), -126.8 ps with the moved cells spread threefold (placement of 08:12); -33.0 ps and -50.3 ps without the drops (placement of 21:27) | `runs/route_top_6.rst`, `runs/route_top_7.rst` | met at placement, open on global-route wires |
-| macro-path margin | 40 ps beyond the common target | slice 91.7 ps (final of 16:25, extracted); top -19.9 ps into slot array 7, seven of eight slot arrays short (final of 08:15, extracted) | `make targets-macro-paths-LEVEL` | slice met, top open |
-| port-register clock arrival | within 30 ps of the mean | slice 73.6 ps with rst_n's registers counted (final of 00:54, extracted), 73.6 ps port skew at sign-off; 40.8 ps on the rebuild of 13:21 (not adopted); top 23.8 ps at SS at its clock tree of 03:21, 127.6 ps port skew at sign-off (final of 08:15, `u_l2_port/fl_entry[4]` early) | `make targets-clock-ports-tc_slice`, `runs/slice_clocks_banks.rst`, `runs/route_top_6.rst`, `runs/signoff_top.rst` | open |
-| SLVT share | at most 35% per level | slice 0.5% (final of 16:25), top 4.8% (final of 08:15) | `make targets-slvt-LEVEL` | met |
-| scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180; top 76 chains, longest 234 (final of 08:15) | `make targets-scan-LEVEL`, scan shift simulation | met |
+| macro-path margin | 40 ps beyond the common target | slice 99.2 ps (final of 19:19, extracted); top -19.9 ps into slot array 7, seven of eight slot arrays short (final of 08:15, extracted) | `make targets-macro-paths-LEVEL` | slice met, top open |
+| port-register clock arrival | within 30 ps of the mean | slice 41.0 ps on the final of 19:19 with extracted SPEF (30.9 ps at its clock stage), within sign-off's 45.45 ps port-skew bound; top 23.8 ps at SS at its clock tree of 03:21, 127.6 ps port skew at sign-off (final of 08:15, `u_l2_port/fl_entry[4]` early) | `make targets-clock-ports-tc_slice`, `runs/slice_clocks_banks.rst`, `runs/route_top_6.rst`, `runs/signoff_top.rst` | open |
+| SLVT share | at most 35% per level | slice 0.3% (final of 19:19), top 4.8% (final of 08:15) | `make targets-slvt-LEVEL` | met |
+| scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180 (final of 19:19); top 76 chains, longest 234 (final of 08:15) | `make targets-scan-LEVEL`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um; 61 logic cells between slices 2 and 3 (final of 08:15), 387 and 42 in the placement of 16:50 | `make targets-channels-tc_top` | open |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.69% (final of 00:54, sign-off run of 01:18), top 3.72% (final of 08:15, worst in the channel between slices 2 and 3; 1.785% in the final of 04:20, before the fill drops), together 4.42%; with BIST activity slice 0.59% (final of 06:22) and top 5.52% (final of 08:15), 3.63% on that final regridded with the committed M5 and M6 pitches | whole `signoff run` of each level, `make targets-ir-bist-LEVEL`, `runs/route_top_8.rst` | slice met; top open |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.68% (final of 19:19, sign-off run of 20:02), top 3.72% (final of 08:15, worst in the channel between slices 2 and 3; 1.785% in the final of 04:20, before the fill drops), together 4.40%; with BIST activity slice 1.007% (final of 19:19, over its 1.0% share on VSS) and top 5.52% (final of 08:15), 3.63% on that final regridded with the committed M5 and M6 pitches | whole `signoff run` of each level, `make targets-ir-bist-LEVEL`, `runs/route_top_8.rst` | slice met with the workload, open with BIST activity; top open |
 | netlist simulations | scan shift, four-state, top BIST | on the final netlists of 08:15 (top) and 00:54 (slice): the scan shift passes through all 28 slice and 188 top chains (longest 234) and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the tops of 04:20 and earlier | `make -k -j3 netlist-sims` of 08:42 | met |
-| power | reported | slice 23.15 mW, top 174.5 mW (each slice counted with its own run) with the workload | whole `signoff run` of each level (01:18 and 08:20) | reported |
+| power | reported | slice 23.11 mW (sign-off run of 20:02), top 174.5 mW (sign-off run of 08:20, each slice counted with its own run) with the workload | whole `signoff run` of each level | reported |
 | top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 06:44 (ten detailed-route passes after a global route of 121 gcell edges of overflow): 3,347 router markers, in the sign-off run 3,654 markers, 848 shorts, no open net, 177 judged DRC markers in 212 of 1,056 windows, 187 LVS shorts; final of 08:15: setup -172.4 ps and hold -57.9 ps at SS, -1.1 ps and -78.6 ps at FF (sign-off: hold -43.0 ps at SS); flat timing with the slice of 00:54, every gated register timed, in func and bist: setup -189.4 ps and hold -70.0 ps at SS, +5.0 ps and -83.4 ps at FF, across the slice edges setup -189.4 ps (slice 3's return data into the return crossbar) and hold -15.0 ps at SS, -21.6 ps at FF, no endpoint unconstrained; the route of 22:18 before it had 23,737 markers and 769 LVS shorts, and flat setup -753.3 ps | `runs/route_top_7.rst`, `runs/signoff_top.rst`, `make targets-flat` of 08:20 | open |
 
 Every miss stands in `signoff/pending` with its figure.
@@ -176,15 +172,13 @@ the scripts that it sources changes.
   after three passes against 28,258 and was stopped for time. Also open:
   port skew 127.6 ps (`u_l2_port/fl_entry[4]` early), clock-pin slew 276 ps at TT on the
   scoreboard's slot registers, slew over 0.32 ns on 1,254 pins.
-- The slice's final of 00:54 keeps 314 router markers and one LVS short: read data of banks 1
-  and 3 jog on M4 inside the banks to climb on M5 over them. Port skew is 73.6 ps: the registers
-  over the bound are rst_n's, which the clock stage's port rule left out. Two pins' slew is up
-  to 0.335 ns against 0.32 ns. The committed flow mends the port rule and keeps M5 off the banks;
-  its rebuild (final of 13:21, `runs/slice_clocks_banks.rst`) meets the port-skew bound and has
-  145 markers, but misses setup by 144.7 ps and slew on 26 pins on the east column's longer
-  wires; with the eco stage's second repair round (final of 16:46) -102.3 ps, 6 slew pins and
-  163 markers remain, on the BIST controls' long wires to the banks' address multiplexers, which
-  the repair has to buffer before the rebuild can replace the slice of record.
+- The slice's final of 19:19 keeps 103 router markers, 3 LVS shorts and 3 pins up to 0.3247 ns
+  against the 0.32 ns slew limit. 70 of the routing check's items lie inside bank 1: read data of
+  banks 1 and 3 crosses the bank on M4 to lane-multiplexer gates that placement put at the read
+  band's west end (a split of the band by bank pair was tried and dropped, `runs/slice_clocks_banks.rst`).
+  The slew misses come from wires that the reroute lengthened after the eco stage's last repair;
+  a touch-up that sized up their drivers and routed their nets again made one of them longer and
+  was dropped. Its static drop with BIST activity is 1.007% against its 1.0% share (own check).
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 08:20, slice of 00:54, top of 08:15) shows, besides the
   top's own misses, crossing hold misses of up to -21.6 ps at FF (slice 1's miss line into the L2
