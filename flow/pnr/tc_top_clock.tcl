@@ -56,6 +56,19 @@ proc zone_middle {zone} {
   expr {($low + $high) / 2}
 }
 
+# The center region's sinks are split into a north and a south tap. With one tap over the whole
+# region its ungated registers' tree spread them over 56 ps at the slow corner, and the L2 and
+# request registers on its latest leaves came 38 ps after the mean (clock stage of 18:14).
+set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+proc tap_group {location kind} {
+  lassign $location x y
+  set zone [zone_of $x]
+  if {$zone eq "center"} {
+    set zone [expr {$y < $::core_middle_y ? "center_south" : "center_north"}]
+  }
+  return ${zone}_$kind
+}
+
 # buffers on the nearest row site; legalization settles them with the tree
 set placed_origins {}
 proc place_buffer {name master x y} {
@@ -127,10 +140,10 @@ proc drive {driver name loads} {
 
 # sinks of the core clock, by region and kind
 # The memories' clock gates are already off the clock. Each region gets a tap for its ungated
-# registers, one for clock gates with a tree of their own behind them and one for small gates,
-# which drive their registers directly once sized to x4, so that each kind can be lined up with
-# the others by its own delay.
-set direct_limit 16
+# registers and one for its clock gates (the center region two of each), each gate with a tree of
+# its own behind it. Small gates once drove their registers directly at x4, and the scoreboard's
+# slot registers, spread over the center region, saw 133 to 165 ps of clock slew at the slow
+# corner (276 ps at TT once routed).
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set groups {}
@@ -339,23 +352,17 @@ foreach iterm [$clock_net getITerms] {
         lappend loads $load
       }
     }
-    if {[llength $loads] <= $direct_limit} {
-      set group [zone_of $x]_small_gates
-      regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor
-      $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavor]
-    } else {
-      set group [zone_of $x]_gates
-      lappend gated_nets [$gated getName]
-      dict set gates [$inst getName] $inst
-      foreach load $loads {
-        dict set gate_registers [[$load getInst] getName] [$inst getName]
-      }
+    set group [tap_group [list $x $y] gates]
+    lappend gated_nets [$gated getName]
+    dict set gates [$inst getName] $inst
+    foreach load $loads {
+      dict set gate_registers [[$load getInst] getName] [$inst getName]
     }
     foreach load $loads {
       dict set registers [[$load getInst] getName] $group
     }
   } else {
-    set group [zone_of $x]_registers
+    set group [tap_group [list $x $y] registers]
     dict set registers [$inst getName] $group
   }
   dict lappend groups $group $iterm
@@ -369,6 +376,14 @@ foreach iterms [dict values $groups] {
 # trunk
 # It runs a few rows below the north edge. Feed buffers carry the clock from the pin to the
 # center region, whose buffer drives the west and east halves of the trunk.
+# Every wire across a slice is about 115 um long and cannot be repeated, since there are no rows
+# over a slice, and its 30 to 70 ps of delay hardly shrinks at the fast corner while the cells'
+# delay falls by 40%. Fed from the pin's own feed and from the channel between slices 2 and 3, the
+# west and east regions were no wire and four wires out, and came 60 ps apart at the fast corner
+# once lined up at the slow one (tree of 11:43). The west and east ends now get a node of their own
+# beyond the outer slices, both four wires out. The center region and the inner slices stay on the
+# center node, two wires out: fed back from the east channel at four, every register's clock came
+# 155 ps later and the clock stage's setup misses doubled (tree of 18:40).
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_y [expr {[[[dict get $slices 0] getBBox] yMax] - 8 * $row_height}]
 set center_low [lindex [dict get $zones center] 0]
@@ -385,30 +400,33 @@ set trunk_east [place_buffer clk_trunk_east $trunk_master [expr {$center_high - 
 set trunk_channel01 [place_buffer clk_trunk_channel01 $trunk_master [zone_middle channel01] \
   [expr {$trunk_y - 2 * $row_height}]]
 set trunk_channel23 [place_buffer clk_trunk_channel23 $trunk_master [zone_middle channel23] $trunk_y]
+set trunk_west_end [place_buffer clk_trunk_west_end $trunk_master [zone_middle west] $trunk_y]
+set trunk_east_end [place_buffer clk_trunk_east_end $trunk_master [zone_middle east] $trunk_y]
 
-set nodes [dict create west [drive $feed_west clk_trunk_feed0 [list [$feed_channel findITerm A]]]]
+drive $feed_west clk_trunk_feed0 [list [$feed_channel findITerm A]]
 drive $feed_channel clk_trunk_feed1 [list [$feed_center findITerm A]]
 drive $feed_center clk_trunk_feed2 [list [$trunk_center findITerm A]]
-dict set nodes center [drive $trunk_center clk_trunk_center [list [$trunk_west findITerm A] [$trunk_east findITerm A]]]
-dict set nodes center_west [drive $trunk_west clk_trunk_west [list [$trunk_channel01 findITerm A]]]
-dict set nodes center_east [drive $trunk_east clk_trunk_east [list [$trunk_channel23 findITerm A]]]
-dict set nodes channel01 [drive $trunk_channel01 clk_trunk_channel01 {}]
-dict set nodes channel23 [drive $trunk_channel23 clk_trunk_channel23 {}]
+set nodes [dict create center [drive $trunk_center clk_trunk_center [list [$trunk_west findITerm A] [$trunk_east findITerm A]]]]
+drive $trunk_west clk_trunk_west [list [$trunk_channel01 findITerm A]]
+drive $trunk_east clk_trunk_east [list [$trunk_channel23 findITerm A]]
+dict set nodes channel01 [drive $trunk_channel01 clk_trunk_channel01 [list [$trunk_west_end findITerm A]]]
+dict set nodes channel23 [drive $trunk_channel23 clk_trunk_channel23 [list [$trunk_east_end findITerm A]]]
+dict set nodes west [drive $trunk_west_end clk_trunk_west_end {}]
+dict set nodes east [drive $trunk_east_end clk_trunk_east_end {}]
 
 # taps
-# Slices 1 and 2 tap the trunk at the center region's edges and slices 0 and 3 in the channels,
-# each with its own buffer a few rows below its clock pin. A region's tap stands at the middle of
-# its sinks and is fed from the nearest trunk node.
+# Slices 1 and 2 tap the center node and slices 0 and 3 the channels' nodes, each with its own
+# buffer a few rows below its clock pin. A region's tap stands at the middle of its sinks and is
+# fed from its region's node.
 set taps {}
 set tap_nets {}
-foreach {index node x} [list 0 channel01 [zone_middle channel01] 1 center_west [expr {$center_low + [um 1]}] \
-                           2 center_east [expr {$center_high - [um 1]}] 3 channel23 [zone_middle channel23]] {
+foreach {index node x} [list 0 channel01 [zone_middle channel01] 1 center [expr {$center_low + [um 1]}] \
+                           2 center [expr {$center_high - [um 1]}] 3 channel23 [zone_middle channel23]] {
   set tap [place_buffer clk_tap_slice$index $tap_master $x [expr {$trunk_y + 4 * $row_height}]]
   [$tap findITerm A] connect [dict get $nodes $node]
   drive $tap clk_tap_slice$index [list [[dict get $slices $index] findITerm clk]]
   dict set taps slice$index $tap
 }
-set region_nodes {west west channel01 channel01 center center channel23 channel23 east channel23}
 dict for {group iterms} $groups {
   set sum_x 0.0
   set sum_y 0.0
@@ -420,18 +438,91 @@ dict for {group iterms} $groups {
   set count [llength $iterms]
   set tap [place_buffer clk_tap_$group $tap_master [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
   regexp {^([a-z0-9]+)_} $group -> zone
-  [$tap findITerm A] connect [dict get $nodes [dict get $region_nodes $zone]]
+  [$tap findITerm A] connect [dict get $nodes $zone]
   drive $tap clk_tap_$group $iterms
   dict set taps $group $tap
   lappend tap_nets clk_tap_${group}_net
 }
-puts "clock: trunk of 8 buffers, [dict size $taps] taps, [llength $gated_nets] gated nets"
+puts "clock: trunk of 12 buffers, [dict size $taps] taps, [llength $gated_nets] gated nets"
 
 # trees below the taps, the gates and the fabric clock
 # The net names go in as one string, because those of the gates hold escaped brackets.
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets fab_clk]] -root_buf $root_buffer \
   -buf_list $clock_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
+
+# leaves with slow clock edges at their far registers
+# A leaf buffer of the tree builder can drive registers 75 um apart, and the farthest of them saw
+# 65 to 99 ps of clock slew at the slow corner (tree of 17:54), where sign-off allows 60 ps at the
+# typical one. The registers of such a leaf are split in two along their longer extent, and the
+# far half gets a buffer of the same size beside it, fed from the leaf buffer's input. A leaf with
+# one register is moved beside it. Three passes catch halves that are still too wide, and the
+# 45 ps limit leaves room for the routed wires.
+set slew_limit 45.0
+set split_leaves 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set slow_leaves {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $slew_limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set slow_leaves [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $slow_leaves {
+    set loads {}
+    set leaf ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      } else {
+        lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    if {[llength $loads] == 1} {
+      place_buffer_move $leaf [lindex $loads 0 1] [lindex $loads 0 2]
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set halves [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    set centers {}
+    foreach share $halves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $share {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      lappend centers [list [expr {round($sum_x / [llength $share])}] [expr {round($sum_y / [llength $share])}]]
+    }
+    lassign [lindex $centers 0] x y
+    place_buffer_move $leaf $x $y
+    lassign [lindex $centers 1] x y
+    set buffer [place_buffer clk_split_$split_leaves [$leaf getMaster] $x $y]
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    foreach load [lindex $halves 1] {
+      [lindex $load 0] disconnect
+    }
+    drive $buffer clk_split_$split_leaves [lmap load [lindex $halves 1] {lindex $load 0}]
+    incr split_leaves
+  }
+  puts "clock: [dict size $slow_leaves] leaves with clock slew over $slew_limit ps, $split_leaves split so far"
+}
 
 # mean arrival of the registers of each tap (or gate), and of a slice's registers behind its pin,
 # in ps at each corner
@@ -515,78 +606,104 @@ proc remove_delay {unit} {
   dict set ::chains $unit [lrange $chain 1 end]
 }
 
-# line the taps up on the latest, at the slow corner
-# The first round assumes 15 ps a buffer, and two more correct with what each chain gave. A tap
-# of gates with trees is lined up by its latest gate, since delay can make a gate later but never
-# earlier: lined up by their mean, the registers of the latest gates came up to 90 ps after the
-# rest (tree of 00:52).
+# line the taps up on the latest, at both corners
+# Lined up at the slow corner alone, a tap whose path holds more wire than the others came late at
+# the fast corner. A delay buffer moves both corners at once (about 24 ps slow and 14 ps fast), so
+# the taps are lined up on the sum of their slow and fast arrivals, which splits what remains of
+# such a difference evenly between the corners. The first round assumes 38 ps of that sum a
+# buffer, and two more correct with what each chain gave. A tap of gates with trees is lined up by
+# its latest gate, since delay can make a gate later but never earlier: lined up by their mean, the
+# registers of the latest gates came up to 90 ps after the rest (tree of 00:52).
+proc both_corners {timing} {
+  expr {[lindex [dict get $timing slow] 0] + [lindex [dict get $timing fast] 0]}
+}
+
 estimate_parasitics -placement
 set before [arrivals $registers]
 set excess {}
 dict for {name timing} [arrivals $gate_registers 0] {
-  set group [zone_of [lindex [[dict get $gates $name] getLocation] 0]]_gates
-  set late [expr {[lindex [dict get $timing slow] 0] - [lindex [dict get $before $group slow] 0]}]
+  set group [tap_group [[dict get $gates $name] getLocation] gates]
+  set late [expr {[both_corners $timing] - [both_corners [dict get $before $group]]}]
   if {![dict exists $excess $group] || $late > [dict get $excess $group]} {
     dict set excess $group $late
   }
 }
 proc lined_arrival {group timing} {
-  set mean [lindex [dict get $timing slow] 0]
+  set sum [both_corners $timing]
   if {[dict exists $::excess $group]} {
-    set mean [expr {$mean + [dict get $::excess $group]}]
+    set sum [expr {$sum + [dict get $::excess $group]}]
   }
-  return $mean
+  return $sum
 }
 set target [tcl::mathfunc::max {*}[lmap {group timing} $before {lined_arrival $group $timing}]]
-set now $before
-for {set round 0} {$round < 3} {incr round} {
-  dict for {group timing} $now {
-    set mean [lined_arrival $group $timing]
-    set chain [llength [dict get $chains $group]]
-    set step 15.0
-    if {$chain > 0} {
-      set step [expr {max(5.0, ($mean - [lined_arrival $group [dict get $before $group]]) / $chain)}]
+proc line_up {units before now} {
+  set added 0
+  set removed 0
+  dict for {unit timing} $now {
+    if {![dict exists $units $unit]} {
+      continue
     }
-    set count [expr {round(($target - $mean) / $step)}]
-    for {set i 0} {$i < min($count, 40 - $chain)} {incr i} {
-      add_delay $group
+    set sum [lined_arrival $unit $timing]
+    set chain [llength [dict get $::chains $unit]]
+    set step 38.0
+    if {$chain > 0} {
+      set step [expr {max(10.0, ($sum - [lined_arrival $unit [dict get $before $unit]]) / $chain)}]
+    }
+    set count [expr {round(($::target - $sum) / $step)}]
+    set most [dict get $units $unit]
+    for {set i 0} {$i < min($count, $most - $chain)} {incr i} {
+      add_delay $unit
+      incr added
     }
     for {set i 0} {$i < min(-$count, $chain)} {incr i} {
-      remove_delay $group
+      remove_delay $unit
+      incr removed
     }
   }
+  puts "clock: [dict size $units] taps or gates lined up, $added delay buffers added, $removed removed"
+}
+set tap_limits [dict map {group tap} $taps {expr 40}]
+set now $before
+for {set round 0} {$round < 3} {incr round} {
+  line_up $tap_limits $before $now
   estimate_parasitics -placement
   set now [arrivals $registers]
 }
 
 # gates with trees, each on the same target
 # A gate whose registers come early gets delay ahead of its clock pin. Later ones keep their tree.
+# A buffer there gives about 24 ps at the slow corner, not the 15 ps once assumed (tree of 11:43),
+# so a second round corrects with what each chain gave.
 dict for {name inst} $gates {
   dict set chains $name {}
   dict set inputs $name [list $inst CLK]
 }
+set gate_limits [dict map {name inst} $gates {expr 20}]
 set gate_before [arrivals $gate_registers 0]
-dict for {name timing} $gate_before {
-  set count [expr {int(($target - [lindex [dict get $timing slow] 0]) / 15.0)}]
-  for {set i 0} {$i < min($count, 20)} {incr i} {
-    add_delay $name
-  }
+set gate_now $gate_before
+for {set round 0} {$round < 2} {incr round} {
+  line_up $gate_limits $gate_before $gate_now
+  estimate_parasitics -placement
+  set gate_now [arrivals $gate_registers 0]
 }
-estimate_parasitics -placement
 
 # trunk report
 proc report_taps {file} {
   set arrivals [arrivals $::registers]
   set channel [open $file w]
-  puts $channel [format "%-20s %8s %6s %10s %10s %10s %10s" tap sinks delays "slow mean" "slow min" "slow max" "fast mean"]
+  puts $channel [format "%-20s %8s %6s %10s %10s %10s %10s %10s %10s" tap sinks delays "slow mean" "slow min" \
+    "slow max" "fast mean" "fast min" "fast max"]
   foreach group [lsort [dict keys $arrivals]] {
     lassign [dict get $arrivals $group slow] mean least most count
+    lassign [dict get $arrivals $group fast] fast_mean fast_least fast_most
     set chain [llength [dict get $::chains $group]]
-    puts $channel [format "%-20s %8d %6d %10.1f %10.1f %10.1f %10.1f" $group $count $chain $mean $least $most \
-      [lindex [dict get $arrivals $group fast] 0]]
+    puts $channel [format "%-20s %8d %6d %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" $group $count $chain $mean \
+      $least $most $fast_mean $fast_least $fast_most]
   }
   puts $channel "slice rows count the slice's own 264 ps (slow) and 150 ps (fast) behind its pin"
-  set means [lmap {name timing} [arrivals $::gate_registers 0] {lindex [dict get $timing slow] 0}]
+  set gate_arrivals [arrivals $::gate_registers 0]
+  set means [lmap {name timing} $gate_arrivals {lindex [dict get $timing slow] 0}]
+  set fast_means [lmap {name timing} $gate_arrivals {lindex [dict get $timing fast] 0}]
   set delayed 0
   set buffers 0
   dict for {name inst} $::gates {
@@ -594,9 +711,10 @@ proc report_taps {file} {
     incr delayed [expr {$chain > 0}]
     incr buffers $chain
   }
-  puts $channel [format "gates with trees %d, %d of them behind %d delay buffers, their registers' mean from %.1f to %.1f ps (slow)" \
-    [dict size $::gates] $delayed $buffers [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-  puts $channel [format "target %.1f ps (slow), gate taps lined up by their latest gate: %s" $::target \
+  puts $channel [format "gates with trees %d, %d of them behind %d delay buffers, their registers' mean from %.1f to %.1f ps (slow), %.1f to %.1f ps (fast)" \
+    [dict size $::gates] $delayed $buffers [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [tcl::mathfunc::min {*}$fast_means] [tcl::mathfunc::max {*}$fast_means]]
+  puts $channel [format "target %.1f ps (slow and fast summed), gate taps lined up by their latest gate: %s" $::target \
     [join [lmap {group late} $::excess {format "%s +%.1f" $group $late}] {, }]]
   close $channel
   puts [exec cat $file]

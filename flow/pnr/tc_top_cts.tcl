@@ -10,6 +10,14 @@ proc tc_top_pre_cts {} {
 proc tc_top_post_cts {} {
   detailed_placement -max_displacement {100 20}
   estimate_parasitics -placement
+
+  # gates lined up again on the legal tree
+  # Legalization spreads a long delay chain over the crowded scoreboard rows. Eight buffers ahead
+  # of a slot gate then stood about 13 um apart and gave 31 ps each in place of 23, and the gates
+  # with the longest chains came up to 100 ps late at the slow corner (tree of 17:34).
+  line_up $::gate_limits $::gate_before [arrivals $::gate_registers 0]
+  detailed_placement -max_displacement {100 20}
+  estimate_parasitics -placement
   report_taps $::reports/cts_trunk_legal.rpt
   set tree [file rootname $::env(OUT)]_tree.odb
   write_db $tree

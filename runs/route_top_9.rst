@@ -1,0 +1,67 @@
+Top clock tree at both corners
+==============================
+
+Causes
+------
+
+The top's clock stage builds its own trunk and taps and lined the taps up at the slow corner. In
+the final of 08:15 the fill entries' registers, fed from the east region's taps, missed hold by
+78.6 ps at the fast corner on the ``l2_fill_data`` inputs, sign-off read 127.6 ps and 133.4 ps of
+port skew, and 1,269 register clock pins were over the 60 ps clock slew at TT. Read from the clock
+stage's reports and tap arrivals on the top of 11:27 (``top19``, the committed grid):
+
+- Every wire across a slice is about 115 um long and cannot be repeated, since no rows lie over a
+  slice. Its 30 to 70 ps of delay hardly shrinks at the fast corner, while the cells' delay falls
+  by about 40%. The west region hung on the clock pin's own feed, no such wire out, and the east
+  region four wires out, so taps lined up at the slow corner left the west registers about 60 ps
+  ahead of the east ones at the fast corner.
+- The delay buffers that line the taps up were assumed to give 15 ps each; they give about 24 ps
+  at the slow corner, and legalization spread the long chains in the scoreboard rows to 31 ps a
+  buffer, so gates overshot their target.
+- Small clock gates drove their registers directly at x4, and the scoreboard's slot registers,
+  spread over the center region, saw 133 to 165 ps of clock slew at the slow corner.
+- One tap over the whole center region spread its registers over 56 ps.
+
+Changes
+-------
+
+The west and east ends get trunk nodes of their own beyond the outer slices, both four wires
+from the pin, while the center region and the inner slices stay two wires out. Taps and gates are
+lined up on the sum of their slow and fast arrivals, with the delay step measured from each
+chain, and the gates are lined up again on the legalized tree. Every gate gets a tree of its own,
+tree leaves whose far registers see more than 45 ps of slew at the slow corner are split in two,
+and the center region has a north and a south tap.
+
+Clock stage runs
+----------------
+
+Each run is the clock stage on the placement of 11:27 (``/var/cache/jadeite-tc/top20``, 4
+threads, slice views of the final of 00:54, whose abstract differs from the slice of record's only
+in an obstruction 36 nm wider). Placement parasitics; the port columns give the port registers'
+spread and, in parentheses, their lowest and highest offset from the mean, in ps; clock pins are
+those over 60 ps of slew at TT (own probe).
+
+============================= =============== ================== =============== ================== ========== ===========
+run                           SS setup/hold   SS port registers  FF setup/hold   FF port registers  setup TNS  clock pins
+============================= =============== ================== =============== ================== ========== ===========
+11:58, before (top19)         -81.8 / +15.6   60.0 (-24.5/+35.5) +43.6 / -38.8   72.3 (-47.1/+25.2) -24.3 ns   1,138
+18:12, lined up at both       -107.8 / -26.5  58.0 (-19.9/+38.1) +24.3 / -37.7   56.2 (-22.1/+34.1) -55.1 ns   n/a
+18:40, center four wires out  -104.0 / -27.2  40.9 (-14.9/+26.0) +26.0 / -32.8   37.0 (-14.3/+22.7) -66.4 ns   2
+19:23, center two wires out   -82.8 / +7.9    53.4 (-26.8/+26.6) +39.0 / -25.5   34.4 (-12.1/+22.3) -29.6 ns   2
+============================= =============== ================== =============== ================== ========== ===========
+
+With the center region fed back from the east channel (18:40), every register's clock came about
+155 ps later and the setup misses more than doubled; the run of 19:23, with the center on its own
+node, keeps the setup of the tree before and is the committed one. Its port registers lie within
+27 ps of the mean at both corners on placement parasitics. The project's own port check, which
+estimates clock wires with the platform's heavier resistance, reads 58.5 ps and 76.5 ps on it
+against its 30 ps bound, so that check fails on every run so far. The hold misses on
+``l2_fill_data`` at the fast corner remain after the stage's hold repair, which stops at its
+buffer limit.
+
+The route stage followed on the tree of 19:23 in the same folder with the slice views of the
+final of 19:19 (12 threads). Its repair on global-route wires now keeps 30% of the slew limit and
+20% of the capacitance limit in hand, since the routed wires of 06:44 came out longer than the
+global router's: the worst path of the final of 08:15 ran through a BUFx2 and two BUFx3 at about
+200 ps of slew each, with 528 ps at its register. Its global route overflowed 184 gcell edges
+(152 on M6), against 157 for the rebuild of 13:01 and 121 for the layout of record.
