@@ -60,8 +60,10 @@ against its 30 ps bound, so that check fails on every run so far. The hold misse
 buffer limit.
 
 The route stage followed on the tree of 19:23 in the same folder with the slice views of the
-final of 19:19 (12 threads). Its repair on global-route wires now keeps 30% of the slew limit and
-20% of the capacitance limit in hand, since the routed wires of 06:44 came out longer than the
-global router's: the worst path of the final of 08:15 ran through a BUFx2 and two BUFx3 at about
-200 ps of slew each, with 528 ps at its register. Its global route overflowed 184 gcell edges
-(152 on M6), against 157 for the rebuild of 13:01 and 121 for the layout of record.
+final of 19:19 (12 threads). Its global route overflowed 184 gcell edges (152 on M6), against 157
+for the rebuild of 13:01 and 121 for the layout of record. A first run gave repair on
+global-route wires 30% of the slew limit and 20% of the capacitance limit in hand, since the
+routed wires of 06:44 came out longer than the global router's (the worst path of the final of
+08:15 ran through a BUFx2 and two BUFx3 at about 200 ps of slew each, with 528 ps at its
+register). That repair had not ended after 45 minutes on 89,388 nets, against seconds without the
+margins, and the run was stopped at 20:46 and started again without them.

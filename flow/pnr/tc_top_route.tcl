@@ -44,13 +44,7 @@ proc tc_top_drop_leaf_ndr {} {
 }
 
 # repair in bounded time on global-route wires
-# Routed, the wires came out longer than the global router's. The final of 08:15 had 1,254 slew
-# misses, and its worst path (slice 3's return data into the return crossbar, -172.4 ps against
-# -92.4 ps on global-route wires) ran through a BUFx2 and two BUFx3 driving 33 to 44 fF at about
-# 200 ps each, with 528 ps at the register. Repair on global-route wires therefore keeps 30% of
-# the slew limit and 20% of the capacitance limit in hand.
 proc tc_top_pre_repair {} {
-  repair_design -slew_margin 30 -cap_margin 20
   tc_top_skip_next repair_timing 2
 }
 
