@@ -65,5 +65,5 @@ for the rebuild of 13:01 and 121 for the layout of record. A first run gave repa
 global-route wires 30% of the slew limit and 20% of the capacitance limit in hand, since the
 routed wires of 06:44 came out longer than the global router's (the worst path of the final of
 08:15 ran through a BUFx2 and two BUFx3 at about 200 ps of slew each, with 528 ps at its
-register). That repair had not ended after 45 minutes on 89,388 nets, against seconds without the
-margins, and the run was stopped at 20:46 and started again without them.
+register). That repair had not ended after 45 minutes on 89,388 nets, and the run was stopped at
+20:46 and started again without the margins.

@@ -42,10 +42,10 @@ Its whole sign-off run of 08:20 (`runs/signoff_top.rst`, SIGNOFF FAIL: 20 checks
 macros, gatesim, equiv, rtl, crossings, constrained, exceptions and power (174.5 mW), fails IR
 drop (3.72% against 2.0%, in the channel between slices 2 and 3, where one M5 strap fed about
 900 repair buffers on slice 3's outputs) and leaves size, routing (3,654 markers, 848 shorts), DRC (177 judged
-markers), LVS (187 shorts), slack, clocks, electrical and levels open. Flat timing on the same
-netlists (`make targets-flat` of 08:20) reads -189.4 ps of setup at SS, from slice 3's return
-data into the return crossbar, and -83.4 ps of hold at FF on the `l2_fill_data` inputs, with no
-endpoint unconstrained.
+markers), LVS (187 shorts), slack, clocks, electrical and levels open. Flat timing with the slice
+of record (`make targets-flat` of 21:08) reads -184.9 ps of setup at SS, from slice 3's return
+data into the return crossbar, and -86.3 ps of hold at FF on the `l2_fill_data` inputs, with no
+endpoint unconstrained (-189.4 ps and -83.4 ps with the slice of 00:54, run of 08:20).
 
 Most of the route's markers have two causes, read from the router's report. The placement stage had
 mirrored 1,855 scoreboard and request-port cells from the west end into the center region's first
@@ -71,11 +71,13 @@ detailed route of 06:44 (its route stage restarted on the global-route database)
 commit 9f8750b, the final of 08:15 and the sign-off run and flat timing of 08:20 with those of
 commit c634dbb, the placement of 08:12 with the spread of that commit (now `TOP_HOME_SPREAD=3`), its
 runs of 13:55 to 16:50 with those of commit a444817, and the top of 04:20 with older ones
-(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit bfcdb42 in
-23 minutes with 3 threads (14:17 to 14:40, beside the top's detailed route). The slice
+(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit 9f4389d in
+26 minutes with 3 threads (20:47 to 21:13, beside the top's global route). The slice
 rebuild of 13:21 ran the scripts of commit 851f2ca and its final of 16:46 the eco stage of the
 commit that records it, and the top grid variants and the top
-rebuild (`runs/route_top_8.rst`) those of commits 851f2ca and bfcdb42.
+rebuild (`runs/route_top_8.rst`) those of commits 851f2ca and bfcdb42. The top's clock stage of
+19:23 (`runs/route_top_9.rst`) ran the clock scripts of commit 9915778 (its runs of 18:12 and
+18:40 earlier versions of them), and its route from 20:47 the route stage of commit 9f4389d.
 
 ## Targets and results
 
@@ -101,9 +103,9 @@ rebuild (`runs/route_top_8.rst`) those of commits 851f2ca and bfcdb42.
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180 (final of 19:19); top 76 chains, longest 234 (final of 08:15) | `make targets-scan-LEVEL`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um; 61 logic cells between slices 2 and 3 (final of 08:15), 387 and 42 in the placement of 16:50 | `make targets-channels-tc_top` | open |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | with the workload: slice 0.68% (final of 19:19, sign-off run of 20:02), top 3.72% (final of 08:15, worst in the channel between slices 2 and 3; 1.785% in the final of 04:20, before the fill drops), together 4.40%; with BIST activity slice 1.007% (final of 19:19, over its 1.0% share on VSS) and top 5.52% (final of 08:15), 3.63% on that final regridded with the committed M5 and M6 pitches | whole `signoff run` of each level, `make targets-ir-bist-LEVEL`, `runs/route_top_8.rst` | slice met with the workload, open with BIST activity; top open |
-| netlist simulations | scan shift, four-state, top BIST | on the final netlists of 08:15 (top) and 00:54 (slice): the scan shift passes through all 28 slice and 188 top chains (longest 234) and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the tops of 04:20 and earlier | `make -k -j3 netlist-sims` of 08:42 | met |
+| netlist simulations | scan shift, four-state, top BIST | on the final netlists of 08:15 (top) and 19:19 (slice): the scan shift passes through all 28 slice and 188 top chains (longest 234) and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the tops of 04:20 and earlier | `make -k -j3 netlist-sims` of 20:18 (of 08:42 with the slice of 00:54) | met |
 | power | reported | slice 23.11 mW (sign-off run of 20:02), top 174.5 mW (sign-off run of 08:20, each slice counted with its own run) with the workload | whole `signoff run` of each level | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 06:44 (ten detailed-route passes after a global route of 121 gcell edges of overflow): 3,347 router markers, in the sign-off run 3,654 markers, 848 shorts, no open net, 177 judged DRC markers in 212 of 1,056 windows, 187 LVS shorts; final of 08:15: setup -172.4 ps and hold -57.9 ps at SS, -1.1 ps and -78.6 ps at FF (sign-off: hold -43.0 ps at SS); flat timing with the slice of 00:54, every gated register timed, in func and bist: setup -189.4 ps and hold -70.0 ps at SS, +5.0 ps and -83.4 ps at FF, across the slice edges setup -189.4 ps (slice 3's return data into the return crossbar) and hold -15.0 ps at SS, -21.6 ps at FF, no endpoint unconstrained; the route of 22:18 before it had 23,737 markers and 769 LVS shorts, and flat setup -753.3 ps | `runs/route_top_7.rst`, `runs/signoff_top.rst`, `make targets-flat` of 08:20 | open |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 06:44 (ten detailed-route passes after a global route of 121 gcell edges of overflow): 3,347 router markers, in the sign-off run 3,654 markers, 848 shorts, no open net, 177 judged DRC markers in 212 of 1,056 windows, 187 LVS shorts; final of 08:15: setup -172.4 ps and hold -57.9 ps at SS, -1.1 ps and -78.6 ps at FF (sign-off: hold -43.0 ps at SS); flat timing with the slice of 19:19, every gated register timed, in func and bist: setup -184.9 ps and hold -68.9 ps at SS, +7.2 ps and -86.3 ps at FF, across the slice edges setup -184.9 ps (slice 3's return data into the return crossbar) and hold -20.5 ps at SS, -25.8 ps at FF, no endpoint unconstrained; the route of 22:18 before it had 23,737 markers and 769 LVS shorts, and flat setup -753.3 ps | `runs/route_top_7.rst`, `runs/signoff_top.rst`, `make targets-flat` of 21:08 | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -172,6 +174,13 @@ the scripts that it sources changes.
   after three passes against 28,258 and was stopped for time. Also open:
   port skew 127.6 ps (`u_l2_port/fl_entry[4]` early), clock-pin slew 276 ps at TT on the
   scoreboard's slot registers, slew over 0.32 ns on 1,254 pins.
+- The top's clock stage now lines its taps up at both corners, with the west and east ends four
+  slice crossings from the pin like each other, every clock gate on a tree of its own and slow
+  leaves split (`runs/route_top_9.rst`). On the placement of 11:27 its port registers lie within
+  27 ps of the mean at both corners, hold at FF is -25.5 ps (-38.8 ps before) and 2 clock pins are
+  over 60 ps at TT (1,138 before), on placement parasitics. The route on that tree, against the
+  slice of 19:19, was started at 20:47 in `/var/cache/jadeite-tc/top20` and had not finished when
+  this was written; the top of record stays the final of 08:15.
 - The slice's final of 19:19 keeps 103 router markers, 3 LVS shorts and 3 pins up to 0.3247 ns
   against the 0.32 ns slew limit. 70 of the routing check's items lie inside bank 1: read data of
   banks 1 and 3 crosses the bank on M4 to lane-multiplexer gates that placement put at the read
@@ -180,10 +189,10 @@ the scripts that it sources changes.
   a touch-up that sized up their drivers and routed their nets again made one of them longer and
   was dropped. Its static drop with BIST activity is 1.007% against its 1.0% share (own check).
 - The top's levels check passes only on a signed-off slice.
-- Flat timing (`make targets-flat` of 08:20, slice of 00:54, top of 08:15) shows, besides the
-  top's own misses, crossing hold misses of up to -21.6 ps at FF (slice 1's miss line into the L2
-  port's miss entries, -20.3 ps on its return slot into the return crossbar) against a top that
-  was repaired on an older slice's views.
+- Flat timing (`make targets-flat` of 21:08, slice of 19:19, top of 08:15) shows, besides the
+  top's own misses (setup -184.9 ps at SS, hold -86.3 ps at FF), crossing hold misses of up to
+  -25.8 ps at FF (slice 1's return slot into the return crossbar) against a top that was repaired
+  on an older slice's views.
 - The top's own logic is 35% over what the size check allows.
 - Two mutants survive in the slice's BIST (top 14 and 98, `runs/verification.rst`): 14 leaves
   a slice's `ctl_bist_done` high through a core reset, which changes no port of the top, and 98
