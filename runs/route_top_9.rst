@@ -67,3 +67,22 @@ routed wires of 06:44 came out longer than the global router's (the worst path o
 08:15 ran through a BUFx2 and two BUFx3 at about 200 ps of slew each, with 528 ps at its
 register). That repair had not ended after 45 minutes on 89,388 nets, and the run was stopped at
 20:46 and started again without the margins.
+
+On global-route wires the new tree does not yet beat the old one. The route stage of 20:47 read
+-313.1 ps of setup before its repair (TNS -12.8 ns) and -250.9 ps of setup and -113.6 ps of hold
+after it (TNS -1.8 ns), where the rebuild of 13:01 on the old tree read -186.6 ps (-18.0 ns) and
+-89.0 ps and -49.1 ps (-5.8 ns). Fewer paths miss, but the worst ones miss by more: the worst
+path before repair runs from the return crossbar's event slot register to the scoreboard's wave
+register, and its launch clock arrives 116 ps after its capture clock (745.6 ps against 629.1 ps),
+a skew between the center region's trees that the clock stage's placement parasitics did not
+show. The route was stopped at 21:32, ahead of its detailed route, and the stage was run again
+to its global-route database (``top20/tc_top/route_global.odb``) for that skew to be read.
+
+===================================== ============== ============== ==============
+route stage, global-route wires       setup (SS)     hold           setup TNS
+===================================== ============== ============== ==============
+13:01, old tree, before repair        -186.6 ps      n/a            -18.0 ns
+13:01, old tree, after repair         -89.0 ps       -49.1 ps       -5.8 ns
+21:32, new tree, before repair        -313.1 ps      n/a            -12.8 ns
+21:32, new tree, after repair         -250.9 ps      -113.6 ps      -1.8 ns
+===================================== ============== ============== ==============

@@ -77,7 +77,7 @@ rebuild of 13:21 ran the scripts of commit 851f2ca and its final of 16:46 the ec
 commit that records it, and the top grid variants and the top
 rebuild (`runs/route_top_8.rst`) those of commits 851f2ca and bfcdb42. The top's clock stage of
 19:23 (`runs/route_top_9.rst`) ran the clock scripts of commit 9915778 (its runs of 18:12 and
-18:40 earlier versions of them), and its route from 20:47 the route stage of commit 9f4389d.
+18:40 earlier versions of them), and its route stage of 20:47 that of commit 9f4389d.
 
 ## Targets and results
 
@@ -178,9 +178,13 @@ the scripts that it sources changes.
   slice crossings from the pin like each other, every clock gate on a tree of its own and slow
   leaves split (`runs/route_top_9.rst`). On the placement of 11:27 its port registers lie within
   27 ps of the mean at both corners, hold at FF is -25.5 ps (-38.8 ps before) and 2 clock pins are
-  over 60 ps at TT (1,138 before), on placement parasitics. The route on that tree, against the
-  slice of 19:19, was started at 20:47 in `/var/cache/jadeite-tc/top20` and had not finished when
-  this was written; the top of record stays the final of 08:15.
+  over 60 ps at TT (1,138 before), on placement parasitics. On global-route wires (route stage
+  of 20:47 in `/var/cache/jadeite-tc/top20`, stopped ahead of its detailed route) it reads
+  -250.9 ps of setup and -113.6 ps of hold after repair against -89.0 ps and -49.1 ps on the old
+  tree, though with less total negative slack (-1.8 ns against -5.8 ns): the return crossbar's
+  event slot registers are clocked 116 ps after the scoreboard's wave registers that they feed, a
+  skew between center-region trees that placement parasitics did not show. The top of record
+  stays the final of 08:15.
 - The slice's final of 19:19 keeps 103 router markers, 3 LVS shorts and 3 pins up to 0.3247 ns
   against the 0.32 ns slew limit. 70 of the routing check's items lie inside bank 1: read data of
   banks 1 and 3 crosses the bank on M4 to lane-multiplexer gates that placement put at the read
