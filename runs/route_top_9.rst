@@ -76,7 +76,14 @@ path before repair runs from the return crossbar's event slot register to the sc
 register, and its launch clock arrives 116 ps after its capture clock (745.6 ps against 629.1 ps),
 a skew between the center region's trees that the clock stage's placement parasitics did not
 show. The route was stopped at 21:32, ahead of its detailed route, and the stage was run again
-to its global-route database (``top20/tc_top/route_global.odb``) for that skew to be read.
+to its global-route database (``top20/tc_top/route_global.odb``, 22:27). After its legalization
+and incremental global route it reads -201.3 ps of setup at SS, from the scoreboard's in-flight
+wave registers (clock at 761.4 ps) into the return port's tags (649.0 ps), and -75.1 ps of hold at
+FF on a scan path between two of the scoreboard's slot registers whose gated clocks arrive 393.0
+and 530.7 ps. Both are skews between the trees of clock gates in the center region. The gates
+there are lined up on the latest of them by chains of delay buffers that legalization spreads
+through the crowded scoreboard rows, where placement parasitics and global-route wires can differ
+most; the trees' arrivals on the global-route database have not yet been read gate by gate.
 
 ===================================== ============== ============== ==============
 route stage, global-route wires       setup (SS)     hold           setup TNS
