@@ -61,11 +61,12 @@ committed.
 
 The figures below come from the runs named in each row; `runs/runs.rst` gives their build folders.
 The RTL figures are from commit 0c7afa2, whose function the later RTL commits keep. The slice's
-final of 19:19 was built with the eco and reroute stages of the commit that records it
+final of 19:19 was built with the eco and reroute stages of commit ddd50f9
 (`runs/slice_clocks_banks.rst`) from the route database of 12:18, made with the scripts of commit
-851f2ca, and its sign-off run of 20:02 and own checks ran on that commit's scripts; the earlier
-slice of 00:54 was built with the scripts of commit 0fd3750. The top's placements of 21:27 to 22:38 and its clock tree and global routes on
-the placement of 22:38 ran with the scripts of commit 0fd3750 (the placements without the fill drops
+851f2ca, and its sign-off run of 20:02, own checks, netlist simulations and flat timing ran on the
+scripts of that commit; the earlier slice of 00:54 was built with the scripts of commit 0fd3750.
+The top's placements of 21:27 to 22:38 and its clock tree and global routes on the placement of
+22:38 ran with the scripts of commit 0fd3750 (the placements without the fill drops
 or with their first sizes aside, `runs/route_top_6.rst`), its runs of 02:56 to 03:50 and the
 detailed route of 06:44 (its route stage restarted on the global-route database) with those of
 commit 9f8750b, the final of 08:15 and the sign-off run and flat timing of 08:20 with those of
@@ -73,8 +74,8 @@ commit c634dbb, the placement of 08:12 with the spread of that commit (now `TOP_
 runs of 13:55 to 16:50 with those of commit a444817, and the top of 04:20 with older ones
 (`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit 9f4389d in
 26 minutes with 3 threads (20:47 to 21:13, beside the top's global route). The slice
-rebuild of 13:21 ran the scripts of commit 851f2ca and its final of 16:46 the eco stage of the
-commit that records it, and the top grid variants and the top
+rebuild of 13:21 ran the scripts of commit 851f2ca and its final of 16:46 the eco stage of commit
+f73a0f5, and the top grid variants and the top
 rebuild (`runs/route_top_8.rst`) those of commits 851f2ca and bfcdb42. The top's clock stage of
 19:23 (`runs/route_top_9.rst`) ran the clock scripts of commit 9915778 (its runs of 18:12 and
 18:40 earlier versions of them), and its route stage of 20:47 that of commit 9f4389d.
