@@ -83,7 +83,13 @@ FF on a scan path between two of the scoreboard's slot registers whose gated clo
 and 530.7 ps. Both are skews between the trees of clock gates in the center region. The gates
 there are lined up on the latest of them by chains of delay buffers that legalization spreads
 through the crowded scoreboard rows, where placement parasitics and global-route wires can differ
-most; the trees' arrivals on the global-route database have not yet been read gate by gate.
+most. Read gate by gate on that database (own probe: placement estimate, then a global route in
+the same session, mean register arrival behind each gate and tap at SS), every tree comes later
+on global-route wires, by 47 to 50 ps behind the west taps and the return crossbar's gates and by
+100 to 161 ps behind 15 of the scoreboard's slot and wave gates and the return port's gate. The
+lateness does not follow the delay chains: gates with none come from 47.2 to 158.5 ps later, and
+gates with three from 51.1 to 161.2 ps, so the cause lies in how the router takes particular
+clock nets through the center region, which has still to be read net by net.
 
 ===================================== ============== ============== ==============
 route stage, global-route wires       setup (SS)     hold           setup TNS
