@@ -90,6 +90,9 @@ clock tree, 11:58     tc_top         clock tree      -84.5     n/a     n/a      
 global route, 13:01   tc_top         global route    -89.0     n/a     157       n/a     route_top_8.rst
 eco stage, 18:43      tc_slice       eco, routed     +6.6      0       2,810     n/a     slice_clocks_banks.rst
 final, 19:19          tc_slice       final, GDS      +5.6      0       103       5,260   slice_clocks_banks.rst
+final, 23:25          tc_slice       final, GDS      -7.3      n/a     94        5,263   slice_clocks_banks.rst
+clock tree, 19:23     tc_top         clock tree      -82.8     -29.6   n/a       n/a     route_top_9.rst
+global route, 21:32   tc_top         global route    -250.9    -1.8    184       n/a     route_top_9.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -198,4 +201,8 @@ slice views of the final of 00:54; the global route row gives slack on its wires
 The slice rows from 18:43 ran in ``/var/cache/jadeite-tc/slice9``, the route of 12:18 through the
 eco stage with the column buffers moved and the reroute stage's 16 passes; the eco row gives
 slack on the extraction of its own route after its second round and the router's markers, and
-the final of 19:19 is the slice of record.
+the final of 19:19 is the slice of record. The final of 23:25 ran in ``slice10`` with the eco
+stage's second round held to 90% of the slew limit (not kept). The top rows of 19:23 and 21:32 ran
+in ``/var/cache/jadeite-tc/top20`` on the placement of 11:27: the clock tree lined up at both
+corners (placement parasitics, TNS in ns) and the route stage's global route on it against the
+slice views of 19:19 (slack and TNS after repair, total overflow).

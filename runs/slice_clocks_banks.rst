@@ -158,8 +158,15 @@ most 180 flops, and 1.007% of static drop with BIST activity against the slice's
 A touch-up stage after the reroute sized up the drivers of the three nets that miss slew, on the
 extraction of the rerouted wires, and routed their four nets again with eight passes. The
 markers came back to 103, but the line counters' net was routed longer and seven of its loads
-ended at up to 0.333 ns, so the stage was dropped and the final of 19:19 kept. Repair with some
-slew in hand in the eco stage's second round is the next step.
+ended at up to 0.333 ns, so the stage was dropped and the final of 19:19 kept.
+
+The eco stage's second round was then run to 90% of the slew limit (a design limit of 288 ps for
+that round) on the same route database (``/var/cache/jadeite-tc/slice10``, 8 threads). The round
+changed 63 nets where it had changed 21, and its own route left -7.2 ps and 8 pins over the limit
+(+6.6 ps and 1 pin at the full limit). After the reroute's 16 passes the markers fell to 94, but
+the final of 23:25 reads -7.3 ps of setup at SS and 5 pins over the limit, the BIST engine's
+bank-select gates at up to 0.503 ns and ``scan_out_buffer_25/Y`` at 0.327 ns. The margin was not
+kept, and the final of 19:19 stays the slice of record.
 
 .. image:: img/tc_slice_final_1919.png
 

@@ -192,7 +192,8 @@ the scripts that it sources changes.
   band's west end (a split of the band by bank pair was tried and dropped, `runs/slice_clocks_banks.rst`).
   The slew misses come from wires that the reroute lengthened after the eco stage's last repair;
   a touch-up that sized up their drivers and routed their nets again made one of them longer and
-  was dropped. Its static drop with BIST activity is 1.007% against its 1.0% share (own check).
+  was dropped, and an eco round held to 90% of the limit left 94 markers but 5 slew pins up to
+  0.503 ns and -7.3 ps of setup (final of 23:25, not kept). Its static drop with BIST activity is 1.007% against its 1.0% share (own check).
 - The top's levels check passes only on a signed-off slice.
 - Flat timing (`make targets-flat` of 21:08, slice of 19:19, top of 08:15) shows, besides the
   top's own misses (setup -184.9 ps at SS, hold -86.3 ps at FF), crossing hold misses of up to
