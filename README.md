@@ -45,7 +45,9 @@ drop (3.72% against 2.0%, in the channel between slices 2 and 3, where one M5 st
 markers), LVS (187 shorts), slack, clocks, electrical and levels open. Flat timing with the slice
 of record (`make targets-flat` of 21:08) reads -184.9 ps of setup at SS, from slice 3's return
 data into the return crossbar, and -86.3 ps of hold at FF on the `l2_fill_data` inputs, with no
-endpoint unconstrained (-189.4 ps and -83.4 ps with the slice of 00:54, run of 08:20).
+endpoint unconstrained (-189.4 ps and -83.4 ps with the slice of 00:54, run of 08:20). The
+committed flow no longer rebuilds that top: its grid (commit 851f2ca) and its clock stage (commit
+9915778) have changed since, so `make` would build the top again from its floorplan.
 
 Most of the route's markers have two causes, read from the router's report. The placement stage had
 mirrored 1,855 scoreboard and request-port cells from the west end into the center region's first
