@@ -88,8 +88,13 @@ the same session, mean register arrival behind each gate and tap at SS), every t
 on global-route wires, by 47 to 50 ps behind the west taps and the return crossbar's gates and by
 100 to 161 ps behind 15 of the scoreboard's slot and wave gates and the return port's gate. The
 lateness does not follow the delay chains: gates with none come from 47.2 to 158.5 ps later, and
-gates with three from 51.1 to 161.2 ps, so the cause lies in how the router takes particular
-clock nets through the center region, which has still to be read net by net.
+gates with three from 51.1 to 161.2 ps. Read net by net (own probe, a global route of the same
+database), 628 of the 2,453 clock nets with more than 10 um of half-perimeter take guides over
+three times that long, most of them driven from x 350 to 400 um in the center region, where the
+scoreboard's cells crowd. The worst is the root net of a scoreboard slot's fill clock, 22.4 um of
+half-perimeter on 271.3 um of guides. The router detours the clock nets there as it does signal
+nets; routing them ahead of the signals, or giving them back their first guides as the slice's
+route stage does, is the next step.
 
 ===================================== ============== ============== ==============
 route stage, global-route wires       setup (SS)     hold           setup TNS
