@@ -9,6 +9,108 @@ proc tc_top_read {} {
   # Each antenna round after the detailed route routes the whole top again, so it is bounded apart.
   set ::detail_antenna_rounds [expr {[info exists ::env(TOP_DETAIL_ANTENNA_ROUNDS)] ? \
     $::env(TOP_DETAIL_ANTENNA_ROUNDS) : $::antenna_rounds}]
+  # After the incremental route that follows repair, the clock nets go back on their own routes.
+  rename ::global_route ::tc_top_route_global_route
+  proc ::global_route args {
+    set status [catch {uplevel 1 [list ::tc_top_route_global_route {*}$args]} result options]
+    if {$status == 0 && "-end_incremental" in $args && [info exists ::tc_top_clock_routes]} {
+      tc_top_restore_clock_routes
+    }
+    return -options $options $result
+  }
+}
+
+# clock nets on routes of their own
+# The tree is balanced on placement parasitics. In the global route of 20:47, where the clock nets
+# were routed among the signals, the scoreboard's and the return port's trees came 100 to 161 ps
+# later than on placement parasitics, the return crossbar's about 50 ps later, and setup read
+# -313.1 ps before repair (-82.8 ps after the tree). Routed alone on the same placement, with the
+# signal nets set aside for the run, every gate's tree came within -26 to +5 ps of its placement
+# arrival (probe of 00:36 on the repaired placement of 22:27). The clock nets are therefore routed
+# first and alone, and their routes are kept as the router's segments and as guides. After each
+# later global route (the whole top's, and the incremental one after repair) every clock net
+# whose pins have not moved is put back on them, in the router, whose routes timing reads, and in
+# the guides, which the detailed router reads. A clock net whose pins moved keeps its new route.
+proc tc_top_clock_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    {*}[[$iterm getInst] getLocation]}]
+}
+
+proc tc_top_route_clocks_alone {} {
+  set block [ord::get_db_block]
+  set aside {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    $net setSpecial
+    lappend aside $net
+  }
+  set status [catch {global_route -allow_congestion} result options]
+  foreach net $aside {
+    $net clearSpecial
+  }
+  if {$status} {
+    return -options $options $result
+  }
+  set file [file rootname $::env(OUT)]_clocks.segments
+  write_global_route_segments $file
+  set segments {}
+  set stream [open $file]
+  set name ""
+  set text ""
+  foreach line [split [read $stream] \n] {
+    if {$name eq ""} {
+      if {[string trim $line] ne ""} {
+        set name $line
+        set text ""
+      }
+    } elseif {$line eq ")"} {
+      dict set segments $name "$name\n$text)\n"
+      set name ""
+    } else {
+      append text $line \n
+    }
+  }
+  close $stream
+  set ::tc_top_clock_routes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![dict exists $segments [$net getName]]} {
+      continue
+    }
+    set guides [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested]}]
+    dict set ::tc_top_clock_routes [$net getName] [list [tc_top_clock_pins $net] [dict get $segments [$net getName]] \
+      $guides]
+  }
+  puts "hooks: [dict size $::tc_top_clock_routes] clock nets routed alone, [llength $aside] signal nets set aside"
+}
+
+proc tc_top_restore_clock_routes {} {
+  set block [ord::get_db_block]
+  set file [file rootname $::env(OUT)]_clocks_kept.segments
+  set stream [open $file w]
+  set restored 0
+  set moved 0
+  dict for {name saved} $::tc_top_clock_routes {
+    lassign $saved pins segments guides
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [tc_top_clock_pins $net] ne $pins} {
+      incr moved
+      continue
+    }
+    puts -nonewline $stream $segments
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      odb::dbGuide_create $net {*}$guide
+    }
+    incr restored
+  }
+  close $stream
+  read_global_route_segments $file
+  puts "hooks: $restored clock nets back on their own routes, $moved with moved pins keep the new one"
 }
 
 # global route
@@ -23,8 +125,10 @@ proc tc_top_pre_global_route {} {
   foreach layer {M6 M7} {
     set_global_routing_layer_adjustment $layer 0
   }
+  tc_top_route_clocks_alone
   global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $::reports/route_congestion.rpt \
     -verbose
+  tc_top_restore_clock_routes
   tc_top_skip_next global_route
 }
 
@@ -61,6 +165,9 @@ proc tc_top_post_repair {} {
 # more on its repaired placement.
 proc tc_top_pre_detail_route {} {
   tc_top_wait_for_memory
+  if {[info exists ::tc_top_clock_routes]} {
+    tc_top_restore_clock_routes
+  }
   foreach net [[ord::get_db_block] getNets] {
     if {[llength [$net getGuides]] > 0} {
       return
