@@ -88,9 +88,7 @@ proc tc_top_route_clocks_alone {} {
 
 proc tc_top_restore_clock_routes {} {
   set block [ord::get_db_block]
-  set file [file rootname $::env(OUT)]_clocks_kept.segments
-  set stream [open $file w]
-  set restored 0
+  set kept {}
   set moved 0
   dict for {name saved} $::tc_top_clock_routes {
     lassign $saved pins segments guides
@@ -99,18 +97,56 @@ proc tc_top_restore_clock_routes {} {
       incr moved
       continue
     }
-    puts -nonewline $stream $segments
+    dict set kept $name $segments
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
     foreach guide $guides {
       odb::dbGuide_create $net {*}$guide
     }
-    incr restored
   }
-  close $stream
+  # The router reads a segment file in place of all its routes, so the clock nets' own segments
+  # replace theirs in a file of every net's routes.
+  set all [file rootname $::env(OUT)]_all.segments
+  set file [file rootname $::env(OUT)]_kept.segments
+  write_global_route_segments $all
+  set in [open $all]
+  set out [open $file w]
+  set name ""
+  set skip 0
+  set written {}
+  while {[gets $in line] >= 0} {
+    if {$name eq ""} {
+      if {[string trim $line] eq ""} {
+        continue
+      }
+      set name $line
+      set skip [dict exists $kept $name]
+      if {$skip} {
+        puts -nonewline $out [dict get $kept $name]
+        dict set written $name 1
+      } else {
+        puts $out $line
+      }
+      continue
+    }
+    if {!$skip} {
+      puts $out $line
+    }
+    if {$line eq ")"} {
+      set name ""
+    }
+  }
+  close $in
+  dict for {name segments} $kept {
+    if {![dict exists $written $name]} {
+      puts -nonewline $out $segments
+    }
+  }
+  close $out
   read_global_route_segments $file
-  puts "hooks: $restored clock nets back on their own routes, $moved with moved pins keep the new one"
+  file delete $all $file
+  puts "hooks: [dict size $kept] clock nets back on their own routes, $moved with moved pins keep the new one"
 }
 
 # global route
