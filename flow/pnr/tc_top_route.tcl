@@ -149,6 +149,35 @@ proc tc_top_restore_clock_routes {} {
   puts "hooks: [dict size $kept] clock nets back on their own routes, $moved with moved pins keep the new one"
 }
 
+# clock pins held through legalization
+# In the route of 02:57 the incremental route after legalization stopped (GRT-0263) on a clock net
+# whose registers legalization had moved: the router's routes of the clock nets are those read
+# back, not those of its own whole route, and it did not route the moved net again. The cells on
+# clock nets are therefore held in place while the repaired placement is legalized, so that no
+# clock net changes there.
+proc tc_top_pre_detail_place {} {
+  set ::tc_top_held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend ::tc_top_held $inst
+      }
+    }
+  }
+  puts "hooks: [llength $::tc_top_held] cells on clock nets held through legalization"
+}
+
+proc tc_top_post_detail_place {} {
+  foreach inst $::tc_top_held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # global route
 # Over a slice the abstract blocks M1 to M5, so M6 carries every east-west wire there and M7 every
 # north-south one. Neither is derated, since the top's cells put little local wiring on them. A
