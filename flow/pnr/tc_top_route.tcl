@@ -213,8 +213,26 @@ proc tc_top_drop_leaf_ndr {} {
 }
 
 # repair in bounded time on global-route wires
+# Repair leaves the cells on clock nets as they are, so that they can be held through
+# legalization: in the route of 04:02 it had sized up two distributor registers, which, held in
+# place, overlapped the row-end cells beside them (DPL-0033).
 proc tc_top_pre_repair {} {
   tc_top_skip_next repair_timing 2
+  set ::tc_top_clock_cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set ::tc_top_clock_cells [$inst getName] 1
+      }
+    }
+  }
+  set cells [lmap name [dict keys $::tc_top_clock_cells] {sta::find_instance $name}]
+  set_dont_touch $cells
+  puts "hooks: [llength $cells] cells on clock nets kept from repair"
 }
 
 # Hold repair on global-route wires had not ended its first pass over 11,516 endpoints after 30
@@ -223,6 +241,7 @@ proc tc_top_post_repair {} {
   set minutes [expr {[info exists ::env(TOP_SETUP_MINUTES)] ? $::env(TOP_SETUP_MINUTES) : 10}]
   set ::env(TOP_HOLD_REPAIR) 0
   tc_top_repair $minutes 0 $::hold_margin
+  unset_dont_touch [lmap name [dict keys $::tc_top_clock_cells] {sta::find_instance $name}]
 }
 
 # restart from the global-route database
