@@ -9,6 +9,7 @@ proc tc_top_read {} {
   # Each antenna round after the detailed route routes the whole top again, so it is bounded apart.
   set ::detail_antenna_rounds [expr {[info exists ::env(TOP_DETAIL_ANTENNA_ROUNDS)] ? \
     $::env(TOP_DETAIL_ANTENNA_ROUNDS) : $::antenna_rounds}]
+  set ::tc_top_register_cells {DFF* SDF* DHL* DLL*}
   # After the incremental route that follows repair, the clock nets go back on their own routes.
   rename ::global_route ::tc_top_route_global_route
   proc ::global_route args {
@@ -213,26 +214,14 @@ proc tc_top_drop_leaf_ndr {} {
 }
 
 # repair in bounded time on global-route wires
-# Repair leaves the cells on clock nets as they are, so that they can be held through
+# Repair leaves the registers at their sizes, so that the cells on clock nets can be held through
 # legalization: in the route of 04:02 it had sized up two distributor registers, which, held in
-# place, overlapped the row-end cells beside them (DPL-0033).
+# place, overlapped the row-end cells beside them (DPL-0033). Kept from repair altogether (the
+# route of 04:46), the registers stopped repair_design, which cannot buffer a net ahead of a kept
+# load (RSZ-3006), so the register cells are barred as repair's targets instead.
 proc tc_top_pre_repair {} {
   tc_top_skip_next repair_timing 2
-  set ::tc_top_clock_cells {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set ::tc_top_clock_cells [$inst getName] 1
-      }
-    }
-  }
-  set cells [lmap name [dict keys $::tc_top_clock_cells] {sta::find_instance $name}]
-  set_dont_touch $cells
-  puts "hooks: [llength $cells] cells on clock nets kept from repair"
+  set_dont_use $::tc_top_register_cells
 }
 
 # Hold repair on global-route wires had not ended its first pass over 11,516 endpoints after 30
@@ -241,7 +230,8 @@ proc tc_top_post_repair {} {
   set minutes [expr {[info exists ::env(TOP_SETUP_MINUTES)] ? $::env(TOP_SETUP_MINUTES) : 10}]
   set ::env(TOP_HOLD_REPAIR) 0
   tc_top_repair $minutes 0 $::hold_margin
-  unset_dont_touch [lmap name [dict keys $::tc_top_clock_cells] {sta::find_instance $name}]
+  unset_dont_use $::tc_top_register_cells
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
 }
 
 # restart from the global-route database
