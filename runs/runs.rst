@@ -93,6 +93,8 @@ final, 19:19          tc_slice       final, GDS      +5.6      0       103      
 final, 23:25          tc_slice       final, GDS      -7.3      n/a     94        5,263   slice_clocks_banks.rst
 clock tree, 19:23     tc_top         clock tree      -82.8     -29.6   n/a       n/a     route_top_9.rst
 global route, 21:32   tc_top         global route    -250.9    -1.8    184       n/a     route_top_9.rst
+clock tree, 01:36     tc_top         clock tree      -71.8     -13.5   n/a       n/a     route_top_10.rst
+global route, 05:25   tc_top         global route    -26.7     n/a     108       n/a     route_top_10.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,

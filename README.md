@@ -49,6 +49,20 @@ endpoint unconstrained (-189.4 ps and -83.4 ps with the slice of 00:54, run of 0
 committed flow no longer rebuilds that top: its grid (commit 851f2ca) and its clock stage (commit
 9915778) have changed since, so `make` would build the top again from its floorplan.
 
+The top's route stage now routes the clock nets alone ahead of the whole top and puts them back
+on their own routes after each global route (commits ba159f8 to af16970, `runs/route_top_10.rst`):
+routed among the signals, the clock trees had come 31 to 166 ps later on global-route wires than
+on the placement parasitics that the clock stage balanced them on. On a rebuild of the top with
+the committed flow and the slice of record (`/var/cache/jadeite-tc/top21`, clock tree of 01:36:
+-71.8 ps setup at SS, -29.0 ps hold at FF on placement parasitics), setup on global-route wires
+reads -128.0 ps before repair and -39.7 ps after it (-313.1 ps and -250.9 ps in the route of 20:47
+on the clock tree of 19:23), and the global route overflows 108 gcell edges (184). Four of its
+route stages stopped on the way (RSZ-0074, GRT-0263, DPL-0033, RSZ-3006), each mended by one of
+those commits; the fifth (05:25) wrote its global-route database with -26.7 ps of setup at SS and
+-41.1 ps of hold (the `req_info` inputs at SS; -38.1 ps at FF on `l2_fill_data`, hold not being
+repaired there) after legalization, and was in its detailed route when this was written. That
+top has no routed database, final or sign-off run yet.
+
 Most of the route's markers have two causes, read from the router's report. The placement stage had
 mirrored 1,855 scoreboard and request-port cells from the west end into the center region's first
 19.6 um, where cell area then filled 92% of the rows, and 1,196 markers lie there; the placement
@@ -74,7 +88,8 @@ detailed route of 06:44 (its route stage restarted on the global-route database)
 commit 9f8750b, the final of 08:15 and the sign-off run and flat timing of 08:20 with those of
 commit c634dbb, the placement of 08:12 with the spread of that commit (now `TOP_HOME_SPREAD=3`), its
 runs of 13:55 to 16:50 with those of commit a444817, and the top of 04:20 with older ones
-(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit cd5670b in
+(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit ba159f8 in
+23 minutes with 3 threads (01:27 to 01:50 on 2026-12-27), and on one of commit cd5670b in
 21 minutes with 3 threads (22:31 to 22:52), as it had on commit 9f4389d (20:47 to 21:13). The slice
 rebuild of 13:21 ran the scripts of commit 851f2ca and its final of 16:46 the eco stage of commit
 f73a0f5, and the top grid variants and the top
@@ -179,15 +194,15 @@ the scripts that it sources changes.
   scoreboard's slot registers, slew over 0.32 ns on 1,254 pins.
 - The top's clock stage now lines its taps up at both corners, with the west and east ends four
   slice crossings from the pin like each other, every clock gate on a tree of its own and slow
-  leaves split (`runs/route_top_9.rst`). On the placement of 11:27 its port registers lie within
-  27 ps of the mean at both corners, hold at FF is -25.5 ps (-38.8 ps before) and 2 clock pins are
-  over 60 ps at TT (1,138 before), on placement parasitics. On global-route wires (route stage
-  of 20:47 in `/var/cache/jadeite-tc/top20`, stopped ahead of its detailed route) it reads
-  -250.9 ps of setup and -113.6 ps of hold after repair against -89.0 ps and -49.1 ps on the old
-  tree, though with less total negative slack (-1.8 ns against -5.8 ns): the return crossbar's
-  event slot registers are clocked 116 ps after the scoreboard's wave registers that they feed, a
-  skew between center-region trees that placement parasitics did not show. The top of record
-  stays the final of 08:15.
+  leaves split (`runs/route_top_9.rst`), and its route stage routes the clock nets alone ahead of
+  the signals (`runs/route_top_10.rst`). On the rebuild in `/var/cache/jadeite-tc/top21` the
+  clock tree of 01:36 spreads its registers over 66.0 ps at SS and 38.7 ps at FF, and the route
+  stage reads -39.7 ps of setup and -41.1 ps of hold after repair on global-route wires. The route
+  stage repairs no hold, and the clock stage's hold repair stopped at -26.6 ps on the
+  `l2_fill_data` inputs (RSZ-0064, 1,573 buffers); which paths miss hold on the global-route
+  wires was not read. The rebuild's detailed
+  route, final, sign-off run, flat timing and own checks are still to be run and read; the top of
+  record stays the final of 08:15.
 - The slice's final of 19:19 keeps 103 router markers, 3 LVS shorts and 3 pins up to 0.3247 ns
   against the 0.32 ns slew limit. 70 of the routing check's items lie inside bank 1: read data of
   banks 1 and 3 crosses the bank on M4 to lane-multiplexer gates that placement put at the read
