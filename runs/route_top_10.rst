@@ -104,3 +104,9 @@ into the request port's entries and -38.1 ps at FF on the ``l2_fill_data`` input
 entries, which the route stage does not repair. Its detailed route (ten passes, 12 threads) was
 running when these records were written; its markers, the final stage, the views, the sign-off
 run and flat timing were not yet run or read.
+
+The hold miss on ``req_info`` is read against the port budget that the stage's SDC took when it
+was read, before any parasitics: the input delay counts from a reference register whose clock
+arrives at 596.9 ps at SS on these wires, while the port registers' mean was 661.3 ps at the
+clock stage (``cts_summary.rpt``), and the capturing register's clock arrives at 691.6 ps. Sign-off
+chooses its reference register on its own extraction, so this path was not judged by it.

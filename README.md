@@ -203,6 +203,14 @@ the scripts that it sources changes.
   wires was not read. The rebuild's detailed
   route, final, sign-off run, flat timing and own checks are still to be run and read; the top of
   record stays the final of 08:15.
+- The route, eco, final and views stages read the SDC before any parasitics, so `at_mean_arrival`
+  picks its reference register for the port budgets on clock arrivals without wires (the clock
+  stage reads it again after its estimate). In the top's route stage of 05:25 the input budgets
+  count from a register whose clock arrives at 596.9 ps at SS on global-route wires, against a
+  mean of 661.3 ps over the port registers at the clock stage, so the stage reads the port paths
+  against budgets about 60 ps early (its worst hold, -41.1 ps on `req_info` at SS, is such a
+  path); sign-off picks its reference on its own extraction. Found by reading the stage's report;
+  not yet changed, since the route stage is shared with the slice of record.
 - The slice's final of 19:19 keeps 103 router markers, 3 LVS shorts and 3 pins up to 0.3247 ns
   against the 0.32 ns slew limit. 70 of the routing check's items lie inside bank 1: read data of
   banks 1 and 3 crosses the bank on M4 to lane-multiplexer gates that placement put at the read
