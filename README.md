@@ -209,8 +209,11 @@ the scripts that it sources changes.
   count from a register whose clock arrives at 596.9 ps at SS on global-route wires, against a
   mean of 661.3 ps over the port registers at the clock stage, so the stage reads the port paths
   against budgets about 60 ps early (its worst hold, -41.1 ps on `req_info` at SS, is such a
-  path); sign-off picks its reference on its own extraction. Found by reading the stage's report;
-  not yet changed, since the route stage is shared with the slice of record.
+  path); sign-off picks its reference on its own extraction. On the slice's final of 19:19, read
+  with its SPEF loaded ahead of the SDC, the reference moves from a fill-arbiter register to a
+  data-path register and hold reads +10.0 ps against +6.1 ps, setup +5.7 ps either way (own probe,
+  `/var/cache/jadeite-tc/s13/ref`). Not yet changed, since the stages are shared with the slice
+  of record.
 - The slice's final of 19:19 keeps 103 router markers, 3 LVS shorts and 3 pins up to 0.3247 ns
   against the 0.32 ns slew limit. 70 of the routing check's items lie inside bank 1: read data of
   banks 1 and 3 crosses the bank on M4 to lane-multiplexer gates that placement put at the read
