@@ -88,8 +88,9 @@ detailed route of 06:44 (its route stage restarted on the global-route database)
 commit 9f8750b, the final of 08:15 and the sign-off run and flat timing of 08:20 with those of
 commit c634dbb, the placement of 08:12 with the spread of that commit (now `TOP_HOME_SPREAD=3`), its
 runs of 13:55 to 16:50 with those of commit a444817, and the top of 04:20 with older ones
-(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit ba159f8 in
-23 minutes with 3 threads (01:27 to 01:50 on 2026-12-27), and on one of commit cd5670b in
+(`runs/route_top_3.rst`). `bash .ci/run` passed its 12 steps on a clean clone of commit cdb4007 in
+26 minutes with 3 threads (06:11 to 06:37 on 2026-12-27), on one of commit ba159f8 (01:27 to
+01:50), and on one of commit cd5670b in
 21 minutes with 3 threads (22:31 to 22:52), as it had on commit 9f4389d (20:47 to 21:13). The slice
 rebuild of 13:21 ran the scripts of commit 851f2ca and its final of 16:46 the eco stage of commit
 f73a0f5, and the top grid variants and the top
