@@ -102,8 +102,12 @@ setup reads -26.7 ps at SS, on the fill bus from ``u_l2_port/fl_data[454]`` into
 crossbar's pending flags into slot array 5; hold reads -41.1 ps at SS on the ``req_info`` inputs
 into the request port's entries and -38.1 ps at FF on the ``l2_fill_data`` inputs into the fill
 entries, which the route stage does not repair. Its detailed route (ten passes, 12 threads) was
-running when these records were written; its markers, the final stage, the views, the sign-off
-run and flat timing were not yet run or read.
+running when these records were written; its first two passes left 154,031 and 74,722 markers
+(``route.log``), against 73,270 and 30,123 in the route of 06:44 and 82,885 and 41,058 in the
+rebuild of 13:48 (``route_top_7.rst``, ``route_top_8.rst``). Whether the clock nets' own routes,
+laid over gcells that the whole route had left to the signals, cause the rise was not read. Its
+final markers, the final stage, the views, the sign-off run and flat timing were not yet run or
+read.
 
 The hold miss on ``req_info`` is read against the port budget that the stage's SDC took when it
 was read, before any parasitics: the input delay counts from a reference register whose clock

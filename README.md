@@ -60,8 +60,9 @@ on the clock tree of 19:23), and the global route overflows 108 gcell edges (184
 route stages stopped on the way (RSZ-0074, GRT-0263, DPL-0033, RSZ-3006), each mended by one of
 those commits; the fifth (05:25) wrote its global-route database with -26.7 ps of setup at SS and
 -41.1 ps of hold (the `req_info` inputs at SS; -38.1 ps at FF on `l2_fill_data`, hold not being
-repaired there) after legalization, and was in its detailed route when this was written. That
-top has no routed database, final or sign-off run yet.
+repaired there) after legalization, and was in its detailed route when this was written, whose
+first two passes left about twice the markers of the route of 06:44 (154,031 and 74,722 against
+73,270 and 30,123). That top has no routed database, final or sign-off run yet.
 
 Most of the route's markers have two causes, read from the router's report. The placement stage had
 mirrored 1,855 scoreboard and request-port cells from the west end into the center region's first
