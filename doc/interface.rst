@@ -16,7 +16,8 @@ clk             in    core clock, 909 ps
 rst_n           in    core reset, active low, asserted asynchronously, released through a
                       reset synchronizer; also resets L2's client port for this block
 fab_clk         in    fabric clock, 2.5 ns, asynchronous to ``clk``
-fab_rst_n       in    fabric reset, active low, same scheme on ``fab_clk``
+fab_rst_n       in    fabric reset and the bus's HRESETn, active low, same scheme on
+                      ``fab_clk``
 scan_en         in    scan shift enable
 test_mode       in    bypasses reset synchronizers and enables every clock gate
 scan_in         in    ``[SCAN_PORTS-1:0]``: top chains first, then ``SLICE_SCAN_CHAINS`` for
@@ -27,8 +28,8 @@ scan_out        out   same order as ``scan_in``, tied low in the RTL
 ``rst_n`` must be low for at least 16 ``clk`` cycles and at least 8 ``fab_clk`` cycles, and
 ``fab_rst_n`` for at least 8 ``fab_clk`` cycles. Either may be applied alone or with the other,
 in any phase of either clock. Below, edge n after a reset means the n-th rising edge of the
-reset's clock after the reset port rises. ``scan_en`` and ``test_mode`` are low in functional
-operation and BIST.
+reset's clock after the reset port rises. An AHB-Lite transfer that ``fab_rst_n`` cuts has no
+defined outcome. ``scan_en`` and ``test_mode`` are low in functional operation and BIST.
 
 Requests
 --------
@@ -51,9 +52,10 @@ req_last         in    last quad of the wave
 req_info         in    ``[23:0]``, sampled with quad 0 and returned with every quad
 ================ ===== =====================================================================
 
-A wave is 1 to 8 quads, sent back to back with ``req_quad`` counting from 0; no quad of
-another wave is sent before ``req_last``. A quad with no valid lane is legal and completes
-at once. The bits of an invalid lane are ignored. The wave tag is not interpreted: two
+A wave is 1 to 8 quads, sent in order with ``req_quad`` counting from 0, and no quad of
+another wave is sent before ``req_last``. Cycles without a transfer (``req_valid`` or
+``req_ready`` low) may separate the quads of a wave. A quad with no valid lane is legal and
+completes at once. The bits of an invalid lane are ignored. The wave tag is not interpreted: two
 waves in flight may carry the same tag.
 
 ``req_ready`` is low while ``rst_n`` is low, from the first ``clk`` edge at which the
@@ -132,7 +134,9 @@ falls until it rises. Both credit counts restart from 8 and 4 when ``rst_n`` is 
 
 A fill whose id names an entry that is not waiting (never allocated, already filled, or at or
 above ``MSHR_ENTRIES``) is dropped, its fill credit is returned as usual, and the sticky fill
-error bit (STATUS bit 4) is set. The dropped fill changes no data, tag or counter.
+error bit (STATUS bit 4) is set. The dropped fill changes no data, tag or counter. The entry's
+state is judged when the fill enters the slice's fill register, so a fill whose entry has
+become waiting by then is taken as that entry's fill.
 
 AHB-Lite
 --------
@@ -154,11 +158,12 @@ ahb_resp        out   HRESP, 0 OKAY, 1 ERROR (two-cycle response)
 
 A transfer is addressed to the block when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]`` are
 high at the end of its address phase. The register is selected by ``ahb_addr[11:2]``. Reads
-return the whole word whatever ``ahb_size`` is. A write to CONTROL carries command bits only if
-its size and address cover byte 0; any other CONTROL write gets OKAY and starts nothing. An ERROR
-response takes two fab cycles: ``ahb_readyout`` low with ``ahb_resp`` high, then both high. IDLE
-and BUSY transfers get OKAY with no wait state and have no effect. ``ahb_readyout`` is high and
-``ahb_resp`` low in reset.
+return the whole word whatever ``ahb_size`` is, as the register stood in the last cycle of the
+read's address phase (``ahb_rdata`` is registered at the edge that ends it). A write to CONTROL
+carries command bits only if its size and address cover byte 0, and any other CONTROL write
+counts as one with neither bit set. An ERROR response takes two fab cycles: ``ahb_readyout`` low
+with ``ahb_resp`` high, then both high. IDLE and BUSY transfers get OKAY with no wait state and
+have no effect. ``ahb_readyout`` is high and ``ahb_resp`` low in reset.
 
 Every transfer except a CONTROL write ends with OKAY and no wait state. A CONTROL write that is
 refused at its address phase (busy or core in reset set) gets the ERROR response at once. Any
@@ -181,9 +186,10 @@ offset  name        type fields
 Writes to ID, STATUS and BIST_RESULT are ignored with OKAY. Unused bits read 0.
 
 A write to CONTROL while busy or core in reset is set ends with an ERROR response and
-starts nothing. A write with both bits set is an ERROR too. A write with neither bit set gets
-OKAY and does nothing. A write with one bit set, while busy and core in reset are clear, gets
-OKAY and starts the command, and STATUS busy reads 1 in every access whose address phase follows
+starts nothing, whatever its data and size, because this check comes first. Otherwise a write
+with both bits set is an ERROR too, and a write with neither bit set gets OKAY and does nothing.
+A write with one bit set, while busy and core in reset are clear, gets OKAY and starts the
+command, and STATUS busy reads 1 in every access whose address phase ends at or after the end of
 that write's data phase.
 
 ======================= ===================================================================
@@ -192,10 +198,11 @@ STATUS bit              meaning
 0 busy                  a command is outstanding on the fab side or the core reports a
                         command running; clears when the command's handshake is complete and,
                         for a BIST, once its result is published or it is aborted
-1 BIST done             set when a BIST result is published in BIST_RESULT; cleared when a
-                        BIST starts and by ``fab_rst_n``
+1 BIST done             set when a BIST result is published in BIST_RESULT; cleared by
+                        ``fab_rst_n`` and by the CONTROL write that starts a BIST, so it reads
+                        0 from the same access on which busy first reads 1
 2 BIST aborted          set when a BIST ends without a published result because ``rst_n``
-                        fell; cleared when a BIST starts and by ``fab_rst_n``
+                        fell; cleared like BIST done
 3 core in reset         ``rst_n`` low, seen from the second fab edge after it falls until the
                         fourth fab edge after it rises
 4 fill error            a fill named an entry that was not waiting; cleared only by ``rst_n``
@@ -392,7 +399,8 @@ valid bit is set.
        follows the reset.
    * - a quad offered in the first cycle after ``rst_n`` rises
      - Not taken: ``req_ready`` is low until edge 4. The first quad taken after that is
-       processed normally, on an empty cache.
+       processed normally, on an empty cache. The first quad sent after the reset starts a wave
+       (``req_quad`` 0), and the rest of a wave cut by the reset is not sent.
    * - fills and credits across ``rst_n``
      - The block ignores ``l2_fill_valid`` and ``l2_req_credit`` in reset and sends no
        ``l2_req_valid`` or ``l2_fill_credit``. After the release it holds 8 request credits,

@@ -434,7 +434,7 @@ sticky ``ctl_fill_error`` is set. ``rst_n`` alone clears it.
 Completion and throughput
 -------------------------
 
-A wave is 1 to 8 quads, sent back to back with ``req_quad`` counting from 0 and ``req_last`` on
+A wave is 1 to 8 quads, sent in order with ``req_quad`` counting from 0 and ``req_last`` on
 the last. The distributor takes a slot for every quad, including one with no valid lane. A quad is
 complete when all its valid lanes are written, and a wave is complete when its last quad has
 been accepted and its count of lanes still to be written is zero. Complete waves enter the return queue in the order of
@@ -679,7 +679,10 @@ The figure ``bist_cycles`` counts core cycles from the cycle in which ``tc_bist_
 synchronized BIST request to the cycle in which ``bist_done`` rises. On an idle block it is
 2 x (5,120 + 2) = 10,244 plus the quiesce, start, pass change and gathering, which take fewer
 than 20 cycles. The limit is 20,000. Under traffic the quiesce adds the time to finish the open
-wave and return every complete one.
+wave and return every complete one. At the ports, a BIST on an idle block with no quad offered
+holds ``req_ready`` low for one cycle fewer than ``bist_cycles`` (10,259 cycles), from the second
+cycle after the synchronized request is seen to the cycle in which ``bist_done`` rises, and so
+within the same limit.
 
 Macro numbering in ``BIST_RESULT``: slice s data bank b is bit 6s+b, slice s tag array t is bit
 6s+4+t, top slot array m is bit 24+m.
