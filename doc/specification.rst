@@ -1130,10 +1130,16 @@ The testbench has these runs, selected by ``+test=NAME``.
        ``l2_fill_valid`` in every slice (F four cycles after it, then the fill and waiter rows of
        the Fills table and the hit pipeline)
    * - bist
-     - BIST on an idle block, every macro passing; prints ``bist_cycles``
+     - BIST on an idle block, every macro passing; prints ``bist_cycles`` and ends with the
+       ``bist_fill`` run
    * - bist_fault
      - one forced fault in each data bank of a slice, a tag array and a slot array in turn,
        checking the fail bit of that macro alone
+   * - bist_fill
+     - both resets at their minimum length, then a BIST on the idle block with a fill of id
+       0x08 (slice 0, entry ``MSHR_ENTRIES``) about 3,000 cycles after the start write. The
+       fill's credit returns, fill error is set, and the BIST ends done with ``BIST_RESULT`` 0
+       in the idle block's time. Every row of slice 0 then takes a new line and hits
    * - resets
      - each reset alone and both together in mid-traffic, at the minimum length, with fills in
        flight, a miss reusing entry 0 after ``rst_n``, a request and an AHB access in the

@@ -254,8 +254,9 @@ module tc_l2_port
       fl_valid <= fl_valid_next;
       l2_fill_credit <= |send_fill;
       // A fill arriving in this cycle shows in fills_empty a cycle later, which keeps l2_fill_valid off this flop.
-      // The drain cannot miss it, because the slice holds the fill's miss entry and is not idle until the fill is
-      // installed.
+      // The drain cannot miss a fill for a waiting entry, because the slice holds that entry and is not idle until
+      // the fill is installed. A fill with an unknown id can pass the drain and reach a slice during a BIST, which
+      // drops it.
       fills_empty <= 1'b1;
       if ((fill_valid & ~send_fill) != '0 || fl_valid_next != '0) begin
         fills_empty <= 1'b0;

@@ -544,8 +544,11 @@ module tc_slice
     end
   end
 
-  no_lookup_during_bist: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !bist_active || !issue_valid && !fl_valid);
+  // A BIST starts only once every slice is idle, so no entry waits while it runs: no lookup
+  // issues, no fill is taken as an entry's fill, and the banks see no functional read or write.
+  // A fill may still arrive; it names no waiting entry and is dropped (Interface, L2).
+  no_function_during_bist: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !bist_active || !issue_valid && !fill_accept && !next_read && !next_write);
 `endif
 
 endmodule

@@ -2175,6 +2175,9 @@ module tc_tb;
       end
       read_expect(ADDR_RESULT, 32'h0, 32'hffff_ffff, "BIST across a fabric reset");
       traffic_burst(200, "traffic after the second BIST");
+
+      // an unknown fill in the middle of a march, from both resets
+      test_bist_fill();
     endtask
 
     static function automatic string macro_path(input int index);
@@ -2251,6 +2254,93 @@ module tc_tb;
       traffic_burst(300, "traffic after the last BIST");
       read_expect(ADDR_STATUS, 32'h2, 32'hffff_ffff, "STATUS after BIST");
       read_expect(ADDR_RESULT, 32'hffff_ffff, 32'hffff_ffff, "result kept");
+    endtask
+
+    // a fill beyond the miss table of slice 0 in the middle of the march
+    static task automatic test_bist_fill();
+      logic [39:0] rows[$];
+      logic [31:0] status;
+      logic response;
+      int unsigned write_cycle;
+      int unsigned done_cycle;
+      int unsigned done_fab;
+      int requests_before;
+
+      // both resets at their minimum length, then an idle block
+      fork
+        core_reset_pulse(0);
+        fab_reset_pulse(0);
+      join
+      wait_core_out_of_reset("both resets");
+      read_expect(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS on an idle block");
+      core_cycles(100);
+
+      command(32'h2, response, write_cycle);
+      if (response) begin
+        fail("BIST start got an ERROR response");
+        return;
+      end
+
+      // march running, l2 holding a fill credit
+      while (int'(cycle) < int'(write_cycle) + 2950) begin
+        @(negedge clk);
+      end
+      status_read(status);
+      if (status !== 32'h1) begin
+        fail($sformatf("STATUS %h before the unknown fill, expected busy alone", status));
+      end
+      while (int'(cycle) < int'(write_cycle) + 3000) begin
+        @(negedge clk);
+      end
+      if (l2_fill_credits == 0) begin
+        fail("no fill credit held by l2 in the middle of the BIST");
+      end
+
+      bogus_fill_id = {2'd0, 6'(MSHR_ENTRIES)};
+      bogus_fill_pending = 1'b1;
+      while (bogus_fill_pending) begin
+        @(negedge clk);
+      end
+      note($sformatf("fill with unknown id %h, %0d core cycles after the BIST start write", bogus_fill_id,
+                     int'(cycle) - int'(write_cycle)));
+
+      // dropped: credit back, fill error set, the march unharmed
+      core_cycles(60);
+      if (l2_fill_credits != L2_FILL_CREDITS) begin
+        fail($sformatf("fill credit of the unknown fill %h not returned during BIST", bogus_fill_id));
+      end
+      expect_fill_error = 1'b1;
+      fab_cycles(4);
+      read_expect(ADDR_STATUS, 32'h11, 32'hffff_ffff, "STATUS after an unknown fill during BIST");
+      poll_status(3 * BIST_CYCLE_LIMIT / 2, 1'b1, status, done_cycle, done_fab);
+      bist_cycles = int'(done_cycle) - int'(write_cycle);
+      if (!status[STATUS_DONE] || status[STATUS_ABORTED]) begin
+        fail($sformatf("STATUS %h at the end of a BIST with an unknown fill", status));
+      end
+      if (bist_cycles < BIST_MIN_CYCLES || bist_cycles > BIST_MIN_CYCLES + BIST_IDLE_EXTRA) begin
+        fail($sformatf("BIST with an unknown fill took %0d core cycles, expected %0d to %0d", bist_cycles, BIST_MIN_CYCLES,
+                       BIST_MIN_CYCLES + BIST_IDLE_EXTRA));
+      end
+      wait_not_busy(100, status);
+      if (status !== 32'h12) begin
+        fail($sformatf("STATUS %h after a BIST with an unknown fill, expected done and fill error", status));
+      end
+      read_expect(ADDR_RESULT, 32'h0, 32'hffff_ffff, "BIST_RESULT after an unknown fill");
+      note($sformatf("BIST with an unknown fill done %0d core cycles after the start write", bist_cycles));
+
+      // A counter left above zero would hold off the fill into its row for good, so every row of
+      // slice 0 takes a new line and is hit.
+      l2_latency_min = 30;
+      l2_latency_max = 30;
+      for (int set = 0; set < 64; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          rows.push_back(make_line(0, set, random_tag()));
+        end
+      end
+      load_lines(rows, "every row of slice 0 after the BIST");
+      requests_before = l2_requests;
+      load_lines(rows, "hits on every row of slice 0");
+      check_no_requests(requests_before, "hits on every row of slice 0");
     endtask
 
     // AHB accesses lined up during a fabric reset, so the first goes out in the first fab cycle after it
@@ -3358,6 +3448,7 @@ module tc_tb;
         "latency": test_latency();
         "bist": test_bist();
         "bist_fault": test_bist_fault();
+        "bist_fill": test_bist_fill();
         "resets": test_resets();
         "reset_sweep": test_reset_sweep();
         "invalidate": test_invalidate();
@@ -3393,8 +3484,9 @@ module tc_tb;
       "races": watchdog_cycles = 24000;
       "fills": watchdog_cycles = 18000;
       "invalidate": watchdog_cycles = 25000;
-      "bist", "backpressure": watchdog_cycles = 40000;
-      "bist_fault": watchdog_cycles = 60000;
+      "bist_fill": watchdog_cycles = 30000;
+      "backpressure": watchdog_cycles = 40000;
+      "bist", "bist_fault": watchdog_cycles = 60000;
       "reset_sweep": watchdog_cycles = 180000;
       default: watchdog_cycles = 200000;
     endcase
