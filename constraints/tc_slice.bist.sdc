@@ -8,9 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 # test_mode low keeps the clock gates in their functional state.
 set_case_analysis 0 [get_ports test_mode]
-# BIST runs, so the banks and tag arrays take the engines' pins. The BIST active flop drives the
-# select through its inverting output, which is low when the select is high.
-set_case_analysis 0 [get_pins u_bist/active*/QN]
+# The BIST select stays free, because it changes in operation: the cycle in which it rises carries the
+# first March write to the banks and tag arrays. Both inputs of every memory multiplexer and the
+# select's own paths are timed.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

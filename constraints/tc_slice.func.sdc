@@ -8,8 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 # test_mode low keeps the clock gates in their functional state.
 set_case_analysis 0 [get_ports test_mode]
-# No BIST runs, so the banks and tag arrays take their functional pins. The BIST active flop drives
-# the select through its inverting output, which is high when the select is low.
+# The BIST select is held low, so the banks and tag arrays take their functional pins. Its flop drives
+# it through the inverting output, which is high when the select is low. The paths that the select
+# launches when a BIST starts or ends are timed in the bist mode, where it is free.
 set_case_analysis 1 [get_pins u_bist/active*/QN]
 
 # drivers and loads

@@ -9,9 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk fab_clk}]
 set_case_analysis 0 [get_ports scan_en]
 # test_mode low keeps the reset synchronizers and clock gates in their functional state.
 set_case_analysis 0 [get_ports test_mode]
-# BIST runs, so the slot arrays take the engine's pins. The bist_active flop drives the select through
-# its inverting output, which is low when the select is high.
-set_case_analysis 0 [get_pins u_bist_ctrl/bist_active*/QN]
+# The BIST select stays free, because it changes in operation: it stops the distributor and the
+# scoreboard and gates the return port when a BIST starts, and frees them when it ends. Both inputs
+# of every slot array multiplexer and the select's own paths are timed.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

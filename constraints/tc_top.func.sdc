@@ -9,8 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk fab_clk}]
 set_case_analysis 0 [get_ports scan_en]
 # test_mode low keeps the reset synchronizers and clock gates in their functional state.
 set_case_analysis 0 [get_ports test_mode]
-# No BIST runs, so the slot arrays take their functional pins. The bist_active flop drives the select
-# through its inverting output, which is high when the select is low.
+# The BIST select is held low, so the slot arrays take their functional pins. The bist_active flop
+# drives it through the inverting output, which is high when the select is low. The paths that the
+# select launches when a BIST starts or ends are timed in the bist mode, where it is free.
 set_case_analysis 1 [get_pins u_bist_ctrl/bist_active*/QN]
 
 # drivers and loads

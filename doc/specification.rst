@@ -724,8 +724,9 @@ cycle after the top. ``test_mode`` bypasses the reset synchronizers and enables 
      - scan_en = 0, test_mode = 0, bist_active = 0
      - functional paths
    * - bist
-     - scan_en = 0, test_mode = 0, bist_active = 1
-     - BIST paths into and out of every macro
+     - scan_en = 0, test_mode = 0, bist_active free
+     - BIST and functional paths into and out of every macro, and the paths that
+       ``bist_active`` launches when a BIST starts or ends
    * - shift
      - scan_en = 1, test_mode = 1
      - scan chains at 10 ns
@@ -1053,8 +1054,10 @@ figures are estimates, because they rest on the kit's abstract SRAM models.
      - both pins every cycle
      - 6.1
 
-The requirements' 1.0 mW for a 1R1W macro is therefore low for the slot arrays, and the grid is
-sized on the Liberty figures.
+The requirements' 1.0 mW for a 1R1W macro is therefore low for the slot arrays and tag arrays,
+which are planned at their Liberty figures. The requirements' 3.0 mW for a 256x128 macro is above
+a data bank's Liberty figure at the workload, so static IR drop is judged with every data bank at
+3.0 mW, at both levels and whatever the activity, and the top takes each slice at that power.
 
 .. list-table::
    :header-rows: 1
@@ -1064,19 +1067,20 @@ sized on the Liberty figures.
      - estimate
      - static IR-drop share
    * - slice
-     - 9 mW of macros and about 15 mW of logic, 24 mW
+     - 15 mW of macros (data banks at 3.0 mW) and about 15 mW of logic, 30 mW
      - 1.0% of VDD
    * - top
-     - 42 mW of macros and about 12 mW of logic, plus four slices, about 150 mW
+     - 42 mW of macros and about 12 mW of logic, plus four slices, about 175 mW
      - 2.0% of VDD
 
 The two shares add to the 3% limit, because a slice's drop adds to the top's at the slice's supply
-pins. The slice grid uses M1 and M2 followpins, M4 macro rings and M5 straps, and its supply pins
-are the M5 straps. The top grid owns M6 to M9. Signal and clock nets stop at M7, but supply straps
-may use M8 and M9, which carry the current. M6 straps are sparse over the slices, where M6 carries
-the buses. M8 and M9 straps are denser over the center region, where the slot arrays put 42 mW on
-2,950 um2 with their halos (about 14 W/mm2). Via stacks reach every slice's M5 straps. During BIST a slice runs two
-banks and both tag arrays at one operation a cycle (about 13 mW of macros) and the top runs its
+pins. The slice grid uses M1 and M2 followpins and M5 straps, which land on the memories' M4 supply
+pins, and its supply pins are the M5 straps. The top grid owns M6 and M7 over the whole block, with its own M1, M2 and M5
+in its rows, and its supply pins are the M7 straps. The layers above M7 belong to the chip, so
+the top's signal, clock and supply nets all stop at M7. M6 straps are narrow over the slices,
+where M6 carries the buses, and M7 straps carry the current across the block. The slot arrays put
+42 mW on 2,950 um2 with their halos (about 14 W/mm2) in the center region. Via stacks reach every
+slice's M5 straps. During BIST a slice runs two banks and both tag arrays at one operation a cycle (about 13 mW of macros) and the top runs its
 eight slot arrays (about 25 mW), close to the workload's macro power, so BIST needs no separate
 grid.
 

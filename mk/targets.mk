@@ -33,10 +33,15 @@ targets-slvt-%:
 	  tclsh scripts/netlist_cells.tcl $(if $(filter final,$(TARGET_STAGE)),$(FROM)/$*/final.v,$(TARGETS)/$*/$(TARGET_STAGE).v) 2>&1; } \
 	  | tee $(TARGETS)/$*/slvt.rpt
 
-# setup slack into and out of every kit memory, slow corner, functional mode
+# setup slack into and out of every kit memory, slow corner, in the func and bist modes
 targets-macro-paths-%:
-	$(call level_views,$*) DATABASE=$(FROM)/$*/$(TARGET_STAGE).odb STAGE=$(TARGET_STAGE) SDC=constraints/$*.func.sdc \
-	  SPEF=$(call stage_spef,$*) REPORT=$(TARGETS)/$*/macro_paths.rpt $(OPENROAD) scripts/targets/macro_paths.tcl
+	status=0; \
+	for mode in func bist; do \
+	  $(call level_views,$*) DATABASE=$(FROM)/$*/$(TARGET_STAGE).odb STAGE=$(TARGET_STAGE) SDC=constraints/$*.$$mode.sdc \
+	    SPEF=$(call stage_spef,$*) REPORT=$(TARGETS)/$*/macro_paths_$$mode.rpt $(OPENROAD) scripts/targets/macro_paths.tcl \
+	    || { code=$$?; [ $$code -gt $$status ] && status=$$code; true; }; \
+	done; \
+	exit $$status
 
 # scan chains on the named database, by the floorplan check
 targets-scan-%:

@@ -302,19 +302,17 @@ foreach bterm [$block getBTerms] {
       if {[$bterm getSigType] ni {POWER GROUND} && [$layer getRoutingLevel] > $top_layer} {
         lappend high_shapes "[$bterm getName] on [$layer getName]"
       }
-      if {$level eq "tc_slice" && [$bterm getSigType] in {POWER GROUND} && [$layer getName] ne "M5"} {
+      if {[$bterm getSigType] in {POWER GROUND} && [$layer getName] ne "M$top_layer"} {
         lappend high_shapes "[$bterm getName] supply pin on [$layer getName]"
       }
     }
   }
 }
-if {$level eq "tc_slice"} {
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > 5} {
-          lappend high_shapes "$net_name wire on [[$box getTechLayer] getName]"
-        }
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $top_layer} {
+        lappend high_shapes "$net_name wire on [[$box getTechLayer] getName]"
       }
     }
   }

@@ -4,7 +4,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # rails and straps of the top's own rows
-define_pdn_grid -name core -pins M9
+define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # At a pitch of 5.4 um each 10 um channel held one M5 strap for about 700 repair buffers, and the
@@ -12,24 +12,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 
 # upper grid, over the slices too
+# The layers above M7 are the chip's, so M7 is the top's highest supply layer and carries its pins.
 # M6 carries the fill bus and the far slices' buses over the slices, so its straps stay narrow,
-# but at a pitch of 5.4 um: M6 feeds every M5 strap and each slice's M5 supply pins. The final of
-# 08:15, given this grid in place of M5 at 5.4 um and M6 of 0.288 um at 10.8 um, dropped 24.1 mV
-# in place of 38.6 mV with BIST activity (the project's own IR check), where the slices' feed now
-# binds (24.1 mV, 30.9 before); M6 of 0.288 um at 5.4 um gave 20.6 mV but takes 12.4% of M6's
-# tracks against 7.7%.
+# but at a pitch of 5.4 um they feed every M5 strap and each slice's M5 supply pins.
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
 
-# Default via arrays between M6 and M7 and between M8 and M9 break the deck's cut spacing.
+# Default via arrays between M6 and M7 break the deck's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices: the top's M6 lands on each slice's M5 supply pins
 define_pdn_grid -name slices -macro -cells tc_slice -grid_over_pg_pins

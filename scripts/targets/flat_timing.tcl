@@ -37,9 +37,9 @@ source [file dirname [info script]]/corner.tcl
 
 # clock gate views
 # The kit's ICG cells have a falling-only CLK to GCLK arc under the condition ENA + !ENA*SE. Once
-# case analysis holds ENA or SE at 1 (the return port register's gate in bist, every gate in shift),
-# OpenSTA takes that condition as true, disables the unconditional arc and passes no rising edge, so
-# the gated registers go unclocked. A run-time copy of each such view drops the condition.
+# case analysis holds ENA or SE at 1 (every gate in shift), OpenSTA takes that condition as true,
+# disables the unconditional arc and passes no rising edge, so the gated registers go unclocked. A
+# run-time copy of each such view drops the condition.
 set liberty_copies [file dirname $::env(REPORT)]/liberty_$corner
 set gate_views 0
 foreach library $corner_libraries {

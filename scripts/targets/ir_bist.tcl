@@ -126,6 +126,35 @@ if {$total eq "" || ![string is double $total]} {
 }
 set total_mw [expr {$total * 1000.0}]
 
+# data banks at no less than the planned 3.0 mW each, idle ones too
+set bank_floor_mw 3.0
+set handle [open [file rootname $::env(REPORT)]_memories.rpt]
+set memory_lines [split [read $handle] \n]
+close $handle
+set banks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set name [$inst getName]
+  set bank_mw ""
+  foreach line $memory_lines {
+    if {[lindex $line end] eq $name && [string is double -strict [lindex $line end-1]]} {
+      set bank_mw [expr {[lindex $line end-1] * 1000.0}]
+    }
+  }
+  if {$bank_mw eq ""} {
+    refuse "no power for $name in the memories' report"
+  }
+  if {$bank_mw < $bank_floor_mw} {
+    set_pdnsim_inst_power -inst $name -power [expr {$bank_floor_mw / 1000.0}]
+    set total_mw [expr {$total_mw + $bank_floor_mw - $bank_mw}]
+    set macro [expr {$macro + ($bank_floor_mw - $bank_mw) / 1000.0}]
+  }
+  incr banks
+}
+note [format "%d data banks at no less than %.1f mW each" $banks $bank_floor_mw]
+
 # hardened slices at their own BIST power
 set slice_mw 0.0
 if {$level eq "tc_top"} {

@@ -26,6 +26,7 @@ proc worst {paths} {
 note [format "%-34s %-20s %12s %12s" memory master "into (ps)" "out of (ps)"]
 set failures {}
 set least ""
+set memory_inputs {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $memories] {
   set name [$inst getName]
   set inputs {}
@@ -36,6 +37,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
     if {[get_property $pin direction] eq "input"} {
       lappend inputs $pin
+      lappend memory_inputs $pin
     } elseif {[get_property $pin direction] eq "output"} {
       lappend outputs $pin
     }
@@ -75,6 +77,33 @@ if {$side eq "into"} {
   report_checks -through $pins -path_delay max -format full_clock_expanded -digits 1 > $detail
 }
 note "path in $detail"
+
+# paths that the BIST select launches
+# Its case analysis in the func mode removes them, and the bist mode times them: into the memories,
+# and to the logic that the select stops and frees.
+set select [get_cells -quiet {u_bist/active* u_bist_ctrl/bist_active*}]
+if {[llength $select] == 0} {
+  refuse "no BIST select register found"
+}
+set select_detail [file rootname $::env(REPORT)]_select.rpt
+set into_memories [find_timing_paths -from $select -to $memory_inputs -path_delay max -group_path_count 1]
+if {[llength $into_memories] == 0} {
+  note "BIST select: no timed path into a memory in this mode"
+} else {
+  set select_slack [get_property [lindex $into_memories 0] slack]
+  note [format "BIST select: worst path into a memory %.1f ps" $select_slack]
+  if {$select_slack < $margin} {
+    lappend failures "select into [get_full_name [get_property [lindex $into_memories 0] endpoint]] [format %.1f $select_slack]"
+  }
+  report_checks -from $select -to $memory_inputs -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $select_detail
+  set to_logic [find_timing_paths -from $select -path_delay max -group_path_count 1]
+  note [format "BIST select: worst path to any endpoint %.1f ps, at %s" [get_property [lindex $to_logic 0] slack] \
+    [get_full_name [get_property [lindex $to_logic 0] endpoint]]]
+  report_checks -from $select -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 >> $select_detail
+  note "select paths in $select_detail"
+}
 
 verdict [expr {[llength $failures] == 0}] \
   [format "worst memory path slack %.1f ps against the %.0f ps margin, %d sides short %s" \

@@ -123,7 +123,7 @@ switch $kind {
   grid {
     # two of every three VDD straps on the level's top supply layer removed, with their pins
     # A wider spacing leaves the rails of some 20 um bank columns without a strap.
-    set top_layer [expr {[$block findInst u_slice0] ne "NULL" ? "M9" : "M5"}]
+    set top_layer [expr {[$block findInst u_slice0] ne "NULL" ? "M7" : "M5"}]
     set straps {}
     foreach swire [[$block findNet VDD] getSWires] {
       foreach box [$swire getWires] {
