@@ -1057,7 +1057,9 @@ figures are estimates, because they rest on the kit's abstract SRAM models.
 The requirements' 1.0 mW for a 1R1W macro is therefore low for the slot arrays and tag arrays,
 which are planned at their Liberty figures. The requirements' 3.0 mW for a 256x128 macro is above
 a data bank's Liberty figure at the workload, so static IR drop is judged with every data bank at
-3.0 mW, at both levels and whatever the activity, and the top takes each slice at that power.
+no less than 3.0 mW, at both levels and whatever the activity: sign-off adds 3.0 mW to each bank's
+Liberty power at the workload, the BIST check raises each bank to 3.0 mW, and the top takes each
+slice at its own power so counted.
 
 .. list-table::
    :header-rows: 1
@@ -1067,10 +1069,11 @@ a data bank's Liberty figure at the workload, so static IR drop is judged with e
      - estimate
      - static IR-drop share
    * - slice
-     - 15 mW of macros (data banks at 3.0 mW) and about 15 mW of logic, 30 mW
+     - 19 mW of macros (each data bank at its Liberty power plus 3.0 mW) and about 17 mW of
+       logic, 35 mW
      - 1.0% of VDD
    * - top
-     - 42 mW of macros and about 12 mW of logic, plus four slices, about 175 mW
+     - 42 mW of macros and about 40 mW of logic and clock, plus four slices, about 220 mW
      - 2.0% of VDD
 
 The two shares add to the 3% limit, because a slice's drop adds to the top's at the slice's supply

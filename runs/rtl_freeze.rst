@@ -14,6 +14,14 @@ slice checks start once reset has been seen  sign-off's gate-level bench on the 
 (commit cdb76fd, simulation only)            failed all 48 runs on ``one_head`` at the first clock edge,
                                              judging the power-up state of the slices' reset copy; all 48
                                              pass with the change, and the synthesized netlist is unchanged
+slice assertion during BIST (commit          an unknown-id fill in mid-BIST stopped the bench on
+d1b6780, simulation only, and a comment in   ``no_lookup_during_bist``, though the interface drops such a
+``tc_l2_port``)                              fill at any time; the new assertion states what a BIST
+                                             guarantees. The top's netlist differs from the one before only
+                                             in source-line attributes, and the slice's rebuild from it
+                                             repeated the earlier clock tree (+17.3 ps) and global route
+                                             (1,757 edges of overflow, -175.2 ps after repair) to the tenth
+                                             of a ps
 ============================================ ================================================================
 
 Changes that the earlier runs seemed to call for, and that were not made:

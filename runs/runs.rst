@@ -95,6 +95,11 @@ clock tree, 19:23     tc_top         clock tree      -82.8     -29.6   n/a      
 global route, 21:32   tc_top         global route    -250.9    -1.8    184       n/a     route_top_9.rst
 clock tree, 01:36     tc_top         clock tree      -71.8     -13.5   n/a       n/a     route_top_10.rst
 global route, 05:25   tc_top         global route    -26.7     n/a     108       n/a     route_top_10.rst
+clock tree, 16:07     tc_slice       clock tree      +17.3     n/a     n/a       n/a     bist_select_supply.rst
+route stage, 18:00    tc_slice       detailed route  -175.2    n/a     1,757     n/a     bist_select_supply.rst
+eco stage, 19:55      tc_slice       eco, routed     +6.6      0       2,810     n/a     bist_select_supply.rst
+final, 21:00          tc_slice       final, GDS      +5.7      0       103       5,260   bist_select_supply.rst
+placement, 16:50      tc_top         global route    -28.7     -0.05   11,866    13,110  bist_select_supply.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -208,3 +213,11 @@ stage's second round held to 90% of the slew limit (not kept). The top rows of 1
 in ``/var/cache/jadeite-tc/top20`` on the placement of 11:27: the clock tree lined up at both
 corners (placement parasitics, TNS in ns) and the route stage's global route on it against the
 slice views of 19:19 (slack and TNS after repair, total overflow).
+
+The rows of 2026-12-27 from 16:07 ran on a replaced machine in ``build/`` with the committed flow
+(commit d1b6780, 8 threads): the slice built again from its RTL, each row as the rows of 18:43 and
+19:19 (the route row gives slack on global-route wires after repair and the overflow, the eco row
+its own extraction and markers, the final row the final stage's extraction and the reroute's
+markers). The top placement of 16:50 ran in ``/var/cache/jadeite-tc/top_early`` with the grid that
+ends at M7 (commit 4e976df, 5 threads) against the early views of that slice's placement, slack on
+its estimate's global-route wires, TNS in ns and the estimate's overflow.

@@ -131,6 +131,9 @@ reason = "the L2 request id holds a six-bit entry field (Interface, L2 port); wi
 [power]
 mode = "func"
 workload = "test=workload"
+# The requirements plan 3.0 mW for each 256x128 macro, above a bank's Liberty power at the workload.
+# The figure is added to that power, so every bank is judged at more than 3.0 mW.
+macro_mw.fakeram_256x128 = 3.0
 
 # macro models
 # Read data turns unknown half a cycle after it is captured, by a delay that Yosys drops, so the

@@ -1,0 +1,111 @@
+BIST select paths, the top's supply layers and the planned bank power
+=====================================================================
+
+The build machine was replaced before these runs, so the slice was built again from committed
+files in ``build/`` (``make THREADS=8 views-slice`` from 15:49 on 2026-12-27, commit d1b6780 for
+the RTL and the stages). The same commit carries the changes below, which touch no stage of the
+slice; the top's grid change touches the top's floorplan stage only.
+
+Slice rebuild
+-------------
+
+The rebuild repeated the slice of record of 19:19 stage for stage:
+
+=============================== =========================== ===========================
+figure (SS unless named)        final of 19:19 (slice9)     rebuild (``build/``)
+=============================== =========================== ===========================
+clock tree, setup / hold         +17.3 ps                    +17.3 ps / +15.7 ps
+global route overflow            1,757 gcell edges           1,757 gcell edges
+setup on global-route wires      -175.2 ps after repair      -175.2 ps after repair
+eco stage, own extraction        +6.6 ps, 2,810 markers      +6.6 ps, 2,810 markers
+reroute, after pass 8            176 markers                 205 markers
+reroute, after pass 16           103 markers                 103 markers
+final stage, setup SS / hold FF  +5.6 ps / +6.1 ps           +5.7 ps / +6.1 ps
+=============================== =========================== ===========================
+
+(stage reports in ``build/tc_slice/reports``.) The detailed router's passes differ from the
+earlier run from the reroute on, at the same thread count.
+
+BIST select paths
+-----------------
+
+The func and bist modes held the BIST select flop of each level by case analysis on its QN pin,
+which removed every path that the flop launches. The flow's SDC leaves the select free, and the
+rebuild's global route shows that those are real one-cycle paths: its worst setup path after
+repair is the select into bank 1's address pins through the memory multiplexer
+(``route_setup_global_route.rpt``)::
+
+   Startpoint: u_bist/active$_SDFFE_PN0P_
+   Endpoint: u_bank1/u_macro (rising edge-triggered flip-flop clocked by clk)
+     96.2   96.2 ^ u_bist/active$_SDFFE_PN0P_/QN (SDFHx4_ASAP7_75t_L)
+    215.1  699.4 v column_east_10_buffer/Y (BUFx12f_ASAP7_75t_R)
+    148.0  847.4 v u_bank1/_458_/Y (AND2x2_ASAP7_75t_SL)
+     52.0  899.4 v u_bank1/_459_/Y (AO21x1_ASAP7_75t_L)
+      2.4  901.8 v u_bank1/u_macro/addr_in[3] (fakeram_256x128)
+    842.0  842.0   max_delay
+   -109.8   slack (VIOLATED)
+
+The eco stage repairs it with the rest (+6.6 ps on its own extraction). The bist mode of each
+level now leaves the select free; the func mode keeps it low. On the rebuild's final of 21:00
+with its slow extraction, the memory-path check (``make targets-macro-paths-tc_slice``, both
+modes) reads::
+
+   func: BIST select: no timed path into a memory in this mode
+   func: PASS: worst memory path slack 99.2 ps against the 40 ps margin, 0 sides short
+   bist: BIST select: worst path into a memory 51.8 ps
+   bist: BIST select: worst path to any endpoint 51.8 ps, at u_bank1/u_macro/addr_in[3]
+   bist: PASS: worst memory path slack 51.8 ps against the 40 ps margin, 0 sides short
+
+The select reaches bank 1's address pins through eight buffers (1,042.3 ps arrival against
+1,094.1 ps required, ``macro_paths_bist_select.rpt``); the next endpoints are the other address
+pins of bank 1 (55.3 and 55.5 ps) and the clock-gate enables of banks 0 and 3 (84.6 and 87.1 ps).
+The top's select paths have not been timed yet, since the top at this commit has no layout.
+
+Top supply within M7
+--------------------
+
+The top's grid drew M8 and M9 straps over the whole block and put its supply pins on M9. It now
+ends at M7, where its pins are. A placement of the top at this commit on the slice's early views
+(``make abstract-slice``, then ``make BUILD=/var/cache/jadeite-tc/top_early THREADS=5
+SLICE_VIEWS=... place-top``, 16:13 to 16:50) passes the floorplan check's supply and routing
+layer rule::
+
+   PASS routing_layers: top routing layer M7 (limit M7), 0 shapes above it
+
+Its static drop with BIST activity at placement (own check, slices at the placed slice's BIST
+power of 58.8 mW, banks at no less than 3.0 mW) is 2.38% on VSS and 2.31% on VDD against the top's
+2.0% share. The worst nodes are the four slices' supply pins (16.6 mV at slice 0), which the top
+feeds from its M7 straps through the narrow M6 straps over the slices; the top's own cells stay
+below 8.9 mV. The placement figures rest on early views and are not a result of the top at this
+commit.
+
+IR at the planned bank power
+----------------------------
+
+The requirements plan 3.0 mW for each 256x128 macro. The sign-off command adds
+``power.macro_mw`` to a macro's Liberty power: a trial on the rebuild's route database
+(``signoff run --only power,ir`` with ``macro_mw.fakeram_256x128 = 3.0``) gave each bank 0.68 to
+0.73 mW of Liberty power in ``power/instances.tsv`` and 18.54 mW of macro power in all, 12.0 mW
+above the six memories' Liberty sum, so every bank stood at 3.7 mW. The slice's workload power
+was 35.1 mW and its drop 0.676% (4.73 mV) against the 1.0% share. The slice's configuration
+now carries that setting, and the top takes each slice at the power of the slice's own run.
+
+The project's BIST check raises each bank to at least 3.0 mW, the idle pair included. On the
+placed slice it reads 0.590% (18.4 mW of memories, 58.8 mW in all, 0.1 transitions a cycle on
+every input), against 0.59% before on an older placement with the idle banks at their leakage.
+
+The slice's whole sign-off run on this commit (``signoff run -j 6 signoff/tc_slice.toml
+--record``) was started at 21:03 on the rebuild's final.
+
+Not run
+-------
+
+- The top at this commit: its rebuild on the rebuilt slice's views was started at 21:03, so its
+  sign-off, its select paths, its IR on the grid that ends at M7 and the flat timing with the
+  select free have not been run.
+- The netlist simulations on the rebuilt slice.
+
+.. image:: img/tc_slice_final_2100.png
+
+The rebuild's final of 21:00 (the final stage's ``save_image``, scaled to 700 pixels and 64
+colors).
