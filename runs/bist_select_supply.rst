@@ -94,8 +94,38 @@ The project's BIST check raises each bank to at least 3.0 mW, the idle pair incl
 placed slice it reads 0.590% (18.4 mW of memories, 58.8 mW in all, 0.1 transitions a cycle on
 every input), against 0.59% before on an older placement with the idle banks at their leakage.
 
-The slice's whole sign-off run on this commit (``signoff run -j 6 signoff/tc_slice.toml
---record``) was started at 21:03 on the rebuild's final.
+Sign-off on the rebuilt slice
+-----------------------------
+
+The slice's whole sign-off run on the rebuild's final (``signoff run -j 6 signoff/tc_slice.toml
+--record``, 21:03 to 21:32) ends SIGNOFF OPEN with 24 checks passed::
+
+   PASS  slack        54 of 54 items passed
+   OPEN  routing      4 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  lvs          6 of 7 items passed
+   OPEN  electrical   16 of 19 items passed
+   PASS  mutants      4 of 4 items passed
+   SIGNOFF OPEN tc_slice (not signed off): 24 passed; open: routing, lvs, electrical
+
+Setup is +11.4 ps at SS and hold +10.0 ps at FF in func and in bist, now with the select free,
+so the select's paths are not the worst; the static drop is 0.676% (4.73 mV) with 18.54 mW of
+macros and 35.1 mW in all; routing (103 items, 82 M4 shorts, 45 shorted nets), LVS (3 shorts) and
+electrical (3 pins up to 0.3247 ns) read as on the final of 19:19. The own checks
+(``make targets-tc_slice``): memory paths 99.2 ps (func) and 51.8 ps (bist), 28 chains of at
+most 180 flops, SLVT 0.3%, port registers 30.9 ps off the mean at the clock stage (30 ps bound),
+and 1.007% of static drop with BIST activity, every bank at no less than 3.0 mW, against the 1.0%
+share, worst in the first logic row above banks 0 and 2 (x 33 um, y 85.6 um).
+
+The mutant check kept three survivors, 15 and 108 as before and 19, which inverts the top bit of
+line 73's read counter (set 18, way 1), so that the line reads busy when it is idle. It survives
+the testbench of commit c5103ad as well (``--only mutants`` on a clone, 21:33), so it is not due
+to the bist run's new ending; the earlier 29 of 30 was drawn on the RTL of commit 1481e77.
+
+The slice's netlist simulations on the rebuild's final (``make -k scan-shift-slice
+scan-shift-broken xcheck-slice xcheck-unknown-slice``, 21:34) pass: the scan shift through all 28
+chains (``SCAN PASS``), with the broken chain failing as it must (chain 5, 90 of 180 flops seen),
+and the four-state run (``XCHECK PASS``), with its forced unknown failing as it must.
 
 Not run
 -------
@@ -103,7 +133,6 @@ Not run
 - The top at this commit: its rebuild on the rebuilt slice's views was started at 21:03, so its
   sign-off, its select paths, its IR on the grid that ends at M7 and the flat timing with the
   select free have not been run.
-- The netlist simulations on the rebuilt slice.
 
 .. image:: img/tc_slice_final_2100.png
 

@@ -12,13 +12,13 @@ tc_slice,cell_area_um2,5260.16
 tc_slice,core_area_um2,16607
 tc_slice,die_area_um2,16731.8
 tc_slice,excepted_endpoints,0
-tc_slice,exceptions,8
+tc_slice,exceptions,7
 tc_slice,hold_slack_ns,0.010023
 tc_slice,period_ns,0.909
-tc_slice,power_mw,23.106
+tc_slice,power_mw,35.106
 tc_slice,setup_slack_ns,0.011397
 tc_slice,synth_cells,38843
-tc_slice,timed_endpoints,33656
+tc_slice,timed_endpoints,33788
 tc_slice,wire_length_um,327754
 tc_top,bench_bist_cycles,10281
 tc_top,bench_credit_wait_cycles,0

@@ -20,9 +20,13 @@ again from committed files (`make THREADS=8 views-slice`, commit d1b6780 for eve
 rebuild repeated the slice of record of 19:19 stage for stage (clock tree +17.3 ps, global route
 1,757 gcell edges of overflow and -175.2 ps after repair, eco stage +6.6 ps with 2,810 markers)
 and its reroute again left 103 router markers after 16 passes; its final of 21:00 reads +5.7 ps of
-setup at SS and +6.1 ps of hold at FF on the final stage's own extraction. It is now the slice of record (`runs/bist_select_supply.rst`). Its whole sign-off run was
-started at 21:03 on this commit's constraints and had not ended when this was written, so the
-slice's sign-off figures below still come from the run of 20:02 on the final of 19:19.
+setup at SS and +6.1 ps of hold at FF on the final stage's own extraction. It is now the slice of record (`runs/bist_select_supply.rst`). Its whole sign-off run of 21:03
+on this commit's configuration (SIGNOFF OPEN: every failing item stands under its pending row;
+`--record`) passes 24 checks, among them slack (+11.4 ps setup at SS and +10.0 ps hold at FF, in
+func and in bist with the BIST select free), clocks, DRC, IR drop (0.676% with each data bank at
+its Liberty power plus 3.0 mW), power (35.1 mW), macros, equiv, gatesim and mutants, and leaves
+routing (103 router items, 82 M4 shorts, 45 shorted nets), LVS (3 shorts) and electrical (3 pins
+up to 0.3247 ns against 0.32 ns) open, as on the final of 19:19.
 
 The top's supply grid now ends at M7, the top's highest layer by the specification (commit
 4e976df): its M8 and M9 straps and M9 supply pins belonged to the chip. The top's layout of record,
@@ -67,13 +71,13 @@ with 3 threads (18:07 to 18:34 on 2026-12-27, beside the slice's rebuild).
 | BIST length | at most 20,000 core cycles | 10,281 | bench `test=bist`, commit 0c7afa2 | met |
 | testbench | every run passes | 12 of 12 runs pass; the bist run ends with an unknown-id fill in mid-BIST (`bist_fill`) | `signoff run --only bench`, commit 0c7afa2; CI on a clean clone of commit 4e976df | met |
 | coverage | lines and branches | 100% and 100% at both levels | CI on clean clones of commits 188ecd0 and 1481e77 (three exclusions with reasons) | met |
-| mutants | 85% of all, 70% of control | slice 29 of 30 (96.7%), control 19 of 20 (commit 1481e77); top 29 of 30 (96.7%), control 19 of 20 on the top's timing changes | CI on a clean clone of commit 1481e77; `signoff run --only coverage,mutants` on the RTL of commit 43b9b8e (`runs/placement_top_4.rst`) | met |
+| mutants | 85% of all, 70% of control | slice 28 of 30 (93.3%), control 19 of 20 at this commit (survivors 15, 19 and 108; 19, line 73's counter with its top bit inverted, also survives the testbench before commit d1b6780); top 29 of 30 (96.7%), control 19 of 20 on the top's timing changes | whole `signoff run` of 21:03 on the slice, and `--only mutants` on a clone of commit c5103ad; `signoff run --only coverage,mutants` on the RTL of commit 43b9b8e (`runs/placement_top_4.rst`) | met; mutant 19 needs a better test |
 | slice cells | about 26,000 (ceiling 52,000) | 38,926 (ORFS, 5,034 flops) | slice synthesis, commit 86f3949 | within the ceiling |
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
-| slice timing, extracted | setup and hold met at SS, TT and FF | rebuild's final of 21:00: setup +5.7 ps at SS and hold +6.1 ps at FF (final stage's own extraction, flow SDC); final of 19:19, func, bist (select held) and shift: setup and hold met at every corner (setup +5.6 ps at SS, hold +6.1 ps at FF in the final stage's own extraction); port skew within sign-off's 45.45 ps bound; the final of 00:54 had 73.6 ps of port skew (145 registers over) | whole `signoff run` of 20:02 on the final of 19:19 (`runs/slice_clocks_banks.rst`) | met |
-| slice routing and GDS | clean detailed route, DRC and LVS | rebuild's final of 21:00: 103 router markers after the reroute's 16 passes; final of 19:19 (column buffers moved toward their loads, 16 reroute passes): 103 router markers, in the routing check 82 M4 shorts and 45 shorted nets, 70 of its items inside bank 1 (read data of banks 1 and 3 crossing it on M4), 3 LVS shorts, DRC passes; 314 markers and 1 LVS short in the final of 00:54, 1,232 in the final of 08:57 | whole `signoff run` of 20:02 (`runs/slice_clocks_banks.rst`, `runs/eco_slice.rst`) | open |
+| slice timing, extracted | setup and hold met at SS, TT and FF | rebuild's final of 21:00, func, bist (BIST select free) and shift: setup and hold met at every corner, setup +11.4 ps at SS and hold +10.0 ps at FF (+5.7 ps and +6.1 ps in the final stage's own extraction); port skew 41.0 ps, within sign-off's 45.45 ps bound | whole `signoff run` of 21:03 on the rebuild's final (`runs/bist_select_supply.rst`) | met |
+| slice routing and GDS | clean detailed route, DRC and LVS | rebuild's final of 21:00 (reroute 16 passes): 103 router markers, in the routing check 82 M4 shorts and 45 shorted nets, 70 of its items inside bank 1 (read data of banks 1 and 3 crossing it on M4), 3 LVS shorts, DRC passes; the same in the final of 19:19; 314 markers and 1 LVS short in the final of 00:54 | whole `signoff run` of 21:03 (`runs/bist_select_supply.rst`, `runs/slice_clocks_banks.rst`) | open |
 | top setup at placement | within 5% of 909 ps (-45 ps) | -8.7 ps (TNS -0.08 ns) with ideal clocks and the fill drops, -145.0 ps on the estimate's global-route wires (placement of 02:56, the layout of record's), -126.8 ps with the moved cells spread threefold (placement of 08:12); -33.0 ps and -50.3 ps without the drops (placement of 21:27) | `runs/route_top_6.rst`, `runs/route_top_7.rst` | met at placement, open on global-route wires |
 | macro-path margin | 40 ps beyond the common target | slice 99.2 ps in func and 51.8 ps in bist, the BIST select into bank 1's address pins (rebuild's final of 21:00, extracted); 99.2 ps (final of 19:19, func only); top -19.9 ps into slot array 7, seven of eight slot arrays short (final of 08:15, extracted) | `make targets-macro-paths-LEVEL` | slice met, top open |
 | port-register clock arrival | within 30 ps of the mean | slice 41.0 ps on the final of 19:19 with extracted SPEF (30.9 ps at its clock stage), within sign-off's 45.45 ps port-skew bound; top 23.8 ps at SS at its clock tree of 03:21, 127.6 ps port skew at sign-off (final of 08:15, `u_l2_port/fl_entry[4]` early) | `make targets-clock-ports-tc_slice`, `runs/slice_clocks_banks.rst`, `runs/route_top_6.rst`, `runs/signoff_top.rst` | open |
@@ -81,8 +85,8 @@ with 3 threads (18:07 to 18:34 on 2026-12-27, beside the slice's rebuild).
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180 (final of 19:19); top 76 chains, longest 234 (final of 08:15) | `make targets-scan-LEVEL`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um; 61 logic cells between slices 2 and 3 (final of 08:15), 387 and 42 in the placement of 16:50 | `make targets-channels-tc_top` | open |
 | static IR drop | 1.0% slice, 2.0% top, 3% together | each data bank at no less than 3.0 mW (this commit): slice 0.676% with the workload, every bank at its Liberty power plus 3.0 mW (trial on the rebuild's route database, `signoff run --only power,ir`), 0.590% with BIST activity on the placed rebuild; top 2.38% with BIST activity at placement on the grid that ends at M7 (early slice views). Before, with the banks at their Liberty power: slice 0.68% (final of 19:19, sign-off run of 20:02), top 3.72% (final of 08:15, worst in the channel between slices 2 and 3; 1.785% in the final of 04:20, before the fill drops), together 4.40%; with BIST activity slice 1.007% (final of 19:19, over its 1.0% share on VSS) and top 5.52% (final of 08:15), 3.63% on that final regridded with the committed M5 and M6 pitches | whole `signoff run` of each level, `make targets-ir-bist-LEVEL`, `runs/route_top_8.rst` | slice met with the workload, open with BIST activity; top open |
-| netlist simulations | scan shift, four-state, top BIST | on the final netlists of 08:15 (top) and 19:19 (slice): the scan shift passes through all 28 slice and 188 top chains (longest 234) and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the tops of 04:20 and earlier | `make -k -j3 netlist-sims` of 20:18 (of 08:42 with the slice of 00:54) | met |
-| power | reported | slice 23.11 mW (sign-off run of 20:02), top 174.5 mW (sign-off run of 08:20, each slice counted with its own run) with the workload | whole `signoff run` of each level | reported |
+| netlist simulations | scan shift, four-state, top BIST | on the rebuilt slice's final of 21:00 the scan shift passes through all 28 chains and its broken-chain case fails, and the four-state run passes and its bad input fails (`make -k scan-shift-slice scan-shift-broken xcheck-slice xcheck-unknown-slice` of 21:34); on the final netlists of 08:15 (top) and 19:19 (slice): the scan shift passes through all 28 slice and 188 top chains (longest 234) and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the tops of 04:20 and earlier | `make -k -j3 netlist-sims` of 20:18 (of 08:42 with the slice of 00:54) | met |
+| power | reported | slice 35.1 mW with each data bank at its Liberty power plus 3.0 mW (sign-off run of 21:03; 23.11 mW at Liberty power, run of 20:02), top 174.5 mW (sign-off run of 08:20, each slice counted with its own run of then) with the workload | whole `signoff run` of each level | reported |
 | top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 06:44 (ten detailed-route passes after a global route of 121 gcell edges of overflow): 3,347 router markers, in the sign-off run 3,654 markers, 848 shorts, no open net, 177 judged DRC markers in 212 of 1,056 windows, 187 LVS shorts; final of 08:15: setup -172.4 ps and hold -57.9 ps at SS, -1.1 ps and -78.6 ps at FF (sign-off: hold -43.0 ps at SS); flat timing with the slice of 19:19, every gated register timed, in func and bist: setup -184.9 ps and hold -68.9 ps at SS, +7.2 ps and -86.3 ps at FF, across the slice edges setup -184.9 ps (slice 3's return data into the return crossbar) and hold -20.5 ps at SS, -25.8 ps at FF, no endpoint unconstrained; the route of 22:18 before it had 23,737 markers and 769 LVS shorts, and flat setup -753.3 ps | `runs/route_top_7.rst`, `runs/signoff_top.rst`, `make targets-flat` of 21:08 | open |
 
 Every miss stands in `signoff/pending` with its figure.
@@ -133,8 +137,6 @@ the scripts that it sources changes.
 - The top at this commit has no layout yet. Its rebuild on the grid that ends at M7 and on the
   rebuilt slice was started at 21:03; until it is routed and signed off, the top's layout
   figures are those of the final of 08:15 (commit c634dbb), whose grid used M8 and M9.
-- The slice's whole sign-off run on this commit's constraints (the bist mode with the BIST select
-  free, each data bank at its Liberty power plus 3.0 mW) was started at 21:03 and not yet read.
 - The top's route of 06:44 kept 3,347 router markers (3,654 in the sign-off run, 848 shorts,
   187 LVS shorts): about 1,200 in the scoreboard's cells that the placement stage had packed into
   the center region's first 19.6 um, and about 1,900 on the fill drops' M6 rows below 25 um. A
