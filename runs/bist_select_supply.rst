@@ -76,8 +76,14 @@ Its static drop with BIST activity at placement (own check, slices at the placed
 power of 58.8 mW, banks at no less than 3.0 mW) is 2.38% on VSS and 2.31% on VDD against the top's
 2.0% share. The worst nodes are the four slices' supply pins (16.6 mV at slice 0), which the top
 feeds from its M7 straps through the narrow M6 straps over the slices; the top's own cells stay
-below 8.9 mV. The placement figures rest on early views and are not a result of the top at this
-commit.
+below 8.9 mV. The placement figures rest on early views.
+
+The top at this commit was then placed in ``build/`` against the rebuilt slice's final views
+(``make THREADS=7 cts-top``, placement of 21:29): -7.3 ps of setup at SS, -72.5 ps on the
+estimate's global-route wires, 11,464 gcell edges of overflow in that estimate, the floorplan
+check's layer, utilization and center-region rules passed (center region 54.7% against 65%), and
+2.74% of static drop with BIST activity (VSS 19.17 mV, VDD 18.63 mV), the slices taken at their
+final BIST power of 67.8 mW.
 
 IR at the planned bank power
 ----------------------------

@@ -100,6 +100,7 @@ route stage, 18:00    tc_slice       detailed route  -175.2    n/a     1,757    
 eco stage, 19:55      tc_slice       eco, routed     +6.6      0       2,810     n/a     bist_select_supply.rst
 final, 21:00          tc_slice       final, GDS      +5.7      0       103       5,260   bist_select_supply.rst
 placement, 16:50      tc_top         global route    -28.7     -0.05   11,866    13,110  bist_select_supply.rst
+placement, 21:29      tc_top         global route    -72.5     -0.08   11,464    13,111  bist_select_supply.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -220,4 +221,5 @@ The rows of 2026-12-27 from 16:07 ran on a replaced machine in ``build/`` with t
 its own extraction and markers, the final row the final stage's extraction and the reroute's
 markers). The top placement of 16:50 ran in ``/var/cache/jadeite-tc/top_early`` with the grid that
 ends at M7 (commit 4e976df, 5 threads) against the early views of that slice's placement, slack on
-its estimate's global-route wires, TNS in ns and the estimate's overflow.
+its estimate's global-route wires, TNS in ns and the estimate's overflow. The top placement of
+21:29 is the top at this commit in ``build/`` against the rebuilt slice's final views (7 threads).

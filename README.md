@@ -38,12 +38,12 @@ macros, gatesim, equiv, rtl, crossings, constrained, exceptions and power (174.5
 or left open IR drop (3.72% against 2.0%), size, routing (3,654 markers, 848 shorts), DRC (177
 judged markers), LVS (187 shorts), slack (-172.4 ps setup at SS, -78.6 ps hold at FF), clocks,
 electrical and levels. The top at this commit was started again from its floorplan on the rebuilt slice's views at
-21:03 (`make THREADS=7 cts-top`, then the route and views at 13 threads) and has no figures yet. A
-placement of the top at this commit on the slice's early views (scratch build, 16:13 to 16:50)
-passes the floorplan check's layer rule (M7, no supply or signal shape above it) and reads 2.38%
-of static drop with BIST activity at placement against the top's 2.0% share, worst at the slices'
-supply pins, which the top feeds from M7 through its narrow M6 straps (own check, slices at their
-placed BIST power of 58.8 mW).
+21:03 (`make THREADS=7 cts-top`, then the route and views at 13 threads). Its placement of 21:29
+reads -7.3 ps of setup at SS (-72.5 ps on the estimate's global-route wires), passes the floorplan
+check's layer rule (M7, no supply or signal shape above it) and the utilization checks, and reads
+2.74% of static drop with BIST activity against the top's 2.0% share, worst at the slices' supply
+pins, which the top feeds from M7 through its narrow M6 straps (own check, slices at their final
+BIST power of 67.8 mW). Its clock tree was running when this was written.
 
 The BIST select's own paths are now timed: the bist mode of each level leaves the select free,
 where both modes had held its flop by case analysis, and the project's memory-path check runs in
@@ -84,7 +84,7 @@ with 3 threads (18:07 to 18:34 on 2026-12-27, beside the slice's rebuild).
 | SLVT share | at most 35% per level | slice 0.3% (final of 19:19), top 4.8% (final of 08:15) | `make targets-slvt-LEVEL` | met |
 | scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180 (final of 19:19); top 76 chains, longest 234 (final of 08:15) | `make targets-scan-LEVEL`, scan shift simulation | met |
 | channels between slices | plain, at most 12 um | 10 um; 61 logic cells between slices 2 and 3 (final of 08:15), 387 and 42 in the placement of 16:50 | `make targets-channels-tc_top` | open |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | each data bank at no less than 3.0 mW (this commit): slice 0.676% with the workload, every bank at its Liberty power plus 3.0 mW (trial on the rebuild's route database, `signoff run --only power,ir`), 0.590% with BIST activity on the placed rebuild; top 2.38% with BIST activity at placement on the grid that ends at M7 (early slice views). Before, with the banks at their Liberty power: slice 0.68% (final of 19:19, sign-off run of 20:02), top 3.72% (final of 08:15, worst in the channel between slices 2 and 3; 1.785% in the final of 04:20, before the fill drops), together 4.40%; with BIST activity slice 1.007% (final of 19:19, over its 1.0% share on VSS) and top 5.52% (final of 08:15), 3.63% on that final regridded with the committed M5 and M6 pitches | whole `signoff run` of each level, `make targets-ir-bist-LEVEL`, `runs/route_top_8.rst` | slice met with the workload, open with BIST activity; top open |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | each data bank at no less than 3.0 mW (this commit): slice 0.676% with the workload, every bank at its Liberty power plus 3.0 mW (trial on the rebuild's route database, `signoff run --only power,ir`), 0.590% with BIST activity on the placed rebuild; top 2.74% with BIST activity at placement on the grid that ends at M7 (placement of 21:29, slices at their final BIST power; 2.38% on the slice's early views). Before, with the banks at their Liberty power: slice 0.68% (final of 19:19, sign-off run of 20:02), top 3.72% (final of 08:15, worst in the channel between slices 2 and 3; 1.785% in the final of 04:20, before the fill drops), together 4.40%; with BIST activity slice 1.007% (final of 19:19, over its 1.0% share on VSS) and top 5.52% (final of 08:15), 3.63% on that final regridded with the committed M5 and M6 pitches | whole `signoff run` of each level, `make targets-ir-bist-LEVEL`, `runs/route_top_8.rst` | slice met with the workload, open with BIST activity; top open |
 | netlist simulations | scan shift, four-state, top BIST | on the rebuilt slice's final of 21:00 the scan shift passes through all 28 chains and its broken-chain case fails, and the four-state run passes and its bad input fails (`make -k scan-shift-slice scan-shift-broken xcheck-slice xcheck-unknown-slice` of 21:34); on the final netlists of 08:15 (top) and 19:19 (slice): the scan shift passes through all 28 slice and 188 top chains (longest 234) and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the tops of 04:20 and earlier | `make -k -j3 netlist-sims` of 20:18 (of 08:42 with the slice of 00:54) | met |
 | power | reported | slice 35.1 mW with each data bank at its Liberty power plus 3.0 mW (sign-off run of 21:03; 23.11 mW at Liberty power, run of 20:02), top 174.5 mW (sign-off run of 08:20, each slice counted with its own run of then) with the workload | whole `signoff run` of each level | reported |
 | top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 06:44 (ten detailed-route passes after a global route of 121 gcell edges of overflow): 3,347 router markers, in the sign-off run 3,654 markers, 848 shorts, no open net, 177 judged DRC markers in 212 of 1,056 windows, 187 LVS shorts; final of 08:15: setup -172.4 ps and hold -57.9 ps at SS, -1.1 ps and -78.6 ps at FF (sign-off: hold -43.0 ps at SS); flat timing with the slice of 19:19, every gated register timed, in func and bist: setup -184.9 ps and hold -68.9 ps at SS, +7.2 ps and -86.3 ps at FF, across the slice edges setup -184.9 ps (slice 3's return data into the return crossbar) and hold -20.5 ps at SS, -25.8 ps at FF, no endpoint unconstrained; the route of 22:18 before it had 23,737 markers and 769 LVS shorts, and flat setup -753.3 ps | `runs/route_top_7.rst`, `runs/signoff_top.rst`, `make targets-flat` of 21:08 | open |
@@ -153,7 +153,7 @@ the scripts that it sources changes.
   (RSZ-0064).
 - Top IR drop: 3.72% against 2.0% on the final of 08:15 (channel between slices 2 and 3, one M5
   strap for about 900 repair buffers); the grid now ends at M7, with the M5 and M6 pitches halved
-  since that final, and a placement on it reads 2.38% with BIST activity, worst at the slices' supply pins. Also
+  since that final, and its placement of 21:29 reads 2.74% with BIST activity, worst at the slices' supply pins. Also
   open on that final: port skew 127.6 ps, clock-pin slew 276 ps at TT on the scoreboard's slot
   registers, slew over 0.32 ns on 1,254 pins.
 - The route, eco, final and views stages read the SDC before any parasitics, so `at_mean_arrival`
