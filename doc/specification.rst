@@ -1146,7 +1146,8 @@ The testbench has these runs, selected by ``+test=NAME``.
      - both resets at their minimum length, then a BIST on the idle block with a fill of id
        0x08 (slice 0, entry ``MSHR_ENTRIES``) about 3,000 cycles after the start write. The
        fill's credit returns, fill error is set, and the BIST ends done with ``BIST_RESULT`` 0
-       in the idle block's time. Every row of slice 0 then takes a new line and hits
+       in the idle block's time. Every row of slice 0 then takes a new line and hits, and
+       takes another line that evicts it
    * - resets
      - each reset alone and both together in mid-traffic, at the minimum length, with fills in
        flight, a miss reusing entry 0 after ``rst_n``, a request and an AHB access in the
@@ -1165,8 +1166,10 @@ The testbench has these runs, selected by ``+test=NAME``.
        must all stay cached, so the replacement pointer visits every way
    * - races
      - lookups to the victim and to the filled line in every cycle around F, T and V, two-beat
-       reads against a waiting fill, and a fill whose victim is a line with fourteen waiters
-       and a stream of hits behind its valid set
+       reads against a waiting fill, a fill whose victim is a line with fourteen waiters
+       and a stream of hits behind its valid set, and, after a core reset, a fill that waits
+       while its victim in way 1 of a set drains fourteen waiters at one read in five or six
+       cycles
    * - replay
      - full MSHR, waiter store and replay queue, more than 15 lookups on one line, fills returned
        in order, and the waiter-limit sweep of model-checking cases 15 to 17 (fourteen one-lane

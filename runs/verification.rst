@@ -41,6 +41,35 @@ counter) and slice 108 (a replay entry never outlasts the top's four quiet cycle
 undefined while ``ret_valid`` is low. Top 14, 99 and 110 were traced to states that no input
 reaches.
 
+A read counter's top bit
+------------------------
+
+The slice's whole sign-off run of 21:03 on 2026-12-27 kept mutant 19 beside 15 and 108. It
+inverts the top bit of line 73's read counter (set 18, way 1) at the flop's output, which the
+counter's own next state also reads, so an idle line's count reads 0 and 8 in turn and the low
+three bits stay right. It matters only while eight or more reads wait on the line and a fill
+waits for that line to drain. It survived the testbench before and after the bist run's new
+ending (``--only mutants`` on a clone of commit c5103ad, and on the working tree after the
+replacement pass was added to ``bist_fill``).
+
+Return back-pressure cannot hold the slice's reads, since the return crossbar frees a return
+credit as it writes the slot array, and hits alone stop at four to six outstanding reads (the
+read queue holds four). Only lookups that join a miss reach eight or more, and those are loaded
+with the fill and then drain at up to one a cycle. The races run now ends with a case that
+resets the core so the set's round-robin pointer is known, walks it to way 1, and fills way 1
+with fourteen waiters interleaved with a neighbour line's waiters under two-beat hits, just
+ahead of a fill that evicts it; the line then drains at one read in five or six cycles while
+that fill waits. An RTL copy with the bit inverted fails the races run with seeds 1 to 11 (at
+cycle 10,270 with seed 1, the new case's data check on slice 0, set 18), and the real RTL passes
+them. The mutant check on the working tree then read::
+
+   19,all,caught,test=races,"rtl/tc_line_counters.sv:95: u_line_counters.counts[295] inverted ..."
+   mutants_percent 96.7, control_mutants_percent 95.0
+
+(``signoff run --only mutants``, 22:07). The case depends on the fill waiting at a count of 10,
+two steps above 8; a change to the fill sequence or to the read arbitration can shrink that
+margin without failing the run.
+
 Survivors in the slice's BIST
 -----------------------------
 

@@ -2341,6 +2341,16 @@ module tc_tb;
       requests_before = l2_requests;
       load_lines(rows, "hits on every row of slice 0");
       check_no_requests(requests_before, "hits on every row of slice 0");
+
+      // A second line for every row evicts each way once, since the fill waits for its victim's
+      // counter to read zero, so a counter that never does holds its fill for good.
+      rows.delete();
+      for (int set = 0; set < 64; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          rows.push_back(make_line(0, set, random_tag()));
+        end
+      end
+      load_lines(rows, "every row of slice 0 replaced");
     endtask
 
     // AHB accesses lined up during a fabric reset, so the first goes out in the first fab cycle after it
@@ -3108,6 +3118,91 @@ module tc_tb;
       l2_latency_max = 60;
       gen_near_permille = 200;
       traffic_burst(1500, "alias traffic");
+      draining_victim();
+    endtask
+
+    // a fill whose victim in set 18, way 1 still has waiters to read
+    // A core reset and one eviction leave the set's round-robin pointer at way 1, and the invalidate keeps it
+    // there. The line then takes way 1 with fourteen single-beat waiters, placed between the waiters of a line
+    // in another set and filled just after it, so that under a stream of two-beat hits the line gets one read in
+    // five or six cycles. Its counter thus holds every value for several cycles while the next fill into the
+    // full set waits for it.
+    static task automatic draining_victim();
+      logic [39:0] lines[$];
+      logic [39:0] stream[$];
+      logic [39:0] target;
+      logic [39:0] neighbour;
+      logic [39:0] other;
+      logic response;
+      int unsigned write_cycle;
+      logic [31:0] status;
+
+      l2_latency_min = 10;
+      l2_latency_max = 10;
+      l2_credit_delay_min = 0;
+      l2_credit_delay_max = 0;
+      l2_fill_order = FILL_OLDEST;
+      l2_fill_gap_permille = 0;
+      ret_mode = RET_ALWAYS;
+
+      // pointer of set 18 at way 1
+      random_phase_core();
+      core_reset_pulse(0);
+      wait_core_out_of_reset("draining victim");
+      for (int way = 0; way < WAYS + 1; way++) begin
+        lines.delete();
+        lines.push_back(make_line(0, 18, random_tag()));
+        load_lines(lines, "draining victim warm-up");
+      end
+      command(32'h1, response, write_cycle);
+      while (response) begin
+        fab_cycles(4);
+        command(32'h1, response, write_cycle);
+      end
+      wait_not_busy(2000, status);
+
+      // way 0 and the line of the hit stream
+      other = make_line(0, 40, random_tag());
+      lines.delete();
+      lines.push_back(make_line(0, 18, random_tag()));
+      lines.push_back(other);
+      load_lines(lines, "draining victim warm-up");
+
+      // both lines with their waiters, ways 2 and 3 and the intruder, all fills held
+      l2_fill_hold = 1'b1;
+      l2_fill_budget = 0;
+      neighbour = make_line(0, 41, random_tag());
+      target = make_line(0, 18, random_tag());
+      stream.delete();
+      for (int count = 0; count < 14; count++) begin
+        if (count < 12) begin
+          stream.push_back(neighbour);
+        end
+        stream.push_back(target);
+      end
+      queue_stream(stream, 3);
+      wait_requested(target, 1, "draining victim");
+      wait_until_offered(200, "draining victim");
+      core_cycles(12);
+      for (int index = 0; index < 3; index++) begin
+        logic [39:0] line;
+        line = make_line(0, 18, random_tag());
+        stream.delete();
+        stream.push_back(line);
+        queue_stream(stream, 3);
+        wait_requested(line, 1, "draining victim");
+      end
+      core_cycles(12);
+
+      // two-beat hits, then the fills back to back
+      stream.delete();
+      for (int count = 0; count < 160; count++) begin
+        stream.push_back(other);
+      end
+      queue_stream(stream, 1);
+      core_cycles(20);
+      l2_fill_hold = 1'b0;
+      wait_until_drained(5000, "draining victim");
     endtask
 
     // a fill whose victim holds many reads
