@@ -71,7 +71,7 @@ with 3 threads (18:07 to 18:34 on 2026-12-27, beside the slice's rebuild).
 | BIST length | at most 20,000 core cycles | 10,281 | bench `test=bist`, commit 0c7afa2 | met |
 | testbench | every run passes | 12 of 12 runs pass; the bist run ends with an unknown-id fill in mid-BIST (`bist_fill`) | `signoff run --only bench`, commit 0c7afa2; CI on a clean clone of commit 4e976df | met |
 | coverage | lines and branches | 100% and 100% at both levels | CI on clean clones of commits 188ecd0 and 1481e77 (three exclusions with reasons) | met |
-| mutants | 85% of all, 70% of control | slice 28 of 30 (93.3%), control 19 of 20 at this commit (survivors 15, 19 and 108; 19, line 73's counter with its top bit inverted, also survives the testbench before commit d1b6780); top 29 of 30 (96.7%), control 19 of 20 on the top's timing changes | whole `signoff run` of 21:03 on the slice, and `--only mutants` on a clone of commit c5103ad; `signoff run --only coverage,mutants` on the RTL of commit 43b9b8e (`runs/placement_top_4.rst`) | met; mutant 19 needs a better test |
+| mutants | 85% of all, 70% of control | slice 29 of 30 (96.7%), control 19 of 20 with the races run's draining-victim case (survivors 15 and 108; 19 survived the sign-off run of 21:03, 28 of 30); top 29 of 30 (96.7%), control 19 of 20 on the top's timing changes | `signoff run --only mutants` on commit 2a4134e (22:07), whole `signoff run` of 21:03 (`runs/verification.rst`); `signoff run --only coverage,mutants` on the RTL of commit 43b9b8e (`runs/placement_top_4.rst`) | met |
 | slice cells | about 26,000 (ceiling 52,000) | 38,926 (ORFS, 5,034 flops) | slice synthesis, commit 86f3949 | within the ceiling |
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
