@@ -83,7 +83,14 @@ The top at this commit was then placed in ``build/`` against the rebuilt slice's
 estimate's global-route wires, 11,464 gcell edges of overflow in that estimate, the floorplan
 check's layer, utilization and center-region rules passed (center region 54.7% against 65%), and
 2.74% of static drop with BIST activity (VSS 19.17 mV, VDD 18.63 mV), the slices taken at their
-final BIST power of 67.8 mW.
+final BIST power of 67.8 mW. Its clock tree of 22:08 reads, on placement parasitics::
+
+   slow: worst setup slack (ps) -99.4, worst hold slack (ps) 16.4
+   slow: all registers 17524, clock arrival mean 659.2 ps, min 635.2, max 693.0, spread 57.8
+   fast: worst setup slack (ps) 52.0, worst hold slack (ps) -25.5
+   fast: all registers 17524, clock arrival mean 421.5 ps, min 403.2, max 442.8, spread 39.5
+
+and its route stage (13 threads) started at 22:08.
 
 IR at the planned bank power
 ----------------------------

@@ -43,7 +43,10 @@ reads -7.3 ps of setup at SS (-72.5 ps on the estimate's global-route wires), pa
 check's layer rule (M7, no supply or signal shape above it) and the utilization checks, and reads
 2.74% of static drop with BIST activity against the top's 2.0% share, worst at the slices' supply
 pins, which the top feeds from M7 through its narrow M6 straps (own check, slices at their final
-BIST power of 67.8 mW). Its clock tree was running when this was written.
+BIST power of 67.8 mW). Its clock tree of 22:08 reads -99.4 ps of setup and +16.4 ps of hold at SS
+and -25.5 ps of hold at FF on placement parasitics (the stage's hold repair stopped again,
+RSZ-0064), with the registers' clock arrivals within 57.8 ps at SS and 39.5 ps at FF; its route
+stage was running when this was written.
 
 The BIST select's own paths are now timed: the bist mode of each level leaves the select free,
 where both modes had held its flop by case analysis, and the project's memory-path check runs in
