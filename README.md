@@ -20,8 +20,9 @@ again from committed files (`make THREADS=8 views-slice`, commit d1b6780 for eve
 rebuild repeated the slice of record of 19:19 stage for stage (clock tree +17.3 ps, global route
 1,757 gcell edges of overflow and -175.2 ps after repair, eco stage +6.6 ps with 2,810 markers)
 and its reroute again left 103 router markers after 16 passes; its final of 21:00 reads +5.7 ps of
-setup at SS and +6.1 ps of hold at FF on the final stage's own extraction. It is now the slice of record (`runs/bist_select_supply.rst`). Its whole sign-off run of 21:03
-on this commit's configuration (SIGNOFF OPEN: every failing item stands under its pending row;
+setup at SS and +6.1 ps of hold at FF on the final stage's own extraction. It is now the slice of record
+(`runs/bist_select_supply.rst`). Its whole sign-off run of 21:03 on the configuration of commit
+7c62f7c (SIGNOFF OPEN: every failing item stands under its pending row;
 `--record`) passes 24 checks, among them slack (+11.4 ps setup at SS and +10.0 ps hold at FF, in
 func and in bist with the BIST select free), clocks, DRC, IR drop (0.676% with each data bank at
 its Liberty power plus 3.0 mW), power (35.1 mW), macros, equiv, gatesim and mutants, and leaves
