@@ -62,8 +62,10 @@ from the rebuild in `build/` and the runs on it of 2026-12-27 named there; the R
 from commit 0c7afa2, whose function the later RTL commits keep, apart from the bench and mutant
 figures re-measured by CI. The top's layout figures come from the final of 08:15 (commit c634dbb)
 and the flat timing of 21:08 on it (commit 851f2ca); `runs/runs.rst` gives the build folders of
-earlier runs. `bash .ci/run` passed its 12 steps on a clean clone of commit 4e976df in 27 minutes
-with 3 threads (18:07 to 18:34 on 2026-12-27, beside the slice's rebuild).
+earlier runs. `bash .ci/run` passed its 12 steps on a clean clone of commit 046c035 in 24 minutes
+with 3 threads (22:15 to 22:39 on 2026-12-27, beside the top's clock tree and route) and on one
+of commit 4e976df in 27 minutes (18:07 to 18:34); the later commits change only the README and
+run records.
 
 ## Targets and results
 
