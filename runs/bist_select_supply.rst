@@ -90,7 +90,15 @@ final BIST power of 67.8 mW. Its clock tree of 22:08 reads, on placement parasit
    fast: worst setup slack (ps) 52.0, worst hold slack (ps) -25.5
    fast: all registers 17524, clock arrival mean 421.5 ps, min 403.2, max 442.8, spread 39.5
 
-and its route stage (13 threads) started at 22:08.
+and its route stage (13 threads) wrote its global-route database at 22:45::
+
+   hooks: setup before repair, worst -127.3 ps, total -10.2 ns
+   hooks: after repair, setup -63.9 ps, hold -37.4 ps
+   hooks: 4137 clock nets back on their own routes, 0 with moved pins keep the new one
+
+with 312 gcell edges of overflow (108 on the rebuild of the session before, against the slice of
+19:19 and the grid with M8 and M9). Its detailed route started at 22:50 and was not finished in
+this session.
 
 IR at the planned bank power
 ----------------------------

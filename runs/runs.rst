@@ -102,6 +102,7 @@ final, 21:00          tc_slice       final, GDS      +5.7      0       103      
 placement, 16:50      tc_top         global route    -28.7     -0.05   11,866    13,110  bist_select_supply.rst
 placement, 21:29      tc_top         global route    -72.5     -0.08   11,464    13,111  bist_select_supply.rst
 clock tree, 22:08     tc_top         clock tree      -99.4     n/a     n/a       n/a     bist_select_supply.rst
+global route, 22:45   tc_top         global route    -63.9     -1.7    312       n/a     bist_select_supply.rst
 ===================== ============== =============== ========= ======= ========= ======= =====================
 
 TNS is in ns. The first two slice placements ran on the netlist synthesized at 16:06 (MSHR_ENTRIES 16,
@@ -224,4 +225,5 @@ markers). The top placement of 16:50 ran in ``/var/cache/jadeite-tc/top_early`` 
 ends at M7 (commit 4e976df, 5 threads) against the early views of that slice's placement, slack on
 its estimate's global-route wires, TNS in ns and the estimate's overflow. The top placement of
 21:29 and its clock tree of 22:08 are the top at this commit in ``build/`` against the rebuilt
-slice's final views (7 threads).
+slice's final views (7 threads), and the global route of 22:45 its route stage (13 threads), slack
+and TNS in ns after repair.

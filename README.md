@@ -46,8 +46,11 @@ check's layer rule (M7, no supply or signal shape above it) and the utilization 
 pins, which the top feeds from M7 through its narrow M6 straps (own check, slices at their final
 BIST power of 67.8 mW). Its clock tree of 22:08 reads -99.4 ps of setup and +16.4 ps of hold at SS
 and -25.5 ps of hold at FF on placement parasitics (the stage's hold repair stopped again,
-RSZ-0064), with the registers' clock arrivals within 57.8 ps at SS and 39.5 ps at FF; its route
-stage was running when this was written.
+RSZ-0064), with the registers' clock arrivals within 57.8 ps at SS and 39.5 ps at FF. Its route stage
+(13 threads) wrote its global-route database at 22:45: 312 gcell edges of overflow, setup
+-127.3 ps before repair and -63.9 ps after it, hold -37.4 ps on the global-route wires (the
+stage repairs no hold); its detailed route was running when this was written and will not end
+within this session.
 
 The BIST select's own paths are now timed: the bist mode of each level leaves the select free,
 where both modes had held its flop by case analysis, and the project's memory-path check runs in
@@ -140,9 +143,12 @@ the scripts that it sources changes.
 
 ## What is open
 
-- The top at this commit has no layout yet. Its rebuild on the grid that ends at M7 and on the
-  rebuilt slice was started at 21:03; until it is routed and signed off, the top's layout
-  figures are those of the final of 08:15 (commit c634dbb), whose grid used M8 and M9.
+- The top at this commit is not routed yet. Its rebuild on the grid that ends at M7 and on the
+  rebuilt slice reached its global-route database (22:45, `build/tc_top/route_global.odb`, from
+  which the route stage can restart with `ROUTE_RESTART=1`); until it is routed and signed off,
+  the top's layout figures are those of the final of 08:15 (commit c634dbb), whose grid used M8
+  and M9, and the top's select paths, its IR on the new grid and the flat timing with the select
+  free are not measured.
 - The top's route of 06:44 kept 3,347 router markers (3,654 in the sign-off run, 848 shorts,
   187 LVS shorts): about 1,200 in the scoreboard's cells that the placement stage had packed into
   the center region's first 19.6 um, and about 1,900 on the fill drops' M6 rows below 25 um. A
