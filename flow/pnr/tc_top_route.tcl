@@ -1,8 +1,9 @@
 # detailed route passes and antenna rounds
-# With M6 counted over the slices the global route is nearly clean, so the router gets ten passes
-# and one antenna round, which bounds the stage's time.
-# A first pass of the whole top takes 35 minutes and 36 GB, and the second one was at a fifth after
-# 13 minutes, so TOP_ROUTE_PASSES and TOP_ANTENNA_ROUNDS can bound a run by hand.
+# With M6 counted over the slices the global route is nearly clean, so the router gets passes 0 to
+# 10 (its last pass index, -droute_end_iter, is TOP_ROUTE_PASSES, 10 unless set) and one antenna
+# round, which bounds the stage's time.
+# A pass of the whole top takes 25 to 45 minutes and up to 39 GB on 14 threads, so
+# TOP_ROUTE_PASSES, TOP_ANTENNA_ROUNDS and TOP_DETAIL_ANTENNA_ROUNDS can bound a run by hand.
 proc tc_top_read {} {
   set ::route_iterations [expr {[info exists ::env(TOP_ROUTE_PASSES)] ? $::env(TOP_ROUTE_PASSES) : 10}]
   set ::antenna_rounds [expr {[info exists ::env(TOP_ANTENNA_ROUNDS)] ? $::env(TOP_ANTENNA_ROUNDS) : 1}]
@@ -235,8 +236,9 @@ proc tc_top_post_repair {} {
 }
 
 # restart from the global-route database
-# That database keeps no route guides (DRT-0626 on a restart), so a restart routes globally once
-# more on its repaired placement.
+# The database keeps the route guides of the stage's last global route, clock nets on their own
+# routes, and a restart goes straight to the detailed route on them. A database without guides
+# (DRT-0626 on a restart) is routed globally once more on its repaired placement.
 proc tc_top_pre_detail_route {} {
   tc_top_wait_for_memory
   if {[info exists ::tc_top_clock_routes]} {
