@@ -159,6 +159,7 @@ $(BUILD)/%/views.done: $(BUILD)/%/views.stamp
 	@test -f flow/pnr/views.tcl || { echo "flow/pnr/views.tcl is missing"; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 	  LEVEL=$* IN=$(BUILD)/$*/final.odb OUT=$(BUILD)/$* SDC=constraints/$*.flow.sdc TIMING_CORNER=$$corner \
+	    $(if $(filter tc_top,$*),SLICE_LEF=$(word 1,$(SLICE_VIEWS)) SLICE_LIB=$(word 2,$(SLICE_VIEWS))) \
 	    openroad -no_init -threads $(THREADS) -exit flow/pnr/views.tcl > $(BUILD)/$*/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(BUILD)/$*/views_$$corner.log; exit 1; }; \
 	done

@@ -148,12 +148,84 @@ scan-shift-broken xcheck-slice xcheck-unknown-slice``, 21:34) pass: the scan shi
 chains (``SCAN PASS``), with the broken chain failing as it must (chain 5, 90 of 180 flops seen),
 and the four-state run (``XCHECK PASS``), with its forced unknown failing as it must.
 
-Not run
--------
+Top at this commit
+------------------
 
-- The top at this commit: its rebuild on the rebuilt slice's views was started at 21:03, so its
-  sign-off, its select paths, its IR on the grid that ends at M7 and the flat timing with the
-  select free have not been run.
+The route stage's detailed route of 22:50 ended with the session before it. It was started again
+at 00:07 on 2026-12-28 from the stage's global-route database (``ROUTE_RESTART=1``, 14 threads,
+``TOP_ROUTE_PASSES=4`` and ``TOP_DETAIL_ANTENNA_ROUNDS=0``, so passes 0 to 4 and no antenna
+round after them). The database keeps the guides of the stage's last global route, with the
+clock nets on their own routes, so the restart went straight to the detailed route. A first
+restart at 23:25 with the stage's ten passes was stopped after its first pass (158,602 markers
+in 36 minutes), since ten passes would not have ended within the session. The passes of the
+bounded restart (``route_restart.log``):
+
+=========== ============ =========
+pass        markers      minutes
+=========== ============ =========
+0           158,602      35
+1           76,959       41
+2           71,877       31
+3           46,925       48
+4           41,095       42
+=========== ============ =========
+
+No antenna violation was left (``check_antennas``). The stage's summary counts 31,694 markers,
+because the router writes at most 10,000 of one type into its report (Short and
+Lef58EolKeepOut both stand at 10,000). The final stage (03:31, ``make THREADS=14 views-top``)
+reads on its own extraction::
+
+   slow: worst setup slack (ps) -171.4, worst hold slack (ps) -49.8
+   fast: worst setup slack (ps) 43.1, worst hold slack (ps) -61.7
+   standard cells 85628, area (um2) 14578, utilization of the free area 54.8%
+   SLVT 4.5%, LVT 51.6%, RVT 43.8%
+
+The worst setup path is the fill bus from ``u_l2_port/fl_data[452]`` into slice 0, then the return
+crossbar's ``pending`` and ``last_slice`` flags into slice 3's entry clock gates (-133.9 ps);
+hold misses lie on the ``l2_fill_data`` inputs into the fill entries, which the route stage does
+not repair. The top's views stage stopped at first on a make recipe that gave the top no slice
+views; the recipe now passes them, and the views were written at 04:01.
+
+The project's own checks on this final (``make -k THREADS=2 targets-tc_top``, 03:37):
+
+=============================== ===================================================================
+check                           result
+=============================== ===================================================================
+utilization (placement)         PASS: 45.5% at the start, 49.3% placed, center region 54.7%
+SLVT share                      PASS: 4.5%
+memory paths, func              FAIL: -39.0 ps into slot array 4, seven of eight slot arrays short
+                                of the 40 ps margin (slot array 0 +30.7 ps)
+memory paths, bist              FAIL: the same, and the BIST select's worst path into a memory
+                                +28.9 ps (slot array 5), short of the margin; to any endpoint
+                                -99.4 ps at ``u_scoreboard/g_queue[12].entry[1]``
+scan chains                     PASS: 76 chains, 17,609 flops, longest 234
+channels                        FAIL: 59 logic cells between slices 2 and 3, width 10.03 um
+static drop with BIST activity  FAIL: 2.740% on VSS, 2.663% on VDD against the 2.0% share,
+                                slices at their final BIST power of 67.8 mW
+port registers (clock stage)    FAIL: 49.0 ps off the mean (``rst_*``; ``l2_*`` 44.7 ps)
+=============================== ===================================================================
+
+The select's worst memory path runs from ``u_bist_ctrl/bist_active`` into slot array 5
+(``macro_paths_bist_select.rpt``); its worst path of all enters the scoreboard's queue entries.
+
+Flat timing (``make targets-flat``, slow and fast, 2 threads, 03:37 to 04:08) on the final
+netlists of the top (03:31) and the slice (21:00) with extracted SPEF, the BIST select free in
+bist:
+
+=============== =================================== =================================
+mode, corner    setup / hold (ps)                   across slice edges setup / hold
+=============== =================================== =================================
+func, slow      -207.2 / -59.2                      -207.2 / +10.0
+bist, slow      -207.2 / -59.2                      -207.2 / +10.0
+shift, slow     +500.4 / -59.2                      +3,816.4 / +10.0
+func, fast      +44.0 / -63.3                       +144.5 / +2.2
+bist, fast      +44.0 / -63.3                       +144.5 / +2.2
+shift, fast     +701.1 / -63.3                      +4,629.9 / +2.2
+=============== =================================== =================================
+
+The worst crossing is the fill bus from ``u_l2_port/fl_data[452]`` into slice 0's fill arbiter
+(-207.2 ps), then into slice 1's (-165.7 ps) and the distributor's launch entries into the
+slices' lookup queues (-150.4 ps). No endpoint is unconstrained in any mode.
 
 .. image:: img/tc_slice_final_2100.png
 
