@@ -227,6 +227,38 @@ The worst crossing is the fill bus from ``u_l2_port/fl_data[452]`` into slice 0'
 (-207.2 ps), then into slice 1's (-165.7 ps) and the distributor's launch entries into the
 slices' lookup queues (-150.4 ps). No endpoint is unconstrained in any mode.
 
+Sign-off of the top at this commit
+----------------------------------
+
+The top's whole sign-off run on the final of 03:31 (``signoff run -j 8 signoff/tc_top.toml
+--record``, 03:37 to 05:08) ends::
+
+   SIGNOFF FAIL tc_top (not signed off): 20 passed; failed: ir, clocks; open: size, routing, drc,
+   lvs, slack, electrical, levels
+
+IR drop (1.417% on VSS, 9.92 mV, against 2.0%, fed over the 61 supply pin shapes of each rail on
+M7) and clocks (port skew 34.0 ps, clock skew 64.4 ps, clock slew 58.3 ps) fail only on their
+pending rows, which had no miss left under them and are removed. Power is 223.7 mW, each slice
+counted at its own 35.11 mW. Slack: setup -171.4 ps at SS on ``u_l2_port/fl_data[452]`` into
+slice 0 (1,566 endpoints in func), 3 outputs up to 51.3 ps short, hold -43.3 ps at SS and
+-55.6 ps at FF on the ``l2_fill_data`` inputs, -0.7 ps of setup at TT. Routing: 41,256 router
+markers, no open net of 87,187. DRC: 3,635 judged markers in 212 of 1,056 windows. LVS: 465
+shorts. Electrical: 749 pins over the slew limit at SS, 9 over their capacitance limit. Mutants
+96.7% (control 95.0%), survivors 14 and 98 as before. With the slice's run of 21:03,
+``make targets-ir-shares`` reads 2.093% on the workload (met) and 3.747% with BIST activity.
+
+``make -k -j3 netlist-sims`` (03:37 to 05:08) on the final netlists of 03:31 and 21:00: the scan
+shift passes through all 28 chains of the slice and all 188 of the top (longest 234), and the
+broken chain fails as it must; the four-state runs pass at both levels and their forced unknowns
+fail as they must; the top BIST from the AHB port passes (result 00000000, no unknown control
+output); the fault runs of bits 8, 17 and 29 each show their bit; the no-fault run held to a
+wrong expectation (00000100) fails as it must. The scan map document was written again from
+these netlists.
+
+.. image:: img/tc_top_final_0336.png
+
+The top's final of 03:31 (the final stage's ``save_image``, scaled to 700 pixels and 64 colors).
+
 .. image:: img/tc_slice_final_2100.png
 
 The rebuild's final of 21:00 (the final stage's ``save_image``, scaled to 700 pixels and 64

@@ -227,3 +227,8 @@ its estimate's global-route wires, TNS in ns and the estimate's overflow. The to
 21:29 and its clock tree of 22:08 are the top at this commit in ``build/`` against the rebuilt
 slice's final views (7 threads), and the global route of 22:45 its route stage (13 threads), slack
 and TNS in ns after repair.
+
+The top's detailed route restarted at 00:07 on 2026-12-28 from the global route of 22:45
+(passes 0 to 4, 14 threads), its final of 03:31 and the runs on it (sign-off, own checks, flat
+timing and netlist simulations from 03:37) ran in ``build/`` with the flow of commit 4e976df;
+``runs/bist_select_supply.rst`` gives their figures.

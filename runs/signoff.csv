@@ -29,17 +29,17 @@ tc_top,bench_quads_per_kcycle_four_lines,705
 tc_top,bench_quads_per_kcycle_hits,935
 tc_top,bench_workload_end_ns,5562
 tc_top,bench_workload_start_ns,2835
-tc_top,cell_area_um2,14113.4
+tc_top,cell_area_um2,14577.8
 tc_top,core_area_um2,97861.4
 tc_top,die_area_um2,98278.5
 tc_top,excepted_endpoints,1846
-tc_top,exceptions,44
-tc_top,hold_slack_ns,-0.078596
+tc_top,exceptions,43
+tc_top,hold_slack_ns,-0.055573
 tc_top,max_delays_ns,0.909
 tc_top,multicycles,28
 tc_top,period_ns,0.909
-tc_top,power_mw,174.534
-tc_top,setup_slack_ns,-0.172417
+tc_top,power_mw,223.677
+tc_top,setup_slack_ns,-0.171419
 tc_top,synth_cells,64868
-tc_top,timed_endpoints,118931
-tc_top,wire_length_um,2.12507e+06
+tc_top,timed_endpoints,118943
+tc_top,wire_length_um,2.07778e+06

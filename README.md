@@ -9,66 +9,57 @@ they complete. It is built as two levels: `tc_slice` (hardened once, placed four
 scoreboard, L2 port, AHB-Lite registers and BIST control, eight 128x64 slot arrays). Memory BIST
 (March C-) covers all 32 macros, and scan chains stay inside one slice or the top.
 
-![tc_top, final of 08:15 (commit c634dbb, supply grid on M8 and M9), with the four slices (blue M6 east-west, pink M7 north-south)](runs/img/tc_top_final.png)
+![tc_top, final of 03:31 on 2026-12-28 (supply grid within M7), with the four slices (blue M6 east-west, pink M7 north-south)](runs/img/tc_top_final_0336.png)
 
 The design is **not signed off**. The RTL is frozen at commit cdb76fd; commit d1b6780 changed one
-slice assertion and one comment since (`runs/rtl_freeze.rst`). Both levels have been laid out at
-full size on their designed floorplans.
+slice assertion and one comment since (`runs/rtl_freeze.rst`). Both levels are laid out at full
+size on their designed floorplans, from committed files in `build/`: the slice by
+`make THREADS=8 views-slice` (commit d1b6780 for every stage; final of 21:00 on 2026-12-27) and
+the top on that slice's views (commit 4e976df for every stage; final of 03:31 on 2026-12-28).
+The top's detailed route was started again from its route stage's global-route database and
+bounded to passes 0 to 4 so that it ended within the session (`ROUTE_RESTART=1
+TOP_ROUTE_PASSES=4 TOP_DETAIL_ANTENNA_ROUNDS=0`, 14 threads); the stage's default is passes 0
+to 10 and one antenna round. `runs/bist_select_supply.rst` records both builds.
 
-The build machine was replaced before the runs of 2026-12-27 from 15:49, so the slice was built
-again from committed files (`make THREADS=8 views-slice`, commit d1b6780 for every stage). The
-rebuild repeated the slice of record of 19:19 stage for stage (clock tree +17.3 ps, global route
-1,757 gcell edges of overflow and -175.2 ps after repair, eco stage +6.6 ps with 2,810 markers)
-and its reroute again left 103 router markers after 16 passes; its final of 21:00 reads +5.7 ps of
-setup at SS and +6.1 ps of hold at FF on the final stage's own extraction. It is now the slice of record
-(`runs/bist_select_supply.rst`). Its whole sign-off run of 21:03 on the configuration of commit
-7c62f7c (SIGNOFF OPEN: every failing item stands under its pending row;
+The slice's whole sign-off run of 21:03 on the configuration of commit 7c62f7c (SIGNOFF OPEN,
 `--record`) passes 24 checks, among them slack (+11.4 ps setup at SS and +10.0 ps hold at FF, in
 func and in bist with the BIST select free), clocks, DRC, IR drop (0.676% with each data bank at
 its Liberty power plus 3.0 mW), power (35.1 mW), macros, equiv, gatesim and mutants, and leaves
 routing (103 router items, 82 M4 shorts, 45 shorted nets), LVS (3 shorts) and electrical (3 pins
-up to 0.3247 ns against 0.32 ns) open, as on the final of 19:19.
+up to 0.3247 ns against 0.32 ns) open.
 
-The top's supply grid now ends at M7, the top's highest layer by the specification (commit
-4e976df): its M8 and M9 straps and M9 supply pins belonged to the chip. The top's layout of record,
-the final of 08:15 on the route of 06:44 (`runs/route_top_7.rst`, `runs/signoff_top.rst`), was
-built at commit c634dbb on that older grid and on the slice of 00:54. It is no longer on the
-machine and this commit does not rebuild it, so the top's figures below describe the last routed
-top, not this commit's. Its whole sign-off run of 08:20 (SIGNOFF FAIL, 20 checks pass) passed
-macros, gatesim, equiv, rtl, crossings, constrained, exceptions and power (174.5 mW) and failed
-or left open IR drop (3.72% against 2.0%), size, routing (3,654 markers, 848 shorts), DRC (177
-judged markers), LVS (187 shorts), slack (-172.4 ps setup at SS, -78.6 ps hold at FF), clocks,
-electrical and levels. The top at this commit was started again from its floorplan on the rebuilt slice's views at
-21:03 (`make THREADS=7 cts-top`, then the route and views at 13 threads). Its placement of 21:29
-reads -7.3 ps of setup at SS (-72.5 ps on the estimate's global-route wires), passes the floorplan
-check's layer rule (M7, no supply or signal shape above it) and the utilization checks, and reads
-2.74% of static drop with BIST activity against the top's 2.0% share, worst at the slices' supply
-pins, which the top feeds from M7 through its narrow M6 straps (own check, slices at their final
-BIST power of 67.8 mW). Its clock tree of 22:08 reads -99.4 ps of setup and +16.4 ps of hold at SS
-and -25.5 ps of hold at FF on placement parasitics (the stage's hold repair stopped again,
-RSZ-0064), with the registers' clock arrivals within 57.8 ps at SS and 39.5 ps at FF. Its route stage
-(13 threads) wrote its global-route database at 22:45: 312 gcell edges of overflow, setup
--127.3 ps before repair and -63.9 ps after it, hold -37.4 ps on the global-route wires (the
-stage repairs no hold); its detailed route was running when this was written and will not end
-within this session.
+The top's whole sign-off run of 03:37 on its final of 03:31 (`signoff run -j 8
+signoff/tc_top.toml --record`, SIGNOFF FAIL) passes 20 checks, among them clocks (port skew
+34.0 ps, clock skew 64.4 ps), IR drop (1.417% against 2.0%, on the grid that ends at M7), power
+(223.7 mW with each slice at its own 35.1 mW), macros, equiv, gatesim, bench, coverage,
+crossings, constrained, exceptions, sdc and mutants. Its IR and clocks checks fail only because
+their pending rows no longer had a miss under them; the rows are removed. It leaves open size
+(58,875 cells against 48,000), slack (setup -171.4 ps at SS on the fill bus into slice 0, 3
+outputs up to 51.3 ps short, hold -43.3 ps at SS and -55.6 ps at FF on the `l2_fill_data`
+inputs), electrical (749 pins over the slew limit at SS), routing (41,256 router markers, no open
+net), DRC (3,635 judged markers in 212 of 1,056 windows), LVS (465 shorts) and levels (the slice
+is not signed off).
 
-The BIST select's own paths are now timed: the bist mode of each level leaves the select free,
-where both modes had held its flop by case analysis, and the project's memory-path check runs in
-both modes and reports the select's worst paths (commit 4e976df). Static IR drop is judged with
-each data bank at no less than the 3.0 mW that the requirements plan: sign-off adds 3.0 mW to each
-bank's Liberty power, and the BIST check raises each bank to 3.0 mW. An unknown-id fill in the
-middle of a BIST no longer stops the bench on a slice assertion, and the bist run now ends with
-such a fill (commit d1b6780).
+The four repairs of this layout pass: an unknown-id fill in the middle of a BIST no longer stops
+the bench on a slice assertion, and the bist run ends with such a fill (commit d1b6780); the bist
+mode of each level leaves the BIST select free, so its own paths are timed in sign-off and in
+flat timing, and the memory-path check reports them in both modes (commit 4e976df); the top's
+supply grid, straps and pins end at M7, its highest layer by the specification, and the floorplan
+check holds each level's supply layer (commit 4e976df); static IR drop is judged with each data
+bank at no less than the 3.0 mW that the requirements plan, in sign-off (3.0 mW added to each
+bank's Liberty power) and in the BIST check (commits 4e976df and 7c62f7c). No ECO script or
+metal patch was needed for them, since both levels were laid out anew. `flow/pnr/memory_clock_eco.tcl`,
+an ECO for a top routed before the clock tree stage placed the memory clock gates on buffer-only
+leaves, is not part of the flow, which no longer needs it; it stays in the tree and runs at commit
+cb8a1ea (`runs/signoff_top.rst`).
 
-The figures below come from the runs named in each row. The slice's figures of this commit come
-from the rebuild in `build/` and the runs on it of 2026-12-27 named there; the RTL figures are
-from commit 0c7afa2, whose function the later RTL commits keep, apart from the bench and mutant
-figures re-measured by CI. The top's layout figures come from the final of 08:15 (commit c634dbb)
-and the flat timing of 21:08 on it (commit 851f2ca); `runs/runs.rst` gives the build folders of
-earlier runs. `bash .ci/run` passed its 12 steps on a clean clone of commit 046c035 in 24 minutes
-with 3 threads (22:15 to 22:39 on 2026-12-27, beside the top's clock tree and route) and on one
-of commit 4e976df in 27 minutes (18:07 to 18:34); the later commits change only the README and
-run records.
+The figures below come from the runs named in each row. The layout figures of both levels come
+from the builds named above and the runs on them; the RTL figures are from commit 0c7afa2, whose
+function the later RTL commits keep, apart from the bench and mutant figures re-measured by CI.
+`runs/runs.rst` gives the build folders of earlier runs. `bash .ci/run` passed its 12 steps on a clean clone of
+commit ec99173 in 30 minutes with 3 threads (04:25 to 04:55 on 2026-12-28, beside the top's
+sign-off run); the later commits change only the README, the pending list, the run records and
+a generated document.
 
 ## Targets and results
 
@@ -85,18 +76,18 @@ run records.
 | top cells (own logic) | about 16,000 (ceiling 32,000, 48,000 in the synthesized netlist) | 64,868 (17,615 flops); 62,799 before the timing changes | top synthesis, commit 43b9b8e | open: over the ceiling |
 | slice starting utilization | 54% of the free area | 53.7% (tools' figure 67.4%) | slice floorplan, `Slice clock tree and routing` | met |
 | slice setup at placement | within 5% of 909 ps (-45 ps) | +64.0 ps; -258.6 ps on global-route wires | slice placement run 5 | met at placement, open on wires |
-| slice timing, extracted | setup and hold met at SS, TT and FF | rebuild's final of 21:00, func, bist (BIST select free) and shift: setup and hold met at every corner, setup +11.4 ps at SS and hold +10.0 ps at FF (+5.7 ps and +6.1 ps in the final stage's own extraction); port skew 41.0 ps, within sign-off's 45.45 ps bound | whole `signoff run` of 21:03 on the rebuild's final (`runs/bist_select_supply.rst`) | met |
-| slice routing and GDS | clean detailed route, DRC and LVS | rebuild's final of 21:00 (reroute 16 passes): 103 router markers, in the routing check 82 M4 shorts and 45 shorted nets, 70 of its items inside bank 1 (read data of banks 1 and 3 crossing it on M4), 3 LVS shorts, DRC passes; the same in the final of 19:19; 314 markers and 1 LVS short in the final of 00:54 | whole `signoff run` of 21:03 (`runs/bist_select_supply.rst`, `runs/slice_clocks_banks.rst`) | open |
-| top setup at placement | within 5% of 909 ps (-45 ps) | -8.7 ps (TNS -0.08 ns) with ideal clocks and the fill drops, -145.0 ps on the estimate's global-route wires (placement of 02:56, the layout of record's), -126.8 ps with the moved cells spread threefold (placement of 08:12); -33.0 ps and -50.3 ps without the drops (placement of 21:27) | `runs/route_top_6.rst`, `runs/route_top_7.rst` | met at placement, open on global-route wires |
-| macro-path margin | 40 ps beyond the common target | slice 99.2 ps in func and 51.8 ps in bist, the BIST select into bank 1's address pins (rebuild's final of 21:00, extracted); 99.2 ps (final of 19:19, func only); top -19.9 ps into slot array 7, seven of eight slot arrays short (final of 08:15, extracted) | `make targets-macro-paths-LEVEL` | slice met, top open |
-| port-register clock arrival | within 30 ps of the mean | slice 41.0 ps on the final of 19:19 with extracted SPEF (30.9 ps at its clock stage), within sign-off's 45.45 ps port-skew bound; top 23.8 ps at SS at its clock tree of 03:21, 127.6 ps port skew at sign-off (final of 08:15, `u_l2_port/fl_entry[4]` early) | `make targets-clock-ports-tc_slice`, `runs/slice_clocks_banks.rst`, `runs/route_top_6.rst`, `runs/signoff_top.rst` | open |
-| SLVT share | at most 35% per level | slice 0.3% (final of 19:19), top 4.8% (final of 08:15) | `make targets-slvt-LEVEL` | met |
-| scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180 (final of 19:19); top 76 chains, longest 234 (final of 08:15) | `make targets-scan-LEVEL`, scan shift simulation | met |
-| channels between slices | plain, at most 12 um | 10 um; 61 logic cells between slices 2 and 3 (final of 08:15), 387 and 42 in the placement of 16:50 | `make targets-channels-tc_top` | open |
-| static IR drop | 1.0% slice, 2.0% top, 3% together | each data bank at no less than 3.0 mW (this commit): slice 0.676% with the workload, every bank at its Liberty power plus 3.0 mW (trial on the rebuild's route database, `signoff run --only power,ir`), 0.590% with BIST activity on the placed rebuild; top 2.74% with BIST activity at placement on the grid that ends at M7 (placement of 21:29, slices at their final BIST power; 2.38% on the slice's early views). Before, with the banks at their Liberty power: slice 0.68% (final of 19:19, sign-off run of 20:02), top 3.72% (final of 08:15, worst in the channel between slices 2 and 3; 1.785% in the final of 04:20, before the fill drops), together 4.40%; with BIST activity slice 1.007% (final of 19:19, over its 1.0% share on VSS) and top 5.52% (final of 08:15), 3.63% on that final regridded with the committed M5 and M6 pitches | whole `signoff run` of each level, `make targets-ir-bist-LEVEL`, `runs/route_top_8.rst` | slice met with the workload, open with BIST activity; top open |
-| netlist simulations | scan shift, four-state, top BIST | on the rebuilt slice's final of 21:00 the scan shift passes through all 28 chains and its broken-chain case fails, and the four-state run passes and its bad input fails (`make -k scan-shift-slice scan-shift-broken xcheck-slice xcheck-unknown-slice` of 21:34); on the final netlists of 08:15 (top) and 19:19 (slice): the scan shift passes through all 28 slice and 188 top chains (longest 234) and its broken-chain case fails; the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output), each of the three fault runs (bits 8, 17 and 29) shows its bit, and the no-fault run held to a wrong expectation fails as it must; the same on the tops of 04:20 and earlier | `make -k -j3 netlist-sims` of 20:18 (of 08:42 with the slice of 00:54) | met |
-| power | reported | slice 35.1 mW with each data bank at its Liberty power plus 3.0 mW (sign-off run of 21:03; 23.11 mW at Liberty power, run of 20:02), top 174.5 mW (sign-off run of 08:20, each slice counted with its own run of then) with the workload | whole `signoff run` of each level | reported |
-| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | route of 06:44 (ten detailed-route passes after a global route of 121 gcell edges of overflow): 3,347 router markers, in the sign-off run 3,654 markers, 848 shorts, no open net, 177 judged DRC markers in 212 of 1,056 windows, 187 LVS shorts; final of 08:15: setup -172.4 ps and hold -57.9 ps at SS, -1.1 ps and -78.6 ps at FF (sign-off: hold -43.0 ps at SS); flat timing with the slice of 19:19, every gated register timed, in func and bist: setup -184.9 ps and hold -68.9 ps at SS, +7.2 ps and -86.3 ps at FF, across the slice edges setup -184.9 ps (slice 3's return data into the return crossbar) and hold -20.5 ps at SS, -25.8 ps at FF, no endpoint unconstrained; the route of 22:18 before it had 23,737 markers and 769 LVS shorts, and flat setup -753.3 ps | `runs/route_top_7.rst`, `runs/signoff_top.rst`, `make targets-flat` of 21:08 | open |
+| slice timing, extracted | setup and hold met at SS, TT and FF | final of 21:00, func, bist (BIST select free) and shift: setup and hold met at every corner, setup +11.4 ps at SS and hold +10.0 ps at FF (+5.7 ps and +6.1 ps in the final stage's own extraction); port skew 41.0 ps, within sign-off's 45.45 ps bound | whole `signoff run` of 21:03 (`runs/bist_select_supply.rst`) | met |
+| slice routing and GDS | clean detailed route, DRC and LVS | final of 21:00 (reroute 16 passes): 103 router markers, in the routing check 82 M4 shorts and 45 shorted nets, 70 of its items inside bank 1 (read data of banks 1 and 3 crossing it on M4), 3 LVS shorts, DRC passes | whole `signoff run` of 21:03 (`runs/bist_select_supply.rst`, `runs/slice_clocks_banks.rst`) | open |
+| top setup at placement | within 5% of 909 ps (-45 ps) | -7.3 ps with ideal clocks, -72.5 ps on the estimate's global-route wires (placement of 21:29 on 2026-12-27, the top of record) | `build/tc_top/reports/place_summary.rpt`, `runs/bist_select_supply.rst` | met at placement, open on global-route wires |
+| macro-path margin | 40 ps beyond the common target | slice 99.2 ps in func and 51.8 ps in bist, the BIST select into bank 1's address pins (final of 21:00, extracted); top -39.0 ps into slot array 4, seven of eight slot arrays short (slot array 0 +30.7 ps), and the BIST select +28.9 ps into slot array 5 and -99.4 ps into the scoreboard's queue entries (final of 03:31, extracted) | `make targets-macro-paths-LEVEL` | slice met, top open |
+| port-register clock arrival | within 30 ps of the mean | slice 30.9 ps at its clock stage (16:07 on 2026-12-27), 41.0 ps on the final of 19:19 with extracted SPEF, port skew 41.0 ps in sign-off (final of 21:00, bound 45.45 ps); top 49.0 ps at its clock stage of 22:08 (`rst_*`; `l2_*` 44.7 ps), port skew 34.0 ps in sign-off (final of 03:31) | `make targets-clock-ports-LEVEL TARGET_STAGE=cts`, whole `signoff run` of each level | open |
+| SLVT share | at most 35% per level | slice 0.3% (final of 21:00), top 4.5% (final of 03:31) | `make targets-slvt-LEVEL` | met |
+| scan chains | at most 300 flops, inside one level, one clock | slice 28 chains, longest 180 (final of 21:00); top 76 chains, 17,609 flops, longest 234 (final of 03:31) | `make targets-scan-LEVEL`, scan shift simulation | met |
+| channels between slices | plain, at most 12 um | 10.03 um; 59 logic cells between slices 2 and 3 (final of 03:31) | `make targets-channels-tc_top` | open |
+| static IR drop | 1.0% slice, 2.0% top, 3% together | each data bank at no less than 3.0 mW. With the workload: slice 0.676% (sign-off run of 21:03), top 1.417% on the grid that ends at M7 (sign-off run of 03:37), 2.093% together. With BIST activity (own check): slice 1.007% (final of 21:00, over its share on VSS, worst at x 33 um, y 85.6 um), top 2.740% (final of 03:31, slices at their BIST power of 67.8 mW), 3.747% together | whole `signoff run` of each level, `make targets-ir-bist-LEVEL`, `make targets-ir-shares` | met with the workload, open with BIST activity |
+| netlist simulations | scan shift, four-state, top BIST | on the final netlists of 03:31 (top) and 21:00 (slice): the scan shift passes through all 28 chains of the slice and all 188 of the top (its 76 and the four slices' 112, longest 234) and its broken-chain case fails (chain 5, 90 of 180 flops seen); the four-state runs pass at both levels and their bad inputs fail; the top BIST passes (result 00000000, no unknown control output) and the fault runs of bits 8 and 17 show their bit; the fault run of bit 29 shows its bit, and the no-fault run held to a wrong expectation fails as it must | `make -k -j3 netlist-sims` of 03:37 on 2026-12-28 | met |
+| power | reported | slice 35.1 mW with each data bank at its Liberty power plus 3.0 mW (sign-off run of 21:03), top 223.7 mW with each slice at that figure (sign-off run of 03:37), with the workload | whole `signoff run` of each level | reported |
+| top routing, GDS, flat timing on extracted parasitics | clean route, GDS, flat timing | final of 03:31 (detailed-route passes 0 to 4 after a global route of 312 gcell edges of overflow): 41,095 router markers, 41,256 in the sign-off run, no open net, 3,635 judged DRC markers in 212 of 1,056 windows, 465 LVS shorts; setup -171.4 ps at SS, hold -55.6 ps at FF (sign-off); flat timing with the slice of 21:00, the BIST select free in bist: setup -207.2 ps at SS (fill bus into slice 0's fill arbiter), hold -59.2 ps at SS and -63.3 ps at FF inside the top, across the slice edges hold +10.0 ps at SS and +2.2 ps at FF, no endpoint unconstrained | `runs/bist_select_supply.rst`, whole `signoff run` of 03:37, `make targets-flat` of 03:37 | open |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -143,50 +134,40 @@ the scripts that it sources changes.
 
 ## What is open
 
-- The top at this commit is not routed yet. Its rebuild on the grid that ends at M7 and on the
-  rebuilt slice reached its global-route database (22:45, `build/tc_top/route_global.odb`, from
-  which the route stage can restart with `ROUTE_RESTART=1`); until it is routed and signed off,
-  the top's layout figures are those of the final of 08:15 (commit c634dbb), whose grid used M8
-  and M9, and the top's select paths, its IR on the new grid and the flat timing with the select
-  free are not measured.
-- The top's route of 06:44 kept 3,347 router markers (3,654 in the sign-off run, 848 shorts,
-  187 LVS shorts): about 1,200 in the scoreboard's cells that the placement stage had packed into
-  the center region's first 19.6 um, and about 1,900 on the fill drops' M6 rows below 25 um. A
-  threefold spread of those cells (`TOP_HOME_SPREAD=3`) eases the density but cost 65 ps on the
-  scoreboard's path into the return port at global route. The fill drops' low rows need another
-  order or more height.
-- Top timing (final of 08:15): setup -172.4 ps at SS on slice 3's return data into the return
-  crossbar's front entries and on the fill bus into slice 0, hold -78.6 ps at FF on the
-  `l2_fill_data` inputs. The route stage now routes the clock nets alone ahead of the signals
-  (`runs/route_top_10.rst`); on a rebuild of the earlier session it read -39.7 ps of setup and
-  -41.1 ps of hold after repair on global-route wires, but its detailed route's first passes left
-  about twice the markers of the route of 06:44, and it was not finished. The route stage repairs
-  no hold, and the clock stage's hold repair stopped at -26.6 ps on the `l2_fill_data` inputs
-  (RSZ-0064).
-- Top IR drop: 3.72% against 2.0% on the final of 08:15 (channel between slices 2 and 3, one M5
-  strap for about 900 repair buffers); the grid now ends at M7, with the M5 and M6 pitches halved
-  since that final, and its placement of 21:29 reads 2.74% with BIST activity, worst at the slices' supply pins. Also
-  open on that final: port skew 127.6 ps, clock-pin slew 276 ps at TT on the scoreboard's slot
-  registers, slew over 0.32 ns on 1,254 pins.
+- Top routing: the detailed route of the final of 03:31 ran passes 0 to 4 only, so that the top
+  finished within a session, and left 41,095 markers (465 LVS shorts, 3,635 judged DRC markers);
+  the stage's passes 0 to 10 were not run to their end on this layout. A pass took 31 to 48
+  minutes on 14 threads, and with the clock nets on their own routes the first pass left about
+  twice the markers of a route without them (`runs/route_top_10.rst`).
+- Top timing (final of 03:31): setup -171.4 ps at SS on the fill bus from `u_l2_port/fl_data`
+  into slice 0 and -133.9 ps on the return crossbar's flags into slice 3's entry clock gates;
+  hold -55.6 ps at FF on the `l2_fill_data` inputs, which no stage repairs at the top (the route
+  stage repairs no hold and the clock stage's hold repair stopped, RSZ-0064); 3 outputs up to
+  51.3 ps short. Flat timing reads -207.2 ps of setup on the fill bus into slice 0; hold across
+  the slice edges is met (+10.0 ps at SS, +2.2 ps at FF).
+- Memory paths at the top: seven of the eight slot arrays are short of the 40 ps margin (worst
+  -39.0 ps), and in bist the BIST select reaches slot array 5 with +28.9 ps and the scoreboard's
+  queue entries with -99.4 ps.
+- Static IR drop with BIST activity: slice 1.007% against 1.0%, top 2.740% against 2.0%, 3.747%
+  together; with the workload both levels are within their shares (2.093% together).
+- Top electrical: 749 pins over the 0.32 ns slew limit at SS (worst 0.636 ns at the fill drops'
+  west outer buffers) and 9 pins over their capacitance limit.
+- Port registers: 49.0 ps off the mean at the top's clock stage and 30.9 ps at the slice's,
+  against 30 ps (own check); sign-off's port skew is met at both levels.
+- The channel between slices 2 and 3 holds 59 logic cells.
 - The route, eco, final and views stages read the SDC before any parasitics, so `at_mean_arrival`
   picks its reference register for the port budgets on clock arrivals without wires (the clock
   stage reads it again after its estimate). On the slice's final of 19:19, read with its SPEF
-  loaded ahead of the SDC, hold reads +10.0 ps against +6.1 ps and setup +5.7 ps either way; in
-  the top's route stage the input budgets counted from a register whose clock came about 60 ps
-  before the port registers' mean. Sign-off picks its reference on its own extraction.
+  loaded ahead of the SDC, hold reads +10.0 ps against +6.1 ps and setup +5.7 ps either way.
+  Sign-off picks its reference on its own extraction.
+- The route stage's summary counts the markers in the router's report, which holds at most
+  10,000 of one type: for the top of 03:31 it reads 31,694 where the router counted 41,095.
 - The slice keeps 103 router markers, 3 LVS shorts and 3 pins up to 0.3247 ns against the 0.32 ns
-  slew limit (final of 19:19; the rebuild's final of 21:00 again has 103 markers). 70 of the
-  routing check's items lie inside bank 1: read data of banks 1 and 3 crosses the bank on M4 to
-  lane-multiplexer gates that placement put at the read band's west end. Its static drop with
-  BIST activity was 1.007% against its 1.0% share on the final of 19:19 (own check, idle banks at
-  leakage); on this commit the check raises every bank to 3.0 mW and reads 0.590% on the placed
-  rebuild, and the final has not been read yet.
+  slew limit (final of 21:00). 70 of the routing check's items lie inside bank 1: read data of
+  banks 1 and 3 crosses the bank on M4 to lane-multiplexer gates that placement put at the read
+  band's west end.
 - The top's levels check passes only on a signed-off slice.
-- Flat timing (`make targets-flat` of 21:08, slice of 19:19, top of 08:15, both modes with the
-  BIST select held) shows, besides the top's own misses (setup -184.9 ps at SS, hold -86.3 ps at
-  FF), crossing hold misses of up to -25.8 ps at FF against a top that was repaired on an older
-  slice's views. It has not been run with the select free.
-- The top's own logic is 35% over what the size check allows.
+- The top's own logic is 23% over what the size check allows (58,875 cells against 48,000).
 - Two mutants survive in the slice's BIST (top 14 and 98, `runs/verification.rst`): 14 leaves
   a slice's `ctl_bist_done` high through a core reset, which changes no port of the top, and 98
   is seen at no port. A monitor of the slice's control ports caught 14, but the bench may not
